@@ -1,0 +1,289 @@
+Grebe-BTC interface
+===================
+
+Grebe-BTC sits between the display-list interpreter and the halftoner. It takes
+commands and source pixels on its west edge, composites them into a four-level
+group stack, and sends the finished page level of each 256-pixel band segment
+out of its east edge. A configuration ring on the north edge reads and writes
+its registers. This page gives what you see at the ports and registers, with
+enough detail to verify the block from it. The arithmetic that produces each
+stored and flattened value is given in the plan (section "Arithmetic").
+
+Ports
+-----
+
+Every output is driven by a register, and every input goes to a register with
+no logic in front of it, apart from the clock gates and the synchronisers named
+below.
+
+================== ===== ====== ======= ==================================================
+Port               Width Dir    Clock   Function
+================== ===== ====== ======= ==================================================
+``clk``            1     in     --      core clock, 1.1 GHz
+``rst_n``          1     in     async   core reset, active low
+``s_axis_tdata``   128   in     clk     command header or pair of source pixels
+``s_axis_tvalid``  1     in     clk     beat valid
+``s_axis_tlast``   1     in     clk     last beat of a command
+``s_axis_tready``  1     out    clk     beat accepted when high with ``s_axis_tvalid``
+``m_axis_tdata``   64    out    clk     two flattened pixels
+``m_axis_tvalid``  1     out    clk     output beat valid
+``m_axis_tlast``   1     out    clk     last beat of a flattened segment
+``m_axis_tready``  1     in     clk     halftoner takes the beat
+``ring_clk``       1     in     --      configuration ring clock, 100 MHz
+``ring_rst_n``     1     in     async   ring reset, active low
+``ring_in_data``   8     in     ring    ring byte from the previous node
+``ring_in_valid``  1     in     ring    ring byte valid
+``ring_out_data``  8     out    ring    ring byte to the next node
+``ring_out_valid`` 1     out    ring    ring byte valid
+``scan_en``        1     in     --      scan shift enable, 0 in functional operation
+``scan_in``        20    in     --      scan chain inputs
+``scan_out``       20    out    --      scan chain outputs, tied low in the RTL
+================== ===== ====== ======= ==================================================
+
+Both streams follow AXI4-Stream: a beat moves on a rising edge of ``clk`` at
+which ``tvalid`` and ``tready`` are both high. ``s_axis_tready`` is a register,
+so it never depends on ``s_axis_tvalid`` in the same cycle.
+
+Input beats
+-----------
+
+A command is one header beat followed by the pixel beats that it calls for.
+``s_axis_tlast`` is high on the last beat of every command, which is the header
+itself for a push, a pop and a flatten.
+
+Header beat
+~~~~~~~~~~~
+
+========= =============== ==========================================================
+Bits      Field           Meaning
+========= =============== ==========================================================
+1:0       opcode          0 span, 1 push, 2 pop, 3 flatten
+15:8      x               first pixel of a span, 0 to 255
+24:16     length          pixels in a span, 1 to 256
+35:32     blend mode      span and pop, see the table below
+47:40     opacity         constant opacity of a span, or of the group at a pop
+48        isolated        push: the new group is isolated
+49        knockout        push: the new group is a knockout group
+63        header marker   1 in every header beat
+========= =============== ==========================================================
+
+All other bits are reserved. Send them as 0; the block ignores them.
+
+===== ============ ===== ============
+Code  Blend mode   Code  Blend mode
+===== ============ ===== ============
+0     Normal       8     HardLight
+1     Multiply     9     SoftLight
+2     Screen       10    Difference
+3     Overlay      11    Exclusion
+4     Darken       12    Hue
+5     Lighten      13    Saturation
+6     ColorDodge   14    Color
+7     ColorBurn    15    Luminosity
+===== ============ ===== ============
+
+Codes 0 to 11 are the separable modes and 12 to 15 the nonseparable ones.
+
+Pixel beat
+~~~~~~~~~~
+
+A pixel beat holds the even pixel of a pair in bits 63:0 and the odd pixel in
+bits 127:64. Beats are aligned to pixel pairs: a span from x to x + length - 1
+takes the beats of pairs x/2 to (x + length - 1)/2, rounded down, so a span that
+starts on an odd pixel or ends on an even pixel has one half of its first or last
+beat unused. An unused half is ignored.
+
+===== ======== =====================================================
+Bits  Field    Meaning
+===== ======== =====================================================
+7:0   C        cyan, not premultiplied
+15:8  M        magenta
+23:16 Y        yellow
+31:24 K        black
+39:32 shape    pixel shape (coverage)
+47:40 opacity  pixel opacity (soft mask and object opacity combined)
+62:48 --       ignored
+63    marker   must be 0 in the even pixel of a pixel beat
+===== ======== =====================================================
+
+The marker bit lets the block find the next header after a core reset (see
+"Resets"). Bit 127 is ignored.
+
+Commands
+--------
+
+The block keeps a stack of up to four levels. Level 0 is the page and is always
+open. The depth is the number of open levels (1 to 4), and the current level is
+depth - 1.
+
+Span
+  Paints ``length`` source pixels at x to x + length - 1 onto the current level
+  in paint order, with the header's blend mode and constant opacity. A span in
+  a knockout group composites each pixel against the group's initial backdrop.
+  The span's header is followed by its pixel beats.
+
+Push
+  Opens a new level (depth + 1) with the header's isolated and knockout flags.
+  An isolated group starts transparent. A non-isolated group starts as a copy of
+  its initial backdrop, with shape and group alpha 0. The initial backdrop of a
+  group is the level below it, except that a group whose parent is a knockout
+  group takes the parent's initial backdrop, and an isolated group has none. A
+  push at depth 4 is a protocol error.
+
+Pop
+  Closes the current level and composites it into its parent as one element,
+  with the header's blend mode and opacity. A non-isolated group's initial
+  backdrop is removed first. A pop at depth 1 is a protocol error.
+
+Flatten
+  Sends level 0 out of the east edge as 128 beats and, unless CONTROL.keep_page
+  is set, writes level 0 back transparent for the next segment. A flatten with
+  a group open (depth above 1) is a protocol error.
+
+A push and a separable-mode pop each take 128 cycles, one address pair a cycle.
+A pop in a nonseparable mode takes 256 cycles, because one shared unit blends one
+pixel a cycle. The next command's header is taken while the last addresses of a
+level operation issue, so back-to-back level operations take 128 cycles each.
+
+Protocol errors
+~~~~~~~~~~~~~~~
+
+Each error adds 1 to the ERRORS register. The block never stalls on an error.
+
+============================================== ==========================================================
+Case                                           Outcome
+============================================== ==========================================================
+header beat with marker 0                      dropped; beats are then dropped up to the next beat with marker 1, which is taken as a header
+span with length 0, or x + length above 256    header and its beats dropped up to ``s_axis_tlast``
+``s_axis_tlast`` before a span's last beat     the span ends there; its remaining pixels are not painted
+no ``s_axis_tlast`` on a span's last beat      the span is painted; beats are dropped up to ``s_axis_tlast``
+no ``s_axis_tlast`` on a one-beat command      the command runs; beats are dropped up to ``s_axis_tlast``
+push at depth 4, pop at depth 1                dropped
+flatten at depth above 1                       dropped
+============================================== ==========================================================
+
+Back-pressure on the west edge
+------------------------------
+
+``s_axis_tready`` is low:
+
+* while the core is in reset, and for the 128 cycles of the page clear after it;
+* for one cycle after every span header;
+* in every other cycle of a span in a nonseparable mode, so that one pixel a
+  cycle reaches the shared unit;
+* while the next pixel beat would read a stack word whose write is still in
+  flight, until that write has landed (a word is written 20 cycles after its
+  beat is accepted);
+* from a push or pop header until its last address pair issues;
+* from a flatten header until its last clear write has landed;
+* while CONTROL.pause is set.
+
+A beat that is accepted is never held afterwards: each of its pixels is written
+to the stack exactly 20 cycles after the edge that accepts it, in every blend
+mode. A span of 256 pixels in a separable mode takes 130 cycles with its header,
+and in a nonseparable mode 258.
+
+East output
+-----------
+
+A flattened beat k (0 to 127) holds pixel 2k in bits 31:0 and pixel 2k + 1 in
+bits 63:32, each as premultiplied C, M, Y and K (bits 7:0, 15:8, 23:16, 31:24),
+which is the page composited over white paper. ``m_axis_tlast`` is high on beat
+127. With the pipeline idle and ``m_axis_tready`` high, the first beat is valid
+at most 4 cycles after the edge that accepts the flatten header. The output
+holds a two-entry skid buffer, so ``m_axis_tready`` goes only to registers, and
+the flatten reads no faster than the halftoner takes beats.
+
+Configuration ring
+------------------
+
+The ring is a daisy chain of nodes on ``ring_clk``. Each node sends every byte
+and its valid bit on, exactly 8 ring cycles after it arrives. A frame is six
+consecutive valid bytes. The first valid byte after a cycle with
+``ring_in_valid`` low starts a frame, and so does the byte after the sixth byte
+of a frame. A frame cut short by ``ring_in_valid`` going low is passed on
+unchanged and not acted on.
+
+===== ========= ================================================================
+Byte  Field     Meaning
+===== ========= ================================================================
+0     hop       the node acts on a frame whose hop is 0, and passes hop - 1 on
+1     op, addr  bits 7:6 op (0 none, 1 read, 2 write, 3 refused), bits 5:0 register
+2..5  data      32-bit register value, least significant byte first
+===== ========= ================================================================
+
+A node that acts on a frame rewrites its byte 1 on the way out: op 0 when the
+access is done, or op 3 when it is refused because the core is in reset. A
+read places the register value into bytes 2 to 5. A write takes effect after
+byte 5 has arrived, in the core clock domain, a few core cycles later. A frame
+that comes back to the ring master with op 1 or 2 found no node.
+
+Registers
+~~~~~~~~~
+
+All registers are 32 bits and reset with the core. Reading an address that is
+not listed returns 0, and writing it does nothing.
+
+====== ============= ==== =====================================================
+Addr   Name          Type Function
+====== ============= ==== =====================================================
+0x00   ID            ro   0x47524542
+0x01   CONTROL       rw   bit 0 pause: hold ``s_axis_tready`` low;
+                          bit 1 keep_page: a flatten leaves level 0 as it is
+0x02   STATUS        ro   bits 2:0 depth; bit 3 busy (pipeline, level operation
+                          or flatten in progress); bit 4 page clear in progress
+0x03   SPANS         rc   span headers accepted
+0x04   PIXELS        rc   source pixels painted
+0x05   LEVEL_OPS     rc   pushes and pops performed
+0x06   FLATTENS      rc   flattens performed
+0x07   ERRORS        rc   protocol errors
+0x08   HAZARD_HOLDS  rc   cycles with ``s_axis_tvalid`` high and ``s_axis_tready``
+                          held low by a stack hazard
+0x09   OUT_STALLS    rc   cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
+====== ============= ==== =====================================================
+
+A counter (rc) counts modulo 2\ :sup:`32`, and a write of any value clears it.
+When a clear and an increment fall in the same core cycle, the clear wins.
+
+Resets
+------
+
+Each reset input is synchronised in its own domain by two flip-flops, on both
+edges, so a domain enters reset two of its clock cycles after its reset input
+falls and leaves it two cycles after the input rises.
+
+Core reset alone (``rst_n``)
+  Clears the pipeline, the stack depth and level flags, the registers and the
+  core side of the ring handshake. Beats in flight are lost. After the reset
+  ends, level 0 of both lanes is cleared (128 cycles) before
+  ``s_axis_tready`` rises, so every segment starts on a transparent page. The
+  first beat accepted after that is taken as a header only if its marker bit is
+  1; beats with marker 0 (the rest of a span that the reset cut) are accepted
+  and dropped. ``m_axis_tvalid`` is low from the start of the reset until a new
+  flatten. The ring side keeps forwarding bytes and answers every frame that it
+  acts on with op 3 while the core is in reset.
+
+Ring reset alone (``ring_rst_n``)
+  Clears the ring side only: bytes in the node's delay line are lost and
+  ``ring_out_valid`` is low during the reset. Registers keep their values. A
+  write whose handshake the reset cuts is either performed once or not at all.
+
+Where requests meet
+-------------------
+
+=============================================== ==========================================================
+Case                                            Outcome
+=============================================== ==========================================================
+read and write of one stack word at one edge    never issued; the read waits until the write has landed
+two spans over the same pixels                  the later span sees the earlier result (paint order)
+push copy while spans on the parent are in      the copy of each word waits until the parent's write to it
+flight                                          has landed
+pop while spans on the child are in flight      each child word is read after its last write has landed
+flatten against the next segment                the next header is taken only after the last clear write has
+                                                landed, so the next segment sees a transparent page
+ring access during a core reset                 refused (op 3); a write that the reset meets is lost and the
+                                                reset values stand
+counter clear against an increment              the clear wins
+CONTROL.pause set during a command              the command's accepted beats complete; no further beat is
+                                                accepted until pause is cleared
+=============================================== ==========================================================
