@@ -247,7 +247,7 @@ class Compositor:
         knockout = self.knockout[parent]
         isolated = self.isolated[child]
 
-        # The child level keeps its words; the next push overwrites them
+        # Leave the child's words in place, because the next push overwrites them
         for x in range(SEGMENT_PIXELS):
             previous = self.levels[parent][x]
             backdrop = self.initial_backdrop(parent, x) if knockout else previous
