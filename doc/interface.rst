@@ -162,6 +162,14 @@ push at depth 4, pop at depth 1                dropped
 flatten at depth above 1                       dropped
 ============================================== ==========================================================
 
+A command counts at most one error. A span header that carries ``s_axis_tlast``
+with a valid length counts as a span cut short: it adds 1 to SPANS and to
+ERRORS and paints nothing. The marker bit is checked only where a header is
+expected, never on the beats of a span or on beats that are being dropped up to
+``s_axis_tlast``. Beats dropped after a core reset while the block looks for a
+marker are not errors, and neither are the marker-0 beats that follow a
+marker-0 header error.
+
 Back-pressure on the west edge
 ------------------------------
 
@@ -232,17 +240,17 @@ Addr   Name          Type Function
                           bit 1 keep_page: a flatten leaves level 0 as it is
 0x02   STATUS        ro   bits 2:0 depth; bit 3 busy (pipeline, level operation
                           or flatten in progress); bit 4 page clear in progress
-0x03   SPANS         rc   span headers accepted
-0x04   PIXELS        rc   source pixels painted
-0x05   LEVEL_OPS     rc   pushes and pops performed
-0x06   FLATTENS      rc   flattens performed
-0x07   ERRORS        rc   protocol errors
-0x08   HAZARD_HOLDS  rc   cycles with ``s_axis_tvalid`` high and ``s_axis_tready``
+0x03   SPANS         cnt  span headers accepted
+0x04   PIXELS        cnt  source pixels painted
+0x05   LEVEL_OPS     cnt  pushes and pops performed
+0x06   FLATTENS      cnt  flattens performed
+0x07   ERRORS        cnt  protocol errors
+0x08   HAZARD_HOLDS  cnt  cycles with ``s_axis_tvalid`` high and ``s_axis_tready``
                           held low by a stack hazard
-0x09   OUT_STALLS    rc   cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
+0x09   OUT_STALLS    cnt  cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
 ====== ============= ==== =====================================================
 
-A counter (rc) counts modulo 2\ :sup:`32`, and a write of any value clears it.
+A counter (cnt) counts modulo 2\ :sup:`32`. Reading it leaves it unchanged, and a write of any value clears it.
 When a clear and an increment fall in the same core cycle, the clear wins.
 
 Resets
@@ -259,7 +267,8 @@ Core reset alone (``rst_n``)
   ``s_axis_tready`` rises, so every segment starts on a transparent page. The
   first beat accepted after that is taken as a header only if its marker bit is
   1; beats with marker 0 (the rest of a span that the reset cut) are accepted
-  and dropped. ``m_axis_tvalid`` is low from the start of the reset until a new
+  and dropped. Levels 1 to 3 are not cleared, because the next push
+  writes every word of its level. ``m_axis_tvalid`` is low from the start of the reset until a new
   flatten. The ring side keeps forwarding bytes and answers every frame that it
   acts on with op 3 while the core is in reset.
 
