@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# Datapath unit tests
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${UNIT_BUILD:-$root/build/unit}
+verilate=${VERILATE:-verilator}
+jobs=${UNIT_JOBS:-4}
+cases=${LANE_CASES:-100000}
+seed=${LANE_SEED:-1}
+mkdir -p "$build"
+
+# Build one harness with its top
+build_harness() {
+  local name=$1 top=$2
+  shift 2
+  echo "run_unit: building $name"
+  $verilate --cc --exe --build -j "$jobs" -O2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "$top" --Mdir "$build/$name" -o "$name" \
+    "$@" >"$build/$name.build.log" 2>&1 || {
+    tail -20 "$build/$name.build.log"
+    echo "run_unit: $name failed to build"
+    exit 1
+  }
+}
+
+# Flip the lowest bit of one hex field on one line
+corrupt() {
+  python3 -c '
+import sys
+path, line, field = sys.argv[1], int(sys.argv[2]), int(sys.argv[3])
+for number, text in enumerate(open(path), 1):
+    words = text.split()
+    if number == line:
+        words[field] = "%0*x" % (len(words[field]), int(words[field], 16) ^ 1)
+    print(" ".join(words))
+' "$@"
+}
+
+# Expect a failure on one corrupted expected value
+expect_failure() {
+  local name=$1
+  shift
+  echo "run_unit: $name must fail on a corrupted expected value"
+  if "$@" >"$build/$name.negative.log" 2>&1; then
+    cat "$build/$name.negative.log"
+    echo "run_unit: $name passed a corrupted vector"
+    exit 1
+  fi
+  grep -m 1 -E "got|mismatch" "$build/$name.negative.log" || true
+}
+
+run_arith() {
+  python3 "$root/tests/unit/arith_vectors.py" "$build/arith_vectors"
+  build_harness tb_arith arith_top \
+    "$root/rtl/grebe_mul255.sv" "$root/rtl/grebe_recip_table.sv" \
+    "$root/rtl/grebe_sqrt_table.sv" "$root/tests/unit/arith_top.sv" \
+    "$root/tests/unit/tb_arith.cpp"
+
+  echo "run_unit: comparing products and tables with the model"
+  "$build/tb_arith/tb_arith" "$build/arith_vectors"
+
+  # Flip one bit of one product and one table entry
+  local bad=$build/arith_vectors_bad
+  mkdir -p "$bad"
+  corrupt "$build/arith_vectors/mul.txt" 40000 2 >"$bad/mul.txt"
+  corrupt "$build/arith_vectors/recip.txt" 200 1 >"$bad/recip.txt"
+  cp "$build/arith_vectors/sqrt.txt" "$bad/sqrt.txt"
+  expect_failure tb_arith "$build/tb_arith/tb_arith" "$bad"
+}
+
+run_lane() {
+  echo "run_unit: writing $cases lane cases, seed $seed"
+  python3 "$root/model/grebe_arith.py" vectors "$cases" "$seed" "$build/lane_vectors.txt" |
+    tail -1
+  build_harness tb_lane lane_pair_top \
+    "$root/tests/unit/grebe_clock_gate_model.sv" \
+    "$root/rtl/grebe_mul255.sv" "$root/rtl/grebe_recip_table.sv" \
+    "$root/rtl/grebe_sqrt_table.sv" "$root/rtl/grebe_nonsep.sv" \
+    "$root/rtl/grebe_lane.sv" "$root/tests/unit/lane_pair_top.sv" \
+    "$root/tests/unit/tb_lane.cpp"
+
+  echo "run_unit: running the lane pair on random cases"
+  "$build/tb_lane/tb_lane" "$build/lane_vectors.txt" "$seed"
+
+  echo "run_unit: running the lane pair on directed cases"
+  python3 "$root/tests/unit/lane_corners.py" "$seed" "$build/lane_corners.txt" | tail -1
+  "$build/tb_lane/tb_lane" "$build/lane_corners.txt" "$seed"
+
+  # Corrupt the expected word of one case
+  corrupt "$build/lane_vectors.txt" 777 9 >"$build/lane_vectors_bad.txt"
+  expect_failure tb_lane "$build/tb_lane/tb_lane" "$build/lane_vectors_bad.txt" "$seed"
+}
+
+case ${1:-all} in
+  arith) run_arith ;;
+  lane) run_lane ;;
+  all)
+    run_arith
+    run_lane
+    ;;
+  *)
+    echo "usage: run_unit.sh [arith|lane|all]"
+    exit 2
+    ;;
+esac
+echo "run_unit: ${1:-all} done"
