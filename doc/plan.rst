@@ -13,23 +13,23 @@ the clocking and the floorplan.
 Units
 -----
 
-=================== =================================== ====================================================
-Unit                Module                              Function
-=================== =================================== ====================================================
-top                 ``grebe``                           ports and unit instances
-span front end      ``grebe_front``                     input register, ``s_axis_tready``, command decode,
-                                                        span address counter, lane split
-group-stack control ``grebe_stack``                     depth and level flags, push and pop sequencing,
-                                                        in-flight table, read and write issue, page clear
-pixel lane (x2)     ``grebe_lane``                      un-premultiply, separable blend, compositing
-nonseparable unit   ``grebe_nonsep``                    Hue, Saturation, Color, Luminosity, one pixel a cycle
-flatten             ``grebe_flatten``                   reads and clears level 0, east skid buffer
-configuration ring  ``grebe_ring``, ``grebe_regs``      ring node (ring clock), registers (core clock)
-wrappers            ``grebe_sram``, ``grebe_clock_gate``,  SRAM macro, integrated clock gate, synchroniser
+=================== ========================================= =====================================================
+Unit                Module                                    Function
+=================== ========================================= =====================================================
+top                 ``grebe``                                 ports and unit instances
+span front end      ``grebe_front``                           input register, ``s_axis_tready``, command decode,
+                                                              span address counter, lane split
+group-stack control ``grebe_stack``                           depth and level flags, push and pop sequencing,
+                                                              in-flight table, read and write issue, page clear
+pixel lane (x2)     ``grebe_lane``                            un-premultiply, separable blend, compositing
+nonseparable unit   ``grebe_nonsep``                          Hue, Saturation, Color, Luminosity, one pixel a cycle
+flatten             ``grebe_flatten``                         reads and clears level 0, east skid buffer
+configuration ring  ``grebe_ring``, ``grebe_regs``            ring node (ring clock), registers (core clock)
+wrappers            ``grebe_sram``, ``grebe_clock_gate``,     SRAM macro, integrated clock gate, synchroniser
                     ``grebe_sync``
-arithmetic          ``grebe_mul255``, ``grebe_recip_table``, product divided by 255, the two tables
+arithmetic          ``grebe_mul255``, ``grebe_recip_table``,  product divided by 255, the two tables
                     ``grebe_sqrt_table``
-=================== =================================== ====================================================
+=================== ========================================= =====================================================
 
 The Python model in model/ defines every formula and both tables bit for bit.
 The RTL computes the tables from the same integer definitions in constant
@@ -147,14 +147,14 @@ Channels are signed where noted::
 
     smul(a, k) = sign(a) * mul(abs(a), k)
 
-======== ============================================
-Mode     Result
-======== ============================================
-Hue      SetLum(SetSat(s, Sat(b)), Lum(b))
+========== ============================================
+Mode       Result
+========== ============================================
+Hue        SetLum(SetSat(s, Sat(b)), Lum(b))
 Saturation SetLum(SetSat(b, Sat(s)), Lum(b))
-Color    SetLum(s, Lum(b))
+Color      SetLum(s, Lum(b))
 Luminosity SetLum(b, Lum(s))
-======== ============================================
+========== ============================================
 
 L - n and x - L never exceed 255, since Lum lies between the minimum and the
 maximum of the channels, and the two cases never meet.
@@ -226,3 +226,375 @@ knockout group, in which case both are the parent's initial backdrop. A pop
 therefore reads at most three levels of a lane (child, parent and the parent's
 initial backdrop), each in its own macro, and none of them is written while the
 child is open.
+
+Pipeline
+--------
+
+Every pixel takes the same path and the same number of cycles in every blend
+mode. A beat is accepted at edge E0, and each of its pixels is written to the
+stack at edge E20 in its own lane. Nothing waits after acceptance, so the
+pipeline has no stall and no input skid buffer. A stage named by an edge holds
+the registers loaded at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Edges
+     - Stage
+     - Registers loaded
+   * - E0
+     - input register
+     - the beat, ``s_axis_tlast`` and the pair's word address from the span
+       address counter
+   * - E1
+     - decode
+     - for each lane: the word address, the levels to read and to write, the
+       blend mode, the constant opacity, the lane enable and the source pixel
+   * - E2
+     - read issue
+     - the SRAMs take up to three read addresses of the lane. The source
+       opacity product q_s is registered
+   * - E3
+     - read data
+     - the stack words, which the SRAM gives 218 ps after E2, and the source
+       alpha a_s
+   * - E4 to E5
+     - un-premultiply
+     - the reciprocal of each read word's alpha (a table lookup), then one
+       product a channel
+   * - E6 to E14
+     - blend
+     - nine stages. Each separable mode uses the stages that it needs and waits
+       out the rest in a delay line
+   * - E15 to E18
+     - composite
+     - the source and backdrop terms, the result alpha, the knockout shape mix
+       and the group alpha. The lane hands its word to the stack controller at
+       E18
+   * - E19
+     - write register
+     - write address, level and data of each lane
+   * - E20
+     - write
+     - the SRAM write edge
+
+A stage holds at most one product, one table lookup or one stack read. The
+product stage is the tightest. With its operands isolated by holding their
+registers and the division by 255 merged into its final adder, it is estimated
+at about 660 ps at SS in LVT before wires. The placed trial of
+``grebe_mul255`` (``runs/mul255_trial``) settles this figure before the rest of
+the lane is built. The SRAM timing views are typical only and are derated by
+10%, so every path into or out of a macro is an estimate until a slow view
+exists.
+
+The nonseparable unit has eight stages. In a nonseparable mode the front end
+accepts a beat every other cycle, and lane 1 presents its pixel one cycle after
+lane 0. The even pixel passes the unit from E6 to E13 and the odd pixel from E7
+to E14. The even result waits one cycle, so both lanes enter the composite at
+E15 and write at E20 as in the separable modes.
+
+The stage count is fixed. The requirements bound the write at 20 cycles after
+acceptance, in every mode, and E20 is that bound. If you add a stage, every
+write moves to E21. A path that misses timing must be mended by moving work to
+a neighbouring stage or by precomputing it, never by adding a register stage.
+
+Hazards
+-------
+
+A beat reads the stack at E2 and writes it at E20. A later read of a word must
+come at least one edge after the last pending write to that word, because the
+macro gives X for a read and a write of one address at one edge. For a beat
+accepted at edge t this means that no beat accepted from t - 18 to t - 1 may
+write a word that it reads. Two beats that touch one word are therefore
+accepted at least 19 cycles apart.
+
+The rule holds for every read of every level. This covers the backdrop read of
+a knockout span, the copy of a push from its initial backdrop, and the reads of
+child, parent and the parent's initial backdrop by a pop. A level below the
+current one is not written by new spans, but the writes of spans accepted just
+before a push or a pop land up to 19 cycles after its header, and the copy or
+the pop must not read those words before they do. Each address pair that a
+level operation issues is checked and entered in the same way as an accepted
+beat.
+
+The stack controller keeps the in-flight table, one entry per lane for each of
+the last 18 accepting or issuing edges:
+
+============ ===== ===================================================
+Field        Bits  Meaning
+============ ===== ===================================================
+valid        1     the lane writes a word (0 for an unused half)
+level        2     the level written
+address      7     the word address (x divided by 2)
+============ ===== ===================================================
+
+``s_axis_tready`` is a register, set one cycle ahead. Its value for edge t is
+computed from the span address counter's next pair, the levels that pair
+reads, and the entries that will still be pending at t + 2. Every input to
+that compare is a register. The beat that may be accepted at t - 1 is either a
+header, which reads nothing, or the previous pair of the same span, which never
+shares a word with the next one. After every span header ``s_axis_tready`` is
+low for one cycle, so the first pair is checked from the registered header.
+The same registered hold reaches the E0 register and its clock-gate enables in
+both lanes. Its logic is placed beside the front end and duplicated per lane
+where the fan-out needs it.
+
+There is no forwarding. A result exists only in the write register at E19, so
+forwarding it into the read data register would shorten the 19-cycle spacing
+by two cycles at most. For that gain it would add a compare and a 64-bit
+multiplexer to each of the three read paths of a lane. The spacing sets the
+sustained rate on small overlapping objects, and HAZARD_HOLDS counts the
+cycles that it costs.
+
+Level operation timing
+----------------------
+
+A push or a pop runs through the same pipeline and the same in-flight table as
+a span. The controller issues one address pair a cycle. The pair k of an
+operation whose header is accepted at edge h issues at edge h + 1 + k, so a
+push or a separable pop takes 128 cycles. A pop in a nonseparable mode issues a
+pair every other cycle, because the one shared unit blends one pixel a cycle,
+and takes 256 cycles. The requirements allow this, since they give the
+nonseparable modes one shared unit at one pixel a clock.
+
+The next header is decoded while the last pair issues, and can be accepted at
+edge h + 128 (h + 256 for a nonseparable pop). Back-to-back level operations
+therefore cost 128 cycles each. The figure ``level_op_cycles`` is the mean over
+a run of back-to-back pushes and separable pops, with the specification's limit
+of 128. The workload run also prints ``nonseparable_pop_cycles``, whose bound
+is 256.
+
+An operation starts later when its first pairs meet writes still in flight, as
+the hazard rule requires. A push at depth 4 or a pop at depth 1 is counted in
+ERRORS and dropped after its header cycle.
+
+Flatten
+-------
+
+A flatten starts when its header is accepted and no write to level 0 is in
+flight. It reads level 0 of both lanes, one word address a cycle, and sends
+each pair of pixels as one beat. Output is the stored C', M', Y' and K'
+unchanged, since compositing over white paper adds no ink. With the pipeline
+idle, the flatten uses these edges:
+
+====== =====================================================
+Edge   Step
+====== =====================================================
+E0     flatten header accepted
+E1     decode, depth checked
+E2     read of word 0 in both lanes
+E3     read data registered, clear write of word 0 issued
+E4     first beat in the output register, ``m_axis_tvalid`` high
+====== =====================================================
+
+The first beat is therefore valid 4 cycles after the header, which is the
+limit for ``flatten_latency_cycles``. Each word is written back transparent one
+edge after its read, unless CONTROL.keep_page is set. The read data register
+and the two-entry skid buffer hold beats while ``m_axis_tready`` is low, and a
+read is issued only when they have room for it, counted from registers. Hence
+``m_axis_tready`` reaches only registers, no beat is lost, and with
+``m_axis_tready`` high a beat leaves every cycle.
+
+``s_axis_tready`` stays low from the flatten header until the last clear write
+has landed, or with CONTROL.keep_page set until the last read has issued. The
+next segment's first read then never meets the flatten on a read port or on a
+word.
+
+Clocks, resets and modes
+------------------------
+
+================ ====== ========= ======================= =========================================
+Clock            Mode   Period    Uncertainty setup/hold  Clocks
+================ ====== ========= ======================= =========================================
+``clk``          func   0.909 ns  27 ps / 8 ps            the core registers and the SRAMs
+``clk``          shift  10 ns     300 ps / 8 ps           as in func
+``ring_clk``     both   10 ns     300 ps / 8 ps           ``grebe_ring``
+================ ====== ========= ======================= =========================================
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. The SRAM clock
+pins are taken from an earlier point of the ``clk`` tree than the flops that
+drive them, at least 45 ps earlier at FF (about 75 ps at SS). The macro needs
+50 ps of hold on its inputs at every corner, and this offset supplies most of
+it, so few hold buffers are needed. The address and write paths start at a
+register next to the pins and can afford the setup they lose. The read path
+gains the same time.
+
+================ ============== ===============================================
+Mode             ``scan_en``    Clocks
+================ ============== ===============================================
+func             0              asynchronous to each other
+shift            1              from one tester source, in phase, timed together
+================ ============== ===============================================
+
+Each reset input is synchronised in its own domain by ``grebe_sync`` and then
+used synchronously, so every flop can be a scan flop. Every clock gate's enable
+includes its domain's reset, so a reset reaches gated registers too. Datapath
+registers (pixel data, read data, products) have no reset, because a valid bit
+qualifies each of them. The reset values are:
+
+============================================== ======== ==========================================
+Registers                                      Reset    Value
+============================================== ======== ==========================================
+pipeline valid bits, in-flight table           core     empty
+span decoder                                   core     dropping beats up to a header marker
+stack depth and level flags                    core     depth 1, no flags
+level operation and flatten sequencers         core     idle
+east skid buffer                               core     empty, ``m_axis_tvalid`` low
+CONTROL and the counters                       core     0
+page clear counter                             core     word 0, clear pending
+core side of the ring handshake                core     idle, acknowledge low
+ring node delay line and frame counter         ring     empty, ``ring_out_valid`` low
+ring side of the handshake                     ring     idle, request low
+ring side's copy of the core reset             ring     core in reset
+============================================== ======== ==========================================
+
+The ring side's copy of the core reset starts as asserted, so that no access
+reaches the core before the ring side has seen its state. The handshake is a
+four-phase request and acknowledge through ``grebe_sync`` in each direction,
+with the data held stable while the request is high. The core side takes the
+data within four core cycles of the request's rise, well inside one ring
+cycle, so it takes the requested data even when a ring reset follows. When one
+side resets in the middle of a transfer, the other side sees the request or
+acknowledge fall and returns to idle. A write is then performed once or not at
+all.
+
+After a core reset ends, the stack controller writes transparent words to level
+0 of both lanes, one address a cycle for 128 cycles, with STATUS bit 4 set.
+``s_axis_tready`` rises only after that. This page clear also undoes the
+random writes of a scan shift and the unknown contents after power-up. Levels 1
+to 3 are not cleared, because every push writes its level in full.
+
+A core reset can cut a span in the middle, and the interpreter may go on
+sending its pixel beats. The span decoder therefore leaves reset dropping
+beats. Every accepted beat with bit 63 at 0 is dropped without counting an
+error, and the first beat with bit 63 at 1 is decoded as a header. Bit 63 is 1
+in every header and 0 in the even pixel of every pixel beat, so the decoder
+finds the next command boundary whatever the reset cut.
+
+Test and power
+--------------
+
+The flow swaps every flop for a scan flop after the floorplan and stitches 20
+chains by location after global placement. The longest chain is at most 5%
+longer than the shortest. ASAP7's scan flops have only QN, so each stage of a
+chain inverts. The ring-domain flops form the tail of one chain, behind a
+lockup latch, and the hop is timed in shift mode, where both clocks come from
+one source. The clock gates take ``scan_en`` as their test enable.
+
+Clock gates stand at register-group grain, so that at least 90% of flops sit
+behind one:
+
+================================================ =======================================
+Group                                            Enable
+================================================ =======================================
+each pipeline stage of each lane                 the stage's valid bit
+each channel group of the blend delay lines      valid, and the mode uses the channels
+nonseparable unit stages                         valid in a nonseparable mode
+stack controller registers                       a level operation, flatten or page clear
+flatten read data and skid buffer                a read or a beat taken
+CONTROL                                          its write strobe
+each counter                                     its increment or clear
+ring node                                        a valid byte in the node
+================================================ =======================================
+
+Multiplier operands are isolated in idle lanes and in unselected mode paths by
+holding their operand registers, with the clock gate off or with the D input
+zeroed one stage earlier. No isolation gate sits between an operand register
+and its multiplier, so the product stage keeps its full cycle.
+
+The workload run has three activity windows, and each figure comes from its own
+window:
+
+============ ============================================== ==========================
+Window       Activity                                       Limit, standard cells
+============ ============================================== ==========================
+full load    the sustained mixed workload                   reference
+partial load Normal mode only, no groups, one beat in four  at most 45% of full load
+idle         clock running, no commands                     at most 15% of full load
+============ ============================================== ==========================
+
+Sign-off's power check uses the full-load window. The project's own power
+script measures all three windows.
+
+Size and floorplan
+------------------
+
+The core is sized from the area of the scan netlist at 54% utilisation (cells,
+taps and macros over the core) and an aspect ratio of 1.6 to 1, long side east
+to west:
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.54},
+   \qquad W = \sqrt{1.6\,A_\mathrm{core}}, \qquad H = W / 1.6
+
+Each macro is 8.36 x 33.6 um, so A_macros = 8 x 280.9 = 2,247 um². The first
+synthesis has not run yet, so A_cells is estimated at about 7,500 um² for
+about 50,000 cells with scan flops. This gives A_core = 18,050 um² and a core of
+about 170 x 106 um. You must recompute W and H from the scan netlist's area
+once synthesis gives it, and replace this estimate.
+
+The data enters on the west edge and leaves on the east edge, so the lanes run
+west to east, lane 0 in the north half and lane 1 in the south half. The front
+end, the in-flight table and the read issue sit in the west third. The
+nonseparable unit sits in the middle band between the lanes, because it takes
+operands from both. The composite, the write issue and the flatten sit in the
+east third.
+
+The SRAMs stand with the long side north to south in the middle third of the
+width, between the read issue and the write issue. Lane 0's four macros form a
+row against the north edge and lane 1's four a row against the south edge,
+which leaves about 39 um between the rows for the datapath. Each macro has all
+its pins on one long edge (M4). In each row the macros stand as two
+back-to-back pairs with a channel of 12 um between the pairs:
+
+============ ===== =========== ======================================
+West to east Level Orientation Pins face
+============ ===== =========== ======================================
+first        3     R0          west, to the read issue
+second       2     MY          east, into the channel
+channel      --    --          12 um wide
+third        1     R0          west, into the channel
+fourth       0     MY          east, to the composite and flatten
+============ ===== =========== ======================================
+
+Level 0 is nearest the east edge because the flatten reads it within its
+4-cycle latency. The channel takes the data, address, enable and clock pins of
+two macros (292 pins) and has room for hold buffers. The write mask pins are
+tied high. Every macro has a halo of 2 um, and soft blockages cover the channel
+mouths so that only buffers are placed there. The row is about 45 um wide,
+centred in the width.
+
+Pins are placed by edge and by lane:
+
+======= ===================================== =======================================
+Edge    Pins                                  Placement
+======= ===================================== =======================================
+west    ``s_axis_*``                          ``s_axis_tdata[63:0]`` (lane 0) in the
+                                              north half, ``[127:64]`` in the south
+                                              half, control pins in the middle
+east    ``m_axis_*``                          ``m_axis_tdata[31:0]`` (lane 0) in the
+                                              north half, ``[63:32]`` in the south
+                                              half, control pins in the middle
+north   ``clk``, ``rst_n``, ``ring_*``        west of the macro row
+south   ``scan_*``                            west of the macro row
+======= ===================================== =======================================
+
+The west edge carries 131 pins over 106 um, so pin pitch sets no limit.
+Signals use M1 to M7, and the power grid uses M8 and M9, joined to the M1 and
+M2 rails by via stacks. These are starting values. The first trial placement settles the
+orientation, the channel width and the pin order by congestion and by the
+slack of the SRAM paths.
+
+Lane count
+----------
+
+LANES is fixed at 2. With one lane, the two pixels of a beat would pass the
+lane one cycle apart, so the odd pixel would be written at E21, past the
+20-cycle bound. Every pop would also take 256 cycles, against the 128 that the
+requirements ask for and the specification's limit on ``level_op_cycles``. The
+requirements permit one lane but do not demand it. The size of about 50,000
+cells is approximate, and the sign-off ceiling is 100,000 cells. A first
+synthesis above 50,000 cells is therefore no reason to drop a lane while it
+stays under that ceiling. The cell count is recorded in ``runs/cell_count``.
