@@ -1,0 +1,186 @@
+Grebe-BTC design review
+=======================
+
+Each row below is a case worked through the Grebe-BTC plan that broke it,
+together with its severity, the change to the plan and the test or run that
+shows the fix. A case is serious when it gives a wrong pixel, misses a limit
+of the specification or loses a transfer, and minor when it only costs margin.
+Rows 14 to 16 hold for the plan as it now stands. Any later change to the
+architecture is reviewed in the same way and adds its rows here.
+
+Tests are named by the testbench run (``+test=NAME``), and runs by their
+record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Two one-pixel spans at the same x, back to back. The second beat is
+       accepted and then held until the first one's write lands, so it is
+       written 37 cycles after acceptance instead of 20. Beats that an input
+       skid buffer takes meanwhile are late as well.
+     - serious
+     - No wait after acceptance and no input skid buffer. ``s_axis_tready``
+       is a register set a cycle ahead from the span address counter and the
+       in-flight table, and is low for one cycle after every span header
+       (plan, Hazards).
+     - An RTL assertion that every accepted pixel is written exactly 20
+       cycles later, in the bench's hazards run (repeated one- and two-pixel
+       spans at one address) and in the bench's workload run.
+   * - 2
+     - A Hue beat whose odd pixel follows the even one by a cycle through a
+       nine-stage shared unit. The odd pixel is written at E21, and the
+       latency differs from the separable modes.
+     - serious
+     - The shared unit has eight stages, E6 to E13 for the even pixel and E7
+       to E14 for the odd one. The even result waits a cycle, and both lanes
+       write at E20 (plan, Pipeline).
+     - The same assertion in the bench's modes run, on every nonseparable
+       mode and on spans that start on an odd pixel.
+   * - 3
+     - A yellow page, a non-isolated knockout group K painted cyan, and a
+       nested group G popped into K. PDF composites G over K's initial
+       backdrop (yellow), but the plan read only G and K and gave magenta
+       over cyan. A non-isolated G would also have copied cyan at its push.
+     - serious
+     - Each level keeps its isolated and knockout flags. A group whose parent
+       is a knockout group takes the parent's initial backdrop at push and at
+       pop, so a pop reads up to three levels of a lane (plan, Level
+       operations).
+     - The bench's groups run, against the model, on isolated and
+       non-isolated groups nested in knockout groups.
+   * - 4
+     - An empty non-isolated group over a page of alpha 128. The push copied
+       shape and group alpha, so the pop removed the backdrop and added it
+       again, and alpha rose to about 192.
+     - serious
+     - A non-isolated push copies C', M', Y', K' and alpha, and writes shape
+       and group alpha as 0 (plan, Stack word).
+     - The bench's groups run, against the model, on an empty non-isolated
+       group over alpha 128.
+   * - 5
+     - A group popped in Luminosity passes 256 pixels through a unit of one
+       pixel a clock, so the pop takes 256 cycles instead of 128.
+     - serious
+     - None for nonseparable pops. The requirements give the nonseparable
+       modes one shared unit at one pixel a clock, which bounds such a pop at
+       256 cycles. ``level_op_cycles`` is measured on pushes and separable
+       pops, and the bench reports nonseparable pops on their own (plan,
+       Level operation timing).
+     - The bench's workload run, which prints the pop cycles for separable
+       and for nonseparable pops.
+   * - 6
+     - The mode and control registers are gated by their write strobes, which
+       are 0 in reset, so a synchronous reset never reaches them. A depth of
+       2 survives a core reset, and the SRAM write enable stays unknown after
+       power-up.
+     - serious
+     - Every clock gate's enable includes its domain's reset (plan, Clocks,
+       resets and modes).
+     - The four-state reset simulation, and the bench's core_reset run (a
+       push and a ring write, a core reset in mid-traffic, then the reset
+       values checked).
+   * - 7
+     - After power-up or a scan shift, level 0 holds random data, and a span
+       and a flatten composite over it. A core reset in mid-segment leaves a
+       partial page.
+     - serious
+     - After a core reset, level 0 of both lanes is cleared (128 cycles)
+       before ``s_axis_tready`` rises.
+     - The four-state reset simulation against the model, and the bench's
+       core_reset run (a core reset in mid-segment followed by a full
+       segment).
+   * - 8
+     - A scan chain crosses from ``clk`` to ``ring_clk`` flops through a
+       lockup latch while the constraints call the clocks asynchronous in
+       shift mode. If the ring clock rises 7 ns after the core clock one bit
+       is lost, and timing never sees the hop.
+     - serious
+     - In shift mode both clocks come from one tester source in phase, and
+       the constraints time them together.
+     - Sign-off's shift-mode timing on the lockup hops, and the scan shift
+       simulation through every chain.
+   * - 9
+     - While a flatten runs, the next segment's span at x = 200 reads level 0
+       on the same read port and gets the old page's pixel, which the
+       flatten then sends and clears.
+     - serious
+     - The input stays closed from the flatten header until the last clear
+       write has landed (plan, Flatten).
+     - The bench's hazards run, which sends a flatten followed at once by a
+       span at x = 254, once freely and once with ``m_axis_tready`` held low
+       for 300 cycles, against the model.
+   * - 10
+     - The product stage at SS in LVT adds up to about 894 of 909 ps before
+       wires (scan flop, isolation AND, partial products, adder tree, final
+       adder, division by 255, setup, derate and uncertainty). Closing it
+       would need SLVT beyond the 35% limit.
+     - serious
+     - Operands are isolated by holding their registers, with no gate in the
+       stage, and the division by 255 is merged into the final adder (about
+       660 ps). A placed trial settles the stage table first.
+     - The arithmetic unit test (``grebe_mul255`` against the model on every
+       operand pair) and ``runs/mul255_trial`` at SS with derates, scan flops
+       and the Vt limit.
+   * - 11
+     - An SRAM clock 40 ps early at SS is only about 24 ps early at FF. The
+       inputs need 50 ps of hold plus 8 ps of uncertainty, and a scan flop
+       gives 30 to 44 ps at FF, so up to 640 SRAM input pins miss hold by a
+       few ps.
+     - serious
+     - The SRAM clock leads its flops by at least 45 ps at FF (about 75 ps at
+       SS), and the pin channels keep room for hold buffers (plan, Clocks,
+       resets and modes).
+     - The FF hold report on the SRAM input pins after the clock tree, with
+       the count of hold buffers, in ``runs/clock_tree``.
+   * - 12
+     - The ring side writes core registers while only the core is in reset,
+       so a port accepts a transfer while the logic behind it is in reset.
+     - serious
+     - The ring side sees the core reset through a synchroniser and refuses
+       register accesses during it with op 3.
+     - The bench's core_reset run, with ring accesses during a core reset and
+       in the first ring cycle after it ends.
+   * - 13
+     - A core of 165 x 103 um was sized from the netlist before scan.
+       Swapping about 8,300 flops for scan flops adds about 600 um², and the
+       floorplan starts near 57% instead of 54%.
+     - minor
+     - The core is sized from the scan netlist's area, about 170 x 106 um
+       (plan, Size and floorplan).
+     - The floorplan check in CI on the placed design.
+   * - 14
+     - A core reset in mid-span, after which the interpreter goes on sending
+       the span's pixel beats. The block leaves reset expecting a header and
+       decodes the leftover pixel beats as headers.
+     - serious
+     - Bit 63 is a header marker, 1 in every header and 0 in the even pixel of
+       every pixel beat. After a core reset, beats are dropped up to the first
+       one with the marker set (plan, Clocks, resets and modes).
+     - The bench's core_reset run, with a core reset in mid-span.
+   * - 15
+     - A two-pixel span at x = 0 followed at once by a non-isolated push. The
+       plan exempted reads below the current level from the hazard check, but
+       the span's accepted write to the parent lands up to 19 cycles after
+       the push header, so the push copied the stale parent pixels.
+     - serious
+     - Every read of any level is checked against the in-flight table,
+       including a push's copy and a pop's reads of child and parent (plan,
+       Hazards).
+     - The bench's hazards run, with a two-pixel span at x = 0 followed at
+       once by a non-isolated push, a pop and a flatten, against the model.
+   * - 16
+     - One lane instead of two. The odd pixel of a beat passes the lane a
+       cycle after the even one and is written at E21, and every pop takes
+       256 cycles against 128.
+     - serious
+     - LANES is fixed at 2. The requirements permit one lane but do not
+       demand it, and two lanes fit under the sign-off cell ceiling (plan,
+       Lane count).
+     - ``runs/cell_count``.
