@@ -279,8 +279,10 @@ the registers loaded at that edge.
      - write
      - the SRAM write edge
 
-A stage holds at most one product, one table lookup or one stack read. The
-product stage is the tightest. With its operands isolated by holding their
+Within a lane, work may move between E4 and E18 as timing requires, provided
+that the lane hands its word over at E18 and meets the nonseparable unit at E6
+and E7. A stage holds at most one product, one table lookup or one stack read.
+The product stage is the tightest. With its operands isolated by holding their
 registers and the division by 255 merged into its final adder, it is estimated
 at about 660 ps at SS in LVT before wires. The placed trial of
 ``grebe_mul255`` (``runs/mul255_trial``) settles this figure before the rest of
