@@ -13,8 +13,8 @@ Ports
 -----
 
 Every output is driven by a register, and every input goes to a register with
-no logic in front of it, apart from the clock gates and the synchronisers named
-below.
+no logic in front of it. The reset inputs go to two-flop synchronisers (see
+"Resets").
 
 ================== ===== ====== ======= ==================================================
 Port               Width Dir    Clock   Function
@@ -183,7 +183,8 @@ Back-pressure on the west edge
   flight, until that write has landed (a word is written 20 cycles after its
   beat is accepted);
 * from a push or pop header until its last address pair issues;
-* from a flatten header until its last clear write has landed;
+* from a flatten header until its last clear write has landed, or with
+  CONTROL.keep_page set, until its last read has issued;
 * while CONTROL.pause is set.
 
 A beat that is accepted is never held afterwards: each of its pixels is written
@@ -256,9 +257,10 @@ When a clear and an increment fall in the same core cycle, the clear wins.
 Resets
 ------
 
-Each reset input is synchronised in its own domain by two flip-flops, on both
-edges, so a domain enters reset two of its clock cycles after its reset input
-falls and leaves it two cycles after the input rises.
+Each reset input is synchronised in its own domain by two flip-flops, for both
+assertion and release, so a domain enters reset two of its clock cycles after
+its reset input falls and leaves it two cycles after the input rises. Hold each
+reset low for at least four cycles of its own clock.
 
 Core reset alone (``rst_n``)
   Clears the pipeline, the stack depth and level flags, the registers and the

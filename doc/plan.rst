@@ -133,10 +133,9 @@ Channels are signed where noted::
     Sat(C)       = max(C) - min(C)
 
     SetSat(C, s): if max(C) = min(C): all channels 0
-                  else k = min(255, (s * R[max - min] + 128) >> 8)
-                       a channel equal to max(C) becomes s,
+                  else a channel equal to max(C) becomes s,
                        else one equal to min(C) becomes 0,
-                       else it becomes mul(C_i - min, k)
+                       else it becomes mul(div(C_i - min, max - min), s)
 
     SetLum(C, l): d = l - Lum(C);  C_i = C_i + d  (signed);  L = l
                   n = min(C), x = max(C)
