@@ -99,8 +99,9 @@ module grebe_lane #(
   logic [1:0] op_q [1:16];
   logic [3:0] mode_q [1:16];
 
+  // A push carries no mode, so store Normal to keep the unit's port known
   assign op_q[1] = dec_op;
-  assign mode_q[1] = dec_mode;
+  assign mode_q[1] = dec_op == PUSH ? NORMAL : dec_mode;
 
   for (genvar k = 2; k <= 16; k++) begin : g_control
     logic [1:0] op;

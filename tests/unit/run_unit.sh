@@ -92,15 +92,47 @@ run_lane() {
   expect_failure tb_lane "$build/tb_lane/tb_lane" "$build/lane_vectors_bad.txt" "$seed"
 }
 
+# Four-state run: no unknown output after reset, unknown inputs left unread
+run_xcheck() {
+  if [ -z "${FOUR_STATE_SIM:-}" ]; then
+    echo "run_unit: FOUR_STATE_SIM is not set; the four-state run cannot start"
+    exit 1
+  fi
+  local list=$build/xcheck.f
+  printf '%s\n' "$root/tests/unit/grebe_clock_gate_model.sv" \
+    "$root/rtl/grebe_mul255.sv" "$root/rtl/grebe_recip_table.sv" \
+    "$root/rtl/grebe_sqrt_table.sv" "$root/rtl/grebe_nonsep.sv" \
+    "$root/rtl/grebe_lane.sv" "$root/tests/unit/lane_pair_top.sv" \
+    "$root/tests/unit/tb_lane_xcheck.sv" >"$list"
+  if [ ! -s "$build/lane_vectors.txt" ]; then
+    python3 "$root/model/grebe_arith.py" vectors 2000 "$seed" "$build/lane_vectors.txt" | tail -1
+  fi
+
+  echo "run_unit: four-state run of the lane pair"
+  $FOUR_STATE_SIM -f "$list" --top tb_lane_xcheck +vectors="$build/lane_vectors.txt" \
+    >"$build/xcheck.log" 2>&1 || {
+    grep -v warning "$build/xcheck.log" | tail -15
+    echo "run_unit: four-state run failed"
+    exit 1
+  }
+  grep "tb_lane_xcheck:" "$build/xcheck.log"
+
+  corrupt "$build/lane_vectors.txt" 5 9 >"$build/lane_vectors_bad.txt"
+  expect_failure tb_lane_xcheck $FOUR_STATE_SIM -f "$list" --top tb_lane_xcheck \
+    +vectors="$build/lane_vectors_bad.txt"
+}
+
 case ${1:-all} in
   arith) run_arith ;;
   lane) run_lane ;;
+  xcheck) run_xcheck ;;
   all)
     run_arith
     run_lane
+    run_xcheck
     ;;
   *)
-    echo "usage: run_unit.sh [arith|lane|all]"
+    echo "usage: run_unit.sh [arith|lane|xcheck|all]"
     exit 2
     ;;
 esac
