@@ -534,7 +534,7 @@ module grebe_lane #(
   // Separable blend clocks
   logic clk_product_e6;
   logic clk_product_e7;
-  logic [10:6] clk_soft;
+  logic [8:7] clk_soft;
 
   grebe_clock_gate u_gate_product_e6 (
     .clk(clk),
@@ -550,13 +550,31 @@ module grebe_lane #(
     .gated_clk(clk_product_e7)
   );
 
-  for (genvar k = 6; k <= 10; k++) begin : g_soft_gate
+  for (genvar k = 7; k <= 8; k++) begin : g_soft_gate
     grebe_clock_gate u_gate (
       .clk(clk),
       .enable(valid[k-1] & op_q[k-1] != PUSH & mode_q[k-1] == SOFT_LIGHT | rst),
       .test_enable(scan_en),
       .gated_clk(clk_soft[k])
     );
+  end
+
+  // SoftLight D(b) below 64, which depends on b alone
+  function automatic logic [7:0] soft_cubic_entry(input int b);
+    int u;
+    int v;
+    int d;
+    u = (b * b + 127) / 255;
+    v = (u * b + 127) / 255;
+    d = 16 * v - 12 * u + 4 * b;
+    return d < 0 ? 8'd0 : d > 255 ? 8'd255 : 8'(d);
+  endfunction
+
+  logic [7:0] soft_cubic [64];
+
+  for (genvar j = 0; j < 64; j++) begin : g_soft_cubic
+    localparam logic [7:0] ENTRY = soft_cubic_entry(j);
+    assign soft_cubic[j] = ENTRY;
   end
 
   // Separable blend, one channel each, on complemented values
@@ -572,6 +590,8 @@ module grebe_lane #(
     // E6: operands of the shared product, lookups, modes without a product
     logic [15:0] dodge_recip;
     logic [7:0]  soft_root;
+    logic [7:0]  soft_d;
+    logic [7:0]  soft_excess;
     logic [7:0]  simple;
 
     grebe_recip_table u_dodge_recip (
@@ -584,6 +604,9 @@ module grebe_lane #(
       .value(soft_root)
     );
 
+    assign soft_d = b[7:6] != 2'd0 ? soft_root : soft_cubic[b[5:0]];
+    assign soft_excess = soft_d > b ? soft_d - b : 8'd0;
+
     always_comb begin
       case (mode_q[5])
         DARKEN: simple = b < s ? b : s;
@@ -594,6 +617,7 @@ module grebe_lane #(
       endcase
     end
 
+    // SoftLight takes mul(255 - 2s, b) below half and mul(2s - 255, D - b) above
     logic [7:0]  product_x_e6;
     logic [15:0] product_y_e6;
     logic        product_div_e6;
@@ -609,8 +633,8 @@ module grebe_lane #(
           product_y_e6 <= {s[6:0], s[7], s[6:0], s[7]};
         end
         SOFT_LIGHT: begin
-          product_x_e6 <= s[7] ? b : {~s[6:0], 1'b1};
-          product_y_e6 <= {b, b};
+          product_x_e6 <= s[7] ? {s[6:0], 1'b1} : {~s[6:0], 1'b1};
+          product_y_e6 <= s[7] ? {soft_excess, soft_excess} : {b, b};
         end
         COLOR_DODGE: begin
           product_x_e6 <= b;
@@ -631,16 +655,11 @@ module grebe_lane #(
     logic [7:0] b_e6;
     logic [7:0] s_e6;
     logic [7:0] simple_e6;
-    logic [7:0] root_e6;
 
     always_ff @(posedge clk_blend[6]) begin
       b_e6 <= b;
       s_e6 <= s;
       simple_e6 <= simple;
-    end
-
-    always_ff @(posedge clk_soft[6]) begin
-      root_e6 <= soft_root;
     end
 
     // E7: shared product, mul for most modes, div for dodge and burn
@@ -663,8 +682,6 @@ module grebe_lane #(
     logic [7:0] b_e7;
     logic [7:0] s_e7;
     logic [7:0] simple_e7;
-    logic [7:0] root_e7;
-    logic [7:0] soft_y_e7;
 
     always_ff @(posedge clk_blend[7]) begin
       b_e7 <= b_e6;
@@ -672,16 +689,13 @@ module grebe_lane #(
       simple_e7 <= simple_e6;
     end
 
-    always_ff @(posedge clk_soft[7]) begin
-      root_e7 <= root_e6;
-      soft_y_e7 <= s_e6[7] ? b_e6 : ~b_e6;
-    end
-
-    // E8: finish every mode but SoftLight
+    // E8: finish every mode, SoftLight below half excepted
     logic [7:0] finished;
     logic [8:0] sum_bs;
+    logic [8:0] sum_bp;
 
     assign sum_bs = {1'b0, b_e7} + {1'b0, s_e7};
+    assign sum_bp = {1'b0, b_e7} + {1'b0, product_e7};
 
     always_comb begin
       case (mode_q[7])
@@ -689,6 +703,7 @@ module grebe_lane #(
         SCREEN: finished = sum_bs[7:0] - product_e7;
         OVERLAY: finished = b_e7[7] ? s_e7 + {b_e7[6:0], 1'b1} - product_e7 : product_e7;
         HARD_LIGHT: finished = s_e7[7] ? b_e7 + {s_e7[6:0], 1'b1} - product_e7 : product_e7;
+        SOFT_LIGHT: finished = sum_bp[8] ? 8'd255 : sum_bp[7:0];
         EXCLUSION: finished = sum_bs > {product_e7, 1'b0} ? 8'(sum_bs - {product_e7, 1'b0}) : 8'd0;
         COLOR_DODGE: begin
           if (b_e7 == 8'd0) begin
@@ -718,8 +733,13 @@ module grebe_lane #(
       result_e8 <= ~finished;
     end
 
-    // E8: SoftLight second product
+    // E8: SoftLight below half, mul(mul(255 - 2s, b), 255 - b)
     logic [7:0] soft_second;
+    logic [7:0] soft_y_e7;
+
+    always_ff @(posedge clk_soft[7]) begin
+      soft_y_e7 <= ~b_e6;
+    end
 
     grebe_mul255 u_soft_second (
       .a(product_e7),
@@ -727,42 +747,21 @@ module grebe_lane #(
       .y(soft_second)
     );
 
-    logic [7:0] soft_first_e8;
     logic [7:0] soft_second_e8;
     logic [7:0] soft_b_e8;
-    logic [7:0] soft_s_e8;
-    logic [7:0] root_e8;
+    logic       soft_low_e8;
 
     always_ff @(posedge clk_soft[8]) begin
-      soft_first_e8 <= product_e7;
       soft_second_e8 <= soft_second;
       soft_b_e8 <= b_e7;
-      soft_s_e8 <= s_e7;
-      root_e8 <= root_e7;
+      soft_low_e8 <= !s_e7[7];
     end
 
-    // E9: SoftLight below half, or D(b) and its excess over b
-    logic signed [13:0] cubic;
-    logic [7:0]         soft_d;
-
-    assign cubic = 14'(16 * soft_second_e8) - 14'(12 * soft_first_e8) + 14'(4 * soft_b_e8);
-
-    always_comb begin
-      if (soft_b_e8 >= 8'd64) begin
-        soft_d = root_e8;
-      end else if (cubic < 0) begin
-        soft_d = 8'd0;
-      end else if (cubic > 14'sd255) begin
-        soft_d = 8'd255;
-      end else begin
-        soft_d = cubic[7:0];
-      end
-    end
-
+    // E9: SoftLight below half
     logic [7:0] result_e9;
 
     always_ff @(posedge clk_blend[9]) begin
-      if (mode_q[8] != SOFT_LIGHT || soft_s_e8[7]) begin
+      if (mode_q[8] != SOFT_LIGHT || !soft_low_e8) begin
         result_e9 <= result_e8;
       end else if (soft_b_e8 > soft_second_e8) begin
         result_e9 <= ~(soft_b_e8 - soft_second_e8);
@@ -771,62 +770,20 @@ module grebe_lane #(
       end
     end
 
-    logic [7:0] soft_excess_e9;
-    logic [7:0] soft_scale_e9;
-    logic [7:0] soft_b_e9;
-    logic       soft_high_e9;
-
-    always_ff @(posedge clk_soft[9]) begin
-      soft_excess_e9 <= soft_d > soft_b_e8 ? soft_d - soft_b_e8 : 8'd0;
-      soft_scale_e9 <= {soft_s_e8[6:0], 1'b1};
-      soft_b_e9 <= soft_b_e8;
-      soft_high_e9 <= soft_s_e8[7];
-    end
-
-    // E10: SoftLight third product
-    logic [7:0] soft_lift;
-
-    grebe_mul255 u_soft_third (
-      .a(soft_scale_e9),
-      .b(soft_excess_e9),
-      .y(soft_lift)
-    );
-
+    // E10 to E13: wait for the nonseparable unit
     logic [7:0] result_e10;
-    logic [7:0] soft_lift_e10;
-    logic [7:0] soft_b_e10;
-    logic       soft_high_e10;
+    logic [7:0] result_e11;
+    logic [7:0] result_e12;
+    logic [7:0] result_e13;
 
     always_ff @(posedge clk_blend[10]) begin
       result_e10 <= result_e9;
     end
 
-    always_ff @(posedge clk_soft[10]) begin
-      soft_lift_e10 <= soft_lift;
-      soft_b_e10 <= soft_b_e9;
-      soft_high_e10 <= soft_high_e9;
-    end
-
-    // E11: SoftLight above half
-    logic [8:0] soft_top;
-
-    assign soft_top = {1'b0, soft_b_e10} + {1'b0, soft_lift_e10};
-
-    logic [7:0] result_e11;
-    logic [7:0] result_e12;
-    logic [7:0] result_e13;
-
     always_ff @(posedge clk_blend[11]) begin
-      if (mode_q[10] != SOFT_LIGHT || !soft_high_e10) begin
-        result_e11 <= result_e10;
-      end else if (soft_top[8]) begin
-        result_e11 <= 8'd0;
-      end else begin
-        result_e11 <= ~soft_top[7:0];
-      end
+      result_e11 <= result_e10;
     end
 
-    // E12 to E13: wait for the nonseparable unit
     always_ff @(posedge clk_blend[12]) begin
       result_e12 <= result_e11;
     end
