@@ -734,15 +734,19 @@ module grebe_lane #(
     end
 
     // E8: SoftLight below half, mul(mul(255 - 2s, b), 255 - b)
+    // Keep a SoftLight copy of the first product so this multiplier stays
+    // still while other modes use the shared product.
     logic [7:0] soft_second;
+    logic [7:0] soft_x_e7;
     logic [7:0] soft_y_e7;
 
     always_ff @(posedge clk_soft[7]) begin
+      soft_x_e7 <= product_total[23:16];
       soft_y_e7 <= ~b_e6;
     end
 
     grebe_mul255 u_soft_second (
-      .a(product_e7),
+      .a(soft_x_e7),
       .b(soft_y_e7),
       .y(soft_second)
     );
