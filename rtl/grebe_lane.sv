@@ -67,7 +67,7 @@ module grebe_lane #(
     endcase
   endfunction
 
-  // Stage valid bits
+  // Shift the stage valid bits
   logic [18:2] valid;
 
   always_ff @(posedge clk) begin
@@ -80,7 +80,7 @@ module grebe_lane #(
 
   assign wr_valid = valid[18];
 
-  // Stage clocks, gated by the valid bit of the stage before
+  // Gate each stage on its input valid
   logic [18:2] stage_enable;
   logic [18:2] clk_stage;
 
@@ -95,11 +95,11 @@ module grebe_lane #(
     );
   end
 
-  // Operation and mode of each stage
+  // Carry operation and mode along
   logic [1:0] op_q [1:16];
   logic [3:0] mode_q [1:16];
 
-  // A push carries no mode, so store Normal to keep the unit's port known
+  // Store Normal for a push, which carries no mode, so that the unit's port stays known.
   assign op_q[1] = dec_op;
   assign mode_q[1] = dec_op == PUSH ? NORMAL : dec_mode;
 
@@ -116,7 +116,7 @@ module grebe_lane #(
     assign mode_q[k] = mode;
   end
 
-  // Blend clocks, held during pushes so the blend operands stay still
+  // Gate blend stages off in pushes
   logic [16:3] clk_blend;
 
   for (genvar k = 3; k <= 16; k++) begin : g_blend_gate
@@ -128,7 +128,7 @@ module grebe_lane #(
     );
   end
 
-  // E2: pixel opacity times constant opacity
+  // Scale pixel opacity at E2
   logic [7:0] pixel_opacity;
 
   grebe_mul255 u_opacity_mul (
@@ -163,7 +163,7 @@ module grebe_lane #(
     shape_e2 <= dec_pixel[39:32];
   end
 
-  // E3: register the read data as previous, backdrop and source
+  // Register read data at E3
   logic [55:0] prev_e3;
   logic [31:0] back_color_e3;
   logic [7:0]  back_alpha_e3;
@@ -192,7 +192,7 @@ module grebe_lane #(
       prev_e3 <= {8'd0, rd_back[47:40], 8'd0, rd_back[31:0]};
     end
 
-    // A push takes a zero backdrop so every later product sees known operands
+    // Load a zero backdrop for a push, so that every later product sees known operands.
     if (op_q[2] == PUSH) begin
       back_color_e3 <= '0;
       back_alpha_e3 <= '0;
@@ -220,7 +220,7 @@ module grebe_lane #(
     source_e3 <= op_q[2] == POP ? rd_child[31:0] : color_e2;
   end
 
-  // E4: source alpha, keep products, reciprocals of both alphas
+  // Form E4 products and reciprocals
   logic [7:0]  source_alpha;
   logic [7:0]  keep_color [4];
   logic [7:0]  keep_alpha;
@@ -297,7 +297,8 @@ module grebe_lane #(
     back_group_e4 <= back_group_e3;
   end
 
-  // Span colours pass the un-premultiply product unchanged (times 256, no base)
+  // Pass span colours through the un-premultiply product with a reciprocal of 256
+  // and no base, so that one multiplier serves spans and pops.
   logic [15:0]       back_recip_e4;
   logic [15:0]       source_recip_e4;
   logic signed [8:0] source_diff_e4 [4];
@@ -314,10 +315,10 @@ module grebe_lane #(
     end
   end
 
-  // E5: un-premultiply backdrop and source, shape, knockout weight
+  // Un-premultiply at E5
   logic [31:0] backdrop_e5;
   logic [31:0] source_e5;
-  logic [7:0]  inv_back_alpha_e5;
+  logic [7:0]  back_alpha_complement_e5;
 
   always_ff @(posedge clk_blend[5]) begin
     for (int i = 0; i < 4; i++) begin
@@ -341,7 +342,7 @@ module grebe_lane #(
         source_e5[8*i +: 8] <= source_total[15:8];
       end
     end
-    inv_back_alpha_e5 <= ~back_alpha_e4;
+    back_alpha_complement_e5 <= ~back_alpha_e4;
   end
 
   logic [7:0]  shape_e5;
@@ -366,7 +367,7 @@ module grebe_lane #(
     back_group_e5 <= back_group_e4;
   end
 
-  // E5: offer nonseparable pixels to the shared unit
+  // Offer nonseparable pixels
   logic ns_valid_e5;
 
   always_ff @(posedge clk) begin
@@ -379,7 +380,7 @@ module grebe_lane #(
     assign ns_backdrop = backdrop_e5[23:0];
     assign ns_source = source_e5[23:0];
   end else begin : g_ns_late
-    // Lane 1 enters the unit one cycle after lane 0 of the same beat
+    // Present lane 1 a cycle later
     logic        clk_ns;
     logic        ns_valid_e6;
     logic [1:0]  ns_mode_e6;
@@ -409,7 +410,7 @@ module grebe_lane #(
     assign ns_source = ns_source_e6;
   end
 
-  // E6: knockout products and the source share of the mix
+  // Form E6 knockout products
   logic [7:0] knock_color [4];
   logic [7:0] knock_alpha;
   logic [7:0] knock_group;
@@ -437,7 +438,7 @@ module grebe_lane #(
 
   for (genvar i = 0; i < 4; i++) begin : g_source_mix
     grebe_mul255 u_mul (
-      .a(inv_back_alpha_e5),
+      .a(back_alpha_complement_e5),
       .b(source_e5[8*i +: 8]),
       .y(source_mix[i])
     );
@@ -465,7 +466,7 @@ module grebe_lane #(
     shape_e6 <= shape_e5;
   end
 
-  // Mix terms wait for the blend result: {back alpha, source share}
+  // Delay mix terms to E15
   logic [39:0] mix_e6;
   logic [39:0] mix_line [6:15];
 
@@ -485,8 +486,7 @@ module grebe_lane #(
     assign mix_line[k] = delayed;
   end
 
-  // E7: previous and knockout terms, result alpha and group alpha
-  // Colour line holds {source alpha, four 9-bit sums}, word line {group alpha, alpha, shape}
+  // Sum previous and knockout terms
   logic [43:0] color_e7;
   logic [23:0] word_e7;
   logic [9:0]  alpha_sum;
@@ -531,7 +531,7 @@ module grebe_lane #(
     assign word_line[k] = delayed;
   end
 
-  // Separable blend clocks
+  // Gate separable product stages
   logic clk_product_e6;
   logic clk_product_e7;
   logic [8:7] clk_soft;
@@ -559,7 +559,7 @@ module grebe_lane #(
     );
   end
 
-  // SoftLight D(b) below 64, which depends on b alone
+  // Tabulate SoftLight D(b) below 64
   function automatic logic [7:0] soft_cubic_entry(input int b);
     int u;
     int v;
@@ -577,7 +577,7 @@ module grebe_lane #(
     assign soft_cubic[j] = ENTRY;
   end
 
-  // Separable blend, one channel each, on complemented values
+  // Blend each channel complemented
   logic [7:0] blend_e13 [4];
 
   for (genvar ch = 0; ch < 4; ch++) begin : g_channel
@@ -587,7 +587,7 @@ module grebe_lane #(
     assign b = ~backdrop_e5[8*ch +: 8];
     assign s = ~source_e5[8*ch +: 8];
 
-    // E6: operands of the shared product, lookups, modes without a product
+    // Prepare E6 operands and lookups
     logic [15:0] dodge_recip;
     logic [7:0]  soft_root;
     logic [7:0]  soft_d;
@@ -617,7 +617,7 @@ module grebe_lane #(
       endcase
     end
 
-    // SoftLight takes mul(255 - 2s, b) below half and mul(2s - 255, D - b) above
+    // Select product operands by mode
     logic [7:0]  product_x_e6;
     logic [15:0] product_y_e6;
     logic        product_div_e6;
@@ -662,7 +662,7 @@ module grebe_lane #(
       simple_e6 <= simple;
     end
 
-    // E7: shared product, mul for most modes, div for dodge and burn
+    // Form the shared E7 product
     logic [23:0] product_total;
 
     assign product_total = product_x_e6 * product_y_e6 + (product_div_e6 ? 24'd128 : 24'd32896);
@@ -689,7 +689,7 @@ module grebe_lane #(
       simple_e7 <= simple_e6;
     end
 
-    // E8: finish every mode, SoftLight below half excepted
+    // Finish modes at E8
     logic [7:0] finished;
     logic [8:0] sum_bs;
     logic [8:0] sum_bp;
@@ -733,9 +733,9 @@ module grebe_lane #(
       result_e8 <= ~finished;
     end
 
-    // E8: SoftLight below half, mul(mul(255 - 2s, b), 255 - b)
-    // Keep a SoftLight copy of the first product so this multiplier stays
-    // still while other modes use the shared product.
+    // Form SoftLight's second product
+    // Keep a SoftLight copy of the first product, so that this multiplier
+    // stays still while other modes use the shared product.
     logic [7:0] soft_second;
     logic [7:0] soft_x_e7;
     logic [7:0] soft_y_e7;
@@ -761,7 +761,7 @@ module grebe_lane #(
       soft_low_e8 <= !s_e7[7];
     end
 
-    // E9: SoftLight below half
+    // Finish SoftLight below half
     logic [7:0] result_e9;
 
     always_ff @(posedge clk_blend[9]) begin
@@ -774,7 +774,7 @@ module grebe_lane #(
       end
     end
 
-    // E10 to E13: wait for the nonseparable unit
+    // Wait for the nonseparable unit
     logic [7:0] result_e10;
     logic [7:0] result_e11;
     logic [7:0] result_e12;
@@ -799,7 +799,7 @@ module grebe_lane #(
     assign blend_e13[ch] = result_e13;
   end
 
-  // E14 to E15: take C, M and Y from the nonseparable unit
+  // Merge the nonseparable result
   logic [31:0] blend_e14;
   logic [31:0] blend_e15;
   logic [31:0] separable_e13;
@@ -822,7 +822,7 @@ module grebe_lane #(
     end
   end
 
-  // E16: mix = source share + mul(backdrop alpha, blend)
+  // Mix blend into source at E16
   logic [7:0] back_alpha_e15;
   logic [7:0] mix_e16 [4];
 
@@ -838,7 +838,7 @@ module grebe_lane #(
     end
   end
 
-  // E17: colour = previous and knockout terms + mul(source alpha, mix)
+  // Add the source term at E17
   logic [9:0] color_e17 [4];
 
   always_ff @(posedge clk_stage[17]) begin
@@ -851,7 +851,7 @@ module grebe_lane #(
     end
   end
 
-  // E18: clamp and pack the stack word
+  // Clamp and pack the word
   always_ff @(posedge clk_stage[18]) begin
     if (rst) begin
       wr_data <= '0;

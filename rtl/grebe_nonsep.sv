@@ -36,7 +36,7 @@ module grebe_nonsep (
     return low < color[23:16] ? low : color[23:16];
   endfunction
 
-  // Stage valid bits
+  // Shift the stage valid bits
   logic [8:1] valid;
 
   always_ff @(posedge clk) begin
@@ -48,7 +48,7 @@ module grebe_nonsep (
   end
 
 `ifndef SYNTHESIS
-  // The front end spaces nonseparable beats so the lanes never meet here
+  // Report two lanes in one cycle
   always_ff @(posedge clk) begin
     if (!rst && ns_valid == 2'b11) begin
       $error("grebe_nonsep: both lanes offer a pixel in one cycle");
@@ -56,7 +56,7 @@ module grebe_nonsep (
   end
 `endif
 
-  // Stage 1: complement, pick operands, saturation and luminosity
+  // Pick operands, saturation, luminosity
   logic [1:0]  mode_in;
   logic [23:0] backdrop_rgb;
   logic [23:0] source_rgb;
@@ -103,7 +103,7 @@ module grebe_nonsep (
     end
   end
 
-  // Stage 2: reciprocal of the spread, offset of the middle channel
+  // Look up the spread's reciprocal
   logic        set_sat_s1;
   logic [15:0] spread_recip;
   logic [7:0]  middle_s1;
@@ -165,7 +165,7 @@ module grebe_nonsep (
     target_s2 <= target_s1;
   end
 
-  // Stage 3: middle channel position, div(offset, spread)
+  // Place the middle channel
   logic [23:0] position_product;
 
   assign position_product = offset_s2 * recip_s2 + 24'd128;
@@ -209,7 +209,7 @@ module grebe_nonsep (
     target_s3 <= target_s2;
   end
 
-  // Stage 4: scale the middle channel, assemble SetSat
+  // Assemble SetSat
   logic [7:0]  middle_scaled;
   logic [23:0] saturated;
 
@@ -247,7 +247,7 @@ module grebe_nonsep (
     lum_s4 <= lum_s3;
   end
 
-  // Stage 5: luminosity and extremes of the SetLum input
+  // Measure the SetLum input
   logic        clk_s5;
   logic [23:0] color_s5;
   logic [7:0]  lum_s5;
@@ -270,7 +270,7 @@ module grebe_nonsep (
     color_max_s5 <= channel_max(color_s4);
   end
 
-  // Stage 6: detect clipping, look up the divisor's reciprocal
+  // Detect clipping
   logic       below_zero;
   logic       above_full;
   logic       clip;
@@ -322,7 +322,7 @@ module grebe_nonsep (
     room_s6 <= below_zero ? lum_s5 : ~lum_s5;
   end
 
-  // Stage 7: scale factor, 255 when no channel clips
+  // Form the scale factor
   logic [23:0] scale_product;
 
   assign scale_product = room_s6 * recip_s6 + 24'd128;
@@ -349,9 +349,9 @@ module grebe_nonsep (
     offset_s7 <= offset_s6;
   end
 
-  // Stage 8: lum plus the signed scaled offset, clamped and complemented
-  // A negative offset takes 32639 in place of 32896 so the floor of the
-  // merged sum gives -mul(|a|, k) rather than rounding towards -inf.
+  // Apply the signed scaled offset
+  // Add 32639 in place of 32896 for a negative offset, so that the floor of
+  // the merged sum gives -mul(|a|, k) and not a value one lower.
   logic [23:0] blended;
 
   always_comb begin

@@ -24,7 +24,7 @@ def pack_channels(values):
 
 
 def separable_pairs(generator):
-    # Every backdrop and source pair of every separable mode, four pairs a case
+    # Cover every separable pair
     for mode in range(model.HUE):
         pairs = [(b, s) for b in range(256) for s in range(256)]
         for start in range(0, len(pairs), 4):
@@ -35,7 +35,7 @@ def separable_pairs(generator):
 
 
 def nonseparable_colors(generator, count):
-    # Opaque pixels over opaque backdrops, so the blend reaches the word unchanged
+    # Blend opaque nonseparable pixels
     for index in range(count):
         mode = model.HUE + index % 4
         colors = [[model.random_byte(generator) for _ in range(4)] for _ in range(2)]
@@ -46,7 +46,7 @@ def nonseparable_colors(generator, count):
 
 
 def group_removal(generator):
-    # Every group alpha against every child channel, over a few backdrop values
+    # Cover every group alpha
     for base in (0, 1, 128, 129, 255):
         for group_alpha in range(256):
             for start in range(0, 256, 4):

@@ -92,7 +92,7 @@ run_lane() {
   expect_failure tb_lane "$build/tb_lane/tb_lane" "$build/lane_vectors_bad.txt" "$seed"
 }
 
-# Four-state run: no unknown output after reset, unknown inputs left unread
+# Run the four-state check
 run_xcheck() {
   if [ -z "${FOUR_STATE_SIM:-}" ]; then
     echo "run_unit: FOUR_STATE_SIM is not set; the four-state run cannot start"

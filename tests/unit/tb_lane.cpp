@@ -1,4 +1,4 @@
-// Lane pair testbench against the model's lane vectors
+// Lane pair testbench
 
 #include <cinttypes>
 #include <cstdint>
@@ -122,7 +122,7 @@ int main(int argc, char** argv) {
   top.eval();
 
   for (uint64_t cycle = 0;; ++cycle) {
-    // Check the outputs of this cycle
+    // Check this cycle's outputs
     for (int lane = 0; lane < 2; ++lane) {
       bool valid = (top.wr_valid >> lane) & 1;
       uint64_t data = get_bits(top.wr_data, 64 * lane, 64);
@@ -153,7 +153,7 @@ int main(int argc, char** argv) {
                     !read_valid[1];
     if (finished || cycle > 10ull * total + 1000) break;
 
-    // Drop everything in flight on a reset in mid-traffic and send it again
+    // Reset in mid-traffic, resend lost cases
     top.rst = cycle < 4 || reset_left > 0;
     if (checked >= reset_at && resets == 0) {
       ++resets;
@@ -170,7 +170,7 @@ int main(int argc, char** argv) {
     }
     if (reset_left > 0) --reset_left;
 
-    // Present read data for the beat of the cycle before, noise otherwise
+    // Present reads or noise
     for (int lane = 0; lane < 2; ++lane) {
       const Case& c = read_stage[lane];
       set_bits(top.rd_prev, 64 * lane, 64, read_valid[lane] ? c.prev : random());
@@ -178,7 +178,7 @@ int main(int argc, char** argv) {
       set_bits(top.rd_child, 64 * lane, 64, read_valid[lane] ? c.child : random());
     }
 
-    // Issue a beat: one pixel a lane a cycle, a gap after a nonseparable beat
+    // Issue a beat or a gap
     bool issue = !top.rst && !last_nonseparable && !queue.empty() && !chance(5);
     bool any_nonseparable = false;
     top.dec_valid = 0;

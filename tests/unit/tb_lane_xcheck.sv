@@ -25,7 +25,7 @@ module tb_lane_xcheck;
 
   always #5 clk = ~clk;
 
-  // Vector fields, one case a line
+  // Hold the vector fields
   logic [3:0]  op_v [CASES];
   logic [3:0]  mode_v [CASES];
   logic [7:0]  opacity_v [CASES];
@@ -53,7 +53,7 @@ module tb_lane_xcheck;
     end
   endtask
 
-  // Check every output for unknown bits and every write against the model
+  // Check outputs and writes
   always @(posedge clk) begin
     #1;
     cycle++;
@@ -115,12 +115,12 @@ module tb_lane_xcheck;
     rst = 1'b0;
     $display("tb_lane_xcheck: reset released, %0d cases to send", CASES);
 
-    // Send the cases with unknown values on every input that the operation does not read
+    // Send cases, unread inputs unknown
     while (next < CASES || read_case[0] >= 0 || read_case[1] >= 0) begin
       bit gap;
       @(negedge clk);
 
-      // Read data of the beat sent a cycle earlier
+      // Present the earlier beat's reads
       for (int l = 0; l < 2; l++) begin
         int index;
         index = read_case[l];
@@ -134,7 +134,7 @@ module tb_lane_xcheck;
         read_case[l] = -1;
       end
 
-      // One beat, then a gap cycle after a nonseparable beat
+      // Issue a beat or a gap
       dec_valid = 2'b00;
       {dec_op, dec_mode, dec_opacity, dec_knockout, dec_isolated, dec_pixel} = 'x;
       if (hold_gap || next >= CASES) begin
