@@ -28,8 +28,19 @@
     "files": ["tb/grebe_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=modes +seed=1",
+      "+test=groups +seed=2",
+      "+test=hazards +seed=3",
+      "+test=errors +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=ring +seed=6",
+      "+test=random_1 +seed=7",
+      "+test=random_2 +seed=8"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/grebe_model.py",
