@@ -170,7 +170,7 @@ module grebe_flatten (
 
   assign count_out_stall = offered & ~taken;
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pending && m_axis_tvalid && !m_axis_tready |-> occupancy <= 2'd1);
 
 endmodule

@@ -351,29 +351,36 @@ module grebe_front (
   end
 
   logic pixel_ok;
-  logic nonseparable_next;
   logic open;
-  logic expect_header;
+  logic pixels_next;
+  logic header_next;
 
   assign pixel_ok = ~candidate_exists | ~(|(hazard_lane & candidate_lanes));
-  assign nonseparable_next = span_header ? header_mode[3] & header_mode[2] : span_nonseparable;
   assign open = ~pause & ~stack_closed & ~flatten_busy & ~page_clear & ~op_start & ~flatten_start;
-  assign expect_header = state_next == EXPECT_HEADER | state_next == DROP_TO_MARKER;
+
+  // Next beat type, leaving out span headers, whose length check is slow
+  assign pixels_next = state == EXPECT_PIXELS & ~(e0_valid & (last_pair | e0_last));
+  assign header_next = (state == EXPECT_PIXELS | state == DROP_TO_LAST) & e0_valid & e0_last
+                       | (state == EXPECT_HEADER | state == DROP_TO_MARKER) & ~(e0_valid & marker & ~e0_last);
 
   // Decide s_axis_tready for the cycle after next. A cycle in which a
   // header can arrive is followed by a closed one, so that the first pair
-  // of a span is checked from the registered header.
+  // of a span is checked from the registered header. The ready register is
+  // low while a span header sits in E0, and the length check joins last.
   always_comb begin
-    if (expect_header)
+    if (span_header)
+      ready_next = open & (pixel_ok | ~span_legal | e0_last);
+    else if (pixels_next)
+      ready_next = open & pixel_ok & ~(span_nonseparable & s_axis_tready);
+    else if (header_next)
       ready_next = open & ~s_axis_tready;
-    else if (state_next == EXPECT_PIXELS)
-      ready_next = open & pixel_ok & ~(nonseparable_next & s_axis_tready);
     else
       ready_next = open;
   end
 
-  assign count_hold_now = open & (state_next == EXPECT_PIXELS) & ~pixel_ok
-                          & ~(nonseparable_next & s_axis_tready);
+  assign count_hold_now = open & ~pixel_ok
+                          & (span_header ? span_legal & ~e0_last
+                                         : pixels_next & ~(span_nonseparable & s_axis_tready));
 
   // Count held cycles in which a beat was offered
   logic stall_clock;

@@ -34,11 +34,10 @@ module grebe_ring (
   logic in_valid;
   logic [7:0] in_data;
 
+  // No reset here, to keep logic off the input path; stage 2 and the
+  // records are reset instead
   always_ff @(posedge ring_clk) begin
-    if (ring_rst)
-      in_valid <= 1'b0;
-    else
-      in_valid <= ring_in_valid;
+    in_valid <= ring_in_valid;
     in_data <= ring_in_data;
   end
 
@@ -55,6 +54,7 @@ module grebe_ring (
   logic frame_complete;
   logic take;
   logic node_busy;
+  logic next_channel;
 
   assign in_position = (stage_valid[2] && stage_position[2] != 3'd5) ? stage_position[2] + 3'd1 : 3'd0;
   assign frame_complete = in_valid & (in_position == 3'd5);
@@ -134,7 +134,6 @@ module grebe_ring (
   // Two access records, used in turn, so that frames to this node can
   // follow each other at once. Each has its own four-phase handshake, and a
   // record is free once its frame has left and its request is down.
-  logic next_channel;
   logic [1:0] channel_free;
   logic [1:0] refused;
   logic [1:0] done;
@@ -334,7 +333,7 @@ module grebe_ring (
         end
         default: begin
           if (stage_mine[7] && reply_ok[out_channel] && !access_write[out_channel])
-            out_data = read_data[out_channel][8*(stage_position[7] - 3'd2) +: 8];
+            out_data = read_data[out_channel][8*2'(stage_position[7] - 3'd2) +: 8];
         end
       endcase
     end

@@ -22,8 +22,9 @@ module grebe_sram (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Reading a word at the edge that writes it gives unknown data
+  // Reading a word at the edge that writes it gives unknown data. The
+  // enables are unknown until the first reset edge, so only known ones count.
   a_no_collision: assert property (@(posedge clk)
-    !(read_enable && write_enable && read_address == write_address));
+    !(read_enable === 1'b1 && write_enable === 1'b1 && read_address === write_address));
 
 endmodule

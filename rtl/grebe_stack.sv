@@ -266,12 +266,13 @@ module grebe_stack (
     end
   end
 
-  // Open the input so that the next header arrives one cycle before the
-  // last address pair issues; addresses past the hazard window never wait
+  // Open the input so that the next header can arrive one cycle before the
+  // last address pair issues, because addresses past the hazard window never
+  // wait. After a nonseparable pop it arrives one cycle later, so that the
+  // next pop's first pixel meets no pixel of this one in the shared unit.
   logic op_reopen;
 
-  assign op_reopen = op_nonseparable ? (op_address == 7'd127 | (op_address == 7'd126 & op_phase))
-                                     : (op_address >= 7'd125);
+  assign op_reopen = op_nonseparable ? op_address == 7'd127 : op_address >= 7'd125;
   assign stack_closed = op_active & ~op_reopen;
 
   // E1 decode register, shared part
@@ -453,12 +454,13 @@ module grebe_stack (
     end
 
     // Each accepted source pixel is written exactly 20 cycles after acceptance
-    // A reset cuts the writes of beats before it, and the page clear outlasts the window
-    a_write_latency: assert property (@(posedge clk) disable iff (rst || page_clear)
+    // A reset cuts the writes of beats before it, and the page clear
+    // outlasts the window. Before the first reset edge the reset is unknown.
+    a_write_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || page_clear !== 1'b0)
       $past(beat_valid[lane], 19) |->
         write_enable == $past(4'b0001 << current, 19) && write_address == $past(beat_address, 19));
 
-    a_lane_latency: assert property (@(posedge clk) disable iff (rst)
+    a_lane_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       wr_valid[lane] == table_valid[18][lane]);
 
     // The four level macros of the lane
@@ -565,7 +567,7 @@ module grebe_stack (
 
   assign busy = op_active | ~quiet;
 
-  a_op_handover: assert property (@(posedge clk) disable iff (rst)
+  a_op_handover: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     op_start |-> !op_active || (op_issue && op_address == 7'd127));
 
 endmodule

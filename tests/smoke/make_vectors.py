@@ -38,14 +38,24 @@ def commands():
     beats += model.span_beats(1, pixels(5, 2), arith.MULTIPLY, 200)
     beats += one_beat(model.OPCODE_POP, mode=arith.SCREEN, opacity=180)
 
+    # The same pair painted twice at once, which must wait for the first write
+    beats += model.span_beats(10, pixels(2, 6))
+    beats += model.span_beats(10, pixels(2, 7), arith.MULTIPLY, 230)
+
     # Overlapping spans in an isolated knockout group
     beats += one_beat(model.OPCODE_PUSH, isolated=True, knockout=True)
     beats += model.span_beats(250, pixels(6, 3))
     beats += model.span_beats(252, pixels(2, 4), arith.DARKEN, 128)
     beats += one_beat(model.OPCODE_POP, mode=arith.NORMAL, opacity=255)
 
-    # A nonseparable span and one protocol error
+    # Two nonseparable pops back to back, which share the blend unit
+    beats += one_beat(model.OPCODE_PUSH)
+    beats += one_beat(model.OPCODE_PUSH, knockout=True)
     beats += model.span_beats(100, pixels(9, 5), arith.LUMINOSITY)
+    beats += one_beat(model.OPCODE_POP, mode=arith.HUE, opacity=220)
+    beats += one_beat(model.OPCODE_POP, mode=arith.COLOR, opacity=240)
+
+    # One protocol error, then the flatten
     beats += one_beat(model.OPCODE_POP)
     beats += one_beat(model.OPCODE_FLATTEN)
     return beats

@@ -24,3 +24,17 @@ sources=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]
 echo "smoke: running"
 "$build/obj/smoke" +vectors="$build" | tee "$build/run.log"
 grep -q "^SMOKE PASS" "$build/run.log"
+
+# Check that a wrong expected beat is caught
+echo "smoke: fault self-test"
+mkdir -p "$build/fault"
+cp "$build/beats.hex" "$build/counters.hex" "$build/fault/"
+awk 'NR == 10 { $0 = substr($0, 1, 16) (substr($0, 17, 1) == "0" ? "1" : "0") }; { print }' \
+  "$build/expect.hex" >"$build/fault/expect.hex"
+if "$build/obj/smoke" +vectors="$build/fault" >"$build/fault/run.log" 2>&1 \
+   && grep -q "^SMOKE PASS" "$build/fault/run.log"; then
+  echo "smoke: a corrupted expected beat passed"
+  exit 1
+fi
+echo "smoke: corrupted expected beat caught"
+echo "SMOKE PASS"

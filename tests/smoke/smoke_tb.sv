@@ -125,6 +125,43 @@ module smoke_tb;
     join
   endtask
 
+  // Send three frames back to back: write CONTROL, read it, clear SPANS
+  task automatic ring_burst(input logic [31:0] control);
+    logic [7:0] frames [18];
+    logic [7:0] reply [18];
+    int index;
+    frames = '{8'd0, {2'd2, 6'h01}, control[7:0], control[15:8], control[23:16], control[31:24],
+               8'd0, {2'd1, 6'h01}, 8'd0, 8'd0, 8'd0, 8'd0,
+               8'd0, {2'd2, 6'h03}, 8'd0, 8'd0, 8'd0, 8'd0};
+    fork
+      begin
+        for (int position = 0; position < 18; position++) begin
+          @(negedge ring_clk);
+          ring_in_valid = 1'b1;
+          ring_in_data = frames[position];
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+      end
+      begin
+        index = 0;
+        while (index < 18) begin
+          @(posedge ring_clk);
+          if (ring_out_valid) begin
+            reply[index] = ring_out_data;
+            index++;
+          end
+        end
+      end
+    join
+    if (reply[1] != 8'h01 || reply[7] != 8'h01 || reply[13] != 8'h03
+        || {reply[11], reply[10], reply[9], reply[8]} != control) begin
+      $display("smoke: back-to-back frames answered %02h %02h %02h, read %02h%02h%02h%02h",
+               reply[1], reply[7], reply[13], reply[11], reply[10], reply[9], reply[8]);
+      errors++;
+    end
+  endtask
+
   task automatic ring_read(input logic [5:0] address, output logic [31:0] value, output logic [1:0] op);
     logic [7:0] reply [6];
     ring_frame(2'd1, address, 32'd0, reply);
@@ -168,14 +205,15 @@ module smoke_tb;
     wait (s_axis_tready);
     $display("smoke: page clear done at cycle %0d", cycle);
 
-    // Send every beat, with a gap now and then and an idle pipeline before the flatten
+    // Send every beat, with a gap now and then before a span beat and an
+    // idle pipeline before the flatten
     for (int index = 0; index < beat_count; index++) begin
       @(negedge clk);
       if (index == flatten_index) begin
         s_axis_tvalid = 1'b0;
         repeat (40) @(negedge clk);
       end
-      else if (index % 5 == 3) begin
+      else if (index % 5 == 3 && !(beats[index][63] && beats[index][1:0] != 2'd0)) begin
         s_axis_tvalid = 1'b0;
         @(negedge clk);
       end
@@ -213,6 +251,16 @@ module smoke_tb;
       if (op != 2'd0 || value != counters[2 + index])
         errors++;
     end
+
+    // Frames to this node back to back are all taken
+    repeat (2) @(posedge ring_clk);
+    ring_burst(32'h0000_0002);
+    ring_read(6'h03, value, op);
+    if (op != 2'd0 || value != 32'd0) begin
+      $display("smoke: SPANS is %0d after the back-to-back clear", value);
+      errors++;
+    end
+    $display("smoke: back-to-back ring frames taken");
 
     if (errors == 0)
       $display("SMOKE PASS");
