@@ -79,15 +79,16 @@ module grebe_front (
   logic span_x_odd;
   logic span_end_even;
   logic [6:0] pair;
-  logic [6:0] pair_plus1;
-  logic [6:0] pair_plus2;
+  logic [6:0] pair_plus_one;
+  logic [6:0] pair_plus_two;
   logic [7:0] remaining;
-  logic remaining_1;
-  logic remaining_2;
-  logic remaining_3;
+  logic one_left;
+  logic two_left;
+  logic three_left;
   logic first_pair;
 
-  // Register the ready decision and its copies
+  // Register the ready decision. Its copies drive the E0 gates of the two
+  // lane halves, so that a hold reaches them in the same cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       s_axis_tready <= 1'b0;
@@ -171,7 +172,7 @@ module grebe_front (
   assign pixel_beat = e0_valid & (state == EXPECT_PIXELS);
   assign span_header = header_beat & (opcode == OPCODE_SPAN);
   assign span_legal = header_length != 9'd0 & header_end <= 10'd256;
-  assign last_pair = remaining_1;
+  assign last_pair = one_left;
 
   assign op_start = header_beat
                     & ((opcode == OPCODE_PUSH & depth != 3'd4)
@@ -248,12 +249,12 @@ module grebe_front (
       span_x_odd <= 1'b0;
       span_end_even <= 1'b0;
       pair <= '0;
-      pair_plus1 <= '0;
-      pair_plus2 <= '0;
+      pair_plus_one <= '0;
+      pair_plus_two <= '0;
       remaining <= '0;
-      remaining_1 <= 1'b0;
-      remaining_2 <= 1'b0;
-      remaining_3 <= 1'b0;
+      one_left <= 1'b0;
+      two_left <= 1'b0;
+      three_left <= 1'b0;
       first_pair <= 1'b0;
     end
     else begin
@@ -267,24 +268,24 @@ module grebe_front (
         span_x_odd <= header_x[0];
         span_end_even <= header_end[0];
         pair <= header_x[7:1];
-        pair_plus1 <= header_x[7:1] + 7'd1;
-        pair_plus2 <= header_x[7:1] + 7'd2;
+        pair_plus_one <= header_x[7:1] + 7'd1;
+        pair_plus_two <= header_x[7:1] + 7'd2;
         remaining <= header_pairs;
-        remaining_1 <= header_pairs == 8'd1;
-        remaining_2 <= header_pairs == 8'd2;
-        remaining_3 <= header_pairs == 8'd3;
+        one_left <= header_pairs == 8'd1;
+        two_left <= header_pairs == 8'd2;
+        three_left <= header_pairs == 8'd3;
         first_pair <= 1'b1;
       end
 
       // Step it on every pixel beat
       else if (pixel_beat) begin
-        pair <= pair_plus1;
-        pair_plus1 <= pair_plus2;
-        pair_plus2 <= pair_plus2 + 7'd1;
+        pair <= pair_plus_one;
+        pair_plus_one <= pair_plus_two;
+        pair_plus_two <= pair_plus_two + 7'd1;
         remaining <= remaining - 8'd1;
-        remaining_1 <= remaining_2;
-        remaining_2 <= remaining_3;
-        remaining_3 <= remaining == 8'd4;
+        one_left <= two_left;
+        two_left <= three_left;
+        three_left <= remaining == 8'd4;
         first_pair <= 1'b0;
       end
     end
@@ -298,9 +299,10 @@ module grebe_front (
   assign beat_pixel[1] = e0_data[111:64];
   assign count_pixels = {1'b0, beat_valid[0]} + {1'b0, beat_valid[1]};
 
-  // Pick the pair that the next accepted beat would carry. It is one, two
-  // or three pairs past the counter, because neither the beat in E0 nor an
-  // acceptance at the coming edge is counted yet.
+  // Pick the pair that the beat after the coming edge would carry: the
+  // counter's pair or one of the two after it, because neither the beat in
+  // E0 nor an acceptance at the coming edge is counted yet. Right after a
+  // span header it is the header's first pair.
   logic [1:0] step;
   logic [6:0] candidate_address;
   logic candidate_exists;
@@ -319,17 +321,17 @@ module grebe_front (
         2'd0: begin
           candidate_address = pair;
           candidate_exists = 1'b1;
-          candidate_lanes = {~(remaining_1 & span_end_even), ~(first_pair & span_x_odd)};
+          candidate_lanes = {~(one_left & span_end_even), ~(first_pair & span_x_odd)};
         end
         2'd1: begin
-          candidate_address = pair_plus1;
-          candidate_exists = ~remaining_1;
-          candidate_lanes = {~(remaining_2 & span_end_even), 1'b1};
+          candidate_address = pair_plus_one;
+          candidate_exists = ~one_left;
+          candidate_lanes = {~(two_left & span_end_even), 1'b1};
         end
         default: begin
-          candidate_address = pair_plus2;
-          candidate_exists = ~remaining_1 & ~remaining_2;
-          candidate_lanes = {~(remaining_3 & span_end_even), 1'b1};
+          candidate_address = pair_plus_two;
+          candidate_exists = ~one_left & ~two_left;
+          candidate_lanes = {~(three_left & span_end_even), 1'b1};
         end
       endcase
     end

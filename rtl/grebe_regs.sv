@@ -70,7 +70,7 @@ module grebe_regs (
       .q   (request_synced)
     );
 
-    // Requests are far apart in core cycles; channel 0 goes first if they ever meet
+    // Requests are many core cycles apart, and channel 0 goes first if they ever meet
     assign waiting = ready & request_synced & ~acknowledged;
 
     if (channel == 0) begin : g_first
@@ -150,7 +150,7 @@ module grebe_regs (
     end
   end
 
-  // Counters; a clear beats an increment in the same cycle
+  // Counters, where a clear beats an increment in the same cycle
   logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0][1:0] increment;
 

@@ -34,8 +34,8 @@ module grebe_ring (
   logic in_valid;
   logic [7:0] in_data;
 
-  // No reset here, to keep logic off the input path; stage 2 and the
-  // records are reset instead
+  // No reset here, which would put logic on the input path. Stage 2 and
+  // the records are reset instead.
   always_ff @(posedge ring_clk) begin
     in_valid <= ring_in_valid;
     in_data <= ring_in_data;
@@ -172,6 +172,7 @@ module grebe_ring (
     logic start;
     logic launch;
     logic [1:0] state;
+    logic [1:0] unready;
     logic requesting;
     logic refuse;
     logic finished;
@@ -199,6 +200,7 @@ module grebe_ring (
     always_ff @(posedge control_clock) begin
       if (ring_rst) begin
         state <= IDLE;
+        unready <= 2'd0;
         requesting <= 1'b0;
         collecting <= 1'b0;
         pending <= 1'b0;
@@ -208,7 +210,7 @@ module grebe_ring (
       end
       else begin
 
-        // Open the record; refuse it while the core is in reset
+        // Open the record, refused while the core is in reset
         if (take_here) begin
           refuse <= ~core_ready_synced;
           finished <= 1'b0;
@@ -218,27 +220,31 @@ module grebe_ring (
           collecting <= 1'b0;
         end
 
-        // Hold a start until the previous handshake is down, or drop it in a core reset
+        // Hold a start until the previous handshake is down, and drop it in a core reset
         pending <= start & ~launch & core_ready_synced;
         if ((start & ~core_ready_synced) | (collecting & frame_complete & ~core_ready_synced))
           refuse <= 1'b1;
 
         case (state)
           IDLE: begin
+            unready <= 2'd0;
             if (launch) begin
               state <= REQUEST;
               requesting <= 1'b1;
             end
           end
 
-          // Abandon the request when the core side goes into reset
+          // Abandon the request once the core side has been seen in reset for
+          // four cycles. A shorter sighting can be a reset that ended before
+          // the request reached the core, which then serves it.
           REQUEST: begin
+            unready <= core_ready_synced ? 2'd0 : unready + 2'd1;
             if (acknowledge_synced) begin
               state <= RELEASE;
               requesting <= 1'b0;
               finished <= 1'b1;
             end
-            else if (!core_ready_synced) begin
+            else if (!core_ready_synced && unready == 2'd3) begin
               state <= RELEASE;
               requesting <= 1'b0;
               refuse <= 1'b1;
@@ -313,8 +319,8 @@ module grebe_ring (
     assign read_data[channel] = read_value;
   end
 
-  // Output register, stage 8: decrement the hop of every complete frame and
-  // rewrite the op and data of the frame that this node acts on
+  // Output register, stage 8. It decrements the hop of every complete frame
+  // and rewrites the op and data of a frame that this node acts on.
   logic [7:0] out_data;
   logic out_clock;
   logic out_channel;

@@ -62,7 +62,7 @@ module grebe_stack (
   localparam logic [1:0] OP_PUSH = 2'd1;
   localparam logic [1:0] OP_POP = 2'd2;
 
-  // Level flags; level 0 is the page and keeps its reset values
+  // Level flags. Level 0 is the page and keeps its reset values.
   logic [3:0] level_isolated;
   logic [3:0] level_knockout;
   logic [3:0][1:0] level_backdrop;
@@ -235,7 +235,7 @@ module grebe_stack (
       op_isolated_flag <= 1'b0;
     end
 
-    // Load a new operation; it may start as the last address of the one before issues
+    // Load a new operation, possibly at the edge where the one before issues its last pair
     else if (op_start) begin
       op_active <= 1'b1;
       op_address <= '0;
@@ -453,9 +453,9 @@ module grebe_stack (
       end
     end
 
-    // Each accepted source pixel is written exactly 20 cycles after acceptance
-    // A reset cuts the writes of beats before it, and the page clear
-    // outlasts the window. Before the first reset edge the reset is unknown.
+    // Each accepted source pixel is written exactly 20 cycles after
+    // acceptance. A reset cuts the writes of the beats before it, and the
+    // page clear after it outlasts the window, so both turn the check off.
     a_write_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || page_clear !== 1'b0)
       $past(beat_valid[lane], 19) |->
         write_enable == $past(4'b0001 << current, 19) && write_address == $past(beat_address, 19));

@@ -7,7 +7,7 @@ module smoke_tb;
   localparam int MAXIMUM_BEATS = 256;
   localparam int FLATTEN_BEATS = 128;
   localparam int REGISTERS = 5;
-  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int WATCHDOG_CYCLES = 50000;
   localparam logic [31:0] ID_VALUE = 32'h4752_4542;
 
   logic clk = 1'b0;
@@ -261,6 +261,31 @@ module smoke_tb;
       errors++;
     end
     $display("smoke: back-to-back ring frames taken");
+
+    // Hold the core in reset from just before a write's request, so that
+    // the ring side abandons it. The write is lost and CONTROL keeps its
+    // reset value.
+    begin
+      logic [7:0] reply [6];
+      fork
+        ring_frame(2'd2, 6'h01, 32'd1, reply);
+        begin
+          repeat (5) @(posedge ring_clk);
+          #7;
+          rst_n = 1'b0;
+          repeat (20) @(posedge ring_clk);
+          rst_n = 1'b1;
+        end
+      join
+      $display("smoke: write met by a core reset answered op %0d", reply[1][7:6]);
+    end
+    wait (s_axis_tready);
+    repeat (2) @(posedge ring_clk);
+    ring_read(6'h01, value, op);
+    if (op != 2'd0 || value != 32'd0) begin
+      $display("smoke: CONTROL is %0h with op %0d after the reset", value, op);
+      errors++;
+    end
 
     if (errors == 0)
       $display("SMOKE PASS");
