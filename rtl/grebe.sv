@@ -62,9 +62,7 @@ module grebe #(
 
   // Front end
   logic [2:0] depth;
-  logic [3:0] span_read_levels;
   logic [18:0][1:0] inflight_valid;
-  logic [18:0][1:0] inflight_level;
   logic [18:0][6:0] inflight_address;
   logic stack_closed;
   logic page_clear;
@@ -102,9 +100,7 @@ module grebe #(
     .s_axis_tlast      (s_axis_tlast),
     .s_axis_tready     (s_axis_tready),
     .depth             (depth),
-    .span_read_levels  (span_read_levels),
     .inflight_valid    (inflight_valid),
-    .inflight_level    (inflight_level),
     .inflight_address  (inflight_address),
     .stack_closed      (stack_closed),
     .page_clear        (page_clear),
@@ -165,9 +161,7 @@ module grebe #(
     .op_mode          (op_mode),
     .op_opacity       (op_opacity),
     .depth            (depth),
-    .span_read_levels (span_read_levels),
     .inflight_valid   (inflight_valid),
-    .inflight_level   (inflight_level),
     .inflight_address (inflight_address),
     .stack_closed     (stack_closed),
     .page_clear       (page_clear),

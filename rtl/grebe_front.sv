@@ -13,9 +13,7 @@ module grebe_front (
 
   // stack state and in-flight writes
   input  logic [2:0]           depth,
-  input  logic [3:0]           span_read_levels,
   input  logic [18:0][1:0]     inflight_valid,
-  input  logic [18:0][1:0]     inflight_level,
   input  logic [18:0][6:0]     inflight_address,
   input  logic                 stack_closed,
   input  logic                 page_clear,
@@ -299,65 +297,65 @@ module grebe_front (
   assign beat_pixel[1] = e0_data[111:64];
   assign count_pixels = {1'b0, beat_valid[0]} + {1'b0, beat_valid[1]};
 
-  // Pick the pair that the beat after the coming edge would carry: the
-  // counter's pair or one of the two after it, because neither the beat in
-  // E0 nor an acceptance at the coming edge is counted yet. Right after a
-  // span header it is the header's first pair.
+  // Candidates for the pair that the beat after the coming edge carries:
+  // the counter's pair or one of the two after it, because neither the beat
+  // in E0 nor an acceptance at the coming edge is counted yet, or the first
+  // pair of a span header in E0. Each is matched against the writes in
+  // flight before the choice, which keeps the select off the compare.
+  localparam int CANDIDATES = 4;
+  localparam int FROM_HEADER = 3;
+
+  logic [CANDIDATES-1:0][6:0] candidate_address;
+  logic [CANDIDATES-1:0] candidate_exists;
+  logic [CANDIDATES-1:0][1:0] candidate_lanes;
+
+  assign candidate_address[0] = pair;
+  assign candidate_exists[0] = 1'b1;
+  assign candidate_lanes[0] = {~(one_left & span_end_even), ~(first_pair & span_x_odd)};
+
+  assign candidate_address[1] = pair_plus_one;
+  assign candidate_exists[1] = ~one_left;
+  assign candidate_lanes[1] = {~(two_left & span_end_even), 1'b1};
+
+  assign candidate_address[2] = pair_plus_two;
+  assign candidate_exists[2] = ~one_left & ~two_left;
+  assign candidate_lanes[2] = {~(three_left & span_end_even), 1'b1};
+
+  assign candidate_address[FROM_HEADER] = header_x[7:1];
+  assign candidate_exists[FROM_HEADER] = 1'b1;
+  assign candidate_lanes[FROM_HEADER] = {header_x[0] | (|header_length[8:1]), ~header_x[0]};
+
+  // Match every candidate against the writes still in flight. All of them
+  // are to the current level, because spans write it and a push or pop
+  // leaves it as the level that it wrote, so the address alone decides.
+  logic [CANDIDATES-1:0] candidate_ok;
+
+  always_comb begin
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      logic [1:0] hazard_lane;
+      hazard_lane = '0;
+      for (int stage = 0; stage <= HAZARD_STAGES; stage++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (inflight_valid[stage][lane] && inflight_address[stage] == candidate_address[candidate])
+            hazard_lane[lane] = 1'b1;
+        end
+      end
+      candidate_ok[candidate] = ~candidate_exists[candidate]
+                                | ~(|(hazard_lane & candidate_lanes[candidate]));
+    end
+  end
+
+  // Choose the candidate
   logic [1:0] step;
-  logic [6:0] candidate_address;
-  logic candidate_exists;
-  logic [1:0] candidate_lanes;
+  logic pixel_ok;
 
   assign step = {1'b0, pixel_beat} + {1'b0, s_axis_tready};
+  assign pixel_ok = state != EXPECT_PIXELS ? candidate_ok[FROM_HEADER] : candidate_ok[step];
 
-  always_comb begin
-    if (state != EXPECT_PIXELS) begin
-      candidate_address = header_x[7:1];
-      candidate_exists = 1'b1;
-      candidate_lanes = {header_x[0] | (|header_length[8:1]), ~header_x[0]};
-    end
-    else begin
-      case (step)
-        2'd0: begin
-          candidate_address = pair;
-          candidate_exists = 1'b1;
-          candidate_lanes = {~(one_left & span_end_even), ~(first_pair & span_x_odd)};
-        end
-        2'd1: begin
-          candidate_address = pair_plus_one;
-          candidate_exists = ~one_left;
-          candidate_lanes = {~(two_left & span_end_even), 1'b1};
-        end
-        default: begin
-          candidate_address = pair_plus_two;
-          candidate_exists = ~one_left & ~two_left;
-          candidate_lanes = {~(three_left & span_end_even), 1'b1};
-        end
-      endcase
-    end
-  end
-
-  // Match the candidate against writes still in flight
-  logic [1:0] hazard_lane;
-
-  always_comb begin
-    hazard_lane = '0;
-    for (int stage = 0; stage <= HAZARD_STAGES; stage++) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        if (inflight_valid[stage][lane]
-            && inflight_address[stage] == candidate_address
-            && span_read_levels[inflight_level[stage]])
-          hazard_lane[lane] = 1'b1;
-      end
-    end
-  end
-
-  logic pixel_ok;
   logic open;
   logic pixels_next;
   logic header_next;
 
-  assign pixel_ok = ~candidate_exists | ~(|(hazard_lane & candidate_lanes));
   assign open = ~pause & ~stack_closed & ~flatten_busy & ~page_clear & ~op_start & ~flatten_start;
 
   // Next beat type, leaving out span headers, whose length check is slow

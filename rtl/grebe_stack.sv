@@ -22,9 +22,7 @@ module grebe_stack (
 
   // state for the front end
   output logic [2:0]           depth,
-  output logic [3:0]           span_read_levels,
   output logic [18:0][1:0]     inflight_valid,
-  output logic [18:0][1:0]     inflight_level,
   output logic [18:0][6:0]     inflight_address,
   output logic                 stack_closed,
   output logic                 page_clear,
@@ -67,6 +65,7 @@ module grebe_stack (
   logic [3:0] level_knockout;
   logic [3:0][1:0] level_backdrop;
   logic [3:0] level_has_backdrop;
+  logic [3:0] span_read_levels;
 
   logic [1:0] current;
   logic [1:0] parent;
@@ -177,6 +176,11 @@ module grebe_stack (
                           | ((current_knockout & current_has_backdrop) ? 4'b0001 << current_backdrop : 4'b0000);
   end
 
+  // In-flight table, filled below
+  logic [LAST_STAGE:1][1:0] table_valid;
+  logic [LAST_STAGE-1:1][1:0] table_level;
+  logic [LAST_STAGE-1:1][6:0] table_address;
+
   // Push and pop sequencer
   logic op_active;
   logic [6:0] op_address;
@@ -200,9 +204,9 @@ module grebe_stack (
   always_comb begin
     op_hazard = 1'b0;
     for (int stage = 1; stage <= 18; stage++) begin
-      if ((|inflight_valid[stage])
-          && inflight_address[stage] == op_address
-          && op_read_levels[inflight_level[stage]])
+      if ((|table_valid[stage])
+          && table_address[stage] == op_address
+          && op_read_levels[table_level[stage]])
         op_hazard = 1'b1;
     end
   end
@@ -315,9 +319,6 @@ module grebe_stack (
 
   // Stack macros, read issue and write register of each lane
   logic [6:0] page_clear_address;
-  logic [LAST_STAGE:1][1:0] table_valid;
-  logic [LAST_STAGE-1:1][1:0] table_level;
-  logic [LAST_STAGE-1:1][6:0] table_address;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic decode_clock;
@@ -554,7 +555,6 @@ module grebe_stack (
   // A header taken before the last pair of a push or pop issues must also
   // see that pair, so the sequencer's next pair stands in front of the table
   assign inflight_valid = {table_valid[18:1], {2{op_active}}};
-  assign inflight_level = {table_level[18:1], op_write_level};
   assign inflight_address = {table_address[18:1], op_address};
 
   always_comb begin
@@ -566,6 +566,13 @@ module grebe_stack (
   end
 
   assign busy = op_active | ~quiet;
+
+  // The front end matches source beats by address alone, which needs every
+  // write in flight during a span to be to the current level
+  for (genvar stage = 1; stage < LAST_STAGE; stage++) begin : g_level_check
+    a_current_level: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (|beat_valid) && (|table_valid[stage]) |-> table_level[stage] == current);
+  end
 
   a_op_handover: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     op_start |-> !op_active || (op_issue && op_address == 7'd127));
