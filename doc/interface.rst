@@ -142,8 +142,10 @@ Flatten
 
 A push and a separable-mode pop each take 128 cycles, one address pair a cycle.
 A pop in a nonseparable mode takes 256 cycles, because one shared unit blends one
-pixel a cycle. The next command's header is taken while the last addresses of a
-level operation issue, so back-to-back level operations take 128 cycles each.
+pixel a cycle. The next command's header is taken one cycle before the last
+address pair of a push or separable pop issues (on that edge after a
+nonseparable pop), so back-to-back level operations take 128 cycles each, and
+back-to-back nonseparable pops 256.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -176,7 +178,9 @@ Back-pressure on the west edge
 ``s_axis_tready`` is low:
 
 * while the core is in reset, and for the 128 cycles of the page clear after it;
-* for one cycle after every span header;
+* in the cycle after any cycle in which a header could have been taken, so
+  that while a header is expected ``s_axis_tready`` is high at most every other
+  cycle, and every span header is followed by one closed cycle;
 * in every other cycle of a span in a nonseparable mode, so that one pixel a
   cycle reaches the shared unit;
 * while the next pixel beat would read a stack word whose write is still in
@@ -220,6 +224,11 @@ Byte  Field     Meaning
 1     op, addr  bits 7:6 op (0 none, 1 read, 2 write, 3 refused), bits 5:0 register
 2..5  data      32-bit register value, least significant byte first
 ===== ========= ================================================================
+
+A node takes every frame addressed to it, back to back included (six ring
+cycles from start to start), as long as ``clk`` runs at 400 MHz or faster. With
+a slower core clock, a frame that arrives while the node is still busy with the
+previous access is passed on unchanged, as if no node had taken it.
 
 A node that acts on a frame rewrites its byte 1 on the way out: op 0 when the
 access is done, or op 3 when it is refused because the core is in reset. A
@@ -272,7 +281,10 @@ Core reset alone (``rst_n``)
   and dropped. Levels 1 to 3 are not cleared, because the next push
   writes every word of its level. ``m_axis_tvalid`` is low from the start of the reset until a new
   flatten. The ring side keeps forwarding bytes and answers every frame that it
-  acts on with op 3 while the core is in reset.
+  acts on with op 3 while the core is in reset. A ring access that is under way
+  when the core reset starts is abandoned once the core has been seen in reset
+  for four ring cycles. Such a write may come back as op 0 and still be lost to
+  the reset.
 
 Ring reset alone (``ring_rst_n``)
   Clears the ring side only: bytes in the node's delay line are lost and
