@@ -1,0 +1,52 @@
+# Grebe tool settings
+
+# Every tool runs on exactly eight threads
+THREADS := 8
+
+# Synthesis: gatesyn
+SYNTH_EXE := gatesyn
+SYNTH_EFFORT := high
+SYNTHESIZE = THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SDC_HELPER_DIR=/opt/signoff \
+	$(SYNTH_EXE) $(CURDIR)/tools/synth.tcl
+
+# Layout: laypnr, which runs OpenROAD's flow scripts and the flow's hooks
+LAYOUT_EXE := /usr/local/bin/laypnr
+FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+LAYOUT = $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit
+
+# Equivalence: gatesyn's reference of the RTL against the placed netlist in eqcheck
+EQUIV_EXE := eqcheck
+EQUIV_BUDGET_S := 900
+comma := ,
+space := $(subst ,, )
+
+# Prove a placed netlist equal to the RTL. eqcheck refuses paths through
+# links, so the job runs in the real folder with its inputs one folder below.
+# Usage: $(call prove_equal,FOLDER,NETLIST,STAGES)
+define prove_equal
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH_EXE) ref --top $(TOP) --threads $(THREADS) $(foreach p,$(SYNTH_PARAMETERS),-G $(p)) \
+		$(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib)) --remove-port 'scan_out' \
+		-o $(1)/in/reference.v --findings $(1)/in/findings.txt $(RTL)
+	cp $(2) $(1)/in/netlist.v
+	cp -r $(3) $(1)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/reference.v', 'in/reference.v.boxes']" \
+		"  - ['in/netlist.v', 'in/reference.v.boxes']" \
+		"verilog_design1_top: $(TOP)" \
+		"verilog_design2_top: $(TOP)" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(SYNTH_LIB_FILES)))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [clk, ring_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: $(EQUIV_BUDGET_S)" \
+		"threads: $(THREADS)" \
+		"report_json: report.json" \
+		"log_file: equiv.log" > $(1)/job.yaml
+	cd $(1) && $(EQUIV_EXE) --config job.yaml
+endef
