@@ -1,0 +1,107 @@
+# Grebe build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/config.mk
+
+TOP := grebe
+BUILD := build/grebe
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: synth floorplan place timing picture equiv flow-check early-signoff floorplan-check ci-flow trial
+
+# Layout flow of one design in its own work folder
+# $(1) build folder, $(2) design, $(3) flow settings
+flow_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(3) \
+	WORK_HOME=$(CURDIR)/$(1)/orfs $(FLOW_TOOLS)
+flow_results = $(CURDIR)/$(1)/orfs/results/asap7/$(2)/base
+
+# Stage rules of one design: synthesis, floorplan and placement, each kept
+# in its own folder as a database, a DEF and a netlist
+# $(1) build folder, $(2) design, $(3) flow settings, $(4) sources, $(5) constraints, $(6) parameters
+define stages
+$(1)/synth/$(2).v: $(4) $(5) tools/synth.tcl tools/tools.mk $(3) flow/config.mk
+	mkdir -p $(1)/synth
+	SYNTH_TOP=$(2) SYNTH_FILES="$(4)" SYNTH_SDC=$(5) SYNTH_PARAMETERS="$(6)" \
+	SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_LEFS="$(SYNTH_LEF_FILES)" SYNTH_DONT_USE="$(DONT_USE_SYNTH)" \
+	SYNTH_REPORTS=$(1)/synth/reports SYNTH_STAGES=$(1)/synth/stages SYNTH_NETLIST=$$@ \
+	$(SYNTHESIZE) 2>&1 | tee $(1)/synth/synth.log
+
+$(1)/floorplan/$(2).odb: $(1)/synth/$(2).v $(5) $(3) flow/config.mk flow/outline.tcl flow/scan_swap.tcl \
+		flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/layer_rc.tcl $(SRAM_VIEW)
+	mkdir -p $(call flow_results,$(1),$(2)) $(1)/floorplan
+	cp $(1)/synth/$(2).v $(call flow_results,$(1),$(2))/1_2_yosys.v
+	cp $(5) $(call flow_results,$(1),$(2))/1_2_yosys.sdc
+	$(call flow_run,$(1),$(2),$(3)) do-1_synth do-floorplan
+	cp $(call flow_results,$(1),$(2))/2_floorplan.odb $$@
+	cp $(call flow_results,$(1),$(2))/2_floorplan.sdc $(1)/floorplan/$(2).sdc
+	STAGE_ODB=$$@ STAGE_DEF=$(1)/floorplan/$(2).def STAGE_NETLIST=$(1)/floorplan/$(2).v \
+		$(LAYOUT) flow/export.tcl
+
+$(1)/place/$(2).odb: $(1)/floorplan/$(2).odb flow/pins.tcl flow/scan_stitch.tcl flow/repair.tcl
+	mkdir -p $(1)/place
+	cp $(1)/floorplan/$(2).odb $(call flow_results,$(1),$(2))/2_floorplan.odb
+	cp $(1)/floorplan/$(2).sdc $(call flow_results,$(1),$(2))/2_floorplan.sdc
+	$(call flow_run,$(1),$(2),$(3)) do-place
+	cp $(call flow_results,$(1),$(2))/3_place.odb $$@
+	cp $(call flow_results,$(1),$(2))/3_place.sdc $(1)/place/$(2).sdc
+	cp $(CURDIR)/$(1)/orfs/reports/asap7/$(2)/base/placed_cells.txt $(1)/place/
+	STAGE_ODB=$$@ STAGE_DEF=$(1)/place/$(2).def STAGE_NETLIST=$(1)/place/$(2).v \
+		$(LAYOUT) flow/export.tcl
+endef
+
+$(eval $(call stages,$(BUILD),$(TOP),flow/config.mk,$(RTL),constraints/grebe_func.sdc,$(SYNTH_PARAMETERS)))
+
+# SRAM layout view with its supply rails open to vias from above
+$(SRAM_VIEW): $(SRAM_LEF) flow/sram_view.tcl
+	mkdir -p $(@D)
+	tclsh flow/sram_view.tcl $< $@
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+
+# Placed timing at the slow corner in functional mode, by unit and stage
+timing: $(BUILD)/place/timing.txt
+$(BUILD)/place/timing.txt: $(BUILD)/place/$(TOP).odb flow/timing_report.tcl constraints/grebe_func.sdc
+	env -u SCAN_EN_FREE REPORT_ODB=$< REPORT_SDC=constraints/grebe_func.sdc REPORT_FILE=$@ REPORT_COUNT=300 \
+		REPORT_LIBS="$(SYNTH_LIB_FILES)" $(LAYOUT) flow/timing_report.tcl
+
+# Picture of the placed layout
+picture: runs/grebe_place.png
+runs/grebe_place.png: $(BUILD)/place/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE=$@ LEF_FILES="$(LAYOUT_LEF_FILES)" \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# Placed netlist against the RTL, with the scan outputs taken off and scan_en at 0
+equiv: $(BUILD)/equiv/passed
+$(BUILD)/equiv/passed: $(BUILD)/place/$(TOP).odb $(RTL)
+	$(call prove_equal,$(realpath $(BUILD))/equiv,$(BUILD)/place/$(TOP)_noscan.v,$(BUILD)/synth/stages)
+	touch $@
+
+# Floorplan and scan targets on the placed design
+floorplan-check: $(BUILD)/place/$(TOP).odb
+	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def PLACED_DEF=$(BUILD)/place/$(TOP).def \
+		LEF_FILES="$(LAYOUT_LEF_FILES)" openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Sign-off's early checks of the constraints and taps on the placed DEF
+early-signoff: $(BUILD)/place/$(TOP).odb
+	signoff run signoff/grebe.toml --early $(BUILD)/place/$(TOP).def
+
+# Synthesis through placement, stopping at an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply
+flow-check: $(BUILD)/place/$(TOP).odb
+	CHECK_ODB=$< CHECK_SDC=constraints/grebe_func.sdc CHECK_LIBS="$(SYNTH_LIB_FILES)" \
+		$(LAYOUT) flow/check_flow.tcl
+
+# The flow's share of continuous integration
+ci-flow: flow-check equiv early-signoff floorplan-check
+
+# Placed trial of the product stage
+TRIAL := $(BUILD)/trial
+TRIAL_RTL := rtl/grebe_mul255.sv tests/trial/grebe_mul255_trial.sv
+$(eval $(call stages,$(TRIAL),grebe_mul255_trial,tests/trial/config.mk,$(TRIAL_RTL),tests/trial/grebe_mul255_trial.sdc,))
+trial: $(TRIAL)/place/grebe_mul255_trial.odb

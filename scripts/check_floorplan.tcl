@@ -1,0 +1,341 @@
+# Grebe floorplan and scan check
+
+# Targets of the specification
+set target_utilisation 0.54
+set target_aspect 1.6
+set scan_chains 20
+set chain_spread 0.05
+set sram_halo 2.0
+set sram_channel 12.0
+set top_signal_layer M7
+set supply_layers {M1 M2 M8 M9}
+
+set failures 0
+proc fail {message} {
+    incr ::failures
+    puts "check_floorplan: FAIL $message"
+}
+proc note {message} {
+    puts "check_floorplan: $message"
+}
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+
+# Hold the flow's settings to the targets
+if {abs($::env(CORE_TARGET_UTILISATION) - $target_utilisation) > 1e-6} {
+    fail "the flow starts at $::env(CORE_TARGET_UTILISATION) utilisation, not $target_utilisation"
+}
+if {abs($::env(CORE_TARGET_ASPECT) - $target_aspect) > 1e-6} {
+    fail "the flow's aspect is $::env(CORE_TARGET_ASPECT), not $target_aspect"
+}
+if {$::env(SCAN_CHAINS) != $scan_chains} {
+    fail "the flow stitches $::env(SCAN_CHAINS) chains, not $scan_chains"
+}
+if {$::env(MAX_ROUTING_LAYER) ne $top_signal_layer} {
+    fail "signals may route up to $::env(MAX_ROUTING_LAYER), not $top_signal_layer"
+}
+note "settings: utilisation $::env(CORE_TARGET_UTILISATION), aspect $::env(CORE_TARGET_ASPECT),\
+    $::env(SCAN_CHAINS) chains, signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Read the placed design
+read_def $::env(PLACED_DEF)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Outline and starting utilisation, counting the floorplan's own cells
+set width [microns [$core dx]]
+set height [microns [$core dy]]
+set floorplan [open $::env(FLOORPLAN_DEF)]
+set used 0.0
+set listing 0
+while {[gets $floorplan line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set listing 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+    } elseif {$listing && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+close $floorplan
+set utilisation [expr {$used / ($width * $height)}]
+if {abs($utilisation - $target_utilisation) > 0.01} {
+    fail [format "the floorplan starts at %.1f%% utilisation" [expr {100 * $utilisation}]]
+}
+if {abs($width / $height - $target_aspect) > 0.02 * $target_aspect} {
+    fail [format "the core is %.2f to 1, not %.1f to 1 east to west" [expr {$width / $height}] $target_aspect]
+}
+note [format "core %.2f x %.2f um, %.2f to 1, %.1f%% used at the floorplan" \
+    $width $height [expr {$width / $height}] [expr {100 * $utilisation}]]
+
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set die [$block getDieArea]
+
+# SRAMs: upright, lane 0 against the north edge and lane 1 against the
+# south edge, in the middle third, pins facing the shared channel or the
+# logic on the outside, level 0 nearest the east edge
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {![regexp {g_lane\\?\[([0-9]+)\\?\][./]g_level\\?\[([0-9]+)\\?\]} [$inst getName] -> lane level]} {
+        fail "macro [$inst getName] is not a stack SRAM"
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]
+    set x1 [microns [$box xMax]]
+    set y0 [microns [$box yMin]]
+    set y1 [microns [$box yMax]]
+    dict set macros $lane $level [list $x0 $x1 $y0 $y1]
+    set orientation [$inst getOrient]
+    set name "lane $lane level $level"
+    if {$y1 - $y0 <= $x1 - $x0} {
+        fail "$name lies with its long side east to west"
+    }
+    if {$x0 < $core_x0 + ($core_x1 - $core_x0) / 3 || $x1 > $core_x0 + 2 * ($core_x1 - $core_x0) / 3} {
+        fail "$name is outside the middle third of the width"
+    }
+    set edge [expr {$lane == 0 ? abs($y1 - $core_y1) : abs($y0 - $core_y0)}]
+    if {$edge > 0.01} {
+        fail "$name stands [format %.2f $edge] um off its edge"
+    }
+    set pins_west [expr {$orientation in {R0 MX}}]
+    if {$pins_west != ($level % 2)} {
+        fail "$name faces its pins [expr {$pins_west ? "west" : "east"}] ($orientation)"
+    }
+}
+foreach lane {0 1} {
+    if {![dict exists $macros $lane] || [dict size [dict get $macros $lane]] != 4} {
+        fail "lane $lane does not have four SRAMs"
+        continue
+    }
+    set levels [dict get $macros $lane]
+    set order [lsort -real -index 1 [lmap level {0 1 2 3} { list $level [lindex [dict get $levels $level] 0] }]]
+    if {[lmap entry $order { lindex $entry 0 }] ne {3 2 1 0}} {
+        fail "lane $lane runs [lmap entry $order { lindex $entry 0 }] from west to east, not 3 2 1 0"
+    }
+    set channel [expr {[lindex [dict get $levels 1] 0] - [lindex [dict get $levels 2] 1]}]
+    if {abs($channel - $sram_channel) > 1.0} {
+        fail [format "lane %d's pin channel is %.2f um wide" $lane $channel]
+    }
+    note [format "lane %d: SRAMs 3 2 1 0 from west to east, pin channel %.2f um" $lane $channel]
+}
+
+# Keep-outs: no cell in a macro's halo, and soft blockages over the channels
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]
+    set x1 [microns [$box xMax]]
+    set y0 [microns [$box yMin]]
+    set y1 [microns [$box yMax]]
+    dict for {lane levels} $macros {
+        dict for {level edges} $levels {
+            lassign $edges mx0 mx1 my0 my1
+            if {$x1 > $mx0 - $sram_halo + 1e-3 && $x0 < $mx1 + $sram_halo - 1e-3 &&
+                $y1 > $my0 - $sram_halo + 1e-3 && $y0 < $my1 + $sram_halo - 1e-3} {
+                incr intruders
+                if {$intruders <= 5} {
+                    fail "[$inst getName] stands in the halo of lane $lane level $level"
+                }
+            }
+        }
+    }
+}
+set soft 0
+foreach blockage [$block getBlockages] {
+    incr soft [$blockage isSoft]
+}
+if {$soft < 2} {
+    fail "the pin channels have $soft soft blockages, not one a row"
+}
+note "keep-outs: $intruders cells in SRAM halos, $soft soft blockages"
+
+# Pin sides
+proc side_of {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        if {[$box xMin] == [$die xMin]} { return [list west [microns [$box yMin]]] }
+        if {[$box xMax] == [$die xMax]} { return [list east [microns [$box yMin]]] }
+        if {[$box yMax] == [$die yMax]} { return [list north [microns [$box xMax]]] }
+        if {[$box yMin] == [$die yMin]} { return [list south [microns [$box xMax]]] }
+    }
+    return [list none 0]
+}
+set sram_west [lindex [dict get $macros 0 3] 0]
+set sides [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    lassign [side_of $bterm] side place
+    switch -glob -- $name {
+        s_axis_* { set wanted west }
+        m_axis_* { set wanted east }
+        scan_* { set wanted south }
+        default { set wanted north }
+    }
+    if {$side ne $wanted} {
+        fail "$name is on the $side edge, not the $wanted"
+    } elseif {$wanted in {north south} && $place > $sram_west} {
+        fail "$name lies east of the SRAM rows"
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getRoutingLevel]
+            if {$layer > [[[[ord::get_db] getTech] findLayer $top_signal_layer] getRoutingLevel]} {
+                fail "$name has a pin above $top_signal_layer"
+            }
+        }
+    }
+    dict incr sides $side
+}
+note "pins by edge: $sides"
+
+# Supplies: rails and straps only on their layers. Shapes under 2 um are
+# the landings of via stacks.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set layers {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && max([$box getDX], [$box getDY]) > 2 * [$block getDbUnitsPerMicron]} {
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni $layers} {
+                    lappend layers $layer
+                }
+            }
+        }
+    }
+    foreach layer $layers {
+        if {$layer ni $supply_layers} {
+            fail "[$net getName] has straps on $layer"
+        }
+    }
+    note "[$net getName] on [lsort $layers]"
+}
+
+# Scan chains: trace each from scan_in through SI and QN to scan_out
+# A buffer or inverter of any name: one signal input and the output Y
+proc repeater {master} {
+    set inputs 0
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
+            incr inputs
+        }
+    }
+    expr {$inputs == 1 && [$master findMTerm Y] ne "NULL"}
+}
+
+proc follow {net} {
+    set found {}
+    set nets [list $net]
+    for {set hop 0} {$hop < 8 && [llength $nets]} {incr hop} {
+        set behind {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[string match {scan_out*} [$bterm getName]]} {
+                    lappend found [list port $bterm]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* $master] && $pin eq "SI"} {
+                    lappend found [list flop $inst]
+                } elseif {[string match DLL* $master] && $pin eq "D"} {
+                    lappend found [list lockup $inst]
+                } elseif {[repeater [$inst getMaster]]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend behind $output
+                    }
+                }
+            }
+        }
+        set nets $behind
+    }
+    if {[llength $found] != 1} {
+        return [list end ""]
+    }
+    return [lindex $found 0]
+}
+set flops 0
+foreach inst [$block getInsts] {
+    incr flops [string match SDFH* [[$inst getMaster] getName]]
+}
+set lengths {}
+set seen 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "scan_in\[$chain\] drives nothing"
+        continue
+    }
+    set length 0
+    set lockups 0
+    set net [$port getNet]
+    while 1 {
+        lassign [follow $net] kind object
+        if {$kind eq "flop"} {
+            incr length
+            set net [[$object findITerm QN] getNet]
+        } elseif {$kind eq "lockup"} {
+            incr lockups
+            set net [[$object findITerm Q] getNet]
+        } else {
+            break
+        }
+        if {$net eq "NULL" || $length > $flops} {
+            set kind end
+            break
+        }
+    }
+    if {$kind ne "port" || [$object getName] ne "scan_out\[$chain\]"} {
+        fail "chain $chain breaks after $length flops"
+    }
+    incr seen $length
+    lappend lengths $length
+}
+if {[llength $lengths]} {
+    set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest > (1 + $chain_spread) * $mean || $shortest < (1 - $chain_spread) * $mean} {
+        fail "chains run from $shortest to $longest flops, more than 5% off their mean"
+    }
+    if {$seen != $flops} {
+        fail "the chains hold $seen of $flops scan flops"
+    }
+    note "chains: $seen of $flops flops in [llength $lengths] chains of $shortest to $longest"
+}
+
+if {$failures} {
+    note "$failures failures"
+    exit 1
+}
+note "passed"
