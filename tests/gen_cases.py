@@ -69,6 +69,9 @@ ALL_MODES = range(16)
 # Cycles that cover a nonseparable pop and the pipeline behind it
 LEVEL_SETTLE = 320
 
+# A beat may be accepted 19 edges after the last beat that writes a word it reads
+HAZARD_SPACING = 19
+
 
 def header(opcode, x=0, length=0, mode=0, opacity=0, isolated=False, knockout=False, marker=True):
     return (opcode | x << 8 | length << 16 | mode << 32 | opacity << 40
@@ -77,6 +80,33 @@ def header(opcode, x=0, length=0, mode=0, opacity=0, isolated=False, knockout=Fa
 
 def pixel(c, m, y, k, shape=255, opacity=255):
     return c | m << 8 | y << 16 | k << 24 | shape << 32 | opacity << 40
+
+
+def hazard_holds(spans):
+    """HAZARD_HOLDS after spans (x, length, mode) sent back to back onto the page from an idle pipeline.
+
+    Each pixel beat waits for the later of two edges: the first that the ready rules for headers and
+    nonseparable modes allow, and the first that the hazard rule allows. Only the wait for the second
+    counts.
+    """
+    written = {}
+    edge = 0
+    holds = 0
+    after_nonseparable = False
+    for x, length, mode in spans:
+        nonseparable = mode in NONSEPARABLE_MODES
+        header_edge = edge + (2 if after_nonseparable else 1)
+        earliest = header_edge + 2
+        for pair in range(x // 2, (x + length - 1) // 2 + 1):
+            words = [(lane, pair) for lane in range(2) if x <= 2 * pair + lane < x + length]
+            allowed = max(written.get(word, -HAZARD_SPACING) + HAZARD_SPACING for word in words)
+            edge = max(earliest, allowed)
+            holds += edge - earliest
+            for word in words:
+                written[word] = edge
+            earliest = edge + (2 if nonseparable else 1)
+        after_nonseparable = nonseparable
+    return holds
 
 
 class Case:
@@ -228,6 +258,15 @@ class Case:
     def core_reset(self, cycles, actions=0, value=0):
         self.model.core_reset()
         self.add(CORE_RESET, actions, cycles, value)
+
+    def hazard_burst(self, spans):
+        """Send spans (x, length, mode) back to back from an idle pipeline and read HAZARD_HOLDS exactly."""
+        self.settle(LEVEL_SETTLE)
+        self.ring_write(HAZARD_HOLDS_REGISTER, 0)
+        for x, length, mode in spans:
+            self.span(x, self.random_pixels(length), mode, arith.random_byte(self.random))
+        self.settle(60)
+        self.ring_read(HAZARD_HOLDS_REGISTER, expected=hazard_holds(spans))
 
     def check_registers(self, wait=LEVEL_SETTLE):
         self.settle(wait)
@@ -469,23 +508,34 @@ def case_hazards():
     case = Case("hazards", 14)
     case.pace()
     case.background()
-    case.settle()
-    case.ring_write(HAZARD_HOLDS_REGISTER, 0)
 
     # Repeated 1- and 2-pixel spans at one address, back to back
     case.note("repeated spans")
+    burst = []
     for mode in (arith.NORMAL, arith.MULTIPLY, arith.COLOR_DODGE, arith.HUE):
-        for _ in range(6):
-            case.span(7, case.random_pixels(1), mode, arith.random_byte(case.random))
-        for _ in range(6):
-            case.span(6, case.random_pixels(2), mode, arith.random_byte(case.random))
-        for _ in range(4):
-            case.span(7, case.random_pixels(2), mode, arith.random_byte(case.random))
-    for _ in range(4):
-        case.span(10, case.random_pixels(20), arith.SCREEN, 200)
-        case.span(20, case.random_pixels(20), arith.LUMINOSITY, 180)
+        burst += [(7, 1, mode)] * 6 + [(6, 2, mode)] * 6 + [(7, 2, mode)] * 4
+    burst += [(10, 20, arith.SCREEN), (20, 20, arith.LUMINOSITY)] * 4
+    case.hazard_burst(burst)
+
+    # Words at the edge of the hazard window, one lane at a time, and holds inside a nonseparable span
+    case.note("hazard window")
+    case.hazard_burst([(7, 1, arith.NORMAL), (6, 1, arith.NORMAL),
+                       (0, 40, arith.NORMAL), (8, 2, arith.NORMAL), (6, 2, arith.MULTIPLY),
+                       (9, 1, arith.NORMAL), (8, 1, arith.SCREEN),
+                       (10, 2, arith.NORMAL), (0, 40, arith.HUE), (36, 2, arith.LUMINOSITY),
+                       (71, 2, arith.SATURATION), (70, 1, arith.NORMAL)])
+
+    # A hold during which no beat is offered counts nothing
+    case.note("hold, no beat")
+    case.settle(LEVEL_SETTLE)
+    case.ring_write(HAZARD_HOLDS_REGISTER, 0)
+    case.span(6, case.random_pixels(2))
+    beats = case.span_beats(6, case.random_pixels(2), arith.MULTIPLY, 255)
+    case.send(beats[:1])
+    case.gap(HAZARD_SPACING + 20)
+    case.send(beats[1:])
     case.settle(60)
-    case.ring_read(HAZARD_HOLDS_REGISTER, HAZARD_HOLDS)
+    case.ring_read(HAZARD_HOLDS_REGISTER, expected=0)
     case.flatten()
 
     # Spans at the first and last words right behind a push or a pop
@@ -822,6 +872,7 @@ def case_random(name, seed, valid_gap, ready_low):
         case.pop(case.random.randrange(16), arith.random_byte(case.random))
     case.flatten()
     case.check_registers()
+    case.ring_read(HAZARD_HOLDS_REGISTER, HAZARD_HOLDS)
     return case
 
 
