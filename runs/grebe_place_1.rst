@@ -19,6 +19,7 @@ core                       171.99 x 105.84 um, 1.62 to 1
 utilisation                53.9% at the floorplan, 55.3% after repair
 worst setup slack          +39.6 ps, no failing endpoint
 scan                       7,528 flops in 20 chains of 376 and 377
+clock gating               7,451 of 7,528 flops (99%) behind a clock gate
 equivalence with the RTL   proved, with ``scan_en`` at 0
 sign-off early run         sdc, constrained, exceptions and taps pass
 ========================== ==================================================
@@ -56,6 +57,22 @@ The worst path is the un-premultiply product of E4 to E5: 79 ps from the clock
 to the backdrop register's output, 730 ps of product and rounding logic, and
 31 ps of scan flop setup. The counter path from the front end to the
 registers is the only one near the clock outside the datapath.
+
+Floorplan
+---------
+
+The starting floorplan values stand. A trial global route of the placed
+database on M2 to M7, with the platform's 25% reduction of each layer, found
+no congested region::
+
+    [INFO GRT-9010] 208 gcell edges exceed the adjusted capacity by 217 tracks; all have free tracks.
+
+The edges over the reduced capacity are scattered in ones and twos over the
+core, not gathered at the SRAMs or their channel mouths. The SRAM paths have
+room to spare at this stage: +274.6 ps into the macros (a read address) and
++382.1 ps out of them (read data to the flatten stage's output register).
+Hold into the macros is +64.6 ps at ideal clocks, against which the clock
+offset of the SRAMs still has to be set.
 
 Faults found and mended
 -----------------------
