@@ -2,6 +2,7 @@
 
 GREBE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 GREBE_FLOW := $(GREBE_ROOT)/flow
+FLOW_HOME ?= /opt/orfs/flow
 
 export DESIGN_NAME = grebe
 export DESIGN_NICKNAME = grebe
