@@ -19,6 +19,7 @@ core                       171.99 x 105.84 um, 1.62 to 1
 utilisation                53.9% at the floorplan, 55.3% after repair
 worst setup slack          +39.6 ps, no failing endpoint
 scan                       7,528 flops in 20 chains of 376 and 377
+scan enable                a tree of 312 buffers in 8 levels, at most 64 loads a net
 clock gating               7,451 of 7,528 flops (99%) behind a clock gate
 equivalence with the RTL   proved, with ``scan_en`` at 0
 sign-off early run         sdc, constrained, exceptions and taps pass
