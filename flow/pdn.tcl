@@ -9,11 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M9 straps
 # Rails on M1 and M2 under the cells join the M9 straps by via stacks. The
 # block's supply pins are the M9 straps. The M9 pitch is kept under the
-# SRAM width so that a VDD and a VSS strap cross every macro.
+# SRAM width so that a VDD and a VSS strap cross every macro, and the straps
+# are as wide as the 1 um spacing of straps of the core's length allows,
+# because their resistance along the strap sets most of the static drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.8 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9}
 
