@@ -8,7 +8,8 @@ read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Name the unit and pipeline stage of a register
+# Name the unit and pipeline stage of a register: E for the lane's edges,
+# S for the nonseparable unit's own stages
 proc unit_of {name} {
     set parts {}
     foreach part [split [string map {\\ {}} $name] .] {
@@ -20,8 +21,8 @@ proc unit_of {name} {
     join $parts .
 }
 proc stage_of {name} {
-    if {[regexp {_e([0-9]+)(\[|_|\$|$)} $name -> stage]} {
-        return "E$stage"
+    if {[regexp {_([es])([0-9]+)(\[|_|\$|$)} $name -> kind stage]} {
+        return "[string toupper $kind]$stage"
     }
     return "-"
 }
