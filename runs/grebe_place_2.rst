@@ -55,5 +55,5 @@ The estimate is still above the limit of 2.5% on each rail, and it rests on
 a default activity, not on the workload's, and on the layout tool's own
 resistances. Sign-off's IR check with the full-load power decides. If that
 also misses, the remaining levers are feed points closer than 50 um, which the
-integration notes would have to change, or straps on M8 that carry current
-north to south, which the rails' via stacks leave no room for at this pitch.
+integration notes would have to change, or wider straps at a wider pitch, as
+long as both nets still cross every SRAM.
