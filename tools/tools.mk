@@ -50,3 +50,7 @@ define prove_equal
 		"log_file: equiv.log" > $(1)/job.yaml
 	cd $(1) && $(EQUIV_EXE) --config job.yaml
 endef
+
+# Simulation: Poppy, four-state, for the unit tests and the project's own checks
+FOUR_STATE_SIM := poppy sim
+VERILATE := verilator
