@@ -105,3 +105,20 @@ TRIAL := $(BUILD)/trial
 TRIAL_RTL := rtl/grebe_mul255.sv tests/trial/grebe_mul255_trial.sv
 $(eval $(call stages,$(TRIAL),grebe_mul255_trial,tests/trial/config.mk,$(TRIAL_RTL),tests/trial/grebe_mul255_trial.sdc,))
 trial: $(TRIAL)/place/grebe_mul255_trial.odb
+
+# Model self-test and the committed cases against the model
+model-check:
+	python3 model/test_model.py
+	python3 tests/gen_cases.py --check
+
+# Unit tests of the arithmetic, the lane pair and the shared unit
+unit-check:
+	VERILATE="$(VERILATE)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/unit/run_unit.sh all
+
+# Sign-off's lock, design, bench, coverage and mutant checks
+function-signoff:
+	signoff run signoff/grebe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# Continuous integration
+ci: model-check unit-check function-signoff ci-flow
+.PHONY: model-check unit-check function-signoff ci

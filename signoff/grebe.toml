@@ -7,8 +7,11 @@ synth = "build/grebe/synth/grebe.v"
 def = "build/grebe/final/grebe.def"
 gds = "build/grebe/final/grebe.gds"
 
+# The flow's copy of the macro's LEF stops its M4 obstruction short of the
+# supply rails, so that the grid's vias can reach them
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/grebe/views/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[mode]]
