@@ -202,7 +202,10 @@ East output
 A flattened beat k (0 to 127) holds pixel 2k in bits 31:0 and pixel 2k + 1 in
 bits 63:32, each as premultiplied C, M, Y and K (bits 7:0, 15:8, 23:16, 31:24),
 which is the page composited over white paper. ``m_axis_tlast`` is high on beat
-127. With the pipeline idle and ``m_axis_tready`` high, the first beat is valid
+127. While ``m_axis_tvalid`` is low, ``m_axis_tdata`` keeps the last beat sent
+(it is undefined before the first beat after power-up), and ``m_axis_tlast``
+keeps its value until a core reset clears it. With the pipeline idle and
+``m_axis_tready`` high, the first beat is valid
 at most 4 cycles after the edge that accepts the flatten header. The output
 holds a two-entry skid buffer, so ``m_axis_tready`` goes only to registers, and
 the flatten reads no faster than the halftoner takes beats.

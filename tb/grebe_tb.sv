@@ -260,6 +260,9 @@ module grebe_tb;
     accept_pending = s_axis_tvalid && s_axis_tready === 1'b1;
   endfunction
 
+  logic [63:0] last_sent_data;
+  bit sent_any = 1'b0;
+
   // Compare the beat that the last edge transferred
   function automatic void take_output();
     logic [71:0] expected;
@@ -273,7 +276,13 @@ module grebe_tb;
                          output_index, output_index % 128, expected[64], expected[63:0], offered_last, offered_data));
       end
       output_index++;
+      last_sent_data = offered_data;
+      sent_any = 1'b1;
     end
+
+    // Keep the last beat on the data lines while idle
+    if (sent_any && m_axis_tvalid === 1'b0 && m_axis_tdata !== last_sent_data)
+      fail($sformatf("m_axis_tdata changed to %h while m_axis_tvalid was low, last beat %h", m_axis_tdata, last_sent_data));
 
     // Hold a stalled beat steady
     if (output_offered && !output_pending && rst_n && cycle >= reset_fall + 3) begin
