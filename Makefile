@@ -120,5 +120,21 @@ function-signoff:
 	signoff run signoff/grebe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # Continuous integration
-ci: model-check unit-check function-signoff ci-flow
+ci: model-check unit-check bench-fourstate function-signoff ci-flow
 .PHONY: model-check unit-check function-signoff ci
+
+# Every bench run in the four-state simulator, which also evaluates the RTL's
+# assertions (the 20-cycle write latency, no read and write of one word at one edge)
+BENCH_FILES = $(RTL) tb/models/fakeregfile_128x64.sv tests/smoke/icg_model.sv tb/grebe_tb.sv
+bench-fourstate:
+	mkdir -p build/fourstate
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/fourstate/runs.txt
+	printf '%s\n' $(BENCH_FILES) > build/fourstate/files.f
+	while read -r run; do \
+		echo "bench-fourstate: $$run"; \
+		$(FOUR_STATE_SIM) -f build/fourstate/files.f --top grebe_tb --timescale 1ns/1ps $$run +period_ns=0.909 \
+			> "build/fourstate/$${run//[ +=]/_}.log" 2>&1 || { tail -20 "build/fourstate/$${run//[ +=]/_}.log"; exit 1; }; \
+		tail -1 "build/fourstate/$${run//[ +=]/_}.log" | grep -qx 'BENCH PASS' || { echo "bench-fourstate: no BENCH PASS in $$run"; exit 1; }; \
+	done < build/fourstate/runs.txt
+	echo "bench-fourstate: every run passed"
+.PHONY: bench-fourstate
