@@ -530,11 +530,18 @@ to west:
    A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.54},
    \qquad W = \sqrt{1.6\,A_\mathrm{core}}, \qquad H = W / 1.6
 
-Each macro is 8.36 x 33.6 um, so A_macros = 8 x 280.9 = 2,247 um². The first
-synthesis has not run yet, so A_cells is estimated at about 7,500 um² for
-about 50,000 cells with scan flops. This gives A_core = 18,050 um² and a core of
-about 170 x 106 um. You must recompute W and H from the scan netlist's area
-once synthesis gives it, and replace this estimate.
+Each macro is 8.36 x 33.6 um, so A_macros = 8 x 280.9 = 2,247 um². The
+floorplan step computes A_cells from the synthesized netlist with every flop
+counted as its scan twin, and adds the taps (4,312 of them, about 101 um²).
+The first synthesis at ``LANES = 2`` gave A_cells = 7,456 um², so
+
+.. math::
+
+   A_\mathrm{core} = \frac{7456 + 101 + 2247}{0.54} = 18{,}156\ \mathrm{um}^2
+
+which, rounded to the placement grid, is a core of 171.99 x 105.84 um (392
+rows) and a die of 176.31 x 110.16 um with a margin of 2.16 um. This outline
+holds from run grebe_place_1 on.
 
 The data enters on the west edge and leaves on the east edge, so the lanes run
 west to east, lane 0 in the north half and lane 1 in the south half. The front
