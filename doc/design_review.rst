@@ -31,8 +31,10 @@ record in ``runs/``.
        in-flight table, and is low for one cycle after every span header
        (plan, Hazards).
      - An RTL assertion that every accepted pixel is written exactly 20
-       cycles later, in the bench's hazards run (repeated one- and two-pixel
-       spans at one address) and in the bench's workload run.
+       cycles later, evaluated in every bench run in the four-state
+       simulator (``make bench-fourstate``), among them the hazards run
+       (repeated one- and two-pixel spans at one address) and the workload
+       run.
    * - 2
      - A Hue beat whose odd pixel follows the even one by a cycle through a
        nine-stage shared unit. The odd pixel is written at E21, and the
@@ -41,8 +43,9 @@ record in ``runs/``.
      - The shared unit has eight stages, E6 to E13 for the even pixel and E7
        to E14 for the odd one. The even result waits a cycle, and both lanes
        write at E20 (plan, Pipeline).
-     - The same assertion in the bench's modes run, on every nonseparable
-       mode and on spans that start on an odd pixel.
+     - The same assertion in the bench's modes run in the four-state
+       simulator, on every nonseparable mode and on spans that start on an
+       odd pixel.
    * - 3
      - A yellow page, a non-isolated knockout group K painted cyan, and a
        nested group G popped into K. PDF composites G over K's initial
@@ -173,8 +176,10 @@ record in ``runs/``.
      - Every read of any level is checked against the in-flight table,
        including a push's copy and a pop's reads of child and parent (plan,
        Hazards).
-     - The bench's hazards run, with a two-pixel span at x = 0 followed at
-       once by a non-isolated push, a pop and a flatten, against the model.
+     - The bench's groups run, with a two-pixel span at x = 0 followed at
+       once by a non-isolated push, a pop and a flatten, and again with a
+       span inside the group, whose blend shows a stale copy, against the
+       model.
    * - 16
      - One lane instead of two. The odd pixel of a beat passes the lane a
        cycle after the even one and is written at E21, and every pop takes
