@@ -1,0 +1,48 @@
+# Threshold voltage mix
+
+set check_name vt_mix
+source [file join [file dirname [info script]] layout_design.tcl]
+set maximum_pct $::env(CHECK_MAXIMUM_PCT)
+set limited_vt $::env(CHECK_LIMITED_VT)
+set vt_pattern $::env(CHECK_VT_PATTERN)
+
+# Count the logic cells by threshold voltage. Taps, fill and decaps carry no
+# logic and are left out, as are macros.
+set counts [dict create]
+set cells 0
+set unknown {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+        continue
+    }
+    incr cells
+    if {[regexp $vt_pattern [$master getName] -> vt]} {
+        dict incr counts $vt
+    } else {
+        lappend unknown [$master getName]
+    }
+}
+dict for {vt count} $counts {
+    puts [format "vt_mix: %-4s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+}
+
+# Judge the limited threshold's share
+if {[llength $unknown]} {
+    puts "vt_mix: FAIL [llength $unknown] cells have no threshold in their name, such as [lindex $unknown 0]"
+    exit 1
+}
+if {$cells == 0} {
+    puts "vt_mix: FAIL no logic cells found in $::env(CHECK_DEF)"
+    exit 1
+}
+set limited [expr {[dict exists $counts $limited_vt] ? [dict get $counts $limited_vt] : 0}]
+set share [expr {100.0 * $limited / $cells}]
+set figure [format "%d of %d cells (%.1f%%, at most %g%%) are %s in %s" \
+    $limited $cells $share $maximum_pct $limited_vt $::env(CHECK_DEF)]
+if {$share > $maximum_pct} {
+    puts "vt_mix: FAIL $figure"
+    exit 1
+}
+puts "vt_mix: PASS $figure"
