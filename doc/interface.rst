@@ -291,7 +291,9 @@ Core reset alone (``rst_n``)
 
 Ring reset alone (``ring_rst_n``)
   Clears the ring side only: bytes in the node's delay line are lost and
-  ``ring_out_valid`` is low during the reset. Registers keep their values. A
+  ``ring_out_valid`` is low during the reset. Registers keep their values.
+  The core serves no ring request while ``ring_rst_n`` is low, so at power-up
+  the two resets may be released in either order. A
   write whose handshake the reset cuts is either performed once or not at all.
 
 Where requests meet

@@ -60,6 +60,20 @@ module grebe #(
   assign rst = ~rst_synced_n;
   assign ring_rst = ~ring_rst_synced_n;
 
+  // Ring reset seen from the core. The core serves no ring request while the
+  // ring side is in reset, because at power-up the ring side's registers are
+  // unknown until its own reset has acted, which may be after the core's.
+  logic ring_rst_core_n;
+  logic ring_rst_core;
+
+  grebe_sync u_ring_reset_core (
+    .clk (clk),
+    .d   (ring_rst_n),
+    .q   (ring_rst_core_n)
+  );
+
+  assign ring_rst_core = ~ring_rst_core_n;
+
   // Front end
   logic [2:0] depth;
   logic [18:0][1:0] inflight_valid;
@@ -279,6 +293,7 @@ module grebe #(
   grebe_regs u_regs (
     .clk               (clk),
     .rst               (rst),
+    .ring_rst          (ring_rst_core),
     .scan_en           (scan_en),
     .request           (request),
     .access_write      (access_write),

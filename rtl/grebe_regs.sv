@@ -3,6 +3,7 @@
 module grebe_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        ring_rst,
   input  logic        scan_en,
 
   // ring handshake
@@ -82,13 +83,13 @@ module grebe_regs (
 
     grebe_clock_gate u_handshake_gate (
       .clk         (clk),
-      .enable      ((request_synced ^ acknowledged) | ~ready | rst),
+      .enable      ((request_synced ^ acknowledged) | ~ready | rst | ring_rst),
       .test_enable (scan_en),
       .gated_clk   (handshake_clock)
     );
 
     always_ff @(posedge handshake_clock) begin
-      if (rst) begin
+      if (rst | ring_rst) begin
         ready <= 1'b0;
         acknowledged <= 1'b0;
       end
