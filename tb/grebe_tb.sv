@@ -292,7 +292,8 @@ module grebe_tb;
         fail("m_axis beat changed while m_axis_tready was low");
     end
 
-    output_offered = m_axis_tvalid === 1'b1;
+    // Take no beat before the power-up reset has acted
+    output_offered = core_checks_on && m_axis_tvalid === 1'b1;
     offered_data = m_axis_tdata;
     offered_last = m_axis_tlast;
     if (probe_armed && output_offered && probe_first_valid < 0) probe_first_valid = cycle;
@@ -705,8 +706,7 @@ module grebe_tb;
     ring_ignore_until = 3;
     ring_blackout_from = 4;
     ring_blackout_to = 1000000;
-    @(negedge ring_clk);
-    @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring_blackout_to = ring_cycle + 2 + RING_DELAY - 1;
     @(negedge clk);
