@@ -11,7 +11,8 @@ SYNTHESIZE = THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SDC_HELPER_DIR=/opt
 
 # Layout: laypnr, which runs OpenROAD's flow scripts and the flow's hooks
 LAYOUT_EXE := /usr/local/bin/laypnr
-FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+# The tree builder spends skew on timing unless -max_skew bounds it
+FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) 'CTS_ARGS=-max_skew 30'
 LAYOUT = $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit
 
 # Equivalence: gatesyn's reference of the RTL against the placed netlist in eqcheck
