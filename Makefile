@@ -89,7 +89,7 @@ floorplan-check: $(BUILD)/place/$(TOP).odb
 
 # Sign-off's early checks of the constraints and taps on the placed DEF
 early-signoff: $(BUILD)/place/$(TOP).odb
-	signoff run signoff/grebe.toml --early $(BUILD)/place/$(TOP).def
+	env -u SCAN_EN_FREE signoff run signoff/grebe.toml --early $(BUILD)/place/$(TOP).def
 
 # Synthesis through placement, stopping at an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply
@@ -99,6 +99,126 @@ flow-check: $(BUILD)/place/$(TOP).odb
 
 # The flow's share of continuous integration
 ci-flow: flow-check equiv early-signoff floorplan-check
+
+# Back end: clock tree, global route, detailed route with fill, and the
+# finished layout with its GDS, each stage kept in its own folder
+BACK_END = $(call flow_run,$(BUILD),$(TOP),flow/config.mk)
+RESULTS = $(call flow_results,$(BUILD),$(TOP))
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/clock_detach.tcl flow/clock_tree.tcl \
+		flow/clock_arrival.tcl flow/layer_rc.tcl
+	mkdir -p $(@D)
+	cp $(BUILD)/place/$(TOP).odb $(RESULTS)/3_place.odb
+	cp $(BUILD)/place/$(TOP).sdc $(RESULTS)/3_place.sdc
+	$(BACK_END) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+	cp $(RESULTS)/4_cts.sdc $(@D)/$(TOP).sdc
+
+$(BUILD)/grt/$(TOP).odb: $(BUILD)/cts/$(TOP).odb
+	mkdir -p $(@D)
+	cp $(BUILD)/cts/$(TOP).odb $(RESULTS)/4_cts.odb
+	cp $(BUILD)/cts/$(TOP).sdc $(RESULTS)/4_cts.sdc
+	$(BACK_END) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+	cp $(RESULTS)/5_1_grt.sdc $(@D)/$(TOP).sdc
+	cp $(RESULTS)/route.guide $(@D)/
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/grt/$(TOP).odb
+	mkdir -p $(@D)
+	cp $(BUILD)/grt/$(TOP).odb $(RESULTS)/5_1_grt.odb
+	cp $(BUILD)/grt/$(TOP).sdc $(RESULTS)/5_1_grt.sdc
+	cp $(BUILD)/grt/route.guide $(RESULTS)/route.guide
+	$(BACK_END) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+	cp $(RESULTS)/5_route.sdc $(@D)/$(TOP).sdc
+
+# The DEF is written before extraction, as sign-off wants it
+FINAL := $(BUILD)/final
+$(FINAL)/$(TOP).gds: $(BUILD)/route/$(TOP).odb
+	mkdir -p $(@D)
+	cp $(BUILD)/route/$(TOP).odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/route/$(TOP).sdc $(RESULTS)/5_route.sdc
+	$(BACK_END) do-finish do-gds
+	for suffix in odb def v sdc spef; do cp $(RESULTS)/6_final.$$suffix $(@D)/$(TOP).$$suffix; done
+	cp $(RESULTS)/6_final.gds $@
+
+cts: $(BUILD)/cts/$(TOP).odb
+grt: $(BUILD)/grt/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+final: $(FINAL)/$(TOP).gds
+.PHONY: cts grt route final
+
+# Clock tree figures: insertion delay, skew and the SRAM clock lead at SS
+# and FF, on placement estimates after the tree and extracted after routing
+LIB_FILES_FF = $(foreach vt,$(ASAP7_USE_VT),$(filter-out %FAKE.lib,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_*))) $(SRAM_LIB)
+LIB_FILES_TT = $(foreach vt,$(ASAP7_USE_VT),$(filter-out %FAKE.lib,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_*))) $(SRAM_LIB)
+clock_report = env -u SCAN_EN_FREE SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" \
+	LAYER_RC=flow/layer_rc.tcl REPORT_SDC=constraints/grebe_func.sdc
+clock-report: $(BUILD)/cts/clock.txt $(FINAL)/clock.txt
+$(BUILD)/cts/clock.txt: $(BUILD)/cts/$(TOP).odb flow/clock_report.tcl flow/clock_arrival.tcl
+	$(clock_report) REPORT_ODB=$< REPORT_FILE=$@ $(LAYOUT) flow/clock_report.tcl
+$(FINAL)/clock.txt: $(FINAL)/$(TOP).gds flow/clock_report.tcl flow/clock_arrival.tcl
+	$(clock_report) REPORT_ODB=$(FINAL)/$(TOP).odb REPORT_SPEF=$(FINAL)/$(TOP).spef REPORT_FILE=$@ \
+		$(LAYOUT) flow/clock_report.tcl
+
+# Static drop of each rail from the feed points of the integration notes,
+# at the typical corner with 4 mW for each SRAM
+ir-drop: $(FINAL)/ir_drop.txt
+$(FINAL)/ir_drop.txt: $(FINAL)/$(TOP).gds flow/ir_drop.tcl
+	env -u SCAN_EN_FREE TYPICAL_LIBS="$(LIB_FILES_TT)" IR_ODB=$(FINAL)/$(TOP).odb IR_SPEF=$(FINAL)/$(TOP).spef \
+		IR_SDC=constraints/grebe_func.sdc LAYER_RC=flow/layer_rc.tcl SRAM_POWER_MW=4 IR_SUPPLY=0.7 \
+		FEED_FIRST_UM=25 FEED_PITCH_UM=50 IR_REPORT=$@ $(LAYOUT) flow/ir_drop.tcl
+.PHONY: clock-report ir-drop
+
+# Picture of the routed layout, with the grid above M7 hidden
+runs/grebe_route.png: $(FINAL)/$(TOP).gds flow/picture.tcl
+	PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=$@ LEF_FILES="$(LAYOUT_LEF_FILES)" PICTURE_HIDE="M8 M9 V8" \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+route-picture: runs/grebe_route.png
+.PHONY: route-picture
+
+# Hand-off views. Each timing view is written in a session with only its
+# corner loaded, from constraints without the input drivers, which the top
+# level brings itself.
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).v \
+	$(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+.PHONY: views
+
+$(VIEWS)/$(TOP).lef: $(FINAL)/$(TOP).gds flow/layout_view.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$(FINAL)/$(TOP).odb VIEW_LEF=$@ $(LAYOUT) flow/layout_view.tcl
+
+$(VIEWS)/timing_view.sdc: constraints/grebe_func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+timing_view = env -u SCAN_EN_FREE VIEW_ODB=$(FINAL)/$(TOP).odb VIEW_SPEF=$(FINAL)/$(TOP).spef \
+	VIEW_SDC=$(VIEWS)/timing_view.sdc VIEW_LIB=$@ $(LAYOUT) flow/timing_view.tcl
+$(VIEWS)/$(TOP)_ss.lib: $(FINAL)/$(TOP).gds $(VIEWS)/timing_view.sdc flow/timing_view.tcl
+	VIEW_LIBS="$(SYNTH_LIB_FILES)" VIEW_CORNER=ss $(timing_view)
+$(VIEWS)/$(TOP)_ff.lib: $(FINAL)/$(TOP).gds $(VIEWS)/timing_view.sdc flow/timing_view.tcl
+	VIEW_LIBS="$(LIB_FILES_FF)" VIEW_CORNER=ff $(timing_view)
+
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef: $(VIEWS)/$(TOP).%: $(FINAL)/$(TOP).gds
+	mkdir -p $(@D)
+	cp $(FINAL)/$(TOP).$* $@
+
+$(VIEWS)/$(TOP)_%.sdc: constraints/grebe_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# Whole sign-off from a clean checkout: every stage to GDS, the sign-off
+# command in both modes, then the project's own checks where they are
+# defined. The flow's free scan_en stays out of the sign-off's reading.
+signoff: $(FINAL)/$(TOP).gds
+	env -u SCAN_EN_FREE signoff run signoff/grebe.toml -j $(THREADS); verdict=$$?; \
+	$(MAKE) --no-print-directory -q own-checks >/dev/null 2>&1; \
+	if [ $$? -ne 2 ]; then $(MAKE) own-checks || verdict=1; else echo "signoff: no own-checks target yet"; fi; \
+	exit $$verdict
+.PHONY: signoff
 
 # Placed trial of the product stage
 TRIAL := $(BUILD)/trial

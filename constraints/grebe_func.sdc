@@ -21,6 +21,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # repair also sees the shift paths and the scan_en tree.
 if {![info exists ::env(SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Sign-off holds scan_en constant in both modes, so the flow repairs
+    # only its hold, slew and load. Its setup into the clock gates, which
+    # the tree clocks early, would otherwise be chased at the core period.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Derate cells and wires by 5%

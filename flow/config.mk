@@ -56,6 +56,9 @@ export MACRO_ROWS_HALO_Y = 2
 export SRAM_CHANNEL_UM = 12
 export TAPCELL_TCL = $(GREBE_FLOW)/taps.tcl
 export PDN_TCL = $(GREBE_FLOW)/pdn.tcl
+export M9_STRAP_WIDTH_UM = 2.0
+export M9_STRAP_PITCH_UM = 6.0
+export M9_STRAP_OFFSET_UM = 0.5
 
 # Placement
 export SCAN_CHAINS = 20
@@ -64,10 +67,39 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GREBE_FLOW)/scan_stitch.tcl
 
+# Keep a site free on either side of every cell, because the detailed
+# router could not reach the pins of abutting AO and OA cells
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # Repair
 export PLACE_SETUP_MARGIN_PS = 0
 export POST_DETAIL_PLACE_TCL = $(GREBE_FLOW)/repair.tcl
 
+# Clock tree
+# The SRAM clock pins leave the tree while it is built and are hung on an
+# earlier point of it afterwards, so that they lead their driving flops at
+# FF by SRAM_CLOCK_LEAD_PS. The hook repairs after reading the SDC again,
+# which it takes from GREBE_SDC because the flow unsets SDC_FILE by then.
+export PRE_CTS_TCL = $(GREBE_FLOW)/clock_detach.tcl
+export POST_CTS_TCL = $(GREBE_FLOW)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export GREBE_SDC = $(SDC_FILE)
+export SRAM_CLOCK_LEAD_PS = 50
+export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
+export RING_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Final report
+# The grid's drop is judged from the integration notes' feed points by a
+# script of the project's own, so the flow's analysis from every strap is
+# left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export SKIP_REPORT_METRICS = 1

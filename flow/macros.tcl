@@ -34,12 +34,15 @@ if {[dict size $macros] != 2 || [llength [dict values [dict get $macros 0]]] != 
 # Centre each row in the width. West to east: level 3 with its pins west,
 # level 2 back to back with it, the shared pin channel, level 1, and level 0
 # with its pins east, nearest the flatten stage.
+# The macros' obstructions reach their edges, so a back-to-back pair
+# stands at least M4's wide-metal spacing apart.
+set pair_gap 0.072
 set channel $::env(SRAM_CHANNEL_UM)
-set row_width [expr {4 * $macro_width + $channel}]
+set row_width [expr {4 * $macro_width + $channel + 2 * $pair_gap}]
 set x3 [snap_up [expr {($core_x0 + $core_x1 - $row_width) / 2}] $core_x0 $site_width]
-set x2 [snap_up [expr {$x3 + $macro_width}] $core_x0 $site_width]
+set x2 [snap_up [expr {$x3 + $macro_width + $pair_gap}] $core_x0 $site_width]
 set x1 [snap_up [expr {$x2 + $macro_width + $channel}] $core_x0 $site_width]
-set x0 [snap_up [expr {$x1 + $macro_width}] $core_x0 $site_width]
+set x0 [snap_up [expr {$x1 + $macro_width + $pair_gap}] $core_x0 $site_width]
 set columns [dict create 3 [list $x3 R0] 2 [list $x2 MY] 1 [list $x1 R0] 0 [list $x0 MY]]
 
 # Lane 0 stands against the north edge and lane 1 against the south edge

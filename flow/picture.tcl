@@ -5,10 +5,15 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros and the pins on M4 and M5, without the grid. Under
-# about 720 pixels across the cells are no longer drawn.
+# Draw cells, macros and the pins on M4 and M5, without the grid, unless
+# PICTURE_HIDE names the layers to leave out. Under about 720 pixels across
+# the cells are no longer drawn.
 set hidden {}
-foreach layer {M1 M2 M3 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+set layers {M1 M2 M3 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_HIDE)]} {
+    set layers $::env(PICTURE_HIDE)
+}
+foreach layer $layers {
     lappend hidden -display_option [list Layers/$layer false]
 }
 lappend hidden -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Blockages false}

@@ -136,14 +136,28 @@ proc first_stage {inst} {
     return 0
 }
 
+# Move the last flop that is no first stage to the end of a run of flops
+proc end_off_first_stage {flops} {
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {![first_stage [lindex $flops $index]]} {
+            set last [lindex $flops $index]
+            return [concat [lreplace $flops $index $index] [list $last]]
+        }
+    }
+    error "scan stitch: every flop of a run is a synchroniser's first stage"
+}
+
+# The ring flops end in the lockup latch, which counts as logic
+if {[llength $ring]} {
+    set ring [end_off_first_stage $ring]
+}
+
 # Wire each chain from scan_in through its flops to scan_out
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set links 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lindex $chains $chain]
-    if {[first_stage [lindex $flops end]]} {
-        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
-    }
+    set flops [end_off_first_stage $flops]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {

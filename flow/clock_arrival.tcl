@@ -1,0 +1,83 @@
+# Grebe clock arrival helpers
+
+# Rising-edge arrival of clk at a pin in one corner, midway between early
+# and late, or an empty string where the pin sees no rising clk
+proc rise_arrival {pin corner {clock clk}} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    set number {-?[0-9][0-9.]*}
+    if {[regexp "\\($clock \\^\\) r ($number):($number)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc stack_srams {} {
+    set srams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend srams $inst
+        }
+    }
+    return $srams
+}
+
+# Clock pins of the flops that drive an SRAM's address, enable and data
+# pins, found by walking back through the logic in front of them
+proc sram_driver_clock_pins {inst} {
+    set pins {}
+    set seen {}
+    set frontier {}
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^(raddr_in|ren_in|waddr_in|wen_in|wdata_in)} [[$iterm getMTerm] getName]]} {
+            lappend frontier $iterm
+        }
+    }
+    for {set level 0} {$level < 16 && [llength $frontier]} {incr level} {
+        set next {}
+        foreach sink $frontier {
+            set net [$sink getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set driver [$iterm getInst]
+                if {[dict exists $seen [$driver getName]]} {
+                    continue
+                }
+                dict set seen [$driver getName] 1
+                set clock_pin [$driver findITerm CLK]
+                if {[[$driver getMaster] isSequential] && $clock_pin ne "NULL"} {
+                    lappend pins [get_pins [$driver getName]/CLK]
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend next $input
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $pins
+}
+
+# Offset in one corner by which the SRAM clock leads the earliest flop
+# that drives the SRAM
+proc sram_clock_offset {inst corner} {
+    set earliest ""
+    foreach pin [sram_driver_clock_pins $inst] {
+        set arrival [rise_arrival $pin $corner]
+        if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+            set earliest $arrival
+        }
+    }
+    set sram [rise_arrival [get_pins [$inst getName]/rclk] $corner]
+    if {$earliest eq "" || $sram eq ""} {
+        return ""
+    }
+    return [expr {$earliest - $sram}]
+}

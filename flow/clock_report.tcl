@@ -1,0 +1,127 @@
+# Grebe clock tree report
+
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
+# Load both corners, the layout and the constraints
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(REPORT_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+    read_spef -corner slow $::env(REPORT_SPEF)
+    read_spef -corner fast $::env(REPORT_SPEF)
+    set parasitics "extracted"
+} else {
+    source $::env(LAYER_RC)
+    estimate_parasitics -placement
+    set parasitics "placement estimates"
+}
+set corners {slow fast}
+set report [open $::env(REPORT_FILE) w]
+proc say {text} {
+    global report
+    puts $report $text
+    puts "clock report: $text"
+}
+say "$::env(REPORT_ODB) with $parasitics"
+
+# Sort the registers by clock
+set block [ord::get_db_block]
+set registers [dict create clk {} ring_clk {}]
+set gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+    }
+    if {[string match ICG* [$master getName]]} {
+        incr gates
+        continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    foreach clock {clk ring_clk} {
+        if {[rise_arrival $pin slow $clock] ne ""} {
+            dict lappend registers $clock $pin
+            break
+        }
+    }
+}
+say "registers: [llength [dict get $registers clk]] on clk, [llength [dict get $registers ring_clk]] on ring_clk, $gates clock gates"
+
+# Measure insertion delay and skew at the register clock pins
+say ""
+say [format "%-9s %-5s %9s %9s %9s %9s" clock corner "min ps" "mean ps" "max ps" "skew ps"]
+dict for {clock pins} $registers {
+    foreach corner $corners {
+        set arrivals {}
+        foreach pin $pins {
+            set arrival [rise_arrival $pin $corner $clock]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+        if {![llength $arrivals]} {
+            say [format "%-9s %-5s no register reached" $clock $corner]
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        say [format "%-9s %-5s %9.1f %9.1f %9.1f %9.1f" $clock $corner $low $mean $high [expr {$high - $low}]]
+    }
+}
+
+# Measure each SRAM's lead over its driving flops, the hold buffers on the
+# buffer chains in front of its inputs and its worst input hold slack over
+# both corners
+say ""
+say [format "%-46s %8s %8s %8s %9s" SRAM "lead SS" "lead FF" "hold buf" "hold ps"]
+set total_buffers 0
+set leads {}
+foreach inst [stack_srams] {
+    set name [$inst getName]
+    set buffers {}
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^(raddr_in|ren_in|waddr_in|wen_in|wdata_in)} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_min]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+                break
+            }
+            if {[string match hold* [$driver getName]]} {
+                dict set buffers [$driver getName] 1
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    set lead_slow [sram_clock_offset $inst slow]
+    set lead_fast [sram_clock_offset $inst fast]
+    lappend leads $lead_fast
+    incr total_buffers [dict size $buffers]
+    say [format "%-46s %8.1f %8.1f %8d %9.1f" [string map {\\ {}} $name] $lead_slow $lead_fast [dict size $buffers] $worst]
+}
+say "least SRAM lead at FF [format %.1f [tcl::mathfunc::min {*}$leads]] ps, $total_buffers hold buffers on SRAM inputs"
+
+# Add the worst slacks of the whole design
+say ""
+say [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
+close $report
