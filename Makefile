@@ -132,12 +132,22 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/grt/$(TOP).odb
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(@D)/$(TOP).sdc
 
+# Hold repair in shift mode on the routed block, which the flow's repairs
+# with the functional constraints do not see
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_hold.tcl constraints/grebe_shift.sdc
+	mkdir -p $(@D)
+	env -u SCAN_EN_FREE SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=flow/layer_rc.tcl \
+		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="$(FILL_CELL_MASTERS)" \
+		ECO_SDC=constraints/grebe_shift.sdc ECO_HOLD_MARGIN_PS=10 ECO_INPUT=$< ECO_OUTPUT=$@ \
+		$(LAYOUT) flow/eco_hold.tcl 2>&1 | tee $(@D)/eco.log
+	cp $(BUILD)/route/$(TOP).sdc $(@D)/$(TOP).sdc
+
 # The DEF is written before extraction, as sign-off wants it
 FINAL := $(BUILD)/final
-$(FINAL)/$(TOP).gds: $(BUILD)/route/$(TOP).odb
+$(FINAL)/$(TOP).gds: $(BUILD)/eco/$(TOP).odb
 	mkdir -p $(@D)
-	cp $(BUILD)/route/$(TOP).odb $(RESULTS)/5_route.odb
-	cp $(BUILD)/route/$(TOP).sdc $(RESULTS)/5_route.sdc
+	cp $(BUILD)/eco/$(TOP).odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/eco/$(TOP).sdc $(RESULTS)/5_route.sdc
 	$(BACK_END) do-finish do-gds
 	for suffix in odb def v sdc spef; do cp $(RESULTS)/6_final.$$suffix $(@D)/$(TOP).$$suffix; done
 	cp $(RESULTS)/6_final.gds $@
@@ -145,15 +155,14 @@ $(FINAL)/$(TOP).gds: $(BUILD)/route/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 grt: $(BUILD)/grt/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
 final: $(FINAL)/$(TOP).gds
-.PHONY: cts grt route final
+.PHONY: cts grt route eco final
 
 # Clock tree figures: insertion delay, skew and the SRAM clock lead at SS
 # and FF, on placement estimates after the tree and extracted after routing
-LIB_FILES_FF = $(foreach vt,$(ASAP7_USE_VT),$(filter-out %FAKE.lib,\
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_*))) $(SRAM_LIB)
-LIB_FILES_TT = $(foreach vt,$(ASAP7_USE_VT),$(filter-out %FAKE.lib,\
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_*))) $(SRAM_LIB)
+LIB_FILES_FF = $(subst _SS_,_FF_,$(SYNTH_LIB_FILES))
+LIB_FILES_TT = $(subst _SS_,_TT_,$(SYNTH_LIB_FILES))
 clock_report = env -u SCAN_EN_FREE SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" \
 	LAYER_RC=flow/layer_rc.tcl REPORT_SDC=constraints/grebe_func.sdc
 clock-report: $(BUILD)/cts/clock.txt $(FINAL)/clock.txt

@@ -96,6 +96,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Fill, for the ECO's own refill
+FILL_CELL_MASTERS = $(foreach vt,$(ASAP7_USE_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+	$(cell)_ASAP7_75t_$(firstword $(subst VT, ,$(vt)))))
+
 # Final report
 # The grid's drop is judged from the integration notes' feed points by a
 # script of the project's own, so the flow's analysis from every strap is

@@ -7,7 +7,6 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
-set site_width 0.054
 
 proc snap_up {value origin step} {
     expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
@@ -36,13 +35,20 @@ if {[dict size $macros] != 2 || [llength [dict values [dict get $macros 0]]] != 
 # with its pins east, nearest the flatten stage.
 # The macros' obstructions reach their edges, so a back-to-back pair
 # stands at least M4's wide-metal spacing apart.
+# Each macro's pin edge lies on an M5 track. With a track a few nanometres
+# inside that edge, the router's wires to the pins ran into the ends of the
+# macro's M4 supply rails and the route did not close.
 set pair_gap 0.072
 set channel $::env(SRAM_CHANNEL_UM)
+set tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_step
+set track_origin [expr {double($track_origin) / $dbu}]
+set track_step [expr {double($track_step) / $dbu}]
 set row_width [expr {4 * $macro_width + $channel + 2 * $pair_gap}]
-set x3 [snap_up [expr {($core_x0 + $core_x1 - $row_width) / 2}] $core_x0 $site_width]
-set x2 [snap_up [expr {$x3 + $macro_width + $pair_gap}] $core_x0 $site_width]
-set x1 [snap_up [expr {$x2 + $macro_width + $channel}] $core_x0 $site_width]
-set x0 [snap_up [expr {$x1 + $macro_width + $pair_gap}] $core_x0 $site_width]
+set x3 [snap_up [expr {($core_x0 + $core_x1 - $row_width) / 2}] $track_origin $track_step]
+set x2 [expr {[snap_up [expr {$x3 + 2 * $macro_width + $pair_gap}] $track_origin $track_step] - $macro_width}]
+set x1 [snap_up [expr {$x2 + $macro_width + $channel}] $track_origin $track_step]
+set x0 [expr {[snap_up [expr {$x1 + 2 * $macro_width + $pair_gap}] $track_origin $track_step] - $macro_width}]
 set columns [dict create 3 [list $x3 R0] 2 [list $x2 MY] 1 [list $x1 R0] 0 [list $x0 MY]]
 
 # Lane 0 stands against the north edge and lane 1 against the south edge
@@ -53,7 +59,7 @@ dict for {lane levels} $macros {
     set y [dict get $rows $lane]
     dict for {level inst} $levels {
         lassign [dict get $columns $level] x orientation
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+        place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         puts [format "macros: lane %d level %d at %.3f %.3f %s, %s" $lane $level $x $y $orientation [$inst getName]]
     }

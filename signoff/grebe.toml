@@ -28,7 +28,7 @@ sdc = ["constraints/grebe_shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "rst_n enters u_core_reset on clk and ring_rst_n enters u_ring_reset on ring_clk; both are asynchronous outside pins"
+reason = "rst_n enters u_core_reset on clk, and ring_rst_n enters u_ring_reset on ring_clk and u_ring_reset_core on clk; both are asynchronous outside pins"
 
 # Ring handshake: request, acknowledge and the core's ready state, each
 # through a grebe_sync in the receiving domain
