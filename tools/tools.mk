@@ -55,3 +55,7 @@ endef
 # Simulation: Poppy, four-state, for the unit tests and the project's own checks
 FOUR_STATE_SIM := poppy sim
 VERILATE := verilator
+
+# Simulation of netlists and harnesses in the project's own checks: the
+# caller appends the top module, the sources and the plusargs
+SIMULATE = $(FOUR_STATE_SIM) --threads $(THREADS) --build-threads $(THREADS) --top
