@@ -225,7 +225,7 @@ $(VIEWS)/$(TOP)_%.sdc: constraints/grebe_%.sdc
 signoff: $(FINAL)/$(TOP).gds
 	env -u SCAN_EN_FREE signoff run signoff/grebe.toml -j $(THREADS); verdict=$$?; \
 	$(MAKE) --no-print-directory -q own-checks >/dev/null 2>&1; \
-	if [ $$? -ne 2 ]; then $(MAKE) own-checks || verdict=1; else echo "signoff: no own-checks target yet"; fi; \
+	if [ $$? -ne 2 ]; then $(MAKE) -k own-checks OWN_STAGE=final || verdict=1; else echo "signoff: no own-checks target yet"; fi; \
 	exit $$verdict
 .PHONY: signoff
 
@@ -267,3 +267,6 @@ bench-fourstate:
 	done < build/fourstate/runs.txt
 	echo "bench-fourstate: every run passed"
 .PHONY: bench-fourstate
+
+# The project's own checks of the targets that sign-off does not measure
+include scripts/own/checks.mk
