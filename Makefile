@@ -181,10 +181,10 @@ $(FINAL)/ir_drop.txt: $(FINAL)/$(TOP).gds flow/ir_drop.tcl
 		FEED_FIRST_UM=25 FEED_PITCH_UM=50 IR_REPORT=$@ $(LAYOUT) flow/ir_drop.tcl
 .PHONY: clock-report ir-drop
 
-# Picture of the routed layout, with the grid above M7 hidden
+# Picture of the routed layout, with the wires on M4 to M7 and no grid
 runs/grebe_route.png: $(FINAL)/$(TOP).gds flow/picture.tcl
-	PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=$@ LEF_FILES="$(LAYOUT_LEF_FILES)" PICTURE_HIDE="M8 M9 V8" \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=$@ LEF_FILES="$(LAYOUT_LEF_FILES)" PICTURE_HIDE="M1 M2 M3 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+		PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 route-picture: runs/grebe_route.png
 .PHONY: route-picture
 

@@ -17,5 +17,9 @@ foreach layer $layers {
     lappend hidden -display_option [list Layers/$layer false]
 }
 lappend hidden -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Blockages false}
-save_image -width 720 {*}$hidden $::env(PICTURE)
+set width 720
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(PICTURE)
 puts "picture: $::env(PICTURE)"
