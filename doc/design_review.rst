@@ -141,7 +141,7 @@ record in ``runs/``.
        SS), and the pin channels keep room for hold buffers (plan, Clocks,
        resets and modes).
      - The FF hold report on the SRAM input pins after the clock tree, with
-       the count of hold buffers, in ``runs/clock_tree``.
+       the count of hold buffers, in ``runs/grebe_cts_1`` (no hold buffer on any SRAM input, least lead at FF above 45 ps).
    * - 12
      - The ring side writes core registers while only the core is in reset,
        so a port accepts a transfer while the logic behind it is in reset.

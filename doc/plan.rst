@@ -606,3 +606,13 @@ requirements permit one lane but do not demand it. The size of about 50,000
 cells is approximate, and the sign-off ceiling is 100,000 cells. A first
 synthesis above 50,000 cells is therefore no reason to drop a lane while it
 stays under that ceiling. The cell count is recorded in ``runs/cell_count``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2798cdb. The frozen design uses a die of
+176.256 x 110.16 um and a core of 171.936 x 105.84 um with its lower left
+corner at (2.16, 2.16). From here on, a change to the design is made as an
+ECO: the frozen RTL and scripts stay as they are so that make rebuilds the
+database, and the change is a script on that database, with any RTL or test
+change as a patch in eco/ and a sign-off configuration of its own.
