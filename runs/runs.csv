@@ -5,6 +5,8 @@ grebe_place_2,2026-12-20,4d2bdf7,place,42.6,0,,,,7757.6
 grebe_route_1,2026-12-20,d6624b3,route,14.7,0,10.8,0,91436,
 grebe_route_2,2026-12-20,d6624b3,route,14.7,0,10.8,0,355,
 signoff_1,2026-12-20,d6624b3,signoff,16.8,0,-73.7,0,71289,8313.0
+grebe_grid_1,2026-12-20,d6624b3,route,-1.9,,10.0,0,802,
 grebe_cts_1,2026-12-20,8d9597e,cts,18.4,0,10.0,,,
 signoff_2,2026-12-20,8d9597e,signoff,21.1,0,-43.5,0,0,8117.8
+grebe_route_3,2026-12-20,72ee991,route,,,,0,821,
 signoff_3,2026-12-20,2dadc2b,signoff,7.2,0,12.2,0,0,8362.2
