@@ -347,3 +347,33 @@ $(VIEWS)/$(TOP)_power.rst: $(OWN)/power/full.json scripts/power_report.py $(wild
 	python3 scripts/power_report.py --power $(OWN)/power --log $(OWN)/check-power-ratio.log \
 		--macro-mw $(OWN_MACRO_MW) --macros 8 --corner "TT (0.7 V, 25 C)" \
 		--def $(FINAL)/$(TOP).def --signoff "$(wildcard $(SIGNOFF_REPORT))" --output $@
+
+# Cells that each stage added beyond synthesis, with their area and their
+# power in the own power check's full-load window, and every hold buffer
+# sorted by the path that it mends
+LEDGER := $(BUILD)/ledger
+LEDGER_STAGES := cts grt route eco
+$(foreach stage,$(LEDGER_STAGES),$(LEDGER)/$(stage).v): $(LEDGER)/%.v: $(BUILD)/%/$(TOP).odb flow/export.tcl
+	mkdir -p $(@D)
+	STAGE_ODB=$< STAGE_DEF=$(LEDGER)/$*.def STAGE_NETLIST=$@ $(LAYOUT) flow/export.tcl > $(LEDGER)/$*.log
+$(LEDGER)/power.txt: $(OWN)/power/full.json scripts/instance_power.tcl
+	mkdir -p $(@D)
+	env -u SCAN_EN_FREE POWER_LIBS="$(OWN_POWER_LIBS)" POWER_LEFS="$(LAYOUT_LEF_FILES)" POWER_DEF=$(FINAL)/$(TOP).def \
+		POWER_SDC=constraints/grebe_func.sdc POWER_SPEF=$(FINAL)/$(TOP).spef POWER_VCD=$(OWN)/power/full.vcd \
+		POWER_SCOPE=grebe_activity_tb/bench/dut POWER_TABLE=$@ $(LAYOUT) scripts/instance_power.tcl > $(LEDGER)/power.log
+ledger: $(foreach stage,$(LEDGER_STAGES),$(LEDGER)/$(stage).v) $(LEDGER)/power.txt scripts/cell_ledger.py
+	python3 scripts/cell_ledger.py --stage synth=$(BUILD)/synth/$(TOP).v --stage floorplan=$(BUILD)/floorplan/$(TOP).v \
+		--stage place=$(BUILD)/place/$(TOP).v $(foreach stage,$(LEDGER_STAGES),--stage $(stage)=$(LEDGER)/$(stage).v) \
+		--liberty $(SYNTH_LIB_FILES) --power $(LEDGER)/power.txt --holds $(LEDGER)/holds.tsv | tee $(LEDGER)/ledger.txt
+.PHONY: ledger
+
+# Standard-cell leakage by threshold voltage at SS (100 C) and at the power
+# corner, TT (25 C)
+leakage: $(FINAL)/$(TOP).gds scripts/leakage.tcl
+	mkdir -p $(LEDGER)
+	for corner in SS TT; do \
+		env -u SCAN_EN_FREE LEAKAGE_LIBS="$(subst _SS_,_$${corner}_,$(SYNTH_LIB_FILES))" LEAKAGE_LEFS="$(LAYOUT_LEF_FILES)" \
+			LEAKAGE_DEF=$(FINAL)/$(TOP).def LEAKAGE_SDC=constraints/grebe_func.sdc LEAKAGE_CORNER=$$corner \
+			$(LAYOUT) scripts/leakage.tcl | grep '^leakage:'; \
+	done | tee $(LEDGER)/leakage.txt
+.PHONY: leakage

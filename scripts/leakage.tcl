@@ -1,0 +1,28 @@
+# Leakage of the standard cells at one corner
+
+foreach lib $::env(LEAKAGE_LIBS) {
+    read_liberty $lib
+}
+foreach lef $::env(LEAKAGE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(LEAKAGE_DEF)
+read_sdc $::env(LEAKAGE_SDC)
+
+# Sum leakage by threshold voltage, leaving the SRAMs and physical cells out
+set sums [dict create L 0.0 R 0.0 SL 0.0]
+set counts [dict create L 0 R 0 SL 0]
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        continue
+    }
+    dict set sums $vt [expr {[dict get $sums $vt] + [lindex [sta::instance_power $cell [sta::cmd_corner]] 2]}]
+    dict incr counts $vt
+}
+set total 0.0
+dict for {vt watts} $sums {
+    set total [expr {$total + $watts}]
+    puts [format "leakage: %-2s %6d cells %9.3f uW" $vt [dict get $counts $vt] [expr {$watts * 1e6}]]
+}
+puts [format "leakage: all standard cells %9.3f uW at %s" [expr {$total * 1e6}] $::env(LEAKAGE_CORNER)]
