@@ -41,7 +41,7 @@ $(1)/floorplan/$(2).odb: $(1)/synth/$(2).v $(5) $(3) flow/config.mk flow/outline
 	STAGE_ODB=$$@ STAGE_DEF=$(1)/floorplan/$(2).def STAGE_NETLIST=$(1)/floorplan/$(2).v \
 		$(LAYOUT) flow/export.tcl
 
-$(1)/place/$(2).odb: $(1)/floorplan/$(2).odb flow/pins.tcl flow/scan_stitch.tcl flow/repair.tcl
+$(1)/place/$(2).odb: $(1)/floorplan/$(2).odb flow/pins.tcl flow/scan_stitch.tcl flow/scan_chain.tcl flow/repair.tcl
 	mkdir -p $(1)/place
 	cp $(1)/floorplan/$(2).odb $(call flow_results,$(1),$(2))/2_floorplan.odb
 	cp $(1)/floorplan/$(2).sdc $(call flow_results,$(1),$(2))/2_floorplan.sdc
@@ -106,7 +106,7 @@ BACK_END = $(call flow_run,$(BUILD),$(TOP),flow/config.mk)
 RESULTS = $(call flow_results,$(BUILD),$(TOP))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/clock_detach.tcl flow/clock_tree.tcl \
-		flow/clock_arrival.tcl flow/layer_rc.tcl
+		flow/clock_arrival.tcl flow/layer_rc.tcl flow/scan_order.tcl flow/scan_chain.tcl
 	mkdir -p $(@D)
 	cp $(BUILD)/place/$(TOP).odb $(RESULTS)/3_place.odb
 	cp $(BUILD)/place/$(TOP).sdc $(RESULTS)/3_place.sdc

@@ -178,6 +178,10 @@ for {set added 0} {$added < 16} {incr added} {
 puts [format "clock tree: %d buffers at the ring_clk root, mean latency %.1f ps against %.1f ps on clk at SS" \
     $added $ring_mean $core_mean]
 
+# Order the scan chains by clock leaf, so that few shift paths cross
+# between leaves and need hold buffers
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Repair setup and hold on the built tree, then legalise
 estimate_parasitics -placement
 repair_timing_helper
