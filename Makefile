@@ -132,14 +132,19 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/grt/$(TOP).odb
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(@D)/$(TOP).sdc
 
-# Hold repair in shift mode on the routed block, which the flow's repairs
-# with the functional constraints do not see
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_hold.tcl constraints/grebe_shift.sdc
+# Hold repair on the routed and extracted block, first in functional mode
+# with the scan paths timed too, then in shift mode, which alone times the
+# two clocks together. The margin covers the most by which the flow's
+# extraction overstated sign-off's hold slack (plan, Hold margins).
+ECO_HOLD_MARGIN_PS := 6
+eco_hold = SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=flow/layer_rc.tcl \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="$(FILL_CELL_MASTERS)" \
+	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(LAYOUT) flow/eco_hold.tcl
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_hold.tcl constraints/grebe_func.sdc constraints/grebe_shift.sdc
 	mkdir -p $(@D)
-	env -u SCAN_EN_FREE SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=flow/layer_rc.tcl \
-		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="$(FILL_CELL_MASTERS)" \
-		ECO_SDC=constraints/grebe_shift.sdc ECO_HOLD_MARGIN_PS=10 ECO_INPUT=$< ECO_OUTPUT=$@ \
-		$(LAYOUT) flow/eco_hold.tcl 2>&1 | tee $(@D)/eco.log
+	ECO_SDC=constraints/grebe_func.sdc ECO_INPUT=$< ECO_OUTPUT=$(@D)/func.odb $(eco_hold) 2>&1 | tee $(@D)/eco_func.log
+	env -u SCAN_EN_FREE ECO_SDC=constraints/grebe_shift.sdc ECO_INPUT=$(@D)/func.odb ECO_OUTPUT=$@ \
+		$(eco_hold) 2>&1 | tee $(@D)/eco.log
 	cp $(BUILD)/route/$(TOP).sdc $(@D)/$(TOP).sdc
 
 # The DEF is written before extraction, as sign-off wants it

@@ -89,7 +89,10 @@ export SRAM_CLOCK_LEAD_PS = 50
 export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
 export RING_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired before routing on estimated wires, which overstated
+# sign-off's hold slack by under 5 ps at 99% of the endpoints, and finally
+# on the routed block by the ECO stage (plan, Hold margins)
+export HOLD_SLACK_MARGIN = 5
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -1,8 +1,6 @@
 # Grebe hold ECO on the routed block
 
-# Load both corners, the routed layout and the shift constraints. The flow
-# repairs with the functional constraints alone, so hold between the two
-# clocks, which only shift times, is mended here.
+# Load both corners, the routed layout and one mode's constraints
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
     read_liberty -corner slow $lib
