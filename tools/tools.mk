@@ -12,7 +12,13 @@ SYNTHESIZE = THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SDC_HELPER_DIR=/opt
 # Layout: laypnr, which runs OpenROAD's flow scripts and the flow's hooks
 LAYOUT_EXE := /usr/local/bin/laypnr
 # The tree builder spends skew on timing unless -max_skew bounds it
-FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) 'CTS_ARGS=-max_skew 30'
+FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) 'CTS_ARGS=-max_skew 30' \
+	HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
+
+# Hold repair pads only the ends that miss the margin. By default it also
+# pads ends that meet the margin narrowly, a reserve that no analysis of the
+# block asks for.
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
 LAYOUT = $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit
 
 # Equivalence: gatesyn's reference of the RTL against the placed netlist in eqcheck
