@@ -106,7 +106,7 @@ BACK_END = $(call flow_run,$(BUILD),$(TOP),flow/config.mk)
 RESULTS = $(call flow_results,$(BUILD),$(TOP))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/clock_detach.tcl flow/clock_tree.tcl \
-		flow/clock_arrival.tcl flow/layer_rc.tcl flow/scan_order.tcl flow/scan_chain.tcl
+		flow/clock_arrival.tcl flow/layer_rc.tcl flow/scan_order.tcl flow/scan_chain.tcl flow/repair_options.tcl
 	mkdir -p $(@D)
 	cp $(BUILD)/place/$(TOP).odb $(RESULTS)/3_place.odb
 	cp $(BUILD)/place/$(TOP).sdc $(RESULTS)/3_place.sdc

@@ -183,6 +183,7 @@ puts [format "clock tree: %d buffers at the ring_clk root, mean latency %.1f ps 
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # Repair setup and hold on the built tree, then legalise
+source [file join [file dirname [info script]] repair_options.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -94,6 +94,9 @@ export SETUP_SLACK_MARGIN = 0
 # on the routed block by the ECO stage (plan, Hold margins)
 export HOLD_SLACK_MARGIN = 5
 
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(GREBE_FLOW)/repair_options.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -28,7 +28,7 @@ puts "eco: hold slack before [format %.1f [worst_slack -min]] ps"
 # Repair hold with the fillers out of the way
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
