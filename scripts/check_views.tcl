@@ -88,8 +88,21 @@ proc conditions {path} {
             dict set stated $key [expr {double($value)}]
         }
     }
-    set groups [regexp -all -inline {operating_conditions\s*\(\s*"?([^)"]*)"?\s*\)} $text]
-    dict set stated groups [lmap {all name} $groups { set name }]
+    set groups {}
+    foreach {all name body} [regexp -all -inline {operating_conditions\s*\(\s*"?([^\s")]+)"?\s*\)\s*\{([^\}]*)\}} $text] {
+        dict set groups $name {}
+        foreach key {process voltage temperature} {
+            if {[regexp "$key\\s*:\\s*(-?\[0-9.\]+)" $body -> value]} {
+                dict set groups $name $key [expr {double($value)}]
+            }
+        }
+    }
+    dict set stated groups $groups
+    dict set stated default ""
+    regexp {default_operating_conditions\s*:\s*"?([^\s";]+)} $text -> default
+    if {[info exists default]} {
+        dict set stated default $default
+    }
     return $stated
 }
 
@@ -325,6 +338,16 @@ layout {
             fail "no obstruction on $layer"
         }
     }
+    set foreign {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ni {ROUTING CUT}} {
+            dict set foreign [$layer getName] [$layer getType]
+        }
+    }
+    dict for {layer type} $foreign {
+        fail "obstruction on $layer, a layer of type $type, not a routing or cut layer"
+    }
 }
 
 liberty {
@@ -399,15 +422,49 @@ liberty {
     # Compare the stated conditions with the kit's for this corner
     set stated [conditions $view]
     set kit [conditions [need [lindex [setting CHECK_LIBS] 0]]]
+    set named [dict keys [dict get $stated groups]]
     say "stated: process [dict get $stated process], [dict get $stated voltage] V,\
-        [dict get $stated temperature] C, operating_conditions groups: [expr {[llength [dict get $stated groups]] ? [dict get $stated groups] : "none"}]"
-    say "kit at $corner: process [dict get $kit process], [dict get $kit voltage] V, [dict get $kit temperature] C ([dict get $kit groups])"
+        [dict get $stated temperature] C, operating_conditions groups: [expr {[llength $named] ? $named : "none"}],\
+        default: [expr {[dict get $stated default] ne "" ? [dict get $stated default] : "none"}]"
+    say "kit at $corner: process [dict get $kit process], [dict get $kit voltage] V, [dict get $kit temperature] C,\
+        default [dict get $kit default]"
     foreach key {process voltage temperature} {
         if {![dict exists $stated $key]} {
             fail "[file tail $view] states no $key"
         } elseif {[dict get $stated $key] != [dict get $kit $key]} {
             fail "[file tail $view] $key [dict get $stated $key], the kit's $corner is [dict get $kit $key]"
         }
+    }
+
+    # Find the kit's operating conditions of this corner in the view
+    # A top-level tool picks its conditions by the kit's name, so the view
+    # must hold a group of that name with the kit's values and name it as
+    # its default.
+    set condition [dict get $kit default]
+    if {$condition eq "" || ![dict exists $kit groups $condition]} {
+        fail "the kit's $corner library states no default operating_conditions group"
+        finish
+    }
+    set library [$cell liberty_library]
+    set group [$library find_operating_conditions $condition]
+    if {$group eq "NULL"} {
+        fail "[file tail $view] has no operating_conditions group $condition"
+    } else {
+        say "read operating_conditions $condition: process [$group process],\
+            [format %.3f [$group voltage]] V, [$group temperature] C"
+        foreach key {process voltage temperature} {
+            set expected [dict get $kit groups $condition $key]
+            if {abs([$group $key] - $expected) > 1e-4} {
+                fail "[file tail $view] $condition $key [format %g [$group $key]], the kit's is [format %g $expected]"
+            }
+        }
+    }
+    if {[dict get $stated default] eq ""} {
+        fail "[file tail $view] names no default_operating_conditions"
+    } elseif {[dict get $stated default] ne $condition} {
+        fail "[file tail $view] default_operating_conditions [dict get $stated default], not $condition"
+    } elseif {[$library default_operating_conditions] eq "NULL"} {
+        fail "[file tail $view] default operating conditions $condition not read"
     }
 }
 
