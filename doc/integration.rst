@@ -26,11 +26,13 @@ Hand-off views
        ``fakeregfile_128x64`` (see "SRAM model" below)
    * - LEF
      - the outline, the signal pins, the M9 supply pins, and obstructions on
-       M1 to M9 over the whole outline
+       M1 to M9 over the whole outline. No other layer is obstructed
    * - Liberty, SS
-     - the block as one cell at SS (0.63 V, 100 C) in func mode, for setup
+     - the block as one cell at SS (0.63 V, 100 C) in func mode, for setup,
+       with the operating conditions ``PVT_0P63V_100C``
    * - Liberty, FF
-     - the block as one cell at FF (0.77 V, 0 C) in func mode, for hold
+     - the block as one cell at FF (0.77 V, 0 C) in func mode, for hold,
+       with the operating conditions ``PVT_0P77V_0C``
    * - Netlist
      - the routed Verilog netlist, with the scan chains stitched and the SRAMs
        as instances
@@ -49,6 +51,16 @@ Hand-off views
      - power at full load, partial load and idle, each from its own activity
        window of the workload run, with the standard cells by group, the
        macros and the leakage given apart
+
+Each Liberty view holds one ``operating_conditions`` group, copied by name
+and value from the kit's cell library of its corner, and names it as
+``default_operating_conditions``. You can therefore select the block's
+conditions by the same name as those of the kit's cells. The LEF's
+obstructions lie on routing layers alone. The implant layers of the kit's
+cells (``LVTN``, ``LVTP``, ``RVTN`` and ``RVTP``), which the LEF writer also
+obstructs, are taken out when the view is built. ``make views-check`` fails on
+a Liberty view without its corner's group as the default, and on an
+obstruction on any layer other than a routing or cut layer.
 
 Placement and pins
 ------------------
