@@ -19,3 +19,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "clock detach: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Pad the same masters as in placement
+source [file join [file dirname [info script]] padding.tcl]

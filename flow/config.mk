@@ -67,10 +67,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GREBE_FLOW)/scan_stitch.tcl
 
-# Keep a site free on either side of every cell, because the detailed
-# router could not reach the pins of abutting AO and OA cells
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Keep a site free on either side of the AO and OA masters under the
+# detailed router's pin access faults, and of no other cell. The padding
+# holds in every legalisation, so each stage that legalises sources it.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PADDED_MASTERS = AO32x* AO221x* AO331x* AO332x* OA332x*
+export PRE_DETAIL_PLACE_TCL = $(GREBE_FLOW)/padding.tcl
 
 # Repair
 export PLACE_SETUP_MARGIN_PS = 0
@@ -95,7 +98,7 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(GREBE_FLOW)/repair_options.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GREBE_FLOW)/global_route.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -25,7 +25,8 @@ set spef [file rootname $::env(ECO_OUTPUT)].spef
 extract $spef
 puts "eco: hold slack before [format %.1f [worst_slack -min]] ps"
 
-# Repair hold with the fillers out of the way
+# Repair hold with the fillers out of the way, padding as in placement
+source [file join [file dirname [info script]] padding.tcl]
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) {*}$::env(HOLD_REPAIR_OPTIONS)
