@@ -107,7 +107,8 @@ BACK_END = $(call flow_run,$(BUILD),$(TOP),flow/config.mk)
 RESULTS = $(call flow_results,$(BUILD),$(TOP))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/clock_detach.tcl flow/clock_tree.tcl \
-		flow/clock_arrival.tcl flow/layer_rc.tcl flow/scan_order.tcl flow/scan_chain.tcl flow/repair_options.tcl
+		flow/clock_arrival.tcl flow/layer_rc.tcl flow/scan_order.tcl flow/scan_chain.tcl flow/repair_options.tcl \
+		flow/padding.tcl flow/config.mk tools/tools.mk
 	mkdir -p $(@D)
 	cp $(BUILD)/place/$(TOP).odb $(RESULTS)/3_place.odb
 	cp $(BUILD)/place/$(TOP).sdc $(RESULTS)/3_place.sdc
@@ -115,7 +116,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/clock_detach.tcl flow/cl
 	cp $(RESULTS)/4_cts.odb $@
 	cp $(RESULTS)/4_cts.sdc $(@D)/$(TOP).sdc
 
-$(BUILD)/grt/$(TOP).odb: $(BUILD)/cts/$(TOP).odb
+$(BUILD)/grt/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/global_route.tcl flow/padding.tcl flow/repair_options.tcl
 	mkdir -p $(@D)
 	cp $(BUILD)/cts/$(TOP).odb $(RESULTS)/4_cts.odb
 	cp $(BUILD)/cts/$(TOP).sdc $(RESULTS)/4_cts.sdc
@@ -141,7 +142,8 @@ ECO_HOLD_MARGIN_PS := 6
 eco_hold = SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=flow/layer_rc.tcl \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="$(FILL_CELL_MASTERS)" \
 	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(LAYOUT) flow/eco_hold.tcl
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_hold.tcl constraints/grebe_func.sdc constraints/grebe_shift.sdc
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_hold.tcl flow/padding.tcl constraints/grebe_func.sdc \
+		constraints/grebe_shift.sdc
 	mkdir -p $(@D)
 	ECO_SDC=constraints/grebe_func.sdc ECO_INPUT=$< ECO_OUTPUT=$(@D)/func.odb $(eco_hold) 2>&1 | tee $(@D)/eco_func.log
 	env -u SCAN_EN_FREE ECO_SDC=constraints/grebe_shift.sdc ECO_INPUT=$(@D)/func.odb ECO_OUTPUT=$@ \
