@@ -20,3 +20,4 @@ signoff_6,2026-12-20,c26792f,signoff,20.1,0,12.0,0,0,8264.7
 handoff_1,2026-12-20,33dc55a,views,20.0,0,11.7,,,
 release_1,2026-12-20,41563aa,signoff,20.1,0,12.0,0,0,8264.7
 handoff_2,2026-12-20,c289e5e,views,20.0,0,11.7,,,
+hold_buffers_1,2026-12-20,38fbaa4,final,20.0,0,12.0,,,8264.8
