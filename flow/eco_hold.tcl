@@ -25,6 +25,13 @@ set spef [file rootname $::env(ECO_OUTPUT)].spef
 extract $spef
 puts "eco: hold slack before [format %.1f [worst_slack -min]] ps"
 
+# Give the setup slack beyond the margin to leakage where the mode asks for
+# it. Slower data cells only add hold slack, so this comes ahead of the
+# hold repair.
+if {$::env(ECO_VT_SWAP)} {
+    source [file join [file dirname [info script]] vt_swap.tcl]
+}
+
 # Repair hold with the fillers out of the way, padding as in placement
 source [file join [file dirname [info script]] padding.tcl]
 remove_fillers
