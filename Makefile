@@ -389,3 +389,14 @@ leakage: $(FINAL)/$(TOP).gds scripts/leakage.tcl
 			$(LAYOUT) scripts/leakage.tcl | grep '^leakage:'; \
 	done | tee $(LEDGER)/leakage.txt
 .PHONY: leakage
+
+# Worst setup paths into and out of the SRAMs and at each edge, timed on the
+# layout and SS parasitics of the last whole sign-off run with the libraries
+# that it read
+SIGNOFF_OUT := build/signoff/$(TOP)
+signoff_libs = $(foreach lib,$(SYNTH_LIB_FILES),$(if $(wildcard $(SIGNOFF_OUT)/liberty$(lib)),$(SIGNOFF_OUT)/liberty$(lib),$(lib)))
+timing-paths: $(SIGNOFF_OUT)/report.json scripts/timing_paths.tcl
+	env -u SCAN_EN_FREE PATH_LIBS="$(signoff_libs)" PATH_ODB=$(SIGNOFF_OUT)/layout/final.odb \
+		PATH_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PATH_SDC=constraints/grebe_func.sdc \
+		PATH_REPORT=$(SIGNOFF_OUT)/timing_paths.txt openroad -threads $(THREADS) -no_init -exit scripts/timing_paths.tcl
+.PHONY: timing-paths

@@ -141,9 +141,9 @@ record in ``runs/``.
        channels keep room for hold buffers (plan, Clocks, resets and modes).
      - The FF hold report on the SRAM input pins after the clock tree, with
        the count of hold buffers, in ``runs/grebe_cts_1``, and ``make
-       clock-report`` on the routed block of run signoff_5 (no hold buffer on
-       any SRAM input, least lead at FF 44.9 ps, least hold slack at an SRAM
-       input 45.3 ps).
+       clock-report`` on the routed block of run signoff_7 (no hold buffer on
+       any SRAM input, least lead at FF 47.1 ps, least hold slack at an SRAM
+       input 45.2 ps).
    * - 12
      - The ring side writes core registers while only the core is in reset,
        so a port accepts a transfer while the logic behind it is in reset.

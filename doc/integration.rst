@@ -245,7 +245,7 @@ feed points assumed              one every 50 um along each strap, the first
                                  25 um above the south edge of the core
                                  (y = 27.16 and 77.16 um), each a 2 um square
 block's share of the drop        2.5% per rail (17.5 mV)
-block's drop from those points   1.50% on VDD, 1.28% on VSS (run signoff_6)
+block's drop from those points   1.50% on VDD, 1.28% on VSS (run signoff_7)
 ================================ ===========================================
 
 The feed points stand for your bumps or grid taps of each rail at a 50 um
@@ -261,7 +261,8 @@ Scan
 ----
 
 The block has full scan in 20 chains, ``scan_in[i]`` to ``scan_out[i]``,
-stitched by placement. The netlist gives each chain's order.
+ordered by clock leaf after the clock tree. The netlist gives each chain's
+order.
 
 ============== ==============================================================
 Item           Value
@@ -274,7 +275,7 @@ enable         ``scan_en`` at 1 to shift and at 0 otherwise. It is also the
                test enable of every clock gate
 shift clock    ``clk`` and ``ring_clk`` at 100 MHz from one tester source, in
                phase
-lockup latch   one, in chain 17. The ``ring_clk`` flops stand at the head of
+lockup latch   one, in chain 1. The ``ring_clk`` flops stand at the head of
                the chain, and a latch on ``ring_clk`` holds their last bit
                before the ``clk`` flops
 ============== ==============================================================

@@ -416,26 +416,25 @@ Clock            Mode   Period    Uncertainty setup/hold  Clocks
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. The tree
 builder balances the flops and clock gates of each clock with a skew limit of
 30 ps, which keeps the port registers within sign-off's port skew rule. The
-built ``clk`` tree has 9.9 ps of skew on placement estimates. Repair and
-routing widen it. On the routed and extracted block, the clock report
-(``make clock-report``) gives these register clock arrivals:
+built tree is widened by repair and routing. On the routed and extracted
+block, the clock report (``make clock-report``, run signoff_7) gives these
+register clock arrivals:
 
 ============ ====== ================ ================
 Clock        Corner Mean latency     Skew
 ============ ====== ================ ================
-``clk``      SS     293.0 ps         33.4 ps
-``clk``      FF     161.9 ps         22.8 ps
-``ring_clk`` SS     301.8 ps         10.4 ps
-``ring_clk`` FF     157.9 ps         7.7 ps
+``clk``      SS     289.1 ps         25.3 ps
+``clk``      FF     160.3 ps         17.7 ps
+``ring_clk`` SS     288.4 ps         12.1 ps
+``ring_clk`` FF     151.9 ps         10.3 ps
 ============ ====== ================ ================
 
-The ``clk`` skew at SS is above the builder's limit, which bounds only the
-built tree. Sign-off times the routed block with its real arrivals and
-passes with +20.1 ps of setup slack at SS, +12.0 ps of hold slack at FF and
-15 ps of port skew (run signoff_6). The ``ring_clk`` tree is far shorter than
-the ``clk`` tree, so buffers at its root bring its mean latency to that of
-``clk``. This matters in shift mode, where both clocks come from one source
-and are timed together.
+Sign-off times the routed block with its real arrivals and passes with
++13.7 ps of setup slack at SS, +5.0 ps of hold slack at FF and 8 ps of port
+skew (run signoff_7). The ``ring_clk`` tree is far shorter than the ``clk``
+tree, so buffers at its root bring its mean latency to that of ``clk``. This
+matters in shift mode, where both clocks come from one source and are timed
+together.
 
 The SRAM clock pins are taken from an earlier point of the ``clk`` tree than
 the flops that drive them. The macro needs 50 ps of hold on its inputs at
@@ -445,18 +444,15 @@ flops by at least 50 ps at FF on the placed tree. The address and write paths
 start at a register next to the pins and can afford the setup they lose. The
 read path gains the same time.
 
-Only the floor of the lead is held. In the signed-off block (runs signoff_5
-and signoff_6 share one layout), seven SRAMs lead their flops by 87 to 94 ps
-at SS (44.9 to 54 ps at FF). Repair and routing took the least lead 5.1 ps
-below the hook's floor. Level 1 of lane 0 is driven from the clock port itself, the
-clock hook's fallback where no nearby tree point gives the lead, and leads by
-195 ps at SS (110 ps at FF). The lead costs only the input paths, and the
-worst setup slack into any SRAM's inputs is 112 ps at SS (level 0 of lane 0),
-and 307 ps at the SRAM with the largest lead. The read paths gain the lead,
-and their worst slack is 437 ps. Hold at the SRAM inputs is at least 45 ps at
-FF without a hold buffer. The spread therefore costs no slack that any path
-needs. Every lead and SRAM slack rests on the macro's typical view and is an
-estimate.
+Only the floor of the lead is held. In the signed-off block (run signoff_7),
+the SRAMs lead their flops by 97 to 118 ps at SS (47.1 to 62.8 ps at FF).
+Repair and routing took the least lead 2.9 ps below the hook's floor. The
+lead costs only the input paths. The worst setup slack into any SRAM's inputs
+is 45 ps at SS, on a read address of level 0 of lane 1 through the read
+select logic, and the read paths, which gain the lead, have 468 ps. Hold at
+the SRAM inputs is at least 45 ps at FF without a hold buffer. The spread
+therefore costs no slack that any path needs. Every lead and SRAM slack rests
+on the macro's typical view and is an estimate.
 
 ================ ============== ===============================================
 Mode             ``scan_en``    Clocks
@@ -513,12 +509,38 @@ error, and the first beat with bit 63 at 1 is decoded as a header. Bit 63 is 1
 in every header and 0 in the even pixel of every pixel beat, so the decoder
 finds the next command boundary whatever the reset cut.
 
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired three times: after the tree and at global route on estimated
+wires, and in the ECO on the routed and extracted block, first in functional
+mode with the scan paths timed, then in shift mode, which alone times the two
+clocks together. The specification's 8 ps of uncertainty and the 5% early
+derate are in the constraints. The flow's own margins cover only the
+difference between its reading of hold slack and sign-off's. On one routed
+block, the flow's extraction overstated sign-off's hold slack by at most
+5.2 ps over the 8,236 endpoints under 30 ps, and the estimates before routing
+by at most 13.8 ps (global route) and 19.8 ps (placement), with 99th
+percentiles of 4.7 and 4.9 ps (runs/hold_margin_1.rst). The ECO's margin is
+therefore 6 ps, which bounds sign-off's slack from below. The margin before
+routing is 5 ps, the 99th percentile, so that most endpoints need nothing
+after routing and the ECO mends the rest. Each repair pads only the endpoints
+that miss its margin, with no reserve above it.
+
 Test and power
 --------------
 
 The flow swaps every flop for a scan flop after the floorplan and stitches 20
-chains by location after global placement. The longest chain is at most 5%
-longer than the shortest. ASAP7's scan flops have only QN, so each stage of a
+chains by location after global placement, so that the placed block can be
+checked. After the clock tree, the chains are taken apart and wired again by
+clock leaf: the flops are grouped by the net at their clock pins, the leaves
+are ordered along a snake over ten columns of about equal flop count, and the
+flops of a leaf follow the column's direction. A chain then leaves each leaf
+once, and the shift paths between flops of one leaf see no skew, so they need
+no hold buffer. Of the 7,509 links from one scan flop to the next, 606 cross
+between leaves, against 5,540 when the chains were stitched by location alone
+(runs/scan_order_1.rst). The longest chain is at most 5% longer than the
+shortest. ASAP7's scan flops have only QN, so each stage of a
 chain inverts. The ring-domain flops form the head of one chain, and a lockup
 latch on ``ring_clk`` holds their last bit for the ``clk`` flops that follow.
 The hop is timed in shift mode, where both clocks come from one source. The clock gates take ``scan_en`` as their test enable.
@@ -557,6 +579,24 @@ idle         clock running, no commands                     at most 15% of full 
 
 Sign-off's power check uses the full-load window. The project's own power
 script measures all three windows.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and repair use LVT and RVT cells, and no SLVT. Repair picks LVT for
+speed wherever a path is short of slack, and LVT leaks about five times as much
+as RVT. On the routed block, the functional ECO therefore swaps LVT data cells
+to their RVT twins where the worst setup slack at SS, on the flow's own
+extraction, stays at 10 ps or more. The twins have the same footprint and
+pins, so the wires stay as routed. The cells are taken in batches from the
+most slack down. Where a batch takes the worst slack under 10 ps, its cells on
+the failing paths, and those that load their nets, keep LVT, and they are
+tried again in batches of 250 and then 30. Clock tree cells, clock gates,
+flops and latches keep their threshold, because a clock pin of another
+threshold would load the tree differently and move its arrivals. The swap
+comes before the hold repair, because slower data cells only add hold slack.
+The 10 ps are the flow's own extraction's. Sign-off's extraction reads the
+setup slack higher (runs/vt_swap_1.rst).
 
 Verification
 ~~~~~~~~~~~~
@@ -625,7 +665,7 @@ outline is frozen with the RTL.
 
 The placed taps take 80.5 um², less than the estimate, so the floorplan
 starts at 53.9%. The clock trees, timing repair and hold buffers bring the
-routed block to 58.2%.
+routed block to 56.2% (run signoff_7).
 
 Floorplan
 ~~~~~~~~~
@@ -662,6 +702,12 @@ tied high. Every macro has a halo of 2 um, and soft blockages cover the
 channel and 4 um past each of its mouths, so that only buffers are placed
 there. The row runs from x = 65.34 to 110.94 um, 45.6 um wide and centred in
 the core.
+
+The detailed router could not reach the pins of some AO and OA cells where
+they abutted (runs/grebe_route_1.rst). The masters of the five functions
+under its faults (AO32, AO221, AO331, AO332 and OA332, 14% of the cells) keep
+one free site on either side in every legalisation, and no other cell is
+padded (runs/padding_1.rst).
 
 The two macros of a pair must stand at least 0.072 um apart, the least that
 M4's wide-metal spacing allows between their obstructions. Each pin edge is
@@ -716,7 +762,7 @@ M8    0.8          3.6 um    1 um apart, for the deck's M8 spacing rule
 The mesh's straps on M5 to M7 lie only over the SRAMs and their halos, where
 signals may still pass between them, and M8 carries only the mesh and the
 stacks' landings. From the feed points of the integration notes, the static
-drop is 1.50% on VDD and 1.28% on VSS (run signoff_6). The grids that were
+drop is 1.50% on VDD and 1.28% on VSS (run signoff_7). The grids that were
 compared are recorded in ``runs/grebe_grid_2``.
 
 Lane count

@@ -21,3 +21,10 @@ handoff_1,2026-12-20,33dc55a,views,20.0,0,11.7,,,
 release_1,2026-12-20,41563aa,signoff,20.1,0,12.0,0,0,8264.7
 handoff_2,2026-12-20,c289e5e,views,20.0,0,11.7,,,
 hold_buffers_1,2026-12-20,38fbaa4,final,20.0,0,12.0,,,8264.8
+scan_order_1,2026-12-20,1fe3899,final,10.7,0,12.2,,0,8120.3
+hold_margin_1,2026-12-20,3a64580,final,13.5,0,10.2,,0,8091.6
+hold_margin_2,2026-12-20,6556ab4,final,22.9,0,4.3,,0,7979.7
+padding_1,2026-12-20,3a64580,final,17.1,0,10.8,,0,7974.6
+padding_2,2026-12-20,0736056,final,20.9,0,4.9,,0,7904.6
+vt_swap_1,2026-12-20,fbb037d,final,13.7,0,5.0,,0,7904.6
+signoff_7,2026-12-20,fbb037d,signoff,13.7,0,5.0,0,0,7904.5
