@@ -4,13 +4,13 @@
 import argparse
 import collections
 import gzip
+import os
 import re
 import sys
 
-INSTANCE = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;', re.M | re.S)
-PIN = re.compile(r'\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)\s*(?:,|$)', re.S)
-PORT = re.compile(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);', re.M)
-KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'reg', 'assign', 'endmodule', 'supply0', 'supply1'}
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), 'own'))
+from netlist import Netlist  # noqa: E402
+
 OUTPUT_PINS = {'Y', 'Q', 'QN', 'GCLK', 'H', 'L', 'CON', 'SN', 'rd_out'}
 PHYSICAL = re.compile(r'^(FILLER|DECAP|TAPCELL)')
 CLOCK_NAMES = re.compile(r'^(clkbuf|clkload|clkinv|sram_clock|ring_clock_delay)')
@@ -20,40 +20,10 @@ def log(message):
     print(f'ledger: {message}', file=sys.stderr, flush=True)
 
 
-def clean(text):
-    text = text.strip()
-    return text[1:].strip() if text.startswith('\\') else text
-
-
 def read_netlist(path):
     """Ports and instances of a flat netlist, with each pin's net."""
-    with open(path) as handle:
-        text = re.sub(r'//[^\n]*|/\*.*?\*/', ' ', handle.read(), flags=re.S)
-    ports = {}
-    for direction, msb, lsb, names in PORT.findall(text):
-        for name in names.split(','):
-            name = clean(name)
-            if msb:
-                low, high = sorted((int(msb), int(lsb)))
-                for bit in range(low, high + 1):
-                    ports[f'{name}[{bit}]'] = direction
-            else:
-                ports[name] = direction
-    instances = {}
-    for master, name, body in INSTANCE.findall(text):
-        if master in KEYWORDS:
-            continue
-        pins = {}
-        for pin, connection in PIN.findall(body):
-            connection = connection.strip()
-            if connection.startswith('{'):
-                bits = [clean(part) for part in connection[1:-1].split(',')]
-                for index, bit in enumerate(reversed(bits)):
-                    pins[f'{pin}[{index}]'] = bit
-            elif connection:
-                pins[pin] = clean(connection)
-        instances[clean(name)] = (master, pins)
-    return ports, instances
+    netlist = Netlist(path)
+    return netlist.ports, netlist.instances
 
 
 def read_areas(paths):
