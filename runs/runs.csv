@@ -28,3 +28,4 @@ padding_1,2026-12-20,3a64580,final,17.1,0,10.8,,0,7974.6
 padding_2,2026-12-20,0736056,final,20.9,0,4.9,,0,7904.6
 vt_swap_1,2026-12-20,fbb037d,final,13.7,0,5.0,,0,7904.6
 signoff_7,2026-12-20,fbb037d,signoff,13.7,0,5.0,0,0,7904.5
+release_2,2026-12-20,b062893,signoff,13.7,0,5.0,0,0,7904.5

@@ -93,6 +93,15 @@ Open points and weaknesses:
 
 ## Release 1.1
 
+Release 1.1 is commit b062893, tagged `v1.1`. A fresh clone of it, with an
+empty build folder, ran `make signoff SIGNOFF_ARGS=--release` and then
+`make views views-check` (run release_2, runs/release_2.rst, 21 minutes).
+Sign-off with the release bars gave `SIGNOFF PASS` (29 checks passed, the lock
+and the 26 recorded figures among them), the own checks passed, every
+hand-off view loaded as the top level would load it, the DEF was byte for
+byte that of run signoff_7, and every figure equals the table above. The open
+points are those listed above; none is a listed miss.
+
 Release 1.1 takes back the area and power that release 1.0 spent on hold
 repair and on margins. The RTL, the outline, the locked limits and the
 testbench are those of 1.0, and the power figures come from the same workload
