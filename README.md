@@ -29,7 +29,8 @@ layout of commit fbb037d, built from synthesis into an empty build folder,
 gave `SIGNOFF PASS` with every check passed, and the project's own checks
 passed on the routed block (run signoff_7, `make signoff
 SIGNOFF_ARGS=--record`, 18 minutes after the 3-minute layout). The commits
-after fbb037d change documents and records only. The RTL is frozen at commit
+after fbb037d change documents, records and report scripts only, and the
+release run of v1.1 rebuilt the same layout. The RTL is frozen at commit
 2798cdb. Nothing stands in signoff/pending.
 
 All figures below come from run signoff_7 unless the row says otherwise.
