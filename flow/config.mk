@@ -73,7 +73,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GREBE_FLOW)/scan_stitch.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PADDED_MASTERS = AO32x* AO221x* AO331x* AO332x* OA332x*
-export PRE_DETAIL_PLACE_TCL = $(GREBE_FLOW)/padding.tcl
+
+# Spare cells for fixes on metal alone, a cluster at the centre of each cell
+# of a 7 x 5 grid over the core, added after global placement (plan, Spare
+# cells). The hook also pads, as every legalisation does.
+export SPARE_COLUMNS = 7
+export SPARE_ROWS = 5
+export SPARE_KEEPOUT_UM = 2
+export PRE_DETAIL_PLACE_TCL = $(GREBE_FLOW)/spares.tcl
 
 # Repair
 export PLACE_SETUP_MARGIN_PS = 0

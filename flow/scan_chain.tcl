@@ -46,11 +46,12 @@ proc centre {inst} {
 }
 
 # Sort the scan flops by clock domain, ring flops in order of x
+# Spare flops stay off the chains until a fix takes them into use
 proc scan_flops_by_domain {block} {
     set core {}
     set ring {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         switch -- [clock_root [$inst findITerm CLK]] {

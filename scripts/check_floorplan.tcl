@@ -313,9 +313,18 @@ proc follow {net} {
     }
     return [lindex $found 0]
 }
+# Functional scan flops; spare flops are counted apart and must be on no chain
 set flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-    incr flops [string match SDFH* [[$inst getMaster] getName]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
+        incr flops
+    }
 }
 set lengths {}
 set seen 0
@@ -331,6 +340,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     while 1 {
         lassign [follow $net] kind object
         if {$kind eq "flop"} {
+            if {[string match spare_* [$object getName]]} {
+                fail "chain $chain runs through the spare flop [$object getName]"
+            }
             incr length
             set net [[$object findITerm QN] getNet]
         } elseif {$kind eq "lockup"} {
@@ -361,6 +373,69 @@ if {[llength $lengths]} {
         fail "the chains hold $seen of $flops scan flops"
     }
     note "chains: $seen of $flops flops in [llength $lengths] chains of $shortest to $longest"
+}
+
+# Spare cells: none in a keep-out, and a spare flop near every functional flop
+set spare_cells 0
+set placed_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    incr placed_cells
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    incr spare_cells
+    set box [$inst getBBox]
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] isBlock]} {
+            set keepout [$macro getBBox]
+            set halo [expr {round(2.0 * $dbu)}]
+            if {[$box xMin] < [$keepout xMax] + $halo && [$box xMax] > [$keepout xMin] - $halo
+                && [$box yMin] < [$keepout yMax] + $halo && [$box yMax] > [$keepout yMin] - $halo} {
+                fail "[$inst getName] lies in the keep-out of [$macro getName]"
+            }
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set keepout [$blockage getBBox]
+        if {[$box xMin] < [$keepout xMax] && [$box xMax] > [$keepout xMin]
+            && [$box yMin] < [$keepout yMax] && [$box yMax] > [$keepout yMin]} {
+            fail "[$inst getName] lies in a pin channel"
+        }
+    }
+}
+set spare_reach_um 20.0
+if {![llength $spare_flops]} {
+    fail "no spare flops"
+} else {
+    set worst 0.0
+    set worst_flop ""
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set nearest 1e9
+        foreach spare $spare_flops {
+            set other [$spare getBBox]
+            set distance [expr {hypot([$box xMin] - [$other xMin], [$box yMin] - [$other yMin]) / $dbu}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_flop [$inst getName]
+        }
+    }
+    if {$worst > $spare_reach_um} {
+        fail [format "%s is %.1f um from the nearest spare flop, more than %.0f um" $worst_flop $worst $spare_reach_um]
+    }
+    note [format "spares: %d cells (%.2f%% of %d placed), %d flops on no chain; every functional flop within %.1f um of one" \
+        $spare_cells [expr {100.0 * $spare_cells / $placed_cells}] $placed_cells [llength $spare_flops] $worst]
 }
 
 if {$failures} {

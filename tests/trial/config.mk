@@ -11,3 +11,4 @@ export CORE_MARGIN_UM = 1.08
 export PRE_IO_PLACEMENT_TCL =
 export PDN_TCL = $(PLATFORM_DIR)/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export PRE_DETAIL_PLACE_TCL = $(GREBE_FLOW)/padding.tcl
