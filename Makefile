@@ -154,15 +154,16 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_hold.tcl flow/paddin
 		$(eco_hold) 2>&1 | tee $(@D)/eco.log
 	cp $(BUILD)/route/$(TOP).sdc $(@D)/$(TOP).sdc
 
-# The DEF is written before extraction, as sign-off wants it
+# The DEF is written before extraction, as sign-off wants it. The GDS
+# dates are set to 1970-01-01, so that a rebuild gives the same bytes.
 FINAL := $(BUILD)/final
-$(FINAL)/$(TOP).gds: $(BUILD)/eco/$(TOP).odb
+$(FINAL)/$(TOP).gds: $(BUILD)/eco/$(TOP).odb scripts/gds_dates.py
 	mkdir -p $(@D)
 	cp $(BUILD)/eco/$(TOP).odb $(RESULTS)/5_route.odb
 	cp $(BUILD)/eco/$(TOP).sdc $(RESULTS)/5_route.sdc
 	$(BACK_END) do-finish do-gds
 	for suffix in odb def v sdc spef; do cp $(RESULTS)/6_final.$$suffix $(@D)/$(TOP).$$suffix; done
-	cp $(RESULTS)/6_final.gds $@
+	python3 scripts/gds_dates.py $(RESULTS)/6_final.gds $@
 
 cts: $(BUILD)/cts/$(TOP).odb
 grt: $(BUILD)/grt/$(TOP).odb
