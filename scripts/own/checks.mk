@@ -22,6 +22,11 @@ OWN_IDLE_MAX_PCT := 15
 OWN_PARTIAL_MAX_PCT := 45
 OWN_MACRO_MW := 4
 
+# Spare cells for metal-only changes, known by their instance names. The scan
+# and clock gating checks judge the functional flops and count the spares
+# apart. The Vt mix and utilisation count them as cells and say how many.
+OWN_SPARE_PREFIX := spare_
+
 # Kit views
 OWN_MACRO := fakeregfile_128x64
 OWN_MACRO_MODEL := tb/models/fakeregfile_128x64.sv
@@ -37,7 +42,7 @@ OWN_WORKLOAD := +test=workload
 $(OWN_CHECKS) own-checks: THREADS = 2
 
 own_models = --macro $(OWN_MACRO) --macro-model $(OWN_MACRO_MODEL) --simulate "$(SIMULATE)"
-own_layout = CHECK_DEF=$(OWN_DEF) CHECK_LEFS="$(LAYOUT_LEF_FILES)"
+own_layout = CHECK_DEF=$(OWN_DEF) CHECK_LEFS="$(LAYOUT_LEF_FILES)" CHECK_SPARE_PREFIX=$(OWN_SPARE_PREFIX)
 
 # Keep each check's output, and fail a check that stops without a verdict
 own_log = 2>&1 | tee $(OWN)/$@.log || { grep -qE '^[a-z_]+: (PASS|FAIL) ' $(OWN)/$@.log \
@@ -51,7 +56,7 @@ check-fourstate:
 check-scan-shift:
 	mkdir -p $(OWN)/scan_shift
 	python3 scripts/own/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) $(own_models) \
-		--build $(OWN)/scan_shift $(OWN_CELL_LIBS) $(own_log)
+		--build $(OWN)/scan_shift --spare-prefix $(OWN_SPARE_PREFIX) $(OWN_CELL_LIBS) $(own_log)
 
 check-power-ratio:
 	mkdir -p $(OWN)/power
@@ -64,7 +69,7 @@ check-power-ratio:
 check-clock-gating:
 	mkdir -p $(OWN)
 	python3 scripts/own/clock_gating.py --netlist $(OWN_NETLIST) --minimum-pct $(OWN_GATED_MIN_PCT) \
-		$(OWN_CELL_LIBS) $(own_log)
+		--spare-prefix $(OWN_SPARE_PREFIX) $(OWN_CELL_LIBS) $(own_log)
 
 check-vt-mix:
 	mkdir -p $(OWN)
@@ -79,7 +84,7 @@ check-utilisation:
 check-scan-balance:
 	mkdir -p $(OWN)
 	python3 scripts/own/scan_balance.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
-		--spread-pct $(OWN_CHAIN_SPREAD_PCT) $(OWN_CELL_LIBS) $(own_log)
+		--spread-pct $(OWN_CHAIN_SPREAD_PCT) --spare-prefix $(OWN_SPARE_PREFIX) $(OWN_CELL_LIBS) $(own_log)
 
 # Every check in turn, to stay within the thread budget. Run it with -k to
 # go on past a failed check.

@@ -222,3 +222,8 @@ def flops(netlist, kinds):
     every = [name for name, (master, _) in netlist.instances.items() if kinds.is_flop(master)]
     scan = [name for name in every if (kinds.kind(netlist.instances[name][0]) or (None,))[0] == 'scan_flop']
     return every, scan
+
+
+def spares(names, prefix):
+    """The names that mark spare cells, placed for later metal-only changes."""
+    return {name for name in names if name.startswith(prefix)}

@@ -7,7 +7,7 @@ import random
 import sys
 
 from cell_models import write_models
-from netlist import CellKinds, Netlist, trace_chains
+from netlist import CellKinds, Netlist, flops, spares, trace_chains
 from runner import simulate
 
 HARNESS = 'tests/own/grebe_scan_tb.sv'
@@ -28,11 +28,15 @@ def main():
     parser.add_argument('--simulate', default=os.environ.get('SIMULATE', ''))
     parser.add_argument('--build', required=True)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--spare-prefix', required=True, help='instance name prefix of spare cells')
     parser.add_argument('liberty', nargs='+', help='Liberty files of the kit cells')
     options = parser.parse_args()
     os.makedirs(options.build, exist_ok=True)
     if not options.simulate.strip():
         log('FAIL no simulator command is set (SIMULATE)')
+        return 1
+    if not options.spare_prefix:
+        log('FAIL the spare prefix is empty')
         return 1
     for path in [options.netlist] + options.macro_model:
         if not os.path.isfile(path):
@@ -58,6 +62,17 @@ def main():
     if broken:
         log(f'FAIL {len(broken)} chains could not be traced in {options.netlist}')
         return 1
+
+    # Count the spare flops and name any that a chain passes through
+    every, _ = flops(netlist, kinds)
+    spare = spares(every, options.spare_prefix)
+    on_chains = {flop for chain in chains for flop in chain['flops']}
+    log(f'{len(every) - len(spare)} functional flops, {len(on_chains - spare)} of them on chains; '
+        f'{len(spare)} spare flops (instances named {options.spare_prefix}*), {len(on_chains & spare)} on chains')
+    for chain in chains:
+        for flop in chain['flops']:
+            if flop in spare:
+                log(f'chain {chain["index"]}: spare flop {flop} is on the chain')
 
     # Shift long enough to fill the longest chain with the pattern and empty it again
     cycles = 2 * max(len(c['flops']) for c in chains) + MARGIN
@@ -100,15 +115,18 @@ def main():
         wrong = [cycle for cycle in range(length - 1, cycles)
                  if output[cycle] != str(pattern[index][cycle - length + 1] ^ invert)]
         state = 'ok' if not wrong and first_known == length else 'WRONG'
-        lockup = f', {len(chain["latches"])} lockup latch' if chain['latches'] else ''
-        log(f'chain {index:2d}: {length} flops{lockup}{", inverting" if invert else ""}, '
+        spare_here = len(spare.intersection(chain['flops']))
+        note = f', {spare_here} of them spare' if spare_here else ''
+        if chain['latches']:
+            note += f', {len(chain["latches"])} lockup latch'
+        log(f'chain {index:2d}: {length} flops{note}{", inverting" if invert else ""}, '
             f'first known bit after {first_known or "no"} shifts, {cycles - length + 1 - len(wrong)} of '
             f'{cycles - length + 1} bits right, {state}')
         if state != 'ok':
             failures.append(index)
     shifted = sum(len(c['flops']) for c in chains)
-    figure = (f'{len(chains) - len(failures)} of {len(chains)} chains shift their {shifted} flops right '
-              f'in {options.netlist}')
+    figure = (f'{len(chains) - len(failures)} of {len(chains)} chains shift their {shifted} flops right, '
+              f'{len(on_chains & spare)} of them spare ({options.spare_prefix}*), in {options.netlist}')
     if failures:
         log(f'FAIL {figure}: wrong chains {", ".join(map(str, failures))}')
         return 1

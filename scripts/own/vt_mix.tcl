@@ -5,11 +5,18 @@ source [file join [file dirname [info script]] layout_design.tcl]
 set maximum_pct $::env(CHECK_MAXIMUM_PCT)
 set limited_vt $::env(CHECK_LIMITED_VT)
 set vt_pattern $::env(CHECK_VT_PATTERN)
+set spare_prefix $::env(CHECK_SPARE_PREFIX)
+if {$spare_prefix eq ""} {
+    puts "vt_mix: FAIL the spare prefix is empty"
+    exit 1
+}
 
 # Count the logic cells by threshold voltage. Taps, fill and decaps carry no
-# logic and are left out, as are macros.
+# logic and are left out, as are macros. Spare cells count like the rest.
 set counts [dict create]
 set cells 0
+set spares 0
+set limited_spares 0
 set unknown {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -18,8 +25,13 @@ foreach inst [$block getInsts] {
         continue
     }
     incr cells
+    set spare [expr {[string first $spare_prefix [$inst getName]] == 0}]
+    incr spares $spare
     if {[regexp $vt_pattern [$master getName] -> vt]} {
         dict incr counts $vt
+        if {$vt eq $limited_vt} {
+            incr limited_spares $spare
+        }
     } else {
         lappend unknown [$master getName]
     }
@@ -27,6 +39,8 @@ foreach inst [$block getInsts] {
 dict for {vt count} $counts {
     puts [format "vt_mix: %-4s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
 }
+puts "vt_mix: $spares spare cells (instances named $spare_prefix*) are counted with the rest,\
+    $limited_spares of them $limited_vt"
 
 # Judge the limited threshold's share
 if {[llength $unknown]} {
@@ -39,8 +53,8 @@ if {$cells == 0} {
 }
 set limited [expr {[dict exists $counts $limited_vt] ? [dict get $counts $limited_vt] : 0}]
 set share [expr {100.0 * $limited / $cells}]
-set figure [format "%d of %d cells (%.1f%%, at most %g%%) are %s in %s" \
-    $limited $cells $share $maximum_pct $limited_vt $::env(CHECK_DEF)]
+set figure [format "%d of %d cells (%.1f%%, at most %g%%) are %s, %d spare cells included, in %s" \
+    $limited $cells $share $maximum_pct $limited_vt $spares $::env(CHECK_DEF)]
 if {$share > $maximum_pct} {
     puts "vt_mix: FAIL $figure"
     exit 1
