@@ -150,7 +150,8 @@ back-to-back nonseparable pops 256.
 Protocol errors
 ~~~~~~~~~~~~~~~
 
-Each error adds 1 to the ERRORS register. The block never stalls on an error.
+Each error adds 1 to the ERRORS register. The block does not stall on an error
+unless CONTROL.stop_on_error is set (see "Stopping on an error").
 
 ============================================== ==========================================================
 Case                                           Outcome
@@ -172,6 +173,55 @@ expected, never on the beats of a span or on beats that are being dropped up to
 marker are not errors, and neither are the marker-0 beats that follow a
 marker-0 header error.
 
+Stopping on an error
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 has two layouts. The base layout keeps the RTL of release 1.1, and
+the ECO layout adds CONTROL bit 2, stop_on_error, by an ECO on the base
+layout's database. Only the ECO layout has the bit. In release 1.1 and in the
+1.2 base layout, bit 2 of CONTROL reads 0, writing it does nothing, and an
+error never stops the block.
+
+While stop_on_error is 1, every protocol error sets CONTROL.pause, so the block
+stops accepting beats until you clear pause with a ring write to CONTROL. The
+error is counted in ERRORS as usual. With stop_on_error at 0, errors leave
+pause alone and the block behaves as in release 1.1. A read of CONTROL returns
+the bit, and a core reset clears it with the rest of CONTROL.
+
+An error is found when its beat is decoded, in the cycle after the edge that
+accepts the beat, and ``s_axis_tready`` is decided a cycle ahead. When the
+erring beat is accepted at edge t, ``s_axis_tready`` is therefore low from
+edge t + 2 at the latest, and stays low until pause is cleared. Beats can still
+be accepted at edges t + 1 and t + 2, so at most two beats follow the erring
+one. They are decoded as usual, so those that a drop takes are dropped and the
+others are carried out as commands. An error among them adds 1 to ERRORS and
+leaves pause set.
+
+Beats that are being dropped are not checked, so a drop raises no error of its
+own. The error that starts a drop stops the block, and the drop goes on once
+pause is cleared. Whether the beats just after the erring one are accepted
+before the stop or after pause is cleared depends on timing, and an error in
+one of them stops the block a second time only in the latter case. To stop
+exactly once for each erring command, let its drop take the two beats after
+it.
+
+The register unit sees an error in the core cycle in which its beat is
+decoded. Where the error meets another register event or state, the outcome
+is:
+
+=============================================== ==========================================================
+Case                                            Outcome
+=============================================== ==========================================================
+ring write to CONTROL in the error's cycle      pause is set, because the error wins. keep_page and
+                                                stop_on_error take the written values. The error uses
+                                                stop_on_error as it was before the write.
+clear of ERRORS in the error's cycle            ERRORS reads 0, because the clear wins. pause is still
+                                                set, because the error sets it and the counter does not.
+error while pause is already set                pause stays set, and ERRORS counts the error
+core reset in the error's cycle                 the reset wins, and stop_on_error, pause and keep_page
+                                                are cleared
+=============================================== ==========================================================
+
 Back-pressure on the west edge
 ------------------------------
 
@@ -189,7 +239,8 @@ Back-pressure on the west edge
 * from a push or pop header until its last address pair issues;
 * from a flatten header until its last clear write has landed, or with
   CONTROL.keep_page set, until its last read has issued;
-* while CONTROL.pause is set.
+* while CONTROL.pause is set, by a ring write or, with CONTROL.stop_on_error,
+  by an error.
 
 A beat that is accepted is never held afterwards: each of its pixels is written
 to the stack exactly 20 cycles after the edge that accepts it, in every blend
@@ -250,7 +301,10 @@ Addr   Name          Type Function
 ====== ============= ==== =====================================================
 0x00   ID            ro   0x47524542
 0x01   CONTROL       rw   bit 0 pause: hold ``s_axis_tready`` low;
-                          bit 1 keep_page: a flatten leaves level 0 as it is
+                          bit 1 keep_page: a flatten leaves level 0 as it is;
+                          bit 2 stop_on_error: an error sets pause (ECO
+                          layout of release 1.2 only, see "Stopping on an
+                          error")
 0x02   STATUS        ro   bits 2:0 depth; bit 3 busy (pipeline, level operation
                           or flatten in progress); bit 4 page clear in progress
 0x03   SPANS         cnt  span headers accepted

@@ -556,7 +556,8 @@ each channel group of the blend delay lines      valid, and the mode uses the ch
 nonseparable unit stages                         valid in a nonseparable mode
 stack controller registers                       a level operation, flatten or page clear
 flatten read data and skid buffer                a read or a beat taken
-CONTROL                                          its write strobe
+CONTROL                                          its write strobe, and in the ECO layout
+                                                 an error while stop_on_error is set
 each counter                                     its increment or clear
 ring node                                        a valid byte in the node
 ================================================ =======================================
@@ -788,3 +789,70 @@ the SRAM grid, rebuilds the layout from the stage that it changes. A change
 that is asked for as an ECO leaves the frozen RTL and scripts as they are, so
 that make rebuilds the database, and is a script on that database, with any
 RTL or test change as a patch in eco/ and a sign-off configuration of its own.
+
+Stop on error
+-------------
+
+Release 1.2 adds CONTROL bit 2, stop_on_error, to its ECO layout only
+(interface, Stopping on an error). The frozen RTL stays as it is. The change
+to ``grebe_regs``, with the assertion that bounds it, the model, the bench
+case and a unit test of the register unit, is the patch
+``eco/stop_on_error.patch``, which make applies to a copy of the tree for the
+ECO. The base layout of release 1.2 and release 1.1 are built without it.
+
+The CONTROL register group gains one flop and one term in its clock gate's
+enable:
+
+.. code-block:: systemverilog
+
+   assign control_write = write & address == ADDRESS_CONTROL;
+   assign error_stop = stop_on_error & count_error;
+
+   grebe_clock_gate u_control_gate (
+     .clk         (clk),
+     .enable      (control_write | error_stop | rst),
+     .test_enable (scan_en),
+     .gated_clk   (control_clock)
+   );
+
+At each edge of the gated clock the three flops load:
+
+============== ==============================================================
+Flop           Next state
+============== ==============================================================
+pause          0 in reset, else 1 on ``error_stop``, else ``write_value[0]``
+               on ``control_write``
+keep_page      0 in reset, else ``write_value[1]`` on ``control_write``,
+               else held
+stop_on_error  0 in reset, else ``write_value[2]`` on ``control_write``,
+               else held
+============== ==============================================================
+
+The gate opens on an error alone too. pause then loads 1, and keep_page and
+stop_on_error hold, because they load only on a write. The three flops stay
+behind the one gate, so the share of gated flops does not change. The error
+term is placed after the write in the register's procedure, so an error sets
+pause even when a ring write to CONTROL falls in the same cycle. It takes
+``stop_on_error`` from the flop, which is the value before that write.
+
+``count_error`` is decoded from the front end's E0 register without a
+register stage, so it reaches the gate enable in the cycle after the erring
+beat is accepted, and pause is set at the next edge. The front end's ready
+decision sees pause in the following cycle, which gives the bound in the
+interface document. This adds a path from the E0 register through the error
+decode and ``error_stop`` to ``u_control_gate``, like the one that already
+reaches the gate of the ERRORS counter.
+
+In the patched tree, these check the change:
+
+* the assertion ``a_error_stop`` in ``grebe``, in every bench run, that
+  ``s_axis_tready`` is low two edges after an error that sees stop_on_error
+  at 1;
+* the bench run ``stop_on_error``, which stops on a bad span header and on a
+  span without ``s_axis_tlast`` on its last beat, holds the beats while
+  paused, clears pause and reads CONTROL and ERRORS, and then runs with the
+  bit at 0 past two errors;
+* the unit test of the register unit (``tests/unit/tb_regs.sv``, in
+  ``make unit-check``), which places a ring write to CONTROL, a clear of
+  ERRORS and a core reset against an error, and fails when a write is made to
+  win over the error in the same cycle.
