@@ -10,12 +10,12 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 set cluster_cells {
-    inv    INVx1_ASAP7_75t_R    2
+    inv    INVx1_ASAP7_75t_R    4
     buf    BUFx2_ASAP7_75t_R    1
     hold   HB1xp67_ASAP7_75t_R  1
     delay  HB3xp67_ASAP7_75t_R  1
-    nand2  NAND2x1_ASAP7_75t_R  2
-    nor2   NOR2x1_ASAP7_75t_R   2
+    nand2  NAND2x1_ASAP7_75t_R  4
+    nor2   NOR2x1_ASAP7_75t_R   4
     and2   AND2x2_ASAP7_75t_R   2
     or2    OR2x2_ASAP7_75t_R    2
     aoi22  AOI22x1_ASAP7_75t_R  1
@@ -25,10 +25,10 @@ set cluster_cells {
     ao22   AO22x1_ASAP7_75t_R   1
     xor2   XOR2x1_ASAP7_75t_R   1
     xnor2  XNOR2x1_ASAP7_75t_R  1
-    flop   SDFHx1_ASAP7_75t_R   2
+    flop   SDFHx1_ASAP7_75t_R   3
 }
 set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
-set pins_per_tie 10
+set pins_per_tie 12
 
 # Keep-outs: each SRAM with its placement halo, and the pin channels' blockages
 set halo [expr {round($::env(SPARE_KEEPOUT_UM) * $dbu)}]
@@ -130,7 +130,7 @@ foreach target $targets {
         $tie setLocation $x $y
         $tie setPlacementStatus PLACED
         incr x [$tie_master getWidth]
-        set net [odb::dbNet_create $block ${prefix}_tie_$tie_index]
+        set net [odb::dbNet_create $block ${prefix}_low_$tie_index]
         [$tie findITerm L] connect $net
         foreach iterm [lrange $loose $first [expr {$first + $pins_per_tie - 1}]] {
             $iterm connect $net
