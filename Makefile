@@ -165,6 +165,76 @@ $(FINAL)/$(TOP).gds: $(BUILD)/eco/$(TOP).odb scripts/gds_dates.py
 	for suffix in odb def v sdc spef; do cp $(RESULTS)/6_final.$$suffix $(@D)/$(TOP).$$suffix; done
 	python3 scripts/gds_dates.py $(RESULTS)/6_final.gds $@
 
+# Change of function on metal alone, release 1.2: the patch in eco/ applied
+# to a copy of the tree, its synthesis, and a scripted ECO on the frozen
+# base's routed database that maps the change onto spare cells. The ECO
+# stops unless the rebuilt base matches the checksums of the frozen base.
+CHANGE := $(BUILD)/change
+CHANGE_TREE := $(CHANGE)/tree
+CHANGE_PATCH := eco/stop_on_error.patch
+CHANGE_SOURCES := design.json $(RTL) $(wildcard model/*.py tests/gen_cases.py tests/unit/* tests/own/* tb/*.sv \
+	tb/models/* tb/pending signoff/*.toml signoff/pending constraints/*.sdc doc/*.rst) runs/signoff.csv
+CHANGE_RESULTS = $(call flow_results,$(CHANGE),$(TOP))
+
+$(CHANGE_TREE)/design.json: $(CHANGE_PATCH) $(CHANGE_SOURCES) $(wildcard tests/cases/*)
+	rm -rf $(CHANGE_TREE)
+	mkdir -p $(CHANGE_TREE)
+	cp --parents -r $(CHANGE_SOURCES) tests/cases $(CHANGE_TREE)/
+	cd $(CHANGE_TREE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(CHANGE_PATCH)
+	cd $(CHANGE_TREE) && python3 tests/gen_cases.py
+	for case in tests/cases/*.hex; do cmp $$case $(CHANGE_TREE)/$$case || exit 1; done
+	echo "change: the copy regenerates every case of the tree byte for byte, and adds" \
+		$$(cd $(CHANGE_TREE) && ls tests/cases/*.in.hex | wc -l) "cases in all"
+	ln -sfn $(CURDIR)/$(dir $(BUILD)) $(CHANGE_TREE)/build
+	touch $@
+
+$(CHANGE)/synth/$(TOP).v: $(CHANGE_TREE)/design.json tools/synth.tcl tools/tools.mk flow/config.mk constraints/grebe_func.sdc
+	mkdir -p $(CHANGE)/synth
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(addprefix $(CHANGE_TREE)/,$(RTL))" SYNTH_SDC=constraints/grebe_func.sdc \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_LEFS="$(SYNTH_LEF_FILES)" \
+	SYNTH_DONT_USE="$(DONT_USE_SYNTH)" SYNTH_REPORTS=$(CHANGE)/synth/reports SYNTH_STAGES=$(CHANGE)/synth/stages \
+	SYNTH_NETLIST=$@ $(SYNTHESIZE) 2>&1 | tee $(CHANGE)/synth/synth.log
+
+$(CHANGE)/base.ok: $(FINAL)/$(TOP).gds eco/base.sha256
+	mkdir -p $(@D)
+	cd $(FINAL) && sha256sum --check $(CURDIR)/eco/base.sha256
+	touch $@
+
+$(CHANGE)/patch/edits.tsv: $(CHANGE)/base.ok $(CHANGE)/synth/$(TOP).v scripts/eco_patch.py
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --base $(FINAL)/$(TOP).v --base-def $(FINAL)/$(TOP).def \
+		--new $(CHANGE)/synth/$(TOP).v --liberty $(SYNTH_LIB_FILES) --out $(@D) 2>&1 | tee $(@D)/patch.log
+
+# New wires of the change stay on M2 to M4, which leaves the masks above M6
+# as they are (runs/eco_1.rst)
+ECO_SIGNAL_LAYERS := M2-M4
+$(CHANGE)/layout/$(TOP).odb: $(CHANGE)/patch/edits.tsv flow/function_eco.tcl constraints/grebe_func.sdc
+	mkdir -p $(@D)
+	env -u SCAN_EN_FREE SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=flow/layer_rc.tcl \
+		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_INPUT=$(FINAL)/$(TOP).odb ECO_INPUT_SPEF=$(FINAL)/$(TOP).spef \
+		ECO_SDC=constraints/grebe_func.sdc ECO_EDITS=$< ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_OUTPUT=$@ \
+		$(LAYOUT) flow/function_eco.tcl 2>&1 \
+		| tee $(@D)/function_eco.log
+
+$(CHANGE)/final/$(TOP).gds: $(CHANGE)/layout/$(TOP).odb scripts/gds_dates.py
+	mkdir -p $(@D) $(CHANGE_RESULTS)
+	cp $< $(CHANGE_RESULTS)/5_route.odb
+	cp $(BUILD)/eco/$(TOP).sdc $(CHANGE_RESULTS)/5_route.sdc
+	$(call flow_run,$(CHANGE),$(TOP),flow/config.mk) do-finish do-gds
+	for suffix in odb def v sdc spef; do cp $(CHANGE_RESULTS)/6_final.$$suffix $(@D)/$(TOP).$$suffix; done
+	python3 scripts/gds_dates.py $(CHANGE_RESULTS)/6_final.gds $@
+
+change-tree: $(CHANGE_TREE)/design.json
+change: $(CHANGE)/final/$(TOP).gds
+.PHONY: change-tree change
+
+# The copy's model, cases and unit tests, as continuous integration runs them
+change-check: $(CHANGE_TREE)/design.json
+	cd $(CHANGE_TREE) && python3 model/test_model.py && python3 tests/gen_cases.py --check
+	cd $(CHANGE_TREE) && VERILATE="$(VERILATE)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" UNIT_BUILD=$(CURDIR)/$(CHANGE)/unit \
+		tests/unit/run_unit.sh regs
+.PHONY: change-check
+
 cts: $(BUILD)/cts/$(TOP).odb
 grt: $(BUILD)/grt/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
@@ -298,13 +368,18 @@ $(VIEWS)/$(TOP)_%.sdc: constraints/grebe_%.sdc $(VIEWS)/$(TOP).spef flow/sdc_vie
 
 # Whole sign-off from a clean checkout: every stage to GDS, the sign-off
 # command in both modes, then the project's own checks where they are
-# defined. The flow's free scan_en stays out of the sign-off's reading.
-# SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv.
+# defined, first on the base layout and then on the ECO layout, whose
+# sign-off runs in the patched copy of the tree. The flow's free scan_en
+# stays out of the sign-off's reading. SIGNOFF_ARGS=--record also writes
+# each run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(FINAL)/$(TOP).gds
+signoff: $(FINAL)/$(TOP).gds $(CHANGE)/final/$(TOP).gds
 	env -u SCAN_EN_FREE signoff run signoff/grebe.toml -j $(THREADS) $(SIGNOFF_ARGS); verdict=$$?; \
-	$(MAKE) --no-print-directory -q own-checks >/dev/null 2>&1; \
-	if [ $$? -ne 2 ]; then $(MAKE) -k own-checks OWN_STAGE=final || verdict=1; else echo "signoff: no own-checks target yet"; fi; \
+	$(MAKE) -k own-checks OWN_STAGE=final || verdict=1; \
+	cp runs/signoff.csv $(CHANGE_TREE)/runs/signoff.csv; \
+	(cd $(CHANGE_TREE) && env -u SCAN_EN_FREE signoff run signoff/grebe_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)) || verdict=1; \
+	case "$(SIGNOFF_ARGS)" in *--record*) cp $(CHANGE_TREE)/runs/signoff.csv runs/signoff.csv;; esac; \
+	$(MAKE) -k own-checks OWN_STAGE=change/final OWN=build/own/change || verdict=1; \
 	exit $$verdict
 .PHONY: signoff
 
@@ -328,7 +403,7 @@ function-signoff:
 	signoff run signoff/grebe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # Continuous integration
-ci: model-check unit-check bench-fourstate function-signoff ci-flow
+ci: model-check unit-check change-check bench-fourstate function-signoff ci-flow
 .PHONY: model-check unit-check function-signoff ci
 
 # Every bench run in the four-state simulator, which also evaluates the RTL's
