@@ -476,3 +476,21 @@ timing-paths: $(SIGNOFF_OUT)/report.json scripts/timing_paths.tcl
 		PATH_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PATH_SDC=constraints/grebe_func.sdc \
 		PATH_REPORT=$(SIGNOFF_OUT)/timing_paths.txt openroad -threads $(THREADS) -no_init -exit scripts/timing_paths.tcl
 .PHONY: timing-paths
+
+# Setup at SS and hold at FF through every spare cell that the ECO took into
+# use, on the layout and parasitics of the ECO's last sign-off run, and the
+# layers whose shapes the ECO changed
+CHANGE_SIGNOFF_OUT := build/signoff/grebe-eco
+change_signoff_libs = $(foreach lib,$(1),$(if $(wildcard $(CHANGE_SIGNOFF_OUT)/liberty$(lib)),$(CHANGE_SIGNOFF_OUT)/liberty$(lib),$(lib)))
+change-paths: $(CHANGE_SIGNOFF_OUT)/report.json scripts/eco_paths.tcl scripts/eco_layers.py
+	for check in max min; do \
+		if [ $$check = max ]; then libs="$(call change_signoff_libs,$(SYNTH_LIB_FILES))"; corner=SS; \
+		else libs="$(call change_signoff_libs,$(LIB_FILES_FF))"; corner=FF; fi; \
+		env -u SCAN_EN_FREE PATH_LIBS="$$libs" PATH_ODB=$(CHANGE_SIGNOFF_OUT)/layout/final.odb \
+			PATH_SPEF=$(CHANGE_SIGNOFF_OUT)/parasitics/$$corner.spef PATH_SDC=constraints/grebe_func.sdc \
+			PATH_EDITS=$(CHANGE)/patch/edits.tsv PATH_CHECK=$$check PATH_TABLE=$(CHANGE)/paths_$$check.txt \
+			openroad -threads $(THREADS) -no_init -exit scripts/eco_paths.tcl || exit 1; \
+	done
+	python3 scripts/eco_layers.py --base $(FINAL)/$(TOP).def --eco $(CHANGE)/final/$(TOP).def \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef | tee $(CHANGE)/layers.txt
+.PHONY: change-paths

@@ -66,21 +66,25 @@ def main():
     spare = spares(netlist.instances, options.spare_prefix)
 
     # Sort every flip-flop by what drives its clock pin. Spare flops are
-    # recognised by name only, so a functional flop with a tied clock still
-    # counts as ungated.
+    # recognised by name, so a functional flop with a tied clock still counts
+    # as ungated. A spare flop that a metal fix has put on a clock is in use
+    # and counts with the functional flops.
     sources = {}
     flops = 0
     gated = 0
     ungated = {}
     spare_sources = {}
+    in_use = 0
     for name, (master, pins) in netlist.instances.items():
         if not kinds.is_flop(master):
             continue
         net = pins.get(kinds.clock_pin(master))
         source = clock_source(net, netlist, kinds, drivers, sources) if net else 'no clock connection'
-        if name in spare:
+        if name in spare and source != 'gate' and not source.startswith('port '):
             spare_sources[source] = spare_sources.get(source, 0) + 1
             continue
+        if name in spare:
+            in_use += 1
         flops += 1
         if source == 'gate':
             gated += 1
@@ -92,6 +96,8 @@ def main():
         log(f'{count} spare flops clocked from {"a clock gate" if source == "gate" else source}, '
             f'left out of the share')
     spare_count = sum(spare_sources.values())
+    if in_use:
+        log(f'{in_use} spare flops on a clock are in use and counted as functional flops')
 
     # Judge the share of the functional flops
     if flops == 0:
