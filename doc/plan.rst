@@ -445,14 +445,27 @@ start at a register next to the pins and can afford the setup they lose. The
 read path gains the same time.
 
 Only the floor of the lead is held. In the signed-off block (run signoff_7),
-the SRAMs lead their flops by 97 to 118 ps at SS (47.1 to 62.8 ps at FF).
-Repair and routing took the least lead 2.9 ps below the hook's floor. The
-lead costs only the input paths. The worst setup slack into any SRAM's inputs
-is 45 ps at SS, on a read address of level 0 of lane 1 through the read
-select logic, and the read paths, which gain the lead, have 468 ps. Hold at
-the SRAM inputs is at least 45 ps at FF without a hold buffer. The spread
-therefore costs no slack that any path needs. Every lead and SRAM slack rests
-on the macro's typical view and is an estimate.
+the clock report gives leads of 97 to 118 ps at SS and 47.1 to 62.8 ps at FF,
+so repair and routing took the least lead 2.9 ps below the hook's floor. The
+report measures each lead from the macro's clock pin to the earliest flop that
+drives the SRAM, at the mean of the early and late arrivals, because that flop
+sets hold. A setup path sees more. On the worst path into an SRAM, from
+``u_stack.g_stage[7].valid[0]`` behind its stage's clock gate to a read
+address of lane 1, level 0, the macro's clock is 149 ps ahead of the launch
+flop at SS, where the report gives 106.9 ps. Most of the difference is the 5%
+derate on the two clock branches (36 ps, of which reconvergence gives 8.6 ps
+back), and the rest is the launch flop's clock, 6.5 ps later than the
+earliest. The SRAM's Liberty is one typical view, read at both corners, while
+the lead at SS is about 1.9 times the lead at FF. The lead therefore gives the
+inputs hold at FF and takes input setup and read-path hold at SS. The worst of
+these are 43.4 ps of input hold at FF, 45.2 ps of input setup at SS and
+39.0 ps of read-path hold at SS, all at the level 0 SRAMs, and no SRAM path
+has a hold buffer. The read paths' setup (468 ps) is never close. If you raise
+the floor by 20 ps, that read address falls to 9.8 ps and the read-path hold
+at SS to 3.5 ps, under the block's worst slacks and the ECO's margins. If you
+lower it by 20 ps, no slack that binds the block moves, no hold buffer is
+saved and no LVT cell is freed for the threshold swap (run sram_lead_1). Every
+lead and SRAM slack rests on the macro's typical view and is an estimate.
 
 ================ ============== ===============================================
 Mode             ``scan_en``    Clocks
@@ -736,6 +749,58 @@ south   ``scan_*``                            at least 4 um west of the macro ro
 The west edge carries 131 pins over 110 um, so pin pitch sets no limit. The
 first trial placement set the orientation, the channel width and the pin order
 by congestion and by the slack of the SRAM paths.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layers carry spare cells, so that a late fix can be
+made on metal alone. A late fix most likely lands in control logic (the
+registers, the front end, the flatten, the stack sequencers, the ring), so the
+spares are small gates and flops in clusters spread over the standard-cell
+area. Each cluster holds:
+
+============================== ===== ==========================================
+Cells                          Count Use
+============================== ===== ==========================================
+INVx1                          4     polarity, a select's inverted input
+BUFx2                          1     a long or heavily loaded new net
+HB1xp67, HB3xp67               1, 1  hold delay on a new path
+NAND2x1, NOR2x1                4, 4  general logic
+AND2x2, OR2x2                  2, 2  general logic
+AOI22x1, OAI22x1               1, 1  two-level terms
+AO21x1, OA21x2, AO22x1         1 each two-level terms; AO22 with an inverter
+                                     is a 2:1 select
+XOR2x1, XNOR2x1                1, 1  compares and parity
+SDFHx1                         3     new register bits, on a chain
+TIELOx1                        6     ties, one for each 12 inputs
+============================== ===== ==========================================
+
+The counts come from the first mapping of a CONTROL change onto spares. It
+took 24 gates, mostly NAND2 and NOR2, and three flops near the register unit.
+With two of each in a cluster it spilled into three clusters and cost 67 ps
+on the register read path, so each cluster holds four of the common gates and
+three flops.
+
+A cluster stands at the centre of each cell of a 7 x 5 grid over the core
+(24.6 x 21.2 um), so that every flop has a spare flop within 20 um. A centre
+that falls in an SRAM's halo or a pin channel moves sideways out of it, and
+the four in the channels between the macro pairs are dropped, which leaves 31
+clusters and 1,085 cells, 1.9% of the placed cells. They are added after
+global placement (``flow/spares.tcl``) and legalised with the rest.
+
+Every input of a spare is tied low through the cluster's tie cells, outputs
+stay open, and the gates, ties and tie nets are dont_touch, so that no repair
+sizes, buffers or removes them. The flops are left free, because the tree
+builder stops on a dont_touch flop. Their clock pin is tied low like their
+other inputs, so no tree reaches them and they hold no timing path. They are
+on no scan chain: the chain stitcher passes over them, and a fix stitches a
+spare flop that it uses into a chain on metal. Spare cells are named
+``spare_c<cluster>_<kind>_<index>``, and the floorplan check and the own
+checks count them apart from the functional cells (Verification).
+
+In the base layout of release 1.2 (run signoff_8) the spares take 116.6 um²
+of cells, 1.5% of the standard-cell area, and leak 1.3 uW at SS and 0.11 uW
+at TT, 0.65% of the standard-cell leakage (``make leakage``).
 
 Grid
 ~~~~
