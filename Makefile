@@ -309,9 +309,10 @@ runs/grebe_layout.png: $(FINAL)/$(TOP).gds flow/picture.tcl
 layout-picture: runs/grebe_layout.png
 .PHONY: route-picture grid-picture layout-picture
 
-# Hand-off views. Each timing view is written in a session with only its
-# corner loaded, from constraints without the input drivers, which the top
-# level brings itself.
+# Hand-off views of the ECO layout, which release 1.2 hands off. Each timing
+# view is written in a session with only its corner loaded, from constraints
+# without the input drivers, which the top level brings itself.
+HANDOFF := $(CHANGE)/final
 VIEWS := $(BUILD)/views
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).v \
 	$(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_power.rst
@@ -319,7 +320,7 @@ views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$
 
 # Hand-off views loaded as the top level would, one run for each part and
 # corner, with the slacks held to those of a whole sign-off run
-VIEWS_REPORT ?= build/signoff/grebe/report.json
+VIEWS_REPORT ?= build/signoff/grebe-eco/report.json
 check_views = env -u SCAN_EN_FREE CHECK_VIEWS=$(VIEWS) CHECK_LEFS="$(LAYOUT_LEF_FILES)" \
 	CHECK_REPORT=$(VIEWS_REPORT) CHECK_THREADS=$(THREADS) $(LAYOUT) scripts/check_views.tcl
 views-check: views
@@ -330,31 +331,31 @@ views-check: views
 	CHECK_PART=timing CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF)" $(check_views)
 .PHONY: views-check
 
-$(VIEWS)/$(TOP).lef: $(FINAL)/$(TOP).gds flow/layout_view.tcl
+$(VIEWS)/$(TOP).lef: $(HANDOFF)/$(TOP).gds flow/layout_view.tcl
 	mkdir -p $(@D)
-	VIEW_ODB=$(FINAL)/$(TOP).odb VIEW_LEF=$@ $(LAYOUT) flow/layout_view.tcl
+	VIEW_ODB=$(HANDOFF)/$(TOP).odb VIEW_LEF=$@ $(LAYOUT) flow/layout_view.tcl
 
 $(VIEWS)/timing_view.sdc: constraints/grebe_func.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-timing_view = env -u SCAN_EN_FREE VIEW_ODB=$(FINAL)/$(TOP).odb VIEW_SPEF=$(VIEWS)/$(TOP).spef \
+timing_view = env -u SCAN_EN_FREE VIEW_ODB=$(HANDOFF)/$(TOP).odb VIEW_SPEF=$(VIEWS)/$(TOP).spef \
 	VIEW_SDC=$(VIEWS)/timing_view.sdc VIEW_LIB=$@ $(LAYOUT) flow/timing_view.tcl
-$(VIEWS)/$(TOP)_ss.lib: $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP).spef $(VIEWS)/timing_view.sdc flow/timing_view.tcl
+$(VIEWS)/$(TOP)_ss.lib: $(HANDOFF)/$(TOP).gds $(VIEWS)/$(TOP).spef $(VIEWS)/timing_view.sdc flow/timing_view.tcl
 	VIEW_LIBS="$(SYNTH_LIB_FILES)" VIEW_CORNER=ss $(timing_view)
-$(VIEWS)/$(TOP)_ff.lib: $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP).spef $(VIEWS)/timing_view.sdc flow/timing_view.tcl
+$(VIEWS)/$(TOP)_ff.lib: $(HANDOFF)/$(TOP).gds $(VIEWS)/$(TOP).spef $(VIEWS)/timing_view.sdc flow/timing_view.tcl
 	VIEW_LIBS="$(LIB_FILES_FF)" VIEW_CORNER=ff $(timing_view)
 
-$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds: $(VIEWS)/$(TOP).%: $(FINAL)/$(TOP).gds
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds: $(VIEWS)/$(TOP).%: $(HANDOFF)/$(TOP).gds
 	mkdir -p $(@D)
-	cp $(FINAL)/$(TOP).$* $@
+	cp $(HANDOFF)/$(TOP).$* $@
 
 # Parasitics of the routed block, extracted from its DEF with the kit's rules
 # and cut resistances in the open OpenROAD release, whose extraction is the
 # one that sign-off's timing uses
-$(VIEWS)/$(TOP).spef: $(FINAL)/$(TOP).gds flow/extract_view.tcl scripts/sheet_ohms.py
+$(VIEWS)/$(TOP).spef: $(HANDOFF)/$(TOP).gds flow/extract_view.tcl scripts/sheet_ohms.py
 	mkdir -p $(@D)
-	VIEW_LEFS="$(LAYOUT_LEF_FILES)" VIEW_DEF=$(FINAL)/$(TOP).def VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	VIEW_LEFS="$(LAYOUT_LEF_FILES)" VIEW_DEF=$(HANDOFF)/$(TOP).def VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		VIEW_CUT_OHMS="$$(python3 scripts/sheet_ohms.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef)" \
 		VIEW_SPEF=$@ openroad -threads $(THREADS) -no_init -exit flow/extract_view.tcl
 
@@ -362,7 +363,7 @@ $(VIEWS)/$(TOP).spef: $(FINAL)/$(TOP).gds flow/extract_view.tcl scripts/sheet_oh
 # every value a number and every port budget against a register of the tree
 $(VIEWS)/$(TOP)_%.sdc: constraints/grebe_%.sdc $(VIEWS)/$(TOP).spef flow/sdc_view.tcl
 	mkdir -p $(@D)
-	env -u SCAN_EN_FREE VIEW_LIBS="$(SYNTH_LIB_FILES)" VIEW_ODB=$(FINAL)/$(TOP).odb VIEW_SPEF=$(VIEWS)/$(TOP).spef \
+	env -u SCAN_EN_FREE VIEW_LIBS="$(SYNTH_LIB_FILES)" VIEW_ODB=$(HANDOFF)/$(TOP).odb VIEW_SPEF=$(VIEWS)/$(TOP).spef \
 		VIEW_SDC_SOURCE=$< VIEW_MODE=$* VIEW_SDC=$@ $(LAYOUT) flow/sdc_view.tcl
 
 
@@ -430,11 +431,18 @@ include scripts/own/checks.mk
 SIGNOFF_REPORT := build/signoff/grebe/report.json
 $(OWN)/power/full.json: $(FINAL)/$(TOP).gds scripts/own/power_windows.py
 	$(MAKE) --no-print-directory check-power-ratio OWN_STAGE=final
-$(VIEWS)/$(TOP)_power.rst: $(OWN)/power/full.json scripts/power_report.py $(wildcard $(SIGNOFF_REPORT))
+
+# The hand-off power report comes from the ECO layout's own power check and
+# sign-off run
+HANDOFF_OWN := build/own/change
+HANDOFF_REPORT := build/signoff/grebe-eco/report.json
+$(HANDOFF_OWN)/power/full.json: $(HANDOFF)/$(TOP).gds scripts/own/power_windows.py
+	$(MAKE) --no-print-directory check-power-ratio OWN_STAGE=change/final OWN=$(HANDOFF_OWN)
+$(VIEWS)/$(TOP)_power.rst: $(HANDOFF_OWN)/power/full.json scripts/power_report.py $(wildcard $(HANDOFF_REPORT))
 	mkdir -p $(@D)
-	python3 scripts/power_report.py --power $(OWN)/power --log $(OWN)/check-power-ratio.log \
+	python3 scripts/power_report.py --power $(HANDOFF_OWN)/power --log $(HANDOFF_OWN)/check-power-ratio.log \
 		--macro-mw $(OWN_MACRO_MW) --macros 8 --corner "TT (0.7 V, 25 C)" \
-		--def $(FINAL)/$(TOP).def --signoff "$(wildcard $(SIGNOFF_REPORT))" --output $@
+		--def $(HANDOFF)/$(TOP).def --signoff "$(wildcard $(HANDOFF_REPORT))" --output $@
 
 # Cells that each stage added beyond synthesis, with their area and their
 # power in the own power check's full-load window, and every hold buffer
