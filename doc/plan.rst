@@ -540,6 +540,16 @@ routing is 5 ps, the 99th percentile, so that most endpoints need nothing
 after routing and the ECO mends the rest. Each repair pads only the endpoints
 that miss its margin, with no reserve above it.
 
+The measurement was repeated on a second layout, the base of release 1.2 with
+its spare cells (runs/hold_margin_3.rst). There the flow's extraction
+overstated sign-off's hold slack by at most 4.3 ps over 9,066 endpoints, so
+the 6 ps margin still holds, and sign-off read +4.2 ps (run signoff_8). The
+estimates before routing missed by more, with 99th percentiles of 7.7 and
+6.8 ps, which the ECO mends. The ECO's own reading, with both corners loaded,
+takes the west inputs' budgets against another reference register and reads
+them about 2 ps above a session with FF alone, so the margin left at those
+inputs is nearer 4 ps than 6 ps.
+
 Test and power
 --------------
 

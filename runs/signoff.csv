@@ -10,16 +10,16 @@ grebe,bench_nonseparable_pop_cycles,256
 grebe,bench_partial_end_ns,7329.7
 grebe,bench_partial_start_ns,4697.3
 grebe,bench_separable_pixels_per_lane_clock,0.9846
-grebe,cell_area_um2,7904.53
+grebe,cell_area_um2,8099.83
 grebe,core_area_um2,18197.7
 grebe,die_area_um2,19416.4
 grebe,excepted_endpoints,756
 grebe,exceptions,12
-grebe,hold_slack_ns,0.004988
+grebe,hold_slack_ns,0.004238
 grebe,max_delays_ns,10.909
 grebe,period_ns,0.909
-grebe,power_mw,104.717
-grebe,setup_slack_ns,0.013669
+grebe,power_mw,105.863
+grebe,setup_slack_ns,0.014026
 grebe,synth_cells,50642
 grebe,timed_endpoints,31860
-grebe,wire_length_um,314383
+grebe,wire_length_um,316323
