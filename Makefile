@@ -172,7 +172,7 @@ $(FINAL)/$(TOP).gds: $(BUILD)/eco/$(TOP).odb scripts/gds_dates.py
 CHANGE := $(BUILD)/change
 CHANGE_TREE := $(CHANGE)/tree
 CHANGE_PATCH := eco/stop_on_error.patch
-CHANGE_SOURCES := design.json $(RTL) $(wildcard model/*.py tests/gen_cases.py tests/unit/* tests/own/* tb/*.sv \
+CHANGE_SOURCES := design.json flow/config.mk $(RTL) $(wildcard model/*.py tests/gen_cases.py tests/unit/* tests/own/* tb/*.sv \
 	tb/models/* tb/pending signoff/*.toml signoff/pending constraints/*.sdc doc/*.rst) runs/signoff.csv
 CHANGE_RESULTS = $(call flow_results,$(CHANGE),$(TOP))
 

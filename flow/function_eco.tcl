@@ -48,7 +48,7 @@ while {[gets $edits line] >= 0} {
             if {[info exists ::net_by_name($name)]} {
                 error "function eco: net $name exists already"
             }
-            set ::net_by_name($name) [odb::dbNet_create $block $name]
+            set ::net_by_name($name) [odb::dbNet_create $block [string map {[ \\[ ] \\]} $name]]
         }
         connect {
             lassign $fields - cell pin net_name
