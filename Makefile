@@ -200,10 +200,21 @@ $(CHANGE)/base.ok: $(FINAL)/$(TOP).gds eco/base.sha256
 	cd $(FINAL) && sha256sum --check $(CURDIR)/eco/base.sha256
 	touch $@
 
-$(CHANGE)/patch/edits.tsv: $(CHANGE)/base.ok $(CHANGE)/synth/$(TOP).v scripts/eco_patch.py
+# The patch keeps an old input where the change only adds a term or a
+# select to it. Random words cannot show such a term exact, and sign-off's
+# equivalence check refuted the one found for pause, whose single term left
+# out a ring write in the error's cycle (runs/eco_1.rst), so pause's new
+# cone is copied whole.
+ECO_PATCH_OPTIONS := --keep-old-inputs --direct u_regs.pause
+$(CHANGE)/patch/slacks.tsv: $(CHANGE)/base.ok scripts/net_slacks.tcl
+	mkdir -p $(@D)
+	env -u SCAN_EN_FREE SLACK_LIBS="$(SYNTH_LIB_FILES)" SLACK_ODB=$(FINAL)/$(TOP).odb SLACK_SPEF=$(FINAL)/$(TOP).spef \
+		SLACK_SDC=constraints/grebe_func.sdc SLACK_TABLE=$@ $(LAYOUT) scripts/net_slacks.tcl
+$(CHANGE)/patch/edits.tsv: $(CHANGE)/base.ok $(CHANGE)/synth/$(TOP).v $(CHANGE)/patch/slacks.tsv scripts/eco_patch.py
 	mkdir -p $(@D)
 	python3 scripts/eco_patch.py --base $(FINAL)/$(TOP).v --base-def $(FINAL)/$(TOP).def \
-		--new $(CHANGE)/synth/$(TOP).v --liberty $(SYNTH_LIB_FILES) --out $(@D) 2>&1 | tee $(@D)/patch.log
+		--new $(CHANGE)/synth/$(TOP).v --liberty $(SYNTH_LIB_FILES) --slacks $(CHANGE)/patch/slacks.tsv \
+		$(ECO_PATCH_OPTIONS) --out $(@D) 2>&1 | tee $(@D)/patch.log
 
 # New wires of the change stay on M2 to M4, which leaves the masks above M6
 # as they are (runs/eco_1.rst)

@@ -56,8 +56,21 @@ def register_key(name):
     return re.sub(r'\$.*$', '', name)
 
 
-def random_value(name, seed):
-    return random.Random(zlib.crc32(name.encode()) ^ seed).getrandbits(WIDTH)
+def random_value(name, seed, bias='even'):
+    """A random word for a source, the same in both netlists. A bias of low,
+    lower, high or higher makes each bit 1 with probability 1/4, 1/8, 3/4 or
+    7/8, which reaches the rare ends of wide compares more often."""
+    draw = random.Random(zlib.crc32(name.encode()) ^ seed)
+    value = draw.getrandbits(WIDTH)
+    if bias in ('low', 'lower'):
+        value &= draw.getrandbits(WIDTH)
+    if bias == 'lower':
+        value &= draw.getrandbits(WIDTH)
+    if bias in ('high', 'higher'):
+        value |= draw.getrandbits(WIDTH)
+    if bias == 'higher':
+        value |= draw.getrandbits(WIDTH)
+    return value
 
 
 class Cells:
@@ -107,11 +120,12 @@ def python_expression(verilog):
 class Design:
     """A flat netlist simulated on random words."""
 
-    def __init__(self, path, cells, seed, label):
+    def __init__(self, path, cells, seed, label, bias='even'):
         self.label = label
         self.netlist = Netlist(path)
         self.cells = cells
         self.seed = seed
+        self.bias = bias
         self.driver = {}
         self.loads = {}
         for name, (master, pins) in self.netlist.instances.items():
@@ -123,6 +137,15 @@ class Design:
                     self.loads.setdefault(net, []).append((name, pin))
         self.values = {}
         self.compiled = {}
+
+    def reseeded(self, seed, bias):
+        """The same netlist simulated on other random words."""
+        other = object.__new__(Design)
+        other.__dict__.update(self.__dict__)
+        other.seed = seed
+        other.bias = bias
+        other.values = {}
+        return other
 
     def instance(self, name):
         return self.netlist.instances[name]
@@ -164,12 +187,12 @@ class Design:
                     value = MASK if CONSTANT_PORTS[port] else 0
                 elif source.startswith('reg:'):
                     name, pin = self.driver[current]
-                    state = random_value(source, self.seed)
+                    state = random_value(source, self.seed, self.bias)
                     function = self.model_of(name)['outputs'][pin]
                     names = self.model_of(name)['state']
                     value = self.evaluate(function, {names[0]: state, names[1]: MASK ^ state})
                 else:
-                    value = random_value(source, self.seed)
+                    value = random_value(source, self.seed, self.bias)
                 self.values[current] = value
                 stack.pop()
                 continue
@@ -248,6 +271,12 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--out', required=True, help='folder for the patch')
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--keep-old-inputs', action='store_true',
+                        help='keep an old input where the change only adds a term or a select; random words '
+                             'cannot show such a term exact, so the result needs a proof')
+    parser.add_argument('--slacks', help='table of each base net and its setup slack in ps')
+    parser.add_argument('--direct', nargs='*', default=[], metavar='REGISTER',
+                        help='registers whose new cone is copied whole, where a proof refuted the kept old input')
     parser.add_argument('--yosys', default='yosys')
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
@@ -260,6 +289,12 @@ def main():
     cells = Cells(options.liberty, masters)
     base = Design(options.base, cells, options.seed, 'base')
     new = Design(options.new, cells, options.seed, 'new')
+
+    # Further random words, even and biased, that every match and every kept
+    # old input must also pass
+    biases = ('even', 'low', 'high', 'lower', 'higher', 'even', 'low', 'high', 'lower', 'higher')
+    checks = [(base.reseeded(options.seed + 1000 * index, bias), new.reseeded(options.seed + 1000 * index, bias))
+              for index, bias in enumerate(biases, 1)]
     log(f'base {len(base.netlist.instances)} cells, new {len(new.netlist.instances)} cells')
     places = read_def_places(options.base_def)
 
@@ -308,7 +343,7 @@ def main():
         data_base = base.value(base.instance(base_name)[1]['D'])
         if (data_new ^ data_base) & enable:
             points.append({'kind': 'register', 'register': key, 'instance': base_name, 'pin': 'D',
-                           'new_net': new.instance(name)[1]['D'], 'care': enable})
+                           'new_net': new.instance(name)[1]['D'], 'care': enable, 'gates': gates})
     log(f'{len(points)} inputs to re-drive: ' + ', '.join(
         p.get('register', p['instance']) + '/' + p['pin'] for p in points))
 
@@ -337,6 +372,13 @@ def main():
                     new_outputs[net] = (point['register'], pin)
 
     # Walk each cone back to base signals
+    def same_everywhere(new_net, base_net, inverted):
+        for base_check, new_check in checks:
+            flip = MASK if inverted else 0
+            if new_check.value(new_net) != base_check.value(base_net) ^ flip:
+                return False
+        return True
+
     def cut(net, gates, leaves, order):
         if net in leaves or net in gates:
             return
@@ -347,10 +389,10 @@ def main():
         if value in (0, MASK):
             leaves[net] = ('constant', value & 1)
             return
-        if value in by_value:
+        if value in by_value and same_everywhere(net, by_value[value], False):
             leaves[net] = ('base', by_value[value], False)
             return
-        if value in by_inverse:
+        if value in by_inverse and same_everywhere(net, by_inverse[value], True):
             leaves[net] = ('base', by_inverse[value], True)
             return
         if new.source(net) is not None:
@@ -431,6 +473,30 @@ def main():
     base_signals = sorted(base_signals)
     log(f'{len(base_signals)} base signals near the change are candidates for the terms')
 
+    def confirmed(point, old_net, solution):
+        """Whether a kept old input and its term give the new input on the
+        further words too, where the new clock gates are open."""
+        _, signals, operation = solution
+        for base_check, new_check in checks:
+            care = MASK
+            for gate in point.get('gates', []):
+                care &= new_check.value(new_check.instance(gate)[1]['ENA'])
+            old_value = base_check.value(old_net)
+            new_value = new_check.value(point['new_net'])
+            parts = []
+            for kind, net, inverted in signals:
+                value = new_check.value(net) if kind == 'new' else base_check.value(net)
+                parts.append(MASK ^ value if inverted else value)
+            if operation == 'keep_when':
+                result = (parts[0] & old_value) | ((MASK ^ parts[0]) & parts[1])
+            elif operation == 'or':
+                result = old_value | (parts[0] if len(parts) == 1 else parts[0] & parts[1])
+            else:
+                result = old_value & (parts[0] if len(parts) == 1 else parts[0] | parts[1])
+            if (result ^ new_value) & care:
+                return False
+        return True
+
     # Where the new input is the old one with a term ORed or ANDed in, or
     # the old one and another signal under a select, keep the old net and
     # build only the rest
@@ -439,7 +505,10 @@ def main():
     order = []
     sys.setrecursionlimit(10000)
     for point in points:
-        if point['kind'] == 'new_register':
+        if point['kind'] == 'new_register' or not options.keep_old_inputs:
+            continue
+        if point.get('register', point['instance']) in options.direct:
+            log(f'{point.get("register", point["instance"])}: new cone copied whole, as asked')
             continue
         old_net = base.instance(point['instance'])[1][point['pin']]
         old_value = base.value(old_net)
@@ -470,15 +539,15 @@ def main():
             return None
 
         # A single net, two joined by a gate, or a select between the old
-        # net and another
-        best = None
+        # net and another, cheapest first
+        solutions = []
         for signal, value, price in candidates:
             operation = fits(value)
-            if operation and (best is None or price + 1 < best[0]):
-                best = (price + 1, [signal], operation)
+            if operation and price + 1 < direct:
+                solutions.append((price + 1, [signal], operation))
         for first in range(len(candidates)):
             signal_a, value_a, price_a = candidates[first]
-            if best is not None and price_a + 2 >= best[0]:
+            if price_a + 2 >= direct:
                 continue
             keeps = value_a & differs == 0
             for second in range(len(candidates)):
@@ -486,19 +555,30 @@ def main():
                 if signal_a[:2] == signal_b[:2]:
                     continue
                 price = price_a + price_b + 2
-                if best is not None and price >= best[0]:
+                if price >= direct:
                     continue
                 if keeps and (MASK ^ value_a) & (value_b ^ new_value) & care == 0:
-                    best = (price + 1, [signal_a, signal_b], 'keep_when')
+                    solutions.append((price + 1, [signal_a, signal_b], 'keep_when'))
                     continue
                 if second > first:
                     for joined, operation in ((value_a & value_b, 'or'), (value_a | value_b, 'and')):
                         if fits(joined) == operation:
-                            best = (price, [signal_a, signal_b], operation)
-        if best is not None and best[0] < direct:
-            price, signals, operation = best
+                            solutions.append((price, [signal_a, signal_b], operation))
+        solutions.sort(key=lambda entry: entry[0])
+
+        # Keep the first that the further words confirm
+        chosen = None
+        rejected = 0
+        for solution in solutions[:2000]:
+            if confirmed(point, old_net, solution):
+                chosen = solution
+                break
+            rejected += 1
+        if chosen is not None:
+            price, signals, operation = chosen
             label = point.get('register', point['instance'])
-            log(f'{label}: old input, {operation} {len(signals)} signals, {price} gates in place of {direct}')
+            log(f'{label}: old input, {operation} {len(signals)} signals, {price} gates in place of {direct}'
+                f' ({rejected} cheaper choices failed the further words)')
             point['old_net'] = old_net
             point['term'] = (signals, operation)
             for kind, net, _ in signals:
@@ -771,8 +851,22 @@ def main():
             spots = [item[1] if item[0] == 'spot' else where[item[1]] for item in items]
             if spots:
                 where[name] = anchor_of_spots(spots)
+    # Gates that load the base nets with the least setup slack choose first,
+    # so that they take the spares nearest those nets' drivers
+    slack_of = {}
+    if options.slacks:
+        with open(options.slacks) as handle:
+            for line in handle:
+                net, value = line.rstrip('\n').split('\t')
+                slack_of[net] = float(value)
+
+    def urgency(name):
+        worst = min([slack_of.get(resolve(signal)[1], 1e9) for signal in mapped[name][1].values()
+                     if resolve(signal)[0] == 'base'] or [1e9])
+        return (worst, -len(links[name]))
+
     placed = {}
-    for name in sorted(mapped, key=lambda n: -len(links[n])):
+    for name in sorted(mapped, key=urgency):
         master, pins = mapped[name]
         model = cells.model(master)
         spare = nearest_spare(master, where[name])
