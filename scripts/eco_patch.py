@@ -758,8 +758,9 @@ def main():
     report = {'points': [], 'spares': {}, 'new_nets': [], 'touched_nets': set()}
 
     # New registers on spare flops, clocked from a leaf of their clock gate.
-    # Each output net takes the register's name, by which sign-off's checks
-    # pair it with the RTL and find its crossings.
+    # The spare flop drives QN, the register's complement, so its net is
+    # named apart from the register, which sign-off's checks would take for
+    # the register's true value.
     register_spare = {}
     for point in points:
         if point['kind'] != 'new_register':
@@ -778,7 +779,7 @@ def main():
         sibling = min(siblings, key=lambda s: math.dist(location(s), location(spare)))
         register_spare[point['register']] = spare
         clock_net = base.instance(sibling)[1]['CLK']
-        output_net = point['register']
+        output_net = 'eco_' + re.sub(r'\W', '_', point['register']) + '_n'
         edits.append(('net', output_net))
         edits.append(('connect', spare, 'QN', output_net))
         edits.append(('connect', spare, 'CLK', clock_net))
@@ -801,7 +802,7 @@ def main():
     def net_of(signal):
         kind, name = resolve(signal)
         if kind == 'register':
-            return name
+            return 'eco_' + re.sub(r'\W', '_', name) + '_n'
         return name
 
     # Place the mapped gates where their signals pull them: each goes to the
@@ -895,7 +896,7 @@ def main():
         report['spares'][master] = report['spares'].get(master, 0) + 1
     report['spares'][SPARE_FLOP] = len(register_spare)
     report['touched_nets'] = sorted(report['touched_nets'])
-    report['new_nets'] = sorted(created) + sorted(register_spare)
+    report['new_nets'] = sorted(created) + ['eco_' + re.sub(r'\W', '_', r) + '_n' for r in sorted(register_spare)]
     report['changed_inputs'] = [p.get('register', p['instance']) + '/' + p['pin'] for p in points]
 
     with open(os.path.join(options.out, 'edits.tsv'), 'w') as handle:

@@ -29,7 +29,7 @@ set table [open $::env(PATH_TABLE) w]
 puts $table [format "%-28s %-22s %10s" cell pin "$::env(PATH_CHECK) slack"]
 set worst ""
 foreach cell [lsort $used] {
-    set sequential [get_property [get_cells $cell] is_sequential]
+    set sequential [llength [get_pins -quiet $cell/CLK]]
     set selections {}
     if {$sequential} {
         lappend selections [list D -to [get_pins $cell/D]] [list QN -from [get_pins $cell/CLK]]

@@ -36,3 +36,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The spare flops that the change took as bit 2 of each ring channel's first
+# write-data byte are known by their spare names
+[[crossing]]
+scheme = "qualified"
+from = ["spare_c19_flop_1", "spare_c19_flop_2"]
+reason = "u_ring.g_channel[0..1].g_write_byte[0].value[2] on spare flops, held by the ring side from the request's rise until the acknowledge returns; the core samples them only behind u_regs.g_channel*.u_request_sync"
