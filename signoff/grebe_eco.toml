@@ -37,6 +37,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The nets whose pins the change moves, 82 on the frozen base, and a few
+# neighbours that the router may move with them
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
 # The spare flops that the change took as bit 2 of each ring channel's first
 # write-data byte are known by their spare names
 [[crossing]]
