@@ -13,7 +13,9 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the signed-off layout into
-``build/grebe/views/``.
+``build/grebe/views/``. Release 1.2 hands off its ECO layout: the frozen base
+with CONTROL.stop_on_error added on metal alone (interface, Stopping on an
+error).
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +247,7 @@ feed points assumed              one every 50 um along each strap, the first
                                  25 um above the south edge of the core
                                  (y = 27.16 and 77.16 um), each a 2 um square
 block's share of the drop        2.5% per rail (17.5 mV)
-block's drop from those points   1.50% on VDD, 1.28% on VSS (run signoff_7)
+block's drop from those points   1.50% on VDD (run eco_1)
 ================================ ===========================================
 
 The feed points stand for your bumps or grid taps of each rail at a 50 um
@@ -267,10 +269,13 @@ order.
 ============== ==============================================================
 Item           Value
 ============== ==============================================================
-chains         20, of 376 to 377 flops (spread 0.3%), 7,530 flops in all
-inversion      every scan flop drives the chain from QN, so each chain of 377
-               flops (the even-numbered ones) gives out the complement of
-               what goes in
+chains         20, of 376 to 379 flops (spread 0.8%), 7,533 flops in all.
+               The three register bits that the ECO added stand on spare
+               flops, stitched into their chains on metal
+inversion      every scan flop drives the chain from QN, so a chain with an
+               odd number of flops gives out the complement of what goes in
+spare flops    90 more, on no chain and with their clock tied low (see
+               "Spare cells")
 enable         ``scan_en`` at 1 to shift and at 0 otherwise. It is also the
                test enable of every clock gate
 shift clock    ``clk`` and ``ring_clk`` at 100 MHz from one tester source, in
@@ -292,6 +297,17 @@ Capture runs with ``scan_en`` at 0 on the shift clock. The flops that receive
 a crossing between the two clock domains (the ring side's copy of the core
 reset and the synchronisers of the ring handshake) are not timed in capture,
 so your test patterns must mask what they capture.
+
+Spare cells
+-----------
+
+The base layers hold 31 clusters of spare cells, 1,085 cells in all, for a
+later fix of the block on metal alone (plan, Spare cells). Each cluster has
+small gates, hold-delay cells and three scan flops, with every input tied low
+and every output open. They hold no timing path and draw only leakage
+(1.3 uW at SS). The ECO of release 1.2 uses 30 of them. A later fix of the
+block keeps the base layers and changes metal and vias only, so the LEF
+and the GDS's base layers stay as they are.
 
 SRAM model
 ----------

@@ -769,21 +769,20 @@ registers, the front end, the flatten, the stack sequencers, the ring), so the
 spares are small gates and flops in clusters spread over the standard-cell
 area. Each cluster holds:
 
-============================== ===== ==========================================
-Cells                          Count Use
-============================== ===== ==========================================
-INVx1                          4     polarity, a select's inverted input
-BUFx2                          1     a long or heavily loaded new net
-HB1xp67, HB3xp67               1, 1  hold delay on a new path
-NAND2x1, NOR2x1                4, 4  general logic
-AND2x2, OR2x2                  2, 2  general logic
-AOI22x1, OAI22x1               1, 1  two-level terms
-AO21x1, OA21x2, AO22x1         1 each two-level terms; AO22 with an inverter
-                                     is a 2:1 select
-XOR2x1, XNOR2x1                1, 1  compares and parity
-SDFHx1                         3     new register bits, on a chain
-TIELOx1                        6     ties, one for each 12 inputs
-============================== ===== ==========================================
+======================== ======= ========================================================
+Cells                    Count   Use
+======================== ======= ========================================================
+INVx1                    4       polarity, a select's inverted input
+BUFx2                    1       a long or heavily loaded new net
+HB1xp67, HB3xp67         1, 1    hold delay on a new path
+NAND2x1, NOR2x1          4, 4    general logic
+AND2x2, OR2x2            2, 2    general logic
+AOI22x1, OAI22x1         1, 1    two-level terms
+AO21x1, OA21x2, AO22x1   1, 1, 1 two-level terms; AO22 with an inverter is a 2:1 select
+XOR2x1, XNOR2x1          1, 1    compares and parity
+SDFHx1                   3       new register bits, on a chain
+TIELOx1                  6       ties, one for each 12 inputs
+======================== ======= ========================================================
 
 The counts come from the first mapping of a CONTROL change onto spares. It
 took 24 gates, mostly NAND2 and NOR2, and three flops near the register unit.
@@ -806,7 +805,7 @@ other inputs, so no tree reaches them and they hold no timing path. They are
 on no scan chain: the chain stitcher passes over them, and a fix stitches a
 spare flop that it uses into a chain on metal. Spare cells are named
 ``spare_c<cluster>_<kind>_<index>``, and the floorplan check and the own
-checks count them apart from the functional cells (Verification).
+checks count them apart from the functional cells.
 
 In the base layout of release 1.2 (run signoff_8) the spares take 116.6 um²
 of cells, 1.5% of the standard-cell area, and leak 1.3 uW at SS and 0.11 uW
@@ -928,6 +927,6 @@ In the patched tree, these check the change:
   paused, clears pause and reads CONTROL and ERRORS, and then runs with the
   bit at 0 past two errors;
 * the unit test of the register unit (``tests/unit/tb_regs.sv``, in
-  ``make unit-check``), which places a ring write to CONTROL, a clear of
+  ``make change-check``), which places a ring write to CONTROL, a clear of
   ERRORS and a core reset against an error, and fails when a write is made to
   win over the error in the same cycle.

@@ -62,12 +62,26 @@ The leakage comes from ``make leakage`` and the standard-cell power from the
 own power check, on the same workload window at TT. The spare cells add 1,085
 cells and 116.6 um2 (1.5% of the standard-cell area), 1.1 points of
 utilisation and 1.3 uW of leakage at SS. The other 435 new cells and 79 um2
-come from the flow moving around the spare clusters: placement, the clock
-tree and the repairs took a slightly different course, with 305 hold buffers
-after the tree and 33 at global route against 312 and 48. The full-load power
-rose by 1.16 mW, which the spares' 1.3 uW of leakage does not explain; the
-power check's groups were not split on this layout, so the share of the
-clock tree and of the moved logic is not known.
+come from the flow's response to the moved placement. The tree builder made
+842 buffers for the 7,309 ``clk`` sinks in 7 levels, where it made 525 in 8
+levels on release 1.1's placement, so the clock tree has 896 cells against
+602, and the setup repair after the tree inserted 466 buffers against 259.
+Hold repair added fewer (305 after the tree and 33 at global route, against
+312 and 48). The power report of the own check splits the full-load power:
+
+================================ ============ ============
+Full-load power, TT (mW)         signoff_7    signoff_8
+================================ ============ ============
+sequential, dynamic              9.792        9.778
+combinational, dynamic           9.236        9.228
+clock, dynamic                   5.776        6.939
+standard cells                   24.803       25.965
+================================ ============ ============
+
+The 1.16 mW that the base gained is the larger clock tree's. The tree builder's
+result moves with the placement (release 1.1's padding change took it from
+950 to 602 cells), and this run did not look further into why the spares'
+placement gave the larger tree. It stands as an open point.
 
 Hold slack at sign-off is +4.2 ps, 0.8 ps less than on release 1.1. The flow
 versus sign-off hold measurement was repeated on this layout
