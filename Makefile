@@ -475,12 +475,14 @@ ledger: $(foreach stage,$(LEDGER_STAGES),$(LEDGER)/$(stage).v) $(LEDGER)/power.t
 .PHONY: ledger
 
 # Standard-cell leakage by threshold voltage at SS (100 C) and at the power
-# corner, TT (25 C)
-leakage: $(FINAL)/$(TOP).gds scripts/leakage.tcl
+# corner, TT (25 C), of the base or, with LEAKAGE_LAYOUT=$(HANDOFF), of the
+# ECO layout
+LEAKAGE_LAYOUT ?= $(FINAL)
+leakage: $(LEAKAGE_LAYOUT)/$(TOP).gds scripts/leakage.tcl
 	mkdir -p $(LEDGER)
 	for corner in SS TT; do \
 		env -u SCAN_EN_FREE LEAKAGE_LIBS="$(subst _SS_,_$${corner}_,$(SYNTH_LIB_FILES))" LEAKAGE_LEFS="$(LAYOUT_LEF_FILES)" \
-			LEAKAGE_DEF=$(FINAL)/$(TOP).def LEAKAGE_SDC=constraints/grebe_func.sdc LEAKAGE_CORNER=$$corner \
+			LEAKAGE_DEF=$(LEAKAGE_LAYOUT)/$(TOP).def LEAKAGE_SDC=constraints/grebe_func.sdc LEAKAGE_CORNER=$$corner \
 			$(LAYOUT) scripts/leakage.tcl | grep '^leakage:'; \
 	done | tee $(LEDGER)/leakage.txt
 .PHONY: leakage

@@ -23,3 +23,27 @@ grebe,setup_slack_ns,0.014026
 grebe,synth_cells,50642
 grebe,timed_endpoints,31860
 grebe,wire_length_um,316323
+grebe-eco,bench_flatten_latency_cycles,3
+grebe-eco,bench_full_end_ns,4364.6
+grebe-eco,bench_full_start_ns,202.3
+grebe-eco,bench_idle_end_ns,9693.1
+grebe-eco,bench_idle_start_ns,7329.7
+grebe-eco,bench_level_op_cycles,128
+grebe-eco,bench_nonseparable_pixels_per_clock,0.9942
+grebe-eco,bench_nonseparable_pop_cycles,256
+grebe-eco,bench_partial_end_ns,7329.7
+grebe-eco,bench_partial_start_ns,4697.3
+grebe-eco,bench_separable_pixels_per_lane_clock,0.9846
+grebe-eco,cell_area_um2,8099.83
+grebe-eco,core_area_um2,18197.7
+grebe-eco,die_area_um2,19416.4
+grebe-eco,excepted_endpoints,758
+grebe-eco,exceptions,12
+grebe-eco,hold_slack_ns,0.004239
+grebe-eco,max_delays_ns,10.909
+grebe-eco,period_ns,0.909
+grebe-eco,power_mw,105.865
+grebe-eco,setup_slack_ns,0.014026
+grebe-eco,synth_cells,50550
+grebe-eco,timed_endpoints,31872
+grebe-eco,wire_length_um,317407
