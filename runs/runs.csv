@@ -33,3 +33,4 @@ sram_lead_1,2026-12-20,fbb037d,signoff,13.7,0,5.0,,0,7904.5
 signoff_8,2026-12-20,06d30f1,signoff,14.0,0,4.2,0,0,8099.8
 hold_margin_3,2026-12-20,06d30f1,final,,,3.5,,,8099.8
 eco_1,2026-12-20,15f2ea3,signoff,14.0,0,4.2,0,0,8099.8
+release_3,2026-12-20,7bf4cf8,signoff,14.0,0,4.2,0,0,8099.8

@@ -40,7 +40,9 @@ locked limits and testbench of release 1.1:
   1.2 hands off.
 
 The RTL is frozen at commit 2798cdb; the change is a patch in eco/ that make
-applies to a copy of the tree. Nothing stands in signoff/pending.
+applies to a copy of the tree. Release 1.2 is commit 7bf4cf8, rebuilt and
+signed off from a clean clone (run release_3); the commits after it change
+documents and records only. Nothing stands in signoff/pending.
 
 All figures below are the ECO layout's, from run eco_1, unless the row says
 otherwise. The base layout's differ only where runs/eco_1.rst says.
@@ -118,8 +120,16 @@ Open points and weaknesses:
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`. Its release run, from a clean clone
-with an empty build folder, is recorded in runs/release_3.rst.
+Release 1.2 is commit 7bf4cf8, tagged `v1.2`. A fresh clone of it, with an
+empty build folder, ran `make signoff SIGNOFF_ARGS=--release` and then
+`make views views-check` (run release_3, runs/release_3.rst, 43 minutes). The
+rebuilt base matched the frozen checksums, both configurations gave
+`SIGNOFF PASS` with the release bars (29 checks passed in each, the 26
+recorded figures of each among them, the lock compared in the base's), both
+sets of own checks passed, every hand-off view of the ECO layout loaded as
+the top level would load it, the ECO layout's DEF was byte for byte that of
+run eco_1, and every figure equals the tables here. The open points are those
+listed under Status; none is a listed miss.
 
 Release 1.2 gives the block spare cells in its base layers, so that a late fix
 can be made on metal alone, and makes one such fix. The base keeps the RTL,
@@ -270,7 +280,7 @@ fetched too:
 
 | Release | Commit | Tag |
 |---|---|---|
-| 1.2 | the commit tagged `v1.2` | `v1.2` |
+| 1.2 | 7bf4cf8 | `v1.2` |
 | 1.1 | b062893 | `v1.1` |
 | 1.0 | 41563aa | `v1.0` |
 
