@@ -167,8 +167,8 @@ The 1.1 figures are from run signoff_7, the base's from run signoff_8 and the
 ECO layout's from run eco_1, with the power of the own power check's full-load
 window at TT and the leakage of `make leakage`. The spares themselves add
 1,085 cells, 116.6 um2 and 1.3 uW of leakage at SS. The base's other 435 new
-cells are the tree builder's larger clock tree and the setup repair after it,
-and its clock power is 1.16 mW higher (runs/signoff_8.rst).
+cells come mostly from the tree builder's larger clock tree and the setup
+repair after it, and its clock power is 1.16 mW higher (runs/signoff_8.rst).
 
 The ECO's figures (runs/eco_1.rst):
 
@@ -182,7 +182,6 @@ The ECO's figures (runs/eco_1.rst):
 | setup, SS | +14.0 ps before and after; +173.5 ps at worst through the new logic |
 | hold, FF | +4.2 ps before and after; +47.8 ps at worst through the new logic |
 | scan | the three new bits on spare flops in their chains, 376 to 379 flops, every chain shifts |
-
 
 ## Release 1.1
 
