@@ -9,6 +9,13 @@ include flow/config.mk
 
 TOP := grebe
 BUILD := build/grebe
+
+# Sign-off configuration of the 1.2 GHz grade and its output folder
+SIGNOFF_CONFIG := signoff/grebe_1200.toml
+SIGNOFF_OUT := build/signoff/grebe_1200
+
+# Core clock period of the grade, from the design description
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: synth floorplan place timing picture equiv flow-check early-signoff floorplan-check ci-flow trial
@@ -90,7 +97,7 @@ floorplan-check: $(BUILD)/place/$(TOP).odb
 
 # Sign-off's early checks of the constraints and taps on the placed DEF
 early-signoff: $(BUILD)/place/$(TOP).odb
-	env -u SCAN_EN_FREE signoff run signoff/grebe.toml --early $(BUILD)/place/$(TOP).def
+	env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def
 
 # Synthesis through placement, stopping at an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply
@@ -165,87 +172,6 @@ $(FINAL)/$(TOP).gds: $(BUILD)/eco/$(TOP).odb scripts/gds_dates.py
 	for suffix in odb def v sdc spef; do cp $(RESULTS)/6_final.$$suffix $(@D)/$(TOP).$$suffix; done
 	python3 scripts/gds_dates.py $(RESULTS)/6_final.gds $@
 
-# Change of function on metal alone, release 1.2: the patch in eco/ applied
-# to a copy of the tree, its synthesis, and a scripted ECO on the frozen
-# base's routed database that maps the change onto spare cells. The ECO
-# stops unless the rebuilt base matches the checksums of the frozen base.
-CHANGE := $(BUILD)/change
-CHANGE_TREE := $(CHANGE)/tree
-CHANGE_PATCH := eco/stop_on_error.patch
-CHANGE_SOURCES := design.json flow/config.mk $(RTL) $(wildcard model/*.py tests/gen_cases.py tests/unit/* tests/own/* tb/*.sv \
-	tb/models/* tb/pending signoff/*.toml signoff/pending constraints/*.sdc doc/*.rst) runs/signoff.csv
-CHANGE_RESULTS = $(call flow_results,$(CHANGE),$(TOP))
-
-$(CHANGE_TREE)/design.json: $(CHANGE_PATCH) $(CHANGE_SOURCES) $(wildcard tests/cases/*)
-	rm -rf $(CHANGE_TREE)
-	mkdir -p $(CHANGE_TREE)
-	cp --parents -r $(CHANGE_SOURCES) tests/cases $(CHANGE_TREE)/
-	cd $(CHANGE_TREE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(CHANGE_PATCH)
-	cd $(CHANGE_TREE) && python3 tests/gen_cases.py
-	for case in tests/cases/*.hex; do cmp $$case $(CHANGE_TREE)/$$case || exit 1; done
-	echo "change: the copy regenerates every case of the tree byte for byte, and adds" \
-		$$(cd $(CHANGE_TREE) && ls tests/cases/*.in.hex | wc -l) "cases in all"
-	ln -sfn $(CURDIR)/$(dir $(BUILD)) $(CHANGE_TREE)/build
-	touch $@
-
-$(CHANGE)/synth/$(TOP).v: $(CHANGE_TREE)/design.json tools/synth.tcl tools/tools.mk flow/config.mk constraints/grebe_func.sdc
-	mkdir -p $(CHANGE)/synth
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(addprefix $(CHANGE_TREE)/,$(RTL))" SYNTH_SDC=constraints/grebe_func.sdc \
-	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_LEFS="$(SYNTH_LEF_FILES)" \
-	SYNTH_DONT_USE="$(DONT_USE_SYNTH)" SYNTH_REPORTS=$(CHANGE)/synth/reports SYNTH_STAGES=$(CHANGE)/synth/stages \
-	SYNTH_NETLIST=$@ $(SYNTHESIZE) 2>&1 | tee $(CHANGE)/synth/synth.log
-
-$(CHANGE)/base.ok: $(FINAL)/$(TOP).gds eco/base.sha256
-	mkdir -p $(@D)
-	cd $(FINAL) && sha256sum --check $(CURDIR)/eco/base.sha256
-	touch $@
-
-# The patch keeps an old input where the change only adds a term or a
-# select to it. Random words cannot show such a term exact, and sign-off's
-# equivalence check refuted the one found for pause, whose single term left
-# out a ring write in the error's cycle (runs/eco_1.rst), so pause's new
-# cone is copied whole.
-ECO_PATCH_OPTIONS := --keep-old-inputs --direct u_regs.pause
-$(CHANGE)/patch/slacks.tsv: $(CHANGE)/base.ok scripts/net_slacks.tcl
-	mkdir -p $(@D)
-	env -u SCAN_EN_FREE SLACK_LIBS="$(SYNTH_LIB_FILES)" SLACK_ODB=$(FINAL)/$(TOP).odb SLACK_SPEF=$(FINAL)/$(TOP).spef \
-		SLACK_SDC=constraints/grebe_func.sdc SLACK_TABLE=$@ $(LAYOUT) scripts/net_slacks.tcl
-$(CHANGE)/patch/edits.tsv: $(CHANGE)/base.ok $(CHANGE)/synth/$(TOP).v $(CHANGE)/patch/slacks.tsv scripts/eco_patch.py
-	mkdir -p $(@D)
-	python3 scripts/eco_patch.py --base $(FINAL)/$(TOP).v --base-def $(FINAL)/$(TOP).def \
-		--new $(CHANGE)/synth/$(TOP).v --liberty $(SYNTH_LIB_FILES) --slacks $(CHANGE)/patch/slacks.tsv \
-		$(ECO_PATCH_OPTIONS) --out $(@D) 2>&1 | tee $(@D)/patch.log
-
-# New wires of the change stay on M2 to M4, which leaves the masks above M6
-# as they are (runs/eco_1.rst)
-ECO_SIGNAL_LAYERS := M2-M4
-$(CHANGE)/layout/$(TOP).odb: $(CHANGE)/patch/edits.tsv flow/function_eco.tcl constraints/grebe_func.sdc
-	mkdir -p $(@D)
-	env -u SCAN_EN_FREE SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=flow/layer_rc.tcl \
-		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_INPUT=$(FINAL)/$(TOP).odb ECO_INPUT_SPEF=$(FINAL)/$(TOP).spef \
-		ECO_SDC=constraints/grebe_func.sdc ECO_EDITS=$< ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_OUTPUT=$@ \
-		$(LAYOUT) flow/function_eco.tcl 2>&1 \
-		| tee $(@D)/function_eco.log
-
-$(CHANGE)/final/$(TOP).gds: $(CHANGE)/layout/$(TOP).odb scripts/gds_dates.py
-	mkdir -p $(@D) $(CHANGE_RESULTS)
-	cp $< $(CHANGE_RESULTS)/5_route.odb
-	cp $(BUILD)/eco/$(TOP).sdc $(CHANGE_RESULTS)/5_route.sdc
-	$(call flow_run,$(CHANGE),$(TOP),flow/config.mk) do-finish do-gds
-	for suffix in odb def v sdc spef; do cp $(CHANGE_RESULTS)/6_final.$$suffix $(@D)/$(TOP).$$suffix; done
-	python3 scripts/gds_dates.py $(CHANGE_RESULTS)/6_final.gds $@
-
-change-tree: $(CHANGE_TREE)/design.json
-change: $(CHANGE)/final/$(TOP).gds
-.PHONY: change-tree change
-
-# The copy's model, cases and unit tests, as continuous integration runs them
-change-check: $(CHANGE_TREE)/design.json
-	cd $(CHANGE_TREE) && python3 model/test_model.py && python3 tests/gen_cases.py --check
-	cd $(CHANGE_TREE) && VERILATE="$(VERILATE)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" UNIT_BUILD=$(CURDIR)/$(CHANGE)/unit \
-		tests/unit/run_unit.sh regs
-.PHONY: change-check
-
 cts: $(BUILD)/cts/$(TOP).odb
 grt: $(BUILD)/grt/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
@@ -283,12 +209,12 @@ $(FINAL)/ir_drop.txt: $(FINAL)/$(TOP).gds flow/ir_drop.tcl
 # the layout tool, which spreads a macro's current over its rails.
 GRID_PDN ?= flow/pdn.tcl
 GRID_MACRO_MW ?= 4
-GRID_RUN ?= build/signoff/grebe
+GRID_RUN ?= $(SIGNOFF_OUT)
 GRID_LAYOUT ?= $(GRID_RUN)/layout/final.odb
 GRID_SOLVER ?= openroad -threads $(THREADS) -no_init -exit
 GRID_REPORT ?= build/grid_study/$(basename $(notdir $(GRID_PDN)))_$(GRID_MACRO_MW)mw.txt
 feed_points = python3 -c 'import sys, tomllib; \
-	print(" ".join("{%s %s}" % tuple(p[1:]) for p in tomllib.load(open("signoff/grebe.toml", "rb"))["power"]["sources"][sys.argv[1]]))'
+	print(" ".join("{%s %s}" % tuple(p[1:]) for p in tomllib.load(open("signoff/grebe.common.toml", "rb"))["power"]["sources"][sys.argv[1]]))'
 grid-study:
 	mkdir -p $(dir $(GRID_REPORT))
 	GRID_LAYOUT=$(GRID_LAYOUT) GRID_POWER=$(GRID_RUN)/power/instances.tsv GRID_PDN=$(GRID_PDN) \
@@ -320,10 +246,10 @@ runs/grebe_layout.png: $(FINAL)/$(TOP).gds flow/picture.tcl
 layout-picture: runs/grebe_layout.png
 .PHONY: route-picture grid-picture layout-picture
 
-# Hand-off views of the ECO layout, which release 1.2 hands off. Each timing
-# view is written in a session with only its corner loaded, from constraints
-# without the input drivers, which the top level brings itself.
-HANDOFF := $(CHANGE)/final
+# Hand-off views of the finished layout. Each timing view is written in a
+# session with only its corner loaded, from constraints without the input
+# drivers, which the top level brings itself.
+HANDOFF := $(FINAL)
 VIEWS := $(BUILD)/views
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).v \
 	$(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_power.rst
@@ -331,7 +257,7 @@ views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$
 
 # Hand-off views loaded as the top level would, one run for each part and
 # corner, with the slacks held to those of a whole sign-off run
-VIEWS_REPORT ?= build/signoff/grebe-eco/report.json
+VIEWS_REPORT ?= $(SIGNOFF_OUT)/report.json
 check_views = env -u SCAN_EN_FREE CHECK_VIEWS=$(VIEWS) CHECK_LEFS="$(LAYOUT_LEF_FILES)" \
 	CHECK_REPORT=$(VIEWS_REPORT) CHECK_THREADS=$(THREADS) $(LAYOUT) scripts/check_views.tcl
 views-check: views
@@ -380,18 +306,12 @@ $(VIEWS)/$(TOP)_%.sdc: constraints/grebe_%.sdc $(VIEWS)/$(TOP).spef flow/sdc_vie
 
 # Whole sign-off from a clean checkout: every stage to GDS, the sign-off
 # command in both modes, then the project's own checks where they are
-# defined, first on the base layout and then on the ECO layout, whose
-# sign-off runs in the patched copy of the tree. The flow's free scan_en
-# stays out of the sign-off's reading. SIGNOFF_ARGS=--record also writes
-# each run's figures to runs/signoff.csv.
+# defined. The flow's free scan_en stays out of the sign-off's reading.
+# SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(FINAL)/$(TOP).gds $(CHANGE)/final/$(TOP).gds
-	env -u SCAN_EN_FREE signoff run signoff/grebe.toml -j $(THREADS) $(SIGNOFF_ARGS); verdict=$$?; \
+signoff: $(FINAL)/$(TOP).gds
+	env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); verdict=$$?; \
 	$(MAKE) -k own-checks OWN_STAGE=final || verdict=1; \
-	cp runs/signoff.csv $(CHANGE_TREE)/runs/signoff.csv; \
-	(cd $(CHANGE_TREE) && env -u SCAN_EN_FREE signoff run signoff/grebe_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)) || verdict=1; \
-	case "$(SIGNOFF_ARGS)" in *--record*) cp $(CHANGE_TREE)/runs/signoff.csv runs/signoff.csv;; esac; \
-	$(MAKE) -k own-checks OWN_STAGE=change/final OWN=build/own/change || verdict=1; \
 	exit $$verdict
 .PHONY: signoff
 
@@ -412,10 +332,10 @@ unit-check:
 
 # Sign-off's lock, design, bench, coverage and mutant checks
 function-signoff:
-	signoff run signoff/grebe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # Continuous integration
-ci: model-check unit-check change-check bench-fourstate function-signoff ci-flow
+ci: model-check unit-check bench-fourstate function-signoff ci-flow
 .PHONY: model-check unit-check function-signoff ci
 
 # Every bench run in the four-state simulator, which also evaluates the RTL's
@@ -427,7 +347,7 @@ bench-fourstate:
 	printf '%s\n' $(BENCH_FILES) > build/fourstate/files.f
 	while read -r run; do \
 		echo "bench-fourstate: $$run"; \
-		$(FOUR_STATE_SIM) -f build/fourstate/files.f --top grebe_tb --timescale 1ns/1ps $$run +period_ns=0.909 \
+		$(FOUR_STATE_SIM) -f build/fourstate/files.f --top grebe_tb --timescale 1ns/1ps $$run +period_ns=$(CORE_PERIOD_NS) \
 			> "build/fourstate/$${run//[ +=]/_}.log" 2>&1 || { tail -20 "build/fourstate/$${run//[ +=]/_}.log"; exit 1; }; \
 		tail -1 "build/fourstate/$${run//[ +=]/_}.log" | grep -qx 'BENCH PASS' || { echo "bench-fourstate: no BENCH PASS in $$run"; exit 1; }; \
 	done < build/fourstate/runs.txt
@@ -439,16 +359,14 @@ include scripts/own/checks.mk
 
 # Power report of the three windows, from the own power check on the routed
 # block, compared with the whole sign-off run when there is one
-SIGNOFF_REPORT := build/signoff/grebe/report.json
+SIGNOFF_REPORT := $(SIGNOFF_OUT)/report.json
 $(OWN)/power/full.json: $(FINAL)/$(TOP).gds scripts/own/power_windows.py
 	$(MAKE) --no-print-directory check-power-ratio OWN_STAGE=final
 
-# The hand-off power report comes from the ECO layout's own power check and
-# sign-off run
-HANDOFF_OWN := build/own/change
-HANDOFF_REPORT := build/signoff/grebe-eco/report.json
-$(HANDOFF_OWN)/power/full.json: $(HANDOFF)/$(TOP).gds scripts/own/power_windows.py
-	$(MAKE) --no-print-directory check-power-ratio OWN_STAGE=change/final OWN=$(HANDOFF_OWN)
+# The hand-off power report comes from the own power check and the whole
+# sign-off run of the finished layout
+HANDOFF_OWN := $(OWN)
+HANDOFF_REPORT := $(SIGNOFF_REPORT)
 $(VIEWS)/$(TOP)_power.rst: $(HANDOFF_OWN)/power/full.json scripts/power_report.py $(wildcard $(HANDOFF_REPORT))
 	mkdir -p $(@D)
 	python3 scripts/power_report.py --power $(HANDOFF_OWN)/power --log $(HANDOFF_OWN)/check-power-ratio.log \
@@ -475,8 +393,7 @@ ledger: $(foreach stage,$(LEDGER_STAGES),$(LEDGER)/$(stage).v) $(LEDGER)/power.t
 .PHONY: ledger
 
 # Standard-cell leakage by threshold voltage at SS (100 C) and at the power
-# corner, TT (25 C), of the base or, with LEAKAGE_LAYOUT=$(HANDOFF), of the
-# ECO layout
+# corner, TT (25 C), of the finished layout
 LEAKAGE_LAYOUT ?= $(FINAL)
 leakage: $(LEAKAGE_LAYOUT)/$(TOP).gds scripts/leakage.tcl
 	mkdir -p $(LEDGER)
@@ -490,28 +407,9 @@ leakage: $(LEAKAGE_LAYOUT)/$(TOP).gds scripts/leakage.tcl
 # Worst setup paths into and out of the SRAMs and at each edge, timed on the
 # layout and SS parasitics of the last whole sign-off run with the libraries
 # that it read
-SIGNOFF_OUT := build/signoff/$(TOP)
 signoff_libs = $(foreach lib,$(SYNTH_LIB_FILES),$(if $(wildcard $(SIGNOFF_OUT)/liberty$(lib)),$(SIGNOFF_OUT)/liberty$(lib),$(lib)))
 timing-paths: $(SIGNOFF_OUT)/report.json scripts/timing_paths.tcl
 	env -u SCAN_EN_FREE PATH_LIBS="$(signoff_libs)" PATH_ODB=$(SIGNOFF_OUT)/layout/final.odb \
 		PATH_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PATH_SDC=constraints/grebe_func.sdc \
 		PATH_REPORT=$(SIGNOFF_OUT)/timing_paths.txt openroad -threads $(THREADS) -no_init -exit scripts/timing_paths.tcl
 .PHONY: timing-paths
-
-# Setup at SS and hold at FF through every spare cell that the ECO took into
-# use, on the layout and parasitics of the ECO's last sign-off run, and the
-# layers whose shapes the ECO changed
-CHANGE_SIGNOFF_OUT := build/signoff/grebe-eco
-change_signoff_libs = $(foreach lib,$(1),$(if $(wildcard $(CHANGE_SIGNOFF_OUT)/liberty$(lib)),$(CHANGE_SIGNOFF_OUT)/liberty$(lib),$(lib)))
-change-paths: $(CHANGE_SIGNOFF_OUT)/report.json scripts/eco_paths.tcl scripts/eco_layers.py
-	for check in max min; do \
-		if [ $$check = max ]; then libs="$(call change_signoff_libs,$(SYNTH_LIB_FILES))"; corner=SS; \
-		else libs="$(call change_signoff_libs,$(LIB_FILES_FF))"; corner=FF; fi; \
-		env -u SCAN_EN_FREE PATH_LIBS="$$libs" PATH_ODB=$(CHANGE_SIGNOFF_OUT)/layout/final.odb \
-			PATH_SPEF=$(CHANGE_SIGNOFF_OUT)/parasitics/$$corner.spef PATH_SDC=constraints/grebe_func.sdc \
-			PATH_EDITS=$(CHANGE)/patch/edits.tsv PATH_CHECK=$$check PATH_TABLE=$(CHANGE)/paths_$$check.txt \
-			openroad -threads $(THREADS) -no_init -exit scripts/eco_paths.tcl || exit 1; \
-	done
-	python3 scripts/eco_layers.py --base $(FINAL)/$(TOP).def --eco $(CHANGE)/final/$(TOP).def \
-		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef | tee $(CHANGE)/layers.txt
-.PHONY: change-paths

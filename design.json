@@ -39,7 +39,8 @@
       "+test=core_reset +seed=5",
       "+test=ring +seed=6",
       "+test=random_1 +seed=7",
-      "+test=random_2 +seed=8"
+      "+test=random_2 +seed=8",
+      "+test=stop_on_error +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

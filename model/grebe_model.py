@@ -24,6 +24,7 @@ REGISTER_OUT_STALLS = 0x09
 ID_VALUE = 0x47524542
 CONTROL_PAUSE = 1 << 0
 CONTROL_KEEP_PAGE = 1 << 1
+CONTROL_STOP_ON_ERROR = 1 << 2
 
 COUNTERS = (
     REGISTER_SPANS, REGISTER_PIXELS, REGISTER_LEVEL_OPS, REGISTER_FLATTENS,
@@ -97,12 +98,20 @@ class Compositor:
 
     def write_reg(self, address, value):
         if address == REGISTER_CONTROL:
-            self.control = value & (CONTROL_PAUSE | CONTROL_KEEP_PAGE)
+            self.control = value & (CONTROL_PAUSE | CONTROL_KEEP_PAGE | CONTROL_STOP_ON_ERROR)
         elif address in self.counters:
             self.counters[address] = 0
 
     def count(self, register, amount=1):
         self.counters[register] = (self.counters[register] + amount) & COUNTER_MASK
+
+    # Pause the input on an error while stop_on_error is set. Beats go on
+    # through the model, which has no cycles, as they do in the block once
+    # the pause is cleared.
+    def error(self):
+        self.count(REGISTER_ERRORS)
+        if self.control & CONTROL_STOP_ON_ERROR:
+            self.control |= CONTROL_PAUSE
 
     def stack_word(self, level, x):
         return self.levels[level][x]
@@ -128,7 +137,7 @@ class Compositor:
             return
 
         if not marker:
-            self.count(REGISTER_ERRORS)
+            self.error()
             self.state = DROP_TO_MARKER
             return
         self.decode_header(data, last)
@@ -149,7 +158,7 @@ class Compositor:
 
         # Count one error a command, so a dropped command without last counts once
         if not performed or not last:
-            self.count(REGISTER_ERRORS)
+            self.error()
         self.state = EXPECT_HEADER if last else DROP_TO_LAST
 
     # Spans
@@ -158,13 +167,13 @@ class Compositor:
         x = (data >> 8) & 255
         length = (data >> 16) & 511
         if length == 0 or x + length > SEGMENT_PIXELS:
-            self.count(REGISTER_ERRORS)
+            self.error()
             self.state = EXPECT_HEADER if last else DROP_TO_LAST
             return
 
         self.count(REGISTER_SPANS)
         if last:
-            self.count(REGISTER_ERRORS)
+            self.error()
             self.state = EXPECT_HEADER
             return
         self.span = {
@@ -190,10 +199,10 @@ class Compositor:
         if finished and last:
             self.state = EXPECT_HEADER
         elif finished:
-            self.count(REGISTER_ERRORS)
+            self.error()
             self.state = DROP_TO_LAST
         elif last:
-            self.count(REGISTER_ERRORS)
+            self.error()
             self.state = EXPECT_HEADER
         if self.state != EXPECT_PIXELS:
             self.span = None

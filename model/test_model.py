@@ -457,7 +457,7 @@ def registers():
     compositor.write_reg(model.REGISTER_ID, 0)
     assert compositor.read_reg(model.REGISTER_ID) == 0x47524542
     compositor.write_reg(model.REGISTER_CONTROL, 0xFFFF_FFFF)
-    assert compositor.read_reg(model.REGISTER_CONTROL) == 3
+    assert compositor.read_reg(model.REGISTER_CONTROL) == 7
     assert compositor.read_reg(0x0A) == 0 and compositor.read_reg(0x3F) == 0
     assert compositor.read_reg(model.REGISTER_STATUS) == 1
     send(compositor, [(model.header_beat(model.OPCODE_PUSH), True)])
@@ -475,6 +475,43 @@ def registers():
     compositor.counters[model.REGISTER_SPANS] = 0xFFFF_FFFF
     send(compositor, model.span_beats(0, [model.pixel(1, 2, 3, 4)]))
     assert compositor.read_reg(model.REGISTER_SPANS) == 0
+
+
+@check
+def stop_on_error():
+    pixel = model.pixel(0, 0, 255, 0)
+    bad_span = [(model.header_beat(model.OPCODE_SPAN, 4, 0), False), (0, False), (0, True)]
+
+    # Leave pause alone on an error while the bit is 0
+    compositor = fresh()
+    send(compositor, bad_span)
+    assert compositor.read_reg(model.REGISTER_CONTROL) == 0
+    assert compositor.read_reg(model.REGISTER_ERRORS) == 1
+
+    # Set pause on an error while the bit is 1, and keep the other bits
+    compositor.write_reg(model.REGISTER_CONTROL, model.CONTROL_STOP_ON_ERROR | model.CONTROL_KEEP_PAGE)
+    assert compositor.read_reg(model.REGISTER_CONTROL) == 6
+    send(compositor, bad_span)
+    assert compositor.read_reg(model.REGISTER_CONTROL) == 7
+    assert compositor.read_reg(model.REGISTER_ERRORS) == 2
+
+    # Count a second error while paused, and stay paused
+    send(compositor, [(model.header_beat(model.OPCODE_POP), True)])
+    assert compositor.read_reg(model.REGISTER_CONTROL) == 7
+    assert compositor.read_reg(model.REGISTER_ERRORS) == 3
+
+    # Clear pause by a write, then go on
+    compositor.write_reg(model.REGISTER_CONTROL, model.CONTROL_STOP_ON_ERROR)
+    send(compositor, model.span_beats(9, [pixel]))
+    assert compositor.read_reg(model.REGISTER_CONTROL) == 4
+    assert compositor.read_reg(model.REGISTER_ERRORS) == 3
+    assert [x for x in range(256) if compositor.levels[0][x]] == [9]
+
+    # Clear the bit on a core reset
+    compositor.core_reset()
+    send(compositor, [(model.header_beat(model.OPCODE_FLATTEN), False), (0, True)])
+    assert compositor.read_reg(model.REGISTER_CONTROL) == 0
+    assert compositor.read_reg(model.REGISTER_ERRORS) == 1
 
 
 @check
@@ -617,6 +654,8 @@ def apply_fault(name):
         model.Compositor.count = patch_count(model.Compositor.count)
     elif name == "counter_clear":
         model.Compositor.write_reg = patch_write_reg(model.Compositor.write_reg)
+    elif name == "stop_on_error":
+        model.Compositor.error = lambda self: self.count(model.REGISTER_ERRORS)
     elif name == "reset":
         model.Compositor.core_reset = patch_reset(model.Compositor.core_reset)
     elif name == "vector_format":
@@ -641,6 +680,7 @@ FAULTS = {
     "keep_page": ["flatten_output"],
     "errors": ["protocol_errors"],
     "counter_clear": ["registers"],
+    "stop_on_error": ["stop_on_error"],
     "reset": ["reset_resync"],
     "vector_format": ["lane_vectors"],
     "slow": ["model_speed"],

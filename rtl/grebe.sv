@@ -316,4 +316,11 @@ module grebe #(
     .count_out_stall   (count_out_stall)
   );
 
+  // An error is decoded a cycle after its beat is accepted, and the ready
+  // register is decided a cycle ahead. With stop_on_error set, the input
+  // therefore closes at the second edge after the error cycle, and up to
+  // two more beats get in.
+  a_error_stop: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $past(count_error && u_regs.stop_on_error, 2) |-> !s_axis_tready);
+
 endmodule

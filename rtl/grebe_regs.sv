@@ -130,12 +130,18 @@ module grebe_regs (
   assign address = serve[1] ? access_address[1] : access_address[0];
   assign write_value = serve[1] ? access_write_data[1] : access_write_data[0];
 
-  // CONTROL
+  // CONTROL, whose pause an error also sets while stop_on_error is 1
+  logic control_write;
+  logic stop_on_error;
+  logic error_stop;
   logic control_clock;
+
+  assign control_write = write & address == ADDRESS_CONTROL;
+  assign error_stop = stop_on_error & count_error;
 
   grebe_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      ((write & address == ADDRESS_CONTROL) | rst),
+    .enable      (control_write | error_stop | rst),
     .test_enable (scan_en),
     .gated_clk   (control_clock)
   );
@@ -144,10 +150,16 @@ module grebe_regs (
     if (rst) begin
       pause <= 1'b0;
       keep_page <= 1'b0;
+      stop_on_error <= 1'b0;
     end
     else begin
-      pause <= write_value[0];
-      keep_page <= write_value[1];
+      if (control_write) begin
+        pause <= write_value[0];
+        keep_page <= write_value[1];
+        stop_on_error <= write_value[2];
+      end
+      if (error_stop)
+        pause <= 1'b1;
     end
   end
 
@@ -191,7 +203,7 @@ module grebe_regs (
   always_comb begin
     case (address)
       ADDRESS_ID: read_value = ID_VALUE;
-      ADDRESS_CONTROL: read_value = {30'd0, keep_page, pause};
+      ADDRESS_CONTROL: read_value = {29'd0, stop_on_error, keep_page, pause};
       ADDRESS_STATUS: read_value = {27'd0, page_clear, busy, depth};
       ADDRESS_SPANS: read_value = counter[0];
       ADDRESS_PIXELS: read_value = counter[1];

@@ -61,6 +61,7 @@ HAZARD_HOLDS_REGISTER = model.REGISTER_HAZARD_HOLDS
 OUT_STALLS_REGISTER = model.REGISTER_OUT_STALLS
 PAUSE = model.CONTROL_PAUSE
 KEEP_PAGE = model.CONTROL_KEEP_PAGE
+STOP_ON_ERROR = model.CONTROL_STOP_ON_ERROR
 
 SPAN, PUSH, POP, FLATTEN = 0, 1, 2, 3
 NONSEPARABLE_MODES = range(12, 16)
@@ -848,6 +849,71 @@ def case_ring():
     return case
 
 
+# CONTROL.stop_on_error, which only the ECO layout has
+
+def case_stop_on_error():
+    case = Case("stop_on_error", 23)
+    case.pace()
+    case.background()
+    case.settle()
+
+    # Stop on a bad span header. Its dropped beats outnumber the two that
+    # may still be accepted, so no decoded beat depends on the stop cycle.
+    case.note("bad header stop")
+    case.ring_write(CONTROL, STOP_ON_ERROR | KEEP_PAGE)
+    case.ring_read(CONTROL)
+    case.beat(header(SPAN, 4, 0), False)
+    for index in range(4):
+        case.beat(case.junk(), index == 3)
+    case.span(20, case.random_pixels(30), arith.MULTIPLY, 255)
+    case.ring_read(CONTROL, concurrent=True)
+    case.expect_held(200)
+    case.ring_read(CONTROL, concurrent=True)
+    case.ring_write(CONTROL, STOP_ON_ERROR, concurrent=True)
+    case.settle()
+    case.ring_read(CONTROL)
+    case.ring_read(ERRORS)
+    case.flatten()
+
+    # Stop on a span whose last beat misses s_axis_tlast, with the input open
+    # on both edges after it
+    case.note("missing last stop")
+    case.background()
+    case.settle()
+    beats = case.span_beats(0, case.random_pixels(40), arith.SCREEN, 200)
+    data, _, flags, tag = beats[-1]
+    case.send(beats[:-1] + [(data, False, flags, tag)])
+    for index in range(4):
+        case.beat(case.junk(), index == 3)
+    case.span(100, case.random_pixels(9), arith.DARKEN, 255)
+
+    # Read ID first, which takes longer than the span takes to reach its end
+    case.ring_read(ID, concurrent=True)
+    case.ring_read(CONTROL, concurrent=True)
+    case.expect_held(100)
+    case.ring_write(CONTROL, STOP_ON_ERROR, concurrent=True)
+    case.settle()
+    case.ring_read(CONTROL)
+    case.ring_read(ERRORS)
+    case.flatten()
+
+    # Go on past errors with the bit at 0
+    case.note("no stop")
+    case.pace(valid_gap=10, ready_low=20)
+    case.ring_write(CONTROL, 0)
+    case.background()
+    case.beat(header(SPAN, 200, 100), False)
+    case.beat(case.junk(), True)
+    case.span(30, case.random_pixels(12), arith.OVERLAY, 255)
+    case.pop(arith.NORMAL, 255)
+    case.span(60, case.random_pixels(5), arith.NORMAL, 255)
+    case.settle()
+    case.ring_read(CONTROL)
+    case.flatten()
+    case.check_registers()
+    return case
+
+
 # Random mixed traffic
 
 def case_random(name, seed, valid_gap, ready_low):
@@ -886,6 +952,7 @@ CASES = (
     case_ring,
     lambda: case_random("random_1", 21, 20, 25),
     lambda: case_random("random_2", 22, 40, 50),
+    case_stop_on_error,
 )
 
 

@@ -152,19 +152,45 @@ run_stack() {
   }
 }
 
+# Check CONTROL.stop_on_error against same-cycle ring writes, clears and resets
+run_regs() {
+  need_four_state
+  local list=$build/regs.f
+  printf '%s\n' "$root/tests/unit/grebe_clock_gate_model.sv" \
+    "$rtl/grebe_sync.sv" "$rtl/grebe_regs.sv" \
+    "$root/tests/unit/tb_regs.sv" >"$list"
+
+  echo "run_unit: four-state test of the register unit"
+  if ! $FOUR_STATE_SIM -f "$list" --top tb_regs 2>&1 |
+    tee "$build/regs.log" | grep "tb_regs:"; then
+    echo "run_unit: register unit test failed"
+    exit 1
+  fi
+
+  # Let a CONTROL write win over an error in the same cycle
+  expect_failure tb_regs $FOUR_STATE_SIM -f "$list" --top tb_regs \
+    +define+WRITE_BEATS_ERROR
+  grep -q "ring write in the same cycle as an error: pause got" "$build/tb_regs.negative.log" || {
+    echo "run_unit: tb_regs failed for another reason than the same-cycle write"
+    exit 1
+  }
+}
+
 case ${1:-all} in
   arith) run_arith ;;
   lane) run_lane ;;
   xcheck) run_xcheck ;;
   stack) run_stack ;;
+  regs) run_regs ;;
   all)
     run_arith
     run_lane
     run_xcheck
     run_stack
+    run_regs
     ;;
   *)
-    echo "usage: run_unit.sh [arith|lane|xcheck|stack|all]"
+    echo "usage: run_unit.sh [arith|lane|xcheck|stack|regs|all]"
     exit 2
     ;;
 esac

@@ -1,6 +1,6 @@
-# Grebe-BTC sign-off of the base layout
+# Grebe-BTC sign-off of the 1.2 GHz grade
 
-include = ["signoff/grebe.limits.toml", "signoff/grebe.common.toml"]
+include = ["signoff/grebe_1200.limits.toml", "signoff/grebe.common.toml"]
 design = "design.json"
 patience = 2
 

@@ -1,0 +1,215 @@
+// Register unit test of CONTROL.stop_on_error
+
+module tb_regs;
+
+  localparam logic [5:0] ADDRESS_CONTROL = 6'h01;
+  localparam logic [5:0] ADDRESS_ERRORS = 6'h07;
+
+  localparam logic [31:0] PAUSE = 32'd1;
+  localparam logic [31:0] KEEP_PAGE = 32'd2;
+  localparam logic [31:0] STOP_ON_ERROR = 32'd4;
+
+  logic             clk = 1'b0;
+  logic             rst = 1'b1;
+  logic [1:0]       request = '0;
+  logic [1:0]       access_write = '0;
+  logic [1:0][5:0]  access_address = '0;
+  logic [1:0][31:0] access_write_data = '0;
+  logic [1:0]       acknowledge;
+  logic [1:0][31:0] access_read_data;
+  logic [1:0]       core_ready;
+  logic             pause;
+  logic             keep_page;
+  logic             count_error = 1'b0;
+
+  grebe_regs u_regs (
+    .clk               (clk),
+    .rst               (rst),
+    .ring_rst          (1'b0),
+    .scan_en           (1'b0),
+    .request           (request),
+    .access_write      (access_write),
+    .access_address    (access_address),
+    .access_write_data (access_write_data),
+    .acknowledge       (acknowledge),
+    .access_read_data  (access_read_data),
+    .core_ready        (core_ready),
+    .pause             (pause),
+    .keep_page         (keep_page),
+    .depth             (3'd1),
+    .busy              (1'b0),
+    .page_clear        (1'b0),
+    .count_span        (1'b0),
+    .count_pixels      (2'd0),
+    .count_level_op    (1'b0),
+    .count_flatten     (1'b0),
+    .count_error       (count_error),
+    .count_hazard_hold (1'b0),
+    .count_out_stall   (1'b0)
+  );
+
+`ifdef WRITE_BEATS_ERROR
+  // Self-check build only. Let a CONTROL write win over an error in the same
+  // cycle, so that this test is seen to fail when the order is lost.
+  initial force u_regs.error_stop = u_regs.stop_on_error & u_regs.count_error & ~u_regs.control_write;
+`endif
+
+  always #5 clk = ~clk;
+
+  // Stop a hung run
+  initial begin
+    #200000;
+    $fatal(1, "tb_regs: timed out after 20000 cycles");
+  end
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic expect_value(input string step, input string name, input logic [31:0] seen,
+                              input logic [31:0] expected);
+    if (seen !== expected) begin
+      failed++;
+      $display("tb_regs: %s: %s got %h, expected %h", step, name, seen, expected);
+    end
+    else begin
+      passed++;
+    end
+  endtask
+
+  // Run one ring access on channel 0, with an error pulse in the core cycle
+  // that performs it when asked
+  task automatic access(input logic write, input logic [5:0] address, input logic [31:0] value,
+                        input logic error_with_it, output logic [31:0] read_value);
+    @(negedge clk);
+    access_write[0] = write;
+    access_address[0] = address;
+    access_write_data[0] = value;
+    request[0] = 1'b1;
+
+    // Wait for the cycle in which the core serves the request
+    while (u_regs.serve[0] !== 1'b1) begin
+      @(negedge clk);
+    end
+    count_error = error_with_it;
+    @(negedge clk);
+    count_error = 1'b0;
+
+    // Finish the handshake
+    while (acknowledge[0] !== 1'b1) begin
+      @(negedge clk);
+    end
+    read_value = access_read_data[0];
+    request[0] = 1'b0;
+    while (acknowledge[0] !== 1'b0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic write_register(input logic [5:0] address, input logic [31:0] value, input logic error_with_it);
+    logic [31:0] ignored;
+    access(1'b1, address, value, error_with_it, ignored);
+  endtask
+
+  task automatic check_register(input string step, input logic [5:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    access(1'b0, address, 32'd0, 1'b0, value);
+    expect_value(step, address == ADDRESS_CONTROL ? "CONTROL" : "ERRORS", value, expected);
+  endtask
+
+  // Pulse an error for one cycle, then check pause and keep_page at once
+  task automatic error_pulse(input string step, input logic pause_after, input logic keep_page_after);
+    @(negedge clk);
+    count_error = 1'b1;
+    @(negedge clk);
+    count_error = 1'b0;
+    expect_value(step, "pause", 32'(pause), 32'(pause_after));
+    expect_value(step, "keep_page", 32'(keep_page), 32'(keep_page_after));
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (cycles) @(negedge clk);
+    rst = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  initial begin
+    string step;
+
+    core_reset(4);
+    step = "power-up";
+    check_register(step, ADDRESS_CONTROL, 32'd0);
+    $display("tb_regs: %s done", step);
+
+    // Leave pause alone with the bit at 0
+    step = "error, stop_on_error 0";
+    error_pulse(step, 1'b0, 1'b0);
+    check_register(step, ADDRESS_CONTROL, 32'd0);
+    check_register(step, ADDRESS_ERRORS, 32'd1);
+    $display("tb_regs: %s done", step);
+
+    // Set pause on an error, keeping the other bits
+    step = "error, stop_on_error 1";
+    write_register(ADDRESS_CONTROL, STOP_ON_ERROR | KEEP_PAGE, 1'b0);
+    check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR | KEEP_PAGE);
+    expect_value(step, "pause", 32'(pause), 32'd0);
+    error_pulse(step, 1'b1, 1'b1);
+    check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR | KEEP_PAGE | PAUSE);
+    $display("tb_regs: %s done", step);
+
+    step = "error while paused";
+    error_pulse(step, 1'b1, 1'b1);
+    check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR | KEEP_PAGE | PAUSE);
+    check_register(step, ADDRESS_ERRORS, 32'd3);
+    $display("tb_regs: %s done", step);
+
+    step = "clear pause";
+    write_register(ADDRESS_CONTROL, STOP_ON_ERROR, 1'b0);
+    expect_value(step, "pause", 32'(pause), 32'd0);
+    check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR);
+    $display("tb_regs: %s done", step);
+
+    // A write in the error's cycle: pause from the error, the rest written
+    step = "ring write in the same cycle as an error";
+    write_register(ADDRESS_CONTROL, KEEP_PAGE, 1'b1);
+    expect_value(step, "pause", 32'(pause), 32'd1);
+    check_register(step, ADDRESS_CONTROL, KEEP_PAGE | PAUSE);
+    write_register(ADDRESS_CONTROL, 32'd0, 1'b0);
+    error_pulse(step, 1'b0, 1'b0);
+    $display("tb_regs: %s done", step);
+
+    // The error sees the bit before the write
+    step = "write setting the bit in an error's cycle";
+    write_register(ADDRESS_CONTROL, STOP_ON_ERROR, 1'b1);
+    expect_value(step, "pause", 32'(pause), 32'd0);
+    check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR);
+    $display("tb_regs: %s done", step);
+
+    // The counter's clear wins, and the error still stops
+    step = "ERRORS clear in the same cycle as an error";
+    write_register(ADDRESS_ERRORS, 32'hFFFF_FFFF, 1'b1);
+    expect_value(step, "pause", 32'(pause), 32'd1);
+    check_register(step, ADDRESS_ERRORS, 32'd0);
+    check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR | PAUSE);
+    $display("tb_regs: %s done", step);
+
+    step = "core reset";
+    write_register(ADDRESS_CONTROL, STOP_ON_ERROR | KEEP_PAGE, 1'b0);
+    core_reset(3);
+    check_register(step, ADDRESS_CONTROL, 32'd0);
+    error_pulse(step, 1'b0, 1'b0);
+    check_register(step, ADDRESS_CONTROL, 32'd0);
+    $display("tb_regs: %s done", step);
+
+    if (failed != 0) begin
+      $error("tb_regs: FAIL");
+    end
+    else begin
+      $display("tb_regs: PASS");
+    end
+    $display("tb_regs: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
