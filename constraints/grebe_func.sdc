@@ -1,7 +1,7 @@
 # Grebe functional mode
 
-# Core clock
-set core_period 909
+# Core clock of the 1.2 GHz grade
+set core_period 833
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
