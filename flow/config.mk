@@ -42,10 +42,14 @@ export SYNTH_PARAMETERS = LANES=2
 export SCAN_EN_FREE = 1
 
 # Floorplan
-# The outline is sized from the scan netlist in the floorplan hook.
+# The outline is the 1.1 GHz grade's, set in the floorplan hook: a core of
+# 171.936 x 105.84 um (392 rows) inside a 2.16 um margin. The floorplan
+# check holds the scan netlist's starting utilisation to 54%.
 export CORE_TARGET_UTILISATION = 0.54
 export CORE_TARGET_ASPECT = 1.6
 export CORE_MARGIN_UM = 2.16
+export CORE_WIDTH_UM = 171.936
+export CORE_HEIGHT_UM = 105.84
 export PRE_FLOORPLAN_TCL = $(GREBE_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(GREBE_FLOW)/scan_swap.tcl
 export PRE_IO_PLACEMENT_TCL = $(GREBE_FLOW)/pins.tcl

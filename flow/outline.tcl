@@ -1,4 +1,4 @@
-# Grebe outline from the scan netlist
+# Grebe outline
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -9,7 +9,6 @@ foreach lib [$db getLibs] {
     }
 }
 set dbu [$block getDbUnitsPerMicron]
-set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # Keep the barred cells out of the floorplan's resizing
@@ -37,30 +36,26 @@ foreach inst [$block getInsts] {
 }
 
 # Estimate the taps: one every tap distance along each row, two end caps a
-# row, and two more where a row meets a macro row. Rows come in groups of
-# eight, so that the core height is a whole number of M4 tracks and the
-# macros' pins stay on track.
+# row, and two more where a row meets a macro row
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [master_area $tap $dbu]
 set tap_distance 25.0
-set utilisation $::env(CORE_TARGET_UTILISATION)
-set aspect $::env(CORE_TARGET_ASPECT)
-set taps 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilisation}]
-    set rows [expr {max(8, 8 * round(sqrt($core_area / $aspect) / $row_height / 8))}]
-    set height [expr {$rows * $row_height}]
-    set columns [expr {int(round($core_area / $height / $site_width))}]
-    set width [expr {$columns * $site_width}]
-    set taps [expr {int($rows * (ceil($width / $tap_distance) + 4))}]
-}
+
+# Pin the outline of the 1.1 GHz grade, so that the faster grade drops into
+# the same place. Sized from the netlist at 54%, it would round past the
+# locked die area with a few um2 more of cells.
 set margin $::env(CORE_MARGIN_UM)
+set width $::env(CORE_WIDTH_UM)
+set height $::env(CORE_HEIGHT_UM)
+set rows [expr {int(round($height / $row_height))}]
+set taps [expr {int($rows * (ceil($width / $tap_distance) + 4))}]
 set core_x1 [expr {$margin + $width}]
 set core_y1 [expr {$margin + $height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_x1 $core_y1]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]]
+set utilisation [expr {($cell_area + $macro_area + $taps * $tap_area) / ($width * $height)}]
 
 puts [format "outline: cells %.1f um2 with %d flops as scan flops, macros %.1f um2, about %d taps" \
     $cell_area $flops $macro_area $taps]
-puts [format "outline: core %.3f x %.3f um (%d rows) at %.0f%%, die %s" \
-    $width $height $rows [expr {100 * $utilisation}] $::env(DIE_AREA)]
+puts [format "outline: core %.3f x %.3f um (%d rows), die %s, starting utilisation %.1f%% against %.0f%%" \
+    $width $height $rows $::env(DIE_AREA) [expr {100 * $utilisation}] [expr {100 * $::env(CORE_TARGET_UTILISATION)}]]
