@@ -117,12 +117,15 @@ module grebe_flatten (
     assign entry[slot] = held;
   end
 
-  // Output register, clocked when the halftoner takes the beat or it is empty
+  // Output register, clocked while it holds a beat or a read is on its way.
+  // The skid buffer fills only behind a held beat, so it needs no term of
+  // its own. The halftoner's ready only decides whether the held beat
+  // stays, so the east input reaches data inputs and no clock-gate enable.
   logic out_clock;
 
   grebe_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (m_axis_tready | ~m_axis_tvalid | rst),
+    .enable      (m_axis_tvalid | pending | rst),
     .test_enable (scan_en),
     .gated_clk   (out_clock)
   );
@@ -133,18 +136,20 @@ module grebe_flatten (
       m_axis_tlast <= 1'b0;
       read_pointer <= '0;
     end
-    else if (occupancy != 2'd0) begin
-      m_axis_tvalid <= 1'b1;
-      {m_axis_tlast, m_axis_tdata} <= entry[read_pointer[0]];
-      read_pointer <= read_pointer + 2'd1;
-    end
-    else if (pending) begin
-      m_axis_tvalid <= 1'b1;
-      {m_axis_tlast, m_axis_tdata} <= arriving;
-      read_pointer <= read_pointer + 2'd1;
-    end
-    else begin
-      m_axis_tvalid <= 1'b0;
+    else if (m_axis_tready | ~m_axis_tvalid) begin
+      if (occupancy != 2'd0) begin
+        m_axis_tvalid <= 1'b1;
+        {m_axis_tlast, m_axis_tdata} <= entry[read_pointer[0]];
+        read_pointer <= read_pointer + 2'd1;
+      end
+      else if (pending) begin
+        m_axis_tvalid <= 1'b1;
+        {m_axis_tlast, m_axis_tdata} <= arriving;
+        read_pointer <= read_pointer + 2'd1;
+      end
+      else begin
+        m_axis_tvalid <= 1'b0;
+      end
     end
   end
 
@@ -172,5 +177,9 @@ module grebe_flatten (
 
   a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pending && m_axis_tvalid && !m_axis_tready |-> occupancy <= 2'd1);
+
+  // The output register's clock gate leaves out the skid buffer's occupancy
+  a_skid_behind_beat: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    occupancy != 2'd0 |-> m_axis_tvalid);
 
 endmodule
