@@ -9,8 +9,8 @@ export DESIGN_NICKNAME = grebe
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# Libraries and corners
-export ASAP7_USE_VT = LVT RVT
+# Libraries and corners. LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -26,9 +26,14 @@ export GDS_ALLOW_EMPTY = fake.*
 # The platform lists its own cells after this file is read, so the list
 # is forced here. DFFHQx4 has no scan twin. Scan flops, clock gates and
 # lockup latches enter only by script, and repair may only resize them.
+# SLVT stays barred until the first setup repair after placement, whose
+# hooks allow it, and the share of SLVT is checked after every repair.
 DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL*
-DONT_USE_SYNTH = $(DONT_USE_LAYOUT) SDF* ICG* DLL*
-override export DONT_USE_CELLS = $(DONT_USE_LAYOUT)
+export SLVT_CELLS = *_ASAP7_75t_SL
+export SLVT_MAX_PCT = 35
+export SPARE_PREFIX = spare_
+DONT_USE_SYNTH = $(DONT_USE_LAYOUT) SDF* ICG* DLL* $(SLVT_CELLS)
+override export DONT_USE_CELLS = $(DONT_USE_LAYOUT) $(SLVT_CELLS)
 
 # Synthesis, at the slow corner
 SYNTH_LIB_FILES = $(foreach vt,$(ASAP7_USE_VT),$(filter-out %FAKE.lib,\
@@ -116,9 +121,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Fill, for the ECO's own refill
-FILL_CELL_MASTERS = $(foreach vt,$(ASAP7_USE_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
-	$(cell)_ASAP7_75t_$(firstword $(subst VT, ,$(vt)))))
+# Fill of LVT and RVT only, for the flow and the ECO's own refill, so that
+# no filler counts as SLVT
+FILL_CELL_MASTERS = $(foreach vt,L R,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+	$(cell)_ASAP7_75t_$(vt)))
+override export FILL_CELLS = $(FILL_CELL_MASTERS)
 
 # Final report
 # The grid's drop is judged from the integration notes' feed points by a

@@ -31,6 +31,8 @@ puts "eco: hold slack before [format %.1f [worst_slack -min]] ps"
 if {$::env(ECO_VT_SWAP)} {
     source [file join [file dirname [info script]] vt_swap.tcl]
 }
+source [file join [file dirname [info script]] threshold.tcl]
+check_vt_share "the threshold swap"
 
 # Repair hold with the fillers out of the way, padding as in placement
 source [file join [file dirname [info script]] padding.tcl]

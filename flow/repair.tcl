@@ -1,9 +1,10 @@
 # Grebe repair after placement
 
-# Repair setup on the placed wires with the barred cells kept out, then
-# legalise what moved
+# Repair setup on the placed wires with the barred cells kept out, SLVT
+# now allowed, then legalise what moved
+source [file join [file dirname [info script]] threshold.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
-puts "repair: cells not used: $::env(DONT_USE_CELLS)"
+allow_slvt
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN_PS) -repair_tns 100
 detailed_placement
@@ -36,3 +37,4 @@ close $report
 report_worst_slack -max -digits 1
 report_tns -digits 1
 puts "repair: $cells cells, [dict get $counts SL] SLVT"
+check_vt_share placement

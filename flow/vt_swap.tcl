@@ -1,51 +1,52 @@
 # Grebe threshold voltage recovery
 
-# Swap LVT cells to their RVT twins where setup slack allows. The twins
-# share footprint and pins, so the routed wires stay as they are. Clock
-# tree cells, clock gates, flops and latches keep their threshold, because
-# a clock pin of another threshold loads the tree differently and moves its
-# arrivals.
+# Swap cells to their slower twins where setup slack allows, first SLVT to
+# LVT and then LVT to RVT. The twins share footprint and pins, so the routed
+# wires stay as they are. Clock tree cells, clock gates, flops and latches
+# keep their threshold, because a clock pin of another threshold loads the
+# tree differently and moves its arrivals.
 set margin $::env(ECO_SETUP_MARGIN_PS)
 set db [ord::get_db]
-set candidates {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} twin_name]} {
-        continue
-    }
-    if {[$master isSequential] || [regexp {^(ICG|TAPCELL|FILLER|DECAP)} $name] || [regexp {^(clkbuf|clkload|sram_clock|ring_clock_delay)} [$inst getName]]} {
-        continue
-    }
-    if {[$db findMaster $twin_name] eq "NULL"} {
-        continue
-    }
-
-    # Take the worst setup slack at any signal pin of the cell
-    set worst ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+proc swap_candidates {from to margin} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {![regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_${to}" twin_name]} {
             continue
         }
-        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-        if {$slack ne "" && $slack < 1e9 && ($worst eq "" || $slack < $worst)} {
-            set worst $slack
+        if {[$master isSequential] || [regexp {^(ICG|TAPCELL|FILLER|DECAP)} $name] || [regexp {^(clkbuf|clkload|sram_clock|ring_clock_delay)} [$inst getName]]} {
+            continue
+        }
+        if {[[ord::get_db] findMaster $twin_name] eq "NULL"} {
+            continue
+        }
+
+        # Take the worst setup slack at any signal pin of the cell
+        set worst ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$slack ne "" && $slack < 1e9 && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+        if {$worst ne "" && $worst > $margin} {
+            lappend candidates [list [string map {\\ {}} [$inst getName]] $name $twin_name $worst]
         }
     }
-    if {$worst ne "" && $worst > $margin} {
-        lappend candidates [list [string map {\\ {}} [$inst getName]] $twin_name $worst]
-    }
+    lsort -real -decreasing -index 3 $candidates
 }
-set candidates [lsort -real -decreasing -index 2 $candidates]
-puts "vt swap: [llength $candidates] LVT cells above $margin ps of setup slack"
 
 proc swap_cells {entries to_twin} {
     foreach entry $entries {
-        lassign $entry name twin_name
+        lassign $entry name master_name twin_name
         if {$to_twin} {
             replace_cell $name $twin_name
         } else {
-            replace_cell $name [regsub {_ASAP7_75t_R$} $twin_name {_ASAP7_75t_L}]
+            replace_cell $name $master_name
         }
     }
 }
@@ -97,8 +98,16 @@ proc swap_pass {candidates batch margin} {
 }
 
 # Try the cells kept on failing paths again in smaller batches
-set kept $candidates
-foreach batch {2000 250 30} {
-    set kept [swap_pass $kept $batch $margin]
+# A block that misses setup keeps its worst slack as the floor, so that
+# the swaps never make it worse.
+foreach {from to} {SL L L R} {
+    set candidates [swap_candidates $from $to $margin]
+    set floor [expr {min($margin, [worst_slack -max])}]
+    puts "vt swap: [llength $candidates] ${from}VT cells above $margin ps of setup slack, floor [format %.1f $floor] ps"
+    set kept $candidates
+    foreach batch {2000 250 30} {
+        set kept [swap_pass $kept $batch $floor]
+    }
+    puts "vt swap: [expr {[llength $candidates] - [llength $kept]}] cells now ${to}VT, [llength $kept] kept ${from}VT,\
+        worst setup slack [format %.1f [worst_slack -max]] ps"
 }
-puts "vt swap: [expr {[llength $candidates] - [llength $kept]}] cells now RVT, [llength $kept] kept LVT, worst setup slack [format %.1f [worst_slack -max]] ps"
