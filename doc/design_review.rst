@@ -192,17 +192,18 @@ record in ``runs/``.
        Lane count).
      - ``runs/cell_count``.
    * - 17
-     - CONTROL.stop_on_error (ECO layout of release 1.2). A span without
-       ``s_axis_tlast`` on its last beat, with stop_on_error at 1. The
-       CONTROL group's clock gate opens only on a ring write, so the error
-       never clocks pause and the block goes on. With the gate opened on the
-       error but the written value loaded last, a ring write to CONTROL in the
-       error's cycle loses the stop.
+     - CONTROL.stop_on_error. A span without ``s_axis_tlast`` on its last
+       beat, with stop_on_error at 1. The CONTROL group's clock gate opens
+       only on a ring write, so the error never clocks pause and the block
+       goes on. With the gate opened on the error but the written value
+       loaded last, a ring write to CONTROL in the error's cycle loses the
+       stop.
      - serious
      - The gate enable is ``control_write | error_stop | rst``, and the
        error's set of pause comes after the write, so it wins over a write in
        the same cycle (plan, Stop on error).
-     - In the patched tree, the bench's stop_on_error run with the assertion
-       ``a_error_stop`` (``s_axis_tready`` low two edges after the error),
-       and the unit test of the register unit, which fails when the write
-       wins.
+     - The bench's stop_on_error run, on the RTL with the assertion
+       ``a_error_stop`` (``s_axis_tready`` low two edges after the error)
+       and on each netlist, and the unit test of the register unit
+       (``make unit-check``), which is seen to fail on a planted fault that
+       lets the write win.

@@ -13,9 +13,8 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the signed-off layout into
-``build/grebe/views/``. Release 1.2 hands off its ECO layout: the frozen base
-with CONTROL.stop_on_error added on metal alone (interface, Stopping on an
-error).
+``build/grebe/views/``. CONTROL.stop_on_error (interface, Stopping on an
+error) is part of the block's RTL, so every view has it.
 
 .. list-table::
    :header-rows: 1
@@ -269,12 +268,10 @@ order.
 ============== ==============================================================
 Item           Value
 ============== ==============================================================
-chains         20, of 376 to 379 flops (spread 0.8%), 7,533 flops in all.
-               The three register bits that the ECO added stand on spare
-               flops, stitched into their chains on metal
+chains         20, of 376 to 379 flops (spread 0.8%), 7,533 flops in all
 inversion      every scan flop drives the chain from QN, so a chain with an
                odd number of flops gives out the complement of what goes in
-spare flops    90 more, on no chain and with their clock tied low (see
+spare flops    93 more, on no chain and with their clock tied low (see
                "Spare cells")
 enable         ``scan_en`` at 1 to shift and at 0 otherwise. It is also the
                test enable of every clock gate
@@ -305,9 +302,10 @@ The base layers hold 31 clusters of spare cells, 1,085 cells in all, for a
 later fix of the block on metal alone (plan, Spare cells). Each cluster has
 small gates, hold-delay cells and three scan flops, with every input tied low
 and every output open. They hold no timing path and draw only leakage
-(1.3 uW at SS). The ECO of release 1.2 uses 30 of them. A later fix of the
-block keeps the base layers and changes metal and vias only, so the LEF
-and the GDS's base layers stay as they are.
+(1.3 uW at SS). Release 1.2 used 30 of them to add CONTROL.stop_on_error on
+metal alone. That function is now part of the RTL, so every spare is free. A
+later fix of the block keeps the base layers and changes metal and vias only,
+so the LEF and the GDS's base layers stay as they are.
 
 SRAM model
 ----------

@@ -176,17 +176,12 @@ marker-0 header error.
 Stopping on an error
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 has two layouts. The base layout keeps the RTL of release 1.1, and
-the ECO layout adds CONTROL bit 2, stop_on_error, by an ECO on the base
-layout's database. Only the ECO layout has the bit. In release 1.1 and in the
-1.2 base layout, bit 2 of CONTROL reads 0, writing it does nothing, and an
-error never stops the block.
-
-While stop_on_error is 1, every protocol error sets CONTROL.pause, so the block
-stops accepting beats until you clear pause with a ring write to CONTROL. The
-error is counted in ERRORS as usual. With stop_on_error at 0, errors leave
-pause alone and the block behaves as in release 1.1. A read of CONTROL returns
-the bit, and a core reset clears it with the rest of CONTROL.
+CONTROL bit 2, stop_on_error, makes the block stop at a protocol error. While
+it is 1, every protocol error sets CONTROL.pause, so the block stops accepting
+beats until you clear pause with a ring write to CONTROL. The error is counted
+in ERRORS as usual. With stop_on_error at 0, errors leave pause alone and never
+stop the block. A read of CONTROL returns the bit, and a core reset clears it
+with the rest of CONTROL.
 
 An error is found when its beat is decoded, in the cycle after the edge that
 accepts the beat, and ``s_axis_tready`` is decided a cycle ahead. When the
@@ -302,9 +297,8 @@ Addr   Name          Type Function
 0x00   ID            ro   0x47524542
 0x01   CONTROL       rw   bit 0 pause: hold ``s_axis_tready`` low;
                           bit 1 keep_page: a flatten leaves level 0 as it is;
-                          bit 2 stop_on_error: an error sets pause (ECO
-                          layout of release 1.2 only, see "Stopping on an
-                          error")
+                          bit 2 stop_on_error: an error sets pause (see
+                          "Stopping on an error")
 0x02   STATUS        ro   bits 2:0 depth; bit 3 busy (pipeline, level operation
                           or flatten in progress); bit 4 page clear in progress
 0x03   SPANS         cnt  span headers accepted

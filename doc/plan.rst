@@ -579,8 +579,8 @@ each channel group of the blend delay lines      valid, and the mode uses the ch
 nonseparable unit stages                         valid in a nonseparable mode
 stack controller registers                       a level operation, flatten or page clear
 flatten read data and skid buffer                a read or a beat taken
-CONTROL                                          its write strobe, and in the ECO layout
-                                                 an error while stop_on_error is set
+CONTROL                                          its write strobe, or an error while
+                                                 stop_on_error is set
 each counter                                     its increment or clear
 ring node                                        a valid byte in the node
 ================================================ =======================================
@@ -763,8 +763,9 @@ by congestion and by the slack of the SRAM paths.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.2 the base layers carry spare cells, so that a late fix can be
-made on metal alone. A late fix most likely lands in control logic (the
+The base layers carry spare cells, so that a late fix can be made on metal
+alone. Release 1.2 introduced them, and the 1.2 GHz grade keeps them by the
+same rule. A late fix most likely lands in control logic (the
 registers, the front end, the flatten, the stack sequencers, the ring), so the
 spares are small gates and flops in clusters spread over the standard-cell
 area. Each cluster holds:
@@ -810,6 +811,22 @@ checks count them apart from the functional cells.
 In the base layout of release 1.2 (run signoff_8) the spares take 116.6 um²
 of cells, 1.5% of the standard-cell area, and leak 1.3 uW at SS and 0.11 uW
 at TT, 0.65% of the standard-cell leakage (``make leakage``).
+
+A late fix of the grade is made with the ECO scripts that stay in the tree.
+``scripts/eco_patch.py`` maps the change onto spares,
+``flow/function_eco.tcl`` connects it on the routed database, and
+``scripts/eco_layers.py`` lists the layers whose masks it changes. Release
+1.2's fix kept its new wires on M2 to M4 and still changed the masks of M5 to
+M7, because the incremental global route re-planned seven touched nets whole,
+three of them clock leaf nets (run eco_1). For the next fix, the ECO stage is
+to hold every wire of a touched net that the change does not need. In a
+scratch session read from the routed DEF, every net that must keep its wiring
+is made special, with its shapes as special wires, or is otherwise frozen. The
+router then takes off and routes only the new segments of the changed nets,
+and their wiring is spliced into the patched DEF. Wires of touched nets away
+from the new pins, and every layer that the fix does not reach, then stay as
+they were. A clock leaf net that only gains a pin is joined at its nearest
+existing wire instead of being re-planned. This method is untried.
 
 Grid
 ~~~~
@@ -867,15 +884,12 @@ RTL or test change as a patch in eco/ and a sign-off configuration of its own.
 Stop on error
 -------------
 
-Release 1.2 adds CONTROL bit 2, stop_on_error, to its ECO layout only
-(interface, Stopping on an error). The frozen RTL stays as it is. The change
-to ``grebe_regs``, with the assertion that bounds it, the model, the bench
-case and a unit test of the register unit, is the patch
-``eco/stop_on_error.patch``, which make applies to a copy of the tree for the
-ECO. The base layout of release 1.2 and release 1.1 are built without it.
+CONTROL bit 2, stop_on_error, lets a protocol error set pause, so that the
+block stops at the error (interface, Stopping on an error). Release 1.2 added
+it to its layout on metal alone, and the 1.2 GHz grade carries it in its RTL.
 
-The CONTROL register group gains one flop and one term in its clock gate's
-enable:
+The three CONTROL flops of ``grebe_regs`` stand behind one clock gate, whose
+enable takes the error as well as the write:
 
 .. code-block:: systemverilog
 
@@ -903,30 +917,30 @@ stop_on_error  0 in reset, else ``write_value[2]`` on ``control_write``,
 ============== ==============================================================
 
 The gate opens on an error alone too. pause then loads 1, and keep_page and
-stop_on_error hold, because they load only on a write. The three flops stay
-behind the one gate, so the share of gated flops does not change. The error
-term is placed after the write in the register's procedure, so an error sets
-pause even when a ring write to CONTROL falls in the same cycle. It takes
+stop_on_error hold, because they load only on a write. The error term is
+placed after the write in the register's procedure, so an error sets pause
+even when a ring write to CONTROL falls in the same cycle. It takes
 ``stop_on_error`` from the flop, which is the value before that write.
 
 ``count_error`` is decoded from the front end's E0 register without a
 register stage, so it reaches the gate enable in the cycle after the erring
 beat is accepted, and pause is set at the next edge. The front end's ready
 decision sees pause in the following cycle, which gives the bound in the
-interface document. This adds a path from the E0 register through the error
-decode and ``error_stop`` to ``u_control_gate``, like the one that already
-reaches the gate of the ERRORS counter.
+interface document. The path from the E0 register through the error decode
+and ``error_stop`` to ``u_control_gate`` is like the one that reaches the gate
+of the ERRORS counter.
 
-In the patched tree, these check the change:
+These check the function:
 
-* the assertion ``a_error_stop`` in ``grebe``, in every bench run, that
-  ``s_axis_tready`` is low two edges after an error that sees stop_on_error
-  at 1;
-* the bench run ``stop_on_error``, which stops on a bad span header and on a
-  span without ``s_axis_tlast`` on its last beat, holds the beats while
-  paused, clears pause and reads CONTROL and ERRORS, and then runs with the
-  bit at 0 past two errors;
+* the assertion ``a_error_stop`` in ``grebe``, that ``s_axis_tready`` is low
+  two edges after an error that sees stop_on_error at 1, evaluated in every
+  bench run on the RTL in the four-state simulator (``make bench-fourstate``);
+* the bench run ``stop_on_error``, on the RTL and on each netlist, which stops
+  on a bad span header and on a span without ``s_axis_tlast`` on its last
+  beat, holds the beats while paused, clears pause and reads CONTROL and
+  ERRORS, and then runs with the bit at 0 past two errors;
 * the unit test of the register unit (``tests/unit/tb_regs.sv``, in
-  ``make change-check``), which places a ring write to CONTROL, a clear of
-  ERRORS and a core reset against an error, and fails when a write is made to
-  win over the error in the same cycle.
+  ``make unit-check``), which places a ring write to CONTROL, a clear of
+  ERRORS and a core reset against an error. It is run once more with a
+  planted fault that lets the write win over the error in the same cycle,
+  and must fail on it.
