@@ -19,6 +19,10 @@ FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) 'CTS_ARGS=-max_skew
 # pads ends that meet the margin narrowly, a reserve that no analysis of the
 # block asks for.
 export HOLD_REPAIR_OPTIONS := -hold_missed_only
+# The repair that may take SLVT changes only the cells of failing paths,
+# each change timed. By default it sizes every cell together, and SLVT
+# spreads over paths that met.
+export SLVT_REPAIR_OPTIONS := -few_cells
 LAYOUT = $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit
 
 # Equivalence: gatesyn's reference of the RTL against the placed netlist in eqcheck
