@@ -32,7 +32,7 @@ flow_results = $(CURDIR)/$(1)/orfs/results/asap7/$(2)/base
 define stages
 $(1)/synth/$(2).v: $(4) $(5) tools/synth.tcl tools/tools.mk $(3) flow/config.mk
 	mkdir -p $(1)/synth
-	SYNTH_TOP=$(2) SYNTH_FILES="$(4)" SYNTH_SDC=$(5) SYNTH_PARAMETERS="$(6)" \
+	SYNTH_TOP=$(2) SYNTH_FILES="$(4)" SYNTH_SDC=$(5) SYNTH_PARAMETERS="$(6)" SYNTH_CORE_PERIOD_PS=$(SYNTH_CORE_PERIOD_PS) \
 	SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_LEFS="$(SYNTH_LEF_FILES)" SYNTH_DONT_USE="$(DONT_USE_SYNTH)" \
 	SYNTH_REPORTS=$(1)/synth/reports SYNTH_STAGES=$(1)/synth/stages SYNTH_NETLIST=$$@ \
 	$(SYNTHESIZE) 2>&1 | tee $(1)/synth/synth.log

@@ -1,7 +1,12 @@
 # Grebe functional mode
 
-# Core clock of the 1.2 GHz grade
+# Core clock of the 1.2 GHz grade. Synthesis maps at the period that it is
+# given in SYNTH_CORE_PERIOD_PS, the 1.1 GHz grade's, so that the netlist
+# keeps that grade's area and the faster cells enter after the floorplan.
 set core_period 833
+if {[info exists ::env(SYNTH_CORE_PERIOD_PS)]} {
+    set core_period $::env(SYNTH_CORE_PERIOD_PS)
+}
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -43,6 +43,7 @@ SYNTH_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(SRAM_LEF)
 LAYOUT_LEF_FILES = $(filter-out $(SRAM_LEF),$(SYNTH_LEF_FILES)) $(SRAM_VIEW)
 export SDC_FILE = $(GREBE_ROOT)/constraints/grebe_func.sdc
+SYNTH_CORE_PERIOD_PS = 909
 export SYNTH_PARAMETERS = LANES=2
 export SCAN_EN_FREE = 1
 

@@ -1,12 +1,17 @@
 # Grebe repair after placement
 
-# Repair setup on the placed wires with the barred cells kept out, SLVT
-# now allowed, then legalise what moved
+# Repair setup on the placed wires with the barred cells kept out, first
+# in LVT and RVT. SLVT then goes only to the cells of the paths that still
+# fail, and what moved is legalised.
 source [file join [file dirname [info script]] threshold.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
-allow_slvt
+puts "repair: cells not used: $::env(DONT_USE_CELLS)"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN_PS) -repair_tns 100
+check_vt_share "the repair without SLVT"
+report_worst_slack -max -digits 1
+allow_slvt
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN_PS) -repair_tns 100 {*}$::env(SLVT_REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
