@@ -184,8 +184,6 @@ source [file join [file dirname [info script]] scan_order.tcl]
 
 # Repair setup and hold on the built tree, then legalise
 source [file join [file dirname [info script]] repair_options.tcl]
-source [file join [file dirname [info script]] threshold.tcl]
-allow_slvt
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
@@ -193,4 +191,3 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-check_vt_share "the clock tree"

@@ -122,11 +122,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Fill of LVT and RVT only, for the flow and the ECO's own refill, so that
-# no filler counts as SLVT
-FILL_CELL_MASTERS = $(foreach vt,L R,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
-	$(cell)_ASAP7_75t_$(vt)))
-override export FILL_CELLS = $(FILL_CELL_MASTERS)
+# Fill, for the ECO's own refill. Each threshold's implant needs its own.
+FILL_CELL_MASTERS = $(foreach vt,$(ASAP7_USE_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+	$(cell)_ASAP7_75t_$(firstword $(subst VT, ,$(vt)))))
 
 # Final report
 # The grid's drop is judged from the integration notes' feed points by a

@@ -4,6 +4,3 @@
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] repair_options.tcl]
 
-# Let the repair after global routing take SLVT too
-source [file join [file dirname [info script]] threshold.tcl]
-allow_slvt
