@@ -413,3 +413,14 @@ timing-paths: $(SIGNOFF_OUT)/report.json scripts/timing_paths.tcl
 		PATH_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PATH_SDC=constraints/grebe_func.sdc \
 		PATH_REPORT=$(SIGNOFF_OUT)/timing_paths.txt openroad -threads $(THREADS) -no_init -exit scripts/timing_paths.tcl
 .PHONY: timing-paths
+
+# Setup at SS by unit and pipeline stage, and the plan's hard paths, on the
+# layout and SS parasitics of a whole sign-off run (MAP_RUN) at the period
+# of the committed constraints
+MAP_RUN ?= $(SIGNOFF_OUT)
+map_libs = $(foreach lib,$(SYNTH_LIB_FILES),$(if $(wildcard $(MAP_RUN)/liberty$(lib)),$(MAP_RUN)/liberty$(lib),$(lib)))
+budget-map: $(MAP_RUN)/report.json scripts/budget_map.tcl
+	env -u SCAN_EN_FREE MAP_LIBS="$(map_libs)" MAP_ODB=$(MAP_RUN)/layout/final.odb MAP_SPEF=$(MAP_RUN)/parasitics/SS.spef \
+		MAP_SDC=constraints/grebe_func.sdc MAP_REPORT=$(MAP_RUN)/budget_map.txt \
+		openroad -threads $(THREADS) -no_init -exit scripts/budget_map.tcl
+.PHONY: budget-map

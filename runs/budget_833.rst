@@ -1,0 +1,62 @@
+Budget at 833 ps on the release 1.2 layout
+==========================================
+
+Release 1.2's routed ECO layout, the one it hands off, was timed again at
+833 ps with no new layout: ``make budget-map`` with ``MAP_RUN`` set to the
+sign-off folder of run release_3 (its ``layout/final.odb``, the SS
+parasitics that sign-off extracted and the Liberty copies that it read), and
+the committed functional constraints at the 1.2 GHz grade's period. Nothing
+else changed: 27 ps setup uncertainty, 5% derates, 10% on the SRAMs, the
+port budgets in ns and the tree as routed.
+
+At 909 ps the layout met setup by +14.0 ps. At 833 ps 1,130 endpoints fail,
+with a worst slack of -62.0 ps and a total of -44,411 ps. The miss is
+spread, not local. The flow had closed every stage to within a few ps of
+0 at 909 ps, so every stage that was near the period then is now 60 ps
+short, whatever logic it holds.
+
+================ ======= ========= ==========
+End unit         worst   endpoints total
+================ ======= ========= ==========
+both lanes       -62.0   804       -33,350
+registers        -61.6   108       -3,544
+nonseparable     -60.9   104       -4,688
+stack control    -49.4   107       -2,596
+front end        -43.5   4         -167
+flatten          -35.2   3         -66
+================ ======= ========= ==========
+
+By pipeline stage, the lanes fail from E2 to E8 and at E16 and E17, each
+stage between -52 and -62 ps (E5 and E6 hold the most endpoints, 128 and 244
+in the two lanes), and the nonseparable unit at S1 and from S3 to S7
+(-55 to -61 ps). In the register unit the event counters fail against
+themselves and from the E0 register (-59.3 ps).
+
+The plan's hard paths, each by its worst path:
+
+================================================ ======= ==================================================
+Path                                             slack   worst path
+================================================ ======= ==================================================
+into an SRAM (address, enables, data)            -49.4   in-flight valid at E1 to ``raddr_in``
+out of an SRAM (stack reads)                     +411.3  ``rdata_out`` to the E3 register
+hazard compare into the held ``s_axis_tready``   -42.8   span address counter to ``s_axis_tready``
+hazard stall into the E0 clock-gate enables      +319.9  from the core reset
+table lookups (into E4)                          -60.1   E3 read word to the reciprocal index
+products (into E5, E7, E9, E11, E16)             -61.2   E4 backdrop to its E5 product
+west to east past the macros (into the flatten)  -18.3   in-flight valid to the flatten's address
+``m_axis_tready`` into the output clock gate     -35.2   port, input buffer, OR2, gate enable
+west input into the E0 registers                 +235.5
+east output                                      +47.9
+west output ``s_axis_tready``                    +162.9
+================================================ ======= ==================================================
+
+The SRAM input path pays the clock lead: the macro's clock arrives 167 ps
+before its driving flop's at SS (the 50 ps lead at FF grows with the slow
+corner's tree), and its 50 ps setup is derated to 55 ps. The path from
+``m_axis_tready`` into the enable of the flatten's output clock gate has the
+port's 455 ps budget after the mean register arrival (317 ps), against a gate
+that is clocked at 150 ps with an 88 ps setup, so no stage can absorb it.
+
+Generator: ``scripts/budget_map.tcl`` through ``make budget-map``. The whole
+report (every failing group and each hard path in full) is not committed; it
+rebuilds from release 1.2's sign-off folder.
