@@ -394,8 +394,11 @@ limit for ``flatten_latency_cycles``. Each word is written back transparent one
 edge after its read, unless CONTROL.keep_page is set. The read data register
 and the two-entry skid buffer hold beats while ``m_axis_tready`` is low, and a
 read is issued only when they have room for it, counted from registers. Hence
-``m_axis_tready`` reaches only registers, no beat is lost, and with
-``m_axis_tready`` high a beat leaves every cycle.
+no beat is lost, and with ``m_axis_tready`` high a beat leaves every cycle.
+The output register's clock gate opens while a beat is held or a read is on
+its way, and ``m_axis_tready`` only selects whether the held beat stays, so
+the port reaches the data inputs of registers and no clock-gate enable
+(1.2 GHz grade, Hard paths).
 
 ``s_axis_tready`` stays low from the flatten header until the last clear write
 has landed, or with CONTROL.keep_page set until the last read has issued. The
@@ -408,7 +411,7 @@ Clocks, resets and modes
 ================ ====== ========= ======================= =========================================
 Clock            Mode   Period    Uncertainty setup/hold  Clocks
 ================ ====== ========= ======================= =========================================
-``clk``          func   0.909 ns  27 ps / 8 ps            the core registers and the SRAMs
+``clk``          func   0.833 ns  27 ps / 8 ps            the core registers and the SRAMs
 ``clk``          shift  10 ns     300 ps / 8 ps           as in func
 ``ring_clk``     both   10 ns     300 ps / 8 ps           ``grebe_ring``
 ================ ====== ========= ======================= =========================================
@@ -607,11 +610,13 @@ script measures all three windows.
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
-Synthesis and repair use LVT and RVT cells, and no SLVT. Repair picks LVT for
-speed wherever a path is short of slack, and LVT leaks about five times as much
-as RVT. On the routed block, the functional ECO therefore swaps LVT data cells
-to their RVT twins where the worst setup slack at SS, on the flow's own
-extraction, stays at 10 ps or more. The twins have the same footprint and
+Synthesis uses LVT and RVT cells. Repair picks LVT for speed wherever a path
+is short of slack, and SLVT only where LVT cannot close it, with the share
+held below 35% as the flow runs (1.2 GHz grade, Threshold voltages). LVT leaks
+about five times as much as RVT. On the routed block, the functional ECO
+therefore swaps SLVT data cells to LVT, and then LVT data cells to their RVT
+twins, where the worst setup slack at SS, on the flow's own extraction, stays
+at 10 ps or more. The twins have the same footprint and
 pins, so the wires stay as routed. The cells are taken in batches from the
 most slack down. Where a batch takes the worst slack under 10 ps, its cells on
 the failing paths, and those that load their nets, keep LVT, and they are
@@ -944,3 +949,125 @@ These check the function:
   ERRORS and a core reset against an error. It is run once more with a
   planted fault that lets the write win over the error in the same cycle,
   and must fail on it.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same block, with the function of release 1.2, closed
+at 833 ps at SS in the same outline. Every other limit stays: 27 ps of setup
+and 8 ps of hold uncertainty, the 5% derates and the SRAMs' 10%, the port
+budgets in ns, hold at SS and FF in both modes, at most 35% SLVT cells, the
+drop, the power ratios, clock gating, scan and the write at exactly E20.
+
+Budget
+~~~~~~
+
+Release 1.2's routed layout, timed again at 833 ps with no other change,
+misses setup at 1,130 endpoints by up to 62.0 ps, with a total of -44.4 ns
+(runs/budget_833.rst). The flow had closed every stage to within a few ps of
+the 909 ps period, so every stage that was then near the period is now about
+60 ps short (7% of the period), whatever it holds:
+
+================================ ========== ===========================
+Stages                           Worst      Endpoints
+================================ ========== ===========================
+lanes, E2 to E8, E16 and E17     -62.0 ps   804
+nonseparable unit, S1 to S7      -60.9 ps   104
+event counters                   -61.6 ps   108
+stack control, SRAM inputs       -49.4 ps   107
+front end, hazard compare        -43.5 ps   4
+flatten                          -35.2 ps   3
+================================ ========== ===========================
+
+Only two stages have time to give. The read stage has 411 ps to spare from
+the SRAM's output to the E3 register, and the west inputs 235 ps into E0.
+Neither can take work from a neighbour. A table lookup cannot start before
+the read word it indexes is registered at E3, since a stage holds at most one
+stack read or one lookup, and E0 takes the beat as the interface gives it.
+The miss is spread evenly, so moving logic between the other stages would
+only move it. The stage assignment therefore stays as it is, and the speed
+comes from the cells.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+At 909 ps the routed block was 77% RVT after the threshold swap. At SS, an
+LVT NAND2x1 is 19% faster than its RVT twin, and an SLVT one 31% faster. A
+stage of about 700 ps of logic that is 60 ps short needs 9%, which LVT gives
+on the paths that use RVT today. SLVT is therefore planned only for the paths
+that LVT cannot close, an estimate of a few hundred cells, far below the
+35% cap (about 20,000 of 57,000 cells).
+
+The flow holds the share as it runs. Synthesis, the floorplan and the
+placement keep SLVT barred. Each timing repair from placement on runs first
+in LVT and RVT and then once more for setup with SLVT allowed, changing only
+the cells of the paths that still fail. After each repair the flow counts the
+cells by threshold, the spares apart, and stops if SLVT passes 35%. On the
+routed block the threshold swap first turns SLVT cells back into LVT and then
+LVT cells into RVT wherever the setup slack stays at 10 ps or more.
+
+Synthesis maps at the 1.1 GHz grade's 909 ps. At 833 ps it added 197 um2 of
+cells, which the pinned outline cannot take (Size and floorplan), and most of
+that buys speed that LVT gives after the floorplan at no area.
+
+Hard paths
+~~~~~~~~~~
+
+================================================ ======== ==========================================
+Path, at 833 ps on release 1.2's layout          Slack    How the grade meets it
+================================================ ======== ==========================================
+hazard compare into the held ``s_axis_tready``   -42.8 ps LVT and SLVT on the compare
+hazard stall into the E0 clock-gate enables      +319.9   nothing needed, the stall is a register
+products (into E5, E7, E9, E11, E16)             -61.2 ps LVT and SLVT
+table lookups (into E4)                          -60.1 ps LVT and SLVT
+stack reads (SRAM output into E3)                +411.3   nothing needed
+west to east past the macros (into the flatten)  -18.3 ps LVT
+into an SRAM (address, enables, data)            -49.4 ps LVT on the in-flight compare and address
+``m_axis_tready`` into the output clock gate     -35.2 ps the RTL takes the port off the gate
+================================================ ======== ==========================================
+
+The SRAM input paths pay the clock lead. The macro's clock leaves the tree
+ahead of its driving flops, by at least 50 ps at FF, which supplies most of
+the macro's 50 ps input hold. At SS the same lead is 167 ps on the worst
+path, with the derate on both clock branches, and the 50 ps setup is derated
+to 55 ps. The access time (218 ps in the Liberty, 240 ps with the derate)
+leaves the read path 411 ps. The lead stays at 50 ps at FF, because a shorter
+one would move input hold onto buffers in front of the address, which these
+same paths would then have to carry. The address logic meets the lead with
+LVT instead.
+
+The east input ``m_axis_tready`` has 455 ps of its 833 ps after the mean
+register arrival, and in release 1.2 it reached the enable of the flatten's
+output clock gate through one OR2. That gate is clocked 167 ps before the mean
+arrival and has 88 ps of setup, so no stage could absorb the path, and the
+Flatten section's statement that the port reaches only registers was not true
+of the gate. The grade's RTL opens that gate while a beat is held or a read is
+on its way, and the port only selects whether the held beat stays, so it now
+reaches data inputs alone. The skid buffer fills only behind a held beat, so
+its occupancy needs no term in the enable. The assertion
+``a_skid_behind_beat`` checks that in every bench run.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+At 833 ps the tree's latency and skew cost more. The 5% derate applies to the
+launch and capture branches below their common point, so with about 320 ps of
+insertion at SS it costs up to about 16 ps on a path between distant
+leaves. The grade keeps the insertion at about 320 ps at SS and the skew limit
+at 30 ps, with the tree's structure set in the clock tree script (Clock
+tree).
+
+Faster data cells shorten the short paths too, so hold needs more work. The
+flow's margins stay as they are (5 ps before routing and 6 ps in the ECO), and
+the difference between the flow's hold slack and sign-off's is measured again
+on the grade's layout (Hold margins).
+
+Power, drop and leakage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so release 1.2's 25.965 mW of full-load
+standard-cell power becomes about 28.3 mW at 1.2 GHz. The idle and partial
+ratios do not move with the clock. The drop follows the total power, of which
+the eight SRAMs' 32 mW are fixed, so 1.50% becomes about 1.56%. LVT leaks about
+five times as much as RVT, so with more LVT the leakage rises from 196.8 uW at
+SS towards 300 uW.
