@@ -176,21 +176,46 @@ run_regs() {
   }
 }
 
+# Check the flatten stage's east stream under back-pressure
+run_flatten() {
+  need_four_state
+  local list=$build/flatten.f
+  printf '%s\n' "$root/tests/unit/grebe_clock_gate_model.sv" \
+    "$rtl/grebe_flatten.sv" "$root/tests/unit/tb_flatten.sv" >"$list"
+
+  echo "run_unit: four-state test of the flatten stage"
+  if ! $FOUR_STATE_SIM -f "$list" --top tb_flatten 2>&1 |
+    tee "$build/flatten.log" | grep "tb_flatten:"; then
+    echo "run_unit: flatten stage test failed"
+    exit 1
+  fi
+
+  # Leave the output register unclocked as the first beat of a flatten arrives
+  expect_failure tb_flatten $FOUR_STATE_SIM -f "$list" --top tb_flatten \
+    +define+PLANT_ENABLE_WITHOUT_READ
+  grep -m 1 -B 1 "a_skid_behind_beat" "$build/tb_flatten.negative.log" || {
+    echo "run_unit: tb_flatten failed for another reason than a_skid_behind_beat"
+    exit 1
+  }
+}
+
 case ${1:-all} in
   arith) run_arith ;;
   lane) run_lane ;;
   xcheck) run_xcheck ;;
   stack) run_stack ;;
   regs) run_regs ;;
+  flatten) run_flatten ;;
   all)
     run_arith
     run_lane
     run_xcheck
     run_stack
     run_regs
+    run_flatten
     ;;
   *)
-    echo "usage: run_unit.sh [arith|lane|xcheck|stack|regs|all]"
+    echo "usage: run_unit.sh [arith|lane|xcheck|stack|regs|flatten|all]"
     exit 2
     ;;
 esac
