@@ -237,10 +237,10 @@ runs/grebe_grid.png: $(FINAL)/$(TOP).gds flow/picture.tcl
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 grid-picture: runs/grebe_grid.png
 
-# Picture of the whole block for the README: cells, the SRAMs with their
-# supply mesh and the channels, without the signal wires and M9
-runs/grebe_layout.png: $(FINAL)/$(TOP).gds flow/picture.tcl
-	PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=$@ LEF_FILES="$(LAYOUT_LEF_FILES)" \
+# Picture of the whole block for the README: cells coloured by unit, the SRAMs
+# with their supply mesh and the channels, without the signal wires and M9
+runs/grebe_layout.png: $(FINAL)/$(TOP).gds flow/picture.tcl flow/picture_units.tcl
+	PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=$@ LEF_FILES="$(LAYOUT_LEF_FILES)" PICTURE_UNITS=1 \
 		PICTURE_HIDE="M1 M2 M3 M4 M9 V1 V2 V3 V4 V5 V6 V7 V8" PICTURE_SUPPLY_ONLY=1 PICTURE_WIDTH=720 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 layout-picture: runs/grebe_layout.png
@@ -424,3 +424,24 @@ budget-map: $(MAP_RUN)/report.json scripts/budget_map.tcl
 		MAP_SDC=constraints/grebe_func.sdc MAP_REPORT=$(MAP_RUN)/budget_map.txt \
 		openroad -threads $(THREADS) -no_init -exit scripts/budget_map.tcl
 .PHONY: budget-map
+
+# Hold slack of every endpoint at FF in both modes, as sign-off's extraction
+# (the parasitics view), the flow's extraction and the estimates at global
+# route and placement read it, and by how much each overstates sign-off's
+HOLD_MARGIN := $(BUILD)/hold_margin
+hold_slacks = HOLD_LIBS="$(LIB_FILES_FF)" HOLD_ODB=$(FINAL)/$(TOP).odb HOLD_RC=flow/layer_rc.tcl \
+	$(LAYOUT) scripts/hold_slacks.tcl
+hold-margin: $(VIEWS)/$(TOP).spef scripts/hold_slacks.tcl scripts/hold_compare.py
+	mkdir -p $(HOLD_MARGIN)
+	for reading in signoff=$(VIEWS)/$(TOP).spef flow=$(FINAL)/$(TOP).spef global_route=global_route placement=placement; do \
+		name=$${reading%%=*}; spef=$${reading#*=}; \
+		SCAN_EN_FREE=1 HOLD_SDC=constraints/grebe_func.sdc HOLD_SPEF=$$spef HOLD_TABLE=$(HOLD_MARGIN)/func_$$name.txt \
+			$(hold_slacks) || exit 1; \
+		env -u SCAN_EN_FREE HOLD_SDC=constraints/grebe_shift.sdc HOLD_SPEF=$$spef HOLD_TABLE=$(HOLD_MARGIN)/shift_$$name.txt \
+			$(hold_slacks) || exit 1; \
+		cat $(HOLD_MARGIN)/func_$$name.txt $(HOLD_MARGIN)/shift_$$name.txt > $(HOLD_MARGIN)/both_$$name.txt; \
+	done
+	python3 scripts/hold_compare.py --reference $(HOLD_MARGIN)/both_signoff.txt --reading flow=$(HOLD_MARGIN)/both_flow.txt \
+		--reading global_route=$(HOLD_MARGIN)/both_global_route.txt --reading placement=$(HOLD_MARGIN)/both_placement.txt \
+		| tee $(HOLD_MARGIN)/compare.txt
+.PHONY: hold-margin

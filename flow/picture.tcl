@@ -29,5 +29,11 @@ set width 720
 if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)
 }
-save_image -width $width {*}$hidden $::env(PICTURE)
+
+# Colour the standard cells by unit when asked
+if {[info exists ::env(PICTURE_UNITS)]} {
+    source [file join [file dirname [info script]] picture_units.tcl]
+} else {
+    save_image -width $width {*}$hidden $::env(PICTURE)
+}
 puts "picture: $::env(PICTURE)"
