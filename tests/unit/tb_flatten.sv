@@ -141,8 +141,9 @@ module tb_flatten;
     cycle++;
 
     // Model the level 0 macros and the stack's write register. Read data
-    // arrives in the cycle after the read. Other level 0 reads can change the
-    // read data while span writes are in flight, so random data goes there.
+    // arrives in the cycle after the read. Other level 0 reads (spans, pushes
+    // and the next command while beats still wait) can change the read data
+    // in any other cycle, so random data goes there.
     if (read === 1'b1) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (clear_issued && clear_address == address)
@@ -151,7 +152,7 @@ module tb_flatten;
           page_data[lane] <= page[lane][address];
       end
     end
-    else if (!quiet && $urandom_range(3) == 0) begin
+    else if ($urandom_range(3) == 0) begin
       page_data <= {random_word(), random_word()};
     end
 
