@@ -29,8 +29,10 @@ flatten          -35.2   3         -66
 By pipeline stage, the lanes fail from E2 to E8 and at E16 and E17, each
 stage between -52 and -62 ps (E5 and E6 hold the most endpoints, 128 and 244
 in the two lanes), and the nonseparable unit at S1 and from S3 to S7
-(-55 to -61 ps). In the register unit the event counters fail against
-themselves and from the E0 register (-59.3 ps).
+(-55 to -61 ps). In the register unit the event counters and the ring
+handshake fail against themselves, and from the E0 register through the error
+decode (-59.3 ps), which also reaches the enables of the CONTROL and ERRORS
+clock gates.
 
 The plan's hard paths, each by its worst path:
 
@@ -44,6 +46,8 @@ hazard stall into the E0 clock-gate enables      +319.9  from the core reset
 table lookups (into E4)                          -60.1   E3 read word to the reciprocal index
 products (into E5, E7, E9, E11, E16)             -61.2   E4 backdrop to its E5 product
 west to east past the macros (into the flatten)  -18.3   in-flight valid to the flatten's address
+into the register unit                           -61.6   ring handshake state and the event counters
+into other clock-gate enables                    -44.9   in-flight valid to a lane's write gate
 ``m_axis_tready`` into the output clock gate     -35.2   port, input buffer, OR2, gate enable
 west input into the E0 registers                 +235.5
 east output                                      +47.9

@@ -120,6 +120,7 @@ set groups [list \
     "table lookups (into E4)" [list -to $lookups] \
     "products (into E5, E7, E9, E11, E16)" [list -to $products] \
     "west to east past the macros (into the flatten)" [list -to [register_pins {u_flatten.*}]] \
+    "into the register unit (error decode, counters, CONTROL)" [list -to [register_pins {u_regs.*}]] \
     "east input m_axis_tready" [list -from [get_ports m_axis_tready]] \
     "east input into clock-gate enables" [list -from [get_ports m_axis_tready] -to $gate_enables] \
     "into clock-gate enables" [list -to $gate_enables] \
@@ -133,6 +134,11 @@ foreach {name selection} $groups {
         continue
     }
     set path [lindex $found 0]
+    foreach candidate $found {
+        if {[get_property $candidate slack] < [get_property $path slack]} {
+            set path $candidate
+        }
+    }
     puts $report [format "%8.1f  %-40s %s -> %s" [get_property $path slack] $name \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
