@@ -6,7 +6,9 @@ together with its severity, the change to the plan and the test or run that
 shows the fix. A case is serious when it gives a wrong pixel, misses a limit
 of the specification or loses a transfer, and minor when it only costs margin.
 Rows 14 to 16 hold for the plan as it now stands. Any later change to the
-architecture is reviewed in the same way and adds its rows here.
+architecture is reviewed in the same way and adds its rows here. Rows 18 to
+25 come from the review of the 1.2 GHz grade (plan, 1.2 GHz grade), which
+takes ``m_axis_tready`` off the enable of the flatten's output clock gate.
 
 Tests are named by the testbench run (``+test=NAME``), and runs by their
 record in ``runs/``.
@@ -207,3 +209,78 @@ record in ``runs/``.
        and on each netlist, and the unit test of the register unit
        (``make unit-check``), which is seen to fail on a planted fault that
        lets the write win.
+   * - 18
+     - 1.2 GHz grade, output clock gate opened on every stalled cycle. The
+       halftoner holds ``m_axis_tready`` low from beat 124 of a flatten, and
+       the next command reads level 0 while beats still wait. If a read data
+       register behind the gate loaded the SRAM's output on every open edge,
+       beat 127 would carry the next segment's word.
+     - serious
+     - None needed. No register behind the gate takes the SRAM's output
+       except in the cycle after the flatten's own read, and a read is issued
+       only when the output register and the two skid entries have room for
+       it. The held beat is the output register's own value, and the
+       register reloads only when ``m_axis_tready`` is high or it is empty.
+     - The flatten's unit test (``tests/unit/tb_flatten.sv``, in
+       ``make unit-check``), which puts random read data on every cycle
+       without a flatten read, stalls the halftoner from the first beat, on
+       the last beat and every other cycle, and checks all 128 beats of back
+       to back flattens.
+   * - 19
+     - 1.2 GHz grade, SLVT share. If the paths that miss at 833 ps were
+       already LVT, SLVT would have to replace most cells of about 1,130
+       paths, over 10,000 cells, and the 35% cap would be at risk.
+     - serious
+     - The flow repairs in LVT and RVT first and gives SLVT only to the paths
+       that still fail, and stops above 35%. At 909 ps the threshold swap had
+       left RVT on most of those paths, so LVT closed them: the grade's first
+       layout took 165 SLVT cells, 46 after the swap (0.1%).
+     - Run grade_1, the own Vt mix check.
+   * - 20
+     - 1.2 GHz grade, budget. The section said that only two stages had time
+       to give, but E1, E9 to E15 and E18 of the lanes and S0 and S2 of the
+       nonseparable unit meet 833 ps on release 1.2's layout.
+     - minor
+     - The section lists the stages that meet and says why none of them
+       takes work from a neighbour: the threshold voltages close the rest
+       with the stage assignment unchanged.
+     - runs/budget_833.rst, run grade_1.
+   * - 21
+     - 1.2 GHz grade, SRAM clock lead. The SRAM input paths miss by 49.4 ps
+       at 833 ps, and about 28 ps less lead would close them while keeping
+       some 15 ps of input hold at FF.
+     - minor
+     - The lead stays at 50 ps at FF, because LVT on the in-flight compare and
+       address logic closes the inputs with the hold that the lead gives.
+     - Run grade_1: the worst SRAM input path meets setup by +43.2 ps.
+   * - 22
+     - 1.2 GHz grade, hard paths. The paths from the E0 register through the
+       error decode into the CONTROL and ERRORS clock-gate enables
+       (-59.3 ps) were missing from the section, and they have the early gate
+       clock of ``m_axis_tready``'s path.
+     - minor
+     - Added to the section's table. The gate enables sit on paths from a
+       register, which get the whole period less the gate's early clock, and
+       LVT closes them.
+     - Run grade_1: +23.6 ps into ``u_regs.u_control_gate``.
+   * - 23
+     - 1.2 GHz grade. The clock gate table still gave the flatten group's
+       enable as a beat taken, which names the port.
+     - minor
+     - The table gives the grade's enables for the output register, the read
+       sequence and the skid buffer.
+     - The flatten's unit test, the clock gating own check.
+   * - 24
+     - 1.2 GHz grade. The clock derate on the two branches below their common
+       point was given as about 16 ps, where 5% of 320 ps on each branch is
+       about 32 ps.
+     - minor
+     - Corrected in the section. The cost was already inside the budget.
+     - runs/budget_833.rst.
+   * - 25
+     - 1.2 GHz grade. The plan still stated release 1.1's 909 ps figures
+       (period, slacks, clock latencies, the lead trial) as the block's.
+     - minor
+     - The plan gives the grade's period and the figures of its sign-off run,
+       and marks the lead trial as release 1.1's.
+     - The grade's sign-off run.

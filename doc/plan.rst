@@ -5,8 +5,9 @@ Grebe-BTC is the band transparency compositor of the printer raster controller.
 It composites the objects of one 256-pixel band segment, in paint order, into a
 stack of four group levels, following the PDF 2.0 transparency model on CMYK,
 and streams the finished page level to the halftoner. It is one flat ASAP7 macro
-of about 50,000 cells and eight 128x64 SRAMs, closed at 909 ps at the slow
-corner (SS, 0.63 V, 100 C). The ports, formats and registers are in the
+of about 50,000 cells and eight 128x64 SRAMs, closed at 833 ps at the slow
+corner (SS, 0.63 V, 100 C), the 1.2 GHz grade. Releases 1.0 to 1.2 closed it
+at 909 ps. The ports, formats and registers are in the
 interface document. This page gives the units, the arithmetic, the pipeline,
 the clocking and the floorplan.
 
@@ -581,7 +582,8 @@ each pipeline stage of each lane                 the stage's valid bit
 each channel group of the blend delay lines      valid, and the mode uses the channels
 nonseparable unit stages                         valid in a nonseparable mode
 stack controller registers                       a level operation, flatten or page clear
-flatten read data and skid buffer                a read or a beat taken
+flatten output register                          a beat held or a read landing
+flatten skid buffer entries                      a read landing into that entry
 CONTROL                                          its write strobe, or an error while
                                                  stop_on_error is set
 each counter                                     its increment or clear
@@ -972,21 +974,23 @@ the 909 ps period, so every stage that was then near the period is now about
 Stages                           Worst      Endpoints
 ================================ ========== ===========================
 lanes, E2 to E8, E16 and E17     -62.0 ps   804
-nonseparable unit, S1 to S7      -60.9 ps   104
-event counters                   -61.6 ps   108
+register unit                    -61.6 ps   108
+nonseparable unit, S1, S3 to S7  -60.9 ps   104
 stack control, SRAM inputs       -49.4 ps   107
-front end, hazard compare        -43.5 ps   4
+front end, hazard compare        -42.8 ps   4
 flatten                          -35.2 ps   3
 ================================ ========== ===========================
 
-Only two stages have time to give. The read stage has 411 ps to spare from
-the SRAM's output to the E3 register, and the west inputs 235 ps into E0.
-Neither can take work from a neighbour. A table lookup cannot start before
-the read word it indexes is registered at E3, since a stage holds at most one
-stack read or one lookup, and E0 takes the beat as the interface gives it.
-The miss is spread evenly, so moving logic between the other stages would
-only move it. The stage assignment therefore stays as it is, and the speed
-comes from the cells.
+The other stages meet 833 ps: E0, E1, E9 to E15 and E18 of the lanes, S0 and
+S2 of the nonseparable unit, and the read stage, which has 411 ps to spare
+from the SRAM's output to the E3 register. None of them can take work from a
+failing neighbour at no cost. A table lookup cannot start before the read
+word that it indexes is registered at E3, since a stage holds at most one
+stack read or one lookup. Moving blend work from E6 to E8 into the later
+blend stages would change the stage plan of every separable mode and of the
+hand-over to the nonseparable unit at E6 and E7, for a gain that faster cells
+give with the function unchanged. The stage assignment therefore stays as it
+is, and the speed comes from the cells.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1021,8 +1025,11 @@ hazard stall into the E0 clock-gate enables      +319.9   nothing needed, the st
 products (into E5, E7, E9, E11, E16)             -61.2 ps LVT and SLVT
 table lookups (into E4)                          -60.1 ps LVT and SLVT
 stack reads (SRAM output into E3)                +411.3   nothing needed
-west to east past the macros (into the flatten)  -18.3 ps LVT
+west to east past the macros (into the flatten)  -18.3 ps LVT and buffering of the long wires
 into an SRAM (address, enables, data)            -49.4 ps LVT on the in-flight compare and address
+into the register unit (error decode, counters)  -61.6 ps LVT
+into other clock-gate enables (lane write gate,  -44.9 ps LVT, since each starts at a register
+CONTROL and ERRORS gates from the error decode)
 ``m_axis_tready`` into the output clock gate     -35.2 ps the RTL takes the port off the gate
 ================================================ ======== ==========================================
 
@@ -1052,8 +1059,8 @@ Clock tree and hold
 
 At 833 ps the tree's latency and skew cost more. The 5% derate applies to the
 launch and capture branches below their common point, so with about 320 ps of
-insertion at SS it costs up to about 16 ps on a path between distant
-leaves. The grade keeps the insertion at about 320 ps at SS and the skew limit
+insertion at SS it costs up to about 32 ps on a path between distant leaves,
+as it already did in the budget above. The grade keeps the insertion at about 320 ps at SS and the skew limit
 at 30 ps, with the tree's structure set in the clock tree script (Clock
 tree).
 
