@@ -19,7 +19,7 @@ no logic in front of it. The reset inputs go to two-flop synchronisers (see
 ================== ===== ====== ======= ==================================================
 Port               Width Dir    Clock   Function
 ================== ===== ====== ======= ==================================================
-``clk``            1     in     --      core clock, 1.1 GHz
+``clk``            1     in     --      core clock, 1.2 GHz (833 ps)
 ``rst_n``          1     in     async   core reset, active low
 ``s_axis_tdata``   128   in     clk     command header or pair of source pixels
 ``s_axis_tvalid``  1     in     clk     beat valid
