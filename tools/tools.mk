@@ -11,8 +11,11 @@ SYNTHESIZE = THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SDC_HELPER_DIR=/opt
 
 # Layout: laypnr, which runs OpenROAD's flow scripts and the flow's hooks
 LAYOUT_EXE := /usr/local/bin/laypnr
-# The tree builder spends skew on timing unless -max_skew bounds it
-FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) 'CTS_ARGS=-max_skew 30' \
+# The tree builder spends skew on timing unless -max_skew bounds it, and
+# picks its own slew for the leaves unless -max_slew sets one. CTS_ARGS
+# replaces the flow's tree variables, so the buffer list is repeated as a flag.
+CLOCK_TREE_ARGS = -max_skew $(CTS_SKEW_LIMIT_PS) -max_slew $(CTS_LEAF_SLEW_PS) -buf_list {$(CTS_BUF_LIST)}
+FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) 'CTS_ARGS=$(CLOCK_TREE_ARGS)' \
 	HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 # Hold repair pads only the ends that miss the margin. By default it also
