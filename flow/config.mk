@@ -106,8 +106,21 @@ export POST_CTS_TCL = $(GREBE_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export GREBE_SDC = $(SDC_FILE)
 export SRAM_CLOCK_LEAD_PS = 50
-export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
-export RING_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+# The hook's buffers are LVT like the tree. On a trial LVT tree the hook
+# found no point that led lane 1's level 0 SRAM by the lead at FF through an
+# RVT buffer.
+export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export RING_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+
+# Tree structure: LVT buffers, a slew of 45 ps at the register clock pins and
+# a skew limit of 30 ps. Left to its defaults, the tree builder switched
+# between one and two buffer levels behind the clock gates on placements that
+# differed by under a micron (525 or 842 buffers). The slew alone bounds the
+# leaf clusters, because a fixed cluster size and diameter raised the skew.
+export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+CTS_SKEW_LIMIT_PS = 30
+CTS_LEAF_SLEW_PS = 45
+
 export SETUP_SLACK_MARGIN = 0
 # Hold is repaired before routing on estimated wires, which overstated
 # sign-off's hold slack by under 5 ps at 99% of the endpoints, and finally
