@@ -1060,9 +1060,33 @@ Clock tree and hold
 At 833 ps the tree's latency and skew cost more. The 5% derate applies to the
 launch and capture branches below their common point, so with about 320 ps of
 insertion at SS it costs up to about 32 ps on a path between distant leaves,
-as it already did in the budget above. The grade keeps the insertion at about 320 ps at SS and the skew limit
-at 30 ps, with the tree's structure set in the clock tree script (Clock
-tree).
+as it already did in the budget above. The grade keeps the insertion under the 320 ps of release 1.2 at SS
+and the skew limit at 30 ps, and sets the tree's structure in the flow
+settings instead of leaving it to the builder's defaults:
+
+============================== ===============================================
+Setting                        Value
+============================== ===============================================
+sink groups                    each clock gate's register group, and the
+                               ungated registers, as the netlist gives them
+buffer masters                 ``BUFx4f`` to ``BUFx24``, LVT
+leaf size and fanout           bounded by a 45 ps slew at the register clock
+                               pins, about 16 registers a leaf
+levels                         5 or 6 from the port to the deepest register
+skew limit                     30 ps
+SRAM clock and ring delay      LVT ``BUFx16f`` and ``BUFx4``
+buffers
+============================== ===============================================
+
+Left to its defaults with only the 30 ps limit, the builder's first tree
+missed the limit in its own accounting, which adds an allowance for routing,
+and its rework gave one or two buffer levels behind the clock gates depending
+on sub-micron differences of placement: 525 buffers on release 1.1's
+placement, 842 on release 1.2's base and 1,295 on the grade's first layout.
+With the 45 ps slew and LVT buffers its first tree meets the limit, so it is
+never reworked, and the count stays within 4% across placements
+(runs/clock_tree_2.rst). The 45 ps is the largest register clock slew that
+release 1.1's signed-off tree ran after the tree step.
 
 Faster data cells shorten the short paths too, so hold needs more work. The
 flow's margins stay as they are (5 ps before routing and 6 ps in the ECO), and
