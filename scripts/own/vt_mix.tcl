@@ -14,6 +14,7 @@ if {$spare_prefix eq ""} {
 # Count the logic cells by threshold voltage. Taps, fill and decaps carry no
 # logic and are left out, as are macros. Spare cells count like the rest.
 set counts [dict create]
+set spare_counts [dict create]
 set cells 0
 set spares 0
 set limited_spares 0
@@ -29,6 +30,9 @@ foreach inst [$block getInsts] {
     incr spares $spare
     if {[regexp $vt_pattern [$master getName] -> vt]} {
         dict incr counts $vt
+        if {$spare} {
+            dict incr spare_counts $vt
+        }
         if {$vt eq $limited_vt} {
             incr limited_spares $spare
         }
@@ -36,8 +40,16 @@ foreach inst [$block getInsts] {
         lappend unknown [$master getName]
     }
 }
+# Give each share with the spares and without them
+set functional [expr {$cells - $spares}]
+if {![dict exists $counts $limited_vt]} {
+    dict set counts $limited_vt 0
+}
 dict for {vt count} $counts {
-    puts [format "vt_mix: %-4s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+    set spare_count [expr {[dict exists $spare_counts $vt] ? [dict get $spare_counts $vt] : 0}]
+    puts [format "vt_mix: %-4s %6d cells %5.1f%%, %6d without the spares %5.1f%%, %4d spares" $vt $count \
+        [expr {100.0 * $count / max($cells, 1)}] [expr {$count - $spare_count}] \
+        [expr {100.0 * ($count - $spare_count) / max($functional, 1)}] $spare_count]
 }
 puts "vt_mix: $spares spare cells (instances named $spare_prefix*) are counted with the rest,\
     $limited_spares of them $limited_vt"
