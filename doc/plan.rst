@@ -1033,6 +1033,11 @@ CONTROL and ERRORS gates from the error decode)
 ``m_axis_tready`` into the output clock gate     -35.2 ps the RTL takes the port off the gate
 ================================================ ======== ==========================================
 
+Before the tree the clocks are ideal, so placement reads the SRAM inputs
+and the clock-gate enables too well. Those paths are judged from the tree on,
+where the SRAMs hang on their early tap and the gates have their own
+arrivals, and every other path from placement on.
+
 The SRAM input paths pay the clock lead. The macro's clock leaves the tree
 ahead of its driving flops, by at least 50 ps at FF, which supplies most of
 the macro's 50 ps input hold. At SS the same lead is 167 ps on the worst
