@@ -104,7 +104,7 @@ rows.
 Clocks
 ------
 
-``clk`` runs at 1.1 GHz in func mode and at 100 MHz in shift mode, and
+``clk`` runs at 1.2 GHz (833 ps) in func mode and at 100 MHz in shift mode, and
 ``ring_clk`` at 100 MHz in both. The periods and uncertainties are in the
 plan's clock table. In func mode the two clocks are
 asynchronous to each other.
@@ -153,7 +153,10 @@ Each budget is the time that the top may use outside the block. It is counted
 from the mean clock arrival at the block's registers, which is the insertion
 delay above after the edge at the clock pin. Every port is registered at the
 boundary, with no logic between the pin and its register, so the block's side
-of each budget is one register and its wire. The back-pressure signals take
+of each budget is one register and its wire. The one exception is
+``m_axis_tready``, which selects, in front of each bit of the east output
+register, whether the held beat stays. It reaches data inputs only, never a
+clock-gate enable. The back-pressure signals take
 the budget of their edge, because the same neighbour drives or receives them.
 
 ================================ ====== ================== ==================
@@ -161,7 +164,7 @@ Ports                            Mode   Input delay        Output delay
 ================================ ====== ================== ==================
 ``s_axis_*``                     func   365 ps             365 ps
 ``m_axis_*``                     func   455 ps             455 ps
-``scan_*``                       func   363.6 ps (40%)     363.6 ps (40%)
+``scan_*``                       func   333.2 ps (40%)     333.2 ps (40%)
 ``ring_*``                       both   4.5 ns             4.5 ns
 every other port                 shift  4 ns (40%)         4 ns (40%)
 ================================ ====== ================== ==================
