@@ -1077,7 +1077,7 @@ sink groups                    each clock gate's register group, and the
 buffer masters                 ``BUFx4f`` to ``BUFx24``, LVT
 leaf size and fanout           bounded by a 45 ps slew at the register clock
                                pins, about 16 registers a leaf
-levels                         5 or 6 from the port to the deepest register
+levels                         5 to 7 from the port to the deepest register
 skew limit                     30 ps
 SRAM clock and ring delay      LVT ``BUFx16f`` and ``BUFx4``
 buffers
@@ -1089,8 +1089,8 @@ and its rework gave one or two buffer levels behind the clock gates depending
 on sub-micron differences of placement: 525 buffers on release 1.1's
 placement, 842 on release 1.2's base and 1,295 on the grade's first layout.
 With the 45 ps slew and LVT buffers its first tree meets the limit, so it is
-never reworked, and the count stays within 4% across placements
-(runs/clock_tree_2.rst). The 45 ps is the largest register clock slew that
+never reworked. Across two placements of the grade the count stayed within
+5% and the clock power within 2% (runs/clock_tree_2.rst). The 45 ps is the largest register clock slew that
 release 1.1's signed-off tree ran after the tree step.
 
 Faster data cells shorten the short paths too, so hold needs more work. The

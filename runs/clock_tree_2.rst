@@ -323,3 +323,36 @@ from 1.2 and 1.4 uW to 2.2 uW, small against its dynamic power. The worst hold
 slack of -1.7 ps on the 1.2 base at the end of the step is for the repair at
 global route to mend, as the flow intends. Both placements come from 909 ps
 builds, so a placement made at 833 ps was not tried.
+
+On two placements of the grade
+-------------------------------
+
+The settings were then laid out in full on two placements of the 1.2 GHz
+grade, each from synthesis to the finished layout: placement A with the
+flow's density of 0.62 (the grade's layout, signed off as run signoff_9), and
+placement B with a density of 0.58, which spreads the cells and moves every
+register and gate. The buffers are the builder's own on ``clk``, and the
+power is the clock group of the own power check's full-load window at TT on
+each routed block, from the workload's activity.
+
+======================================= ============ ============ ========
+Figure                                  A, 0.62      B, 0.58      B to A
+======================================= ============ ============ ========
+buffers on ``clk``                      513          537          +4.7%
+leaf buffers                            458          468          +2.2%
+levels, deepest register                6            7
+latency at SS after the tree step       211.6 to     215.7 to
+                                        229.1 ps     235.0 ps
+skew after the tree step                17.5 ps      19.3 ps
+clock power, full load, TT              5.388 mW     5.490 mW     +1.9%
+full-load standard-cell power, TT       26.849 mW    27.105 mW    +1.0%
+idle, partial load                      6.3%, 39.1%  6.5%, 39.2%
+======================================= ============ ============ ========
+
+The cell count and clock power stay within 5% and 2% across the two
+placements, against the 10% asked of the tree. The grade's first layout,
+with the builder's defaults, had 1,295 buffers and 8.27 mW of clock power
+(runs/grade_1.rst); the set structure takes 782 buffers and 2.9 mW off it.
+Placement B was built with ``make BUILD=... THREADS=4 PLACE_DENSITY=0.58``
+in a build folder of its own, and its own power check with ``make
+check-power-ratio`` on its finished netlist, DEF and SPEF.
