@@ -110,15 +110,15 @@ plan's clock table. In func mode the two clocks are
 asynchronous to each other.
 
 The insertion delay from each clock pin to the block's registers was measured
-on the routed and extracted block (``make clock-report``):
+on the routed and extracted block of run signoff_9 (``make clock-report``):
 
 ============ ====== ========== ================ ========
 Clock        Corner Mean (ps)  Min to max (ps)  Spread
 ============ ====== ========== ================ ========
-``clk``      SS     293.0      275.7 to 309.1   33.4 ps
-``clk``      FF     161.9      151.7 to 174.5   22.8 ps
-``ring_clk`` SS     301.8      295.1 to 305.4   10.4 ps
-``ring_clk`` FF     157.9      153.6 to 161.3   7.7 ps
+``clk``      SS     263.1      253.6 to 273.4   19.7 ps
+``clk``      FF     153.3      144.3 to 162.2   17.9 ps
+``ring_clk`` SS     290.6      287.4 to 293.0   5.6 ps
+``ring_clk`` FF     170.8      169.1 to 172.5   3.4 ps
 ============ ====== ========== ================ ========
 
 The Liberty views carry this latency inside their arcs. Every setup and hold
@@ -136,14 +136,14 @@ nothing from you:
 =============== ================= =================
 SRAM            Lead at SS (ps)   Lead at FF (ps)
 =============== ================= =================
-lane 0 level 0  91.5              49.8
-lane 0 level 1  195.4             109.8
-lane 0 level 2  87.1              44.9
-lane 0 level 3  89.6              47.4
-lane 1 level 0  93.1              51.7
-lane 1 level 1  92.0              50.4
-lane 1 level 2  91.4              52.2
-lane 1 level 3  93.5              54.3
+lane 0 level 0  135.2             78.9
+lane 0 level 1  138.4             83.6
+lane 0 level 2  137.7             83.0
+lane 0 level 3  149.2             94.7
+lane 1 level 0  117.9             60.3
+lane 1 level 1  119.6             63.9
+lane 1 level 2  119.8             64.1
+lane 1 level 3  119.8             64.2
 =============== ================= =================
 
 Port budgets
@@ -249,7 +249,7 @@ feed points assumed              one every 50 um along each strap, the first
                                  25 um above the south edge of the core
                                  (y = 27.16 and 77.16 um), each a 2 um square
 block's share of the drop        2.5% per rail (17.5 mV)
-block's drop from those points   1.50% on VDD (run eco_1)
+block's drop from those points   1.58% (run signoff_9)
 ================================ ===========================================
 
 The feed points stand for your bumps or grid taps of each rail at a 50 um
@@ -271,7 +271,7 @@ order.
 ============== ==============================================================
 Item           Value
 ============== ==============================================================
-chains         20, of 376 to 379 flops (spread 0.8%), 7,533 flops in all
+chains         20, of 376 to 377 flops (spread 0.3%), 7,533 flops in all
 inversion      every scan flop drives the chain from QN, so a chain with an
                odd number of flops gives out the complement of what goes in
 spare flops    93 more, on no chain and with their clock tied low (see

@@ -419,23 +419,24 @@ Clock            Mode   Period    Uncertainty setup/hold  Clocks
 
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. The tree
 builder balances the flops and clock gates of each clock with a skew limit of
-30 ps, which keeps the port registers within sign-off's port skew rule. The
-built tree is widened by repair and routing. On the routed and extracted
-block, the clock report (``make clock-report``, run signoff_7) gives these
-register clock arrivals:
+30 ps, LVT buffers and a 45 ps slew at the register clock pins (1.2 GHz
+grade, Clock tree and hold), which keeps the port registers within sign-off's
+port skew rule. The built tree is widened by repair and routing. On the routed
+and extracted block, the clock report (``make clock-report``, run signoff_9)
+gives these register clock arrivals:
 
 ============ ====== ================ ================
 Clock        Corner Mean latency     Skew
 ============ ====== ================ ================
-``clk``      SS     289.1 ps         25.3 ps
-``clk``      FF     160.3 ps         17.7 ps
-``ring_clk`` SS     288.4 ps         12.1 ps
-``ring_clk`` FF     151.9 ps         10.3 ps
+``clk``      SS     263.1 ps         19.7 ps
+``clk``      FF     153.3 ps         17.9 ps
+``ring_clk`` SS     290.6 ps         5.6 ps
+``ring_clk`` FF     170.8 ps         3.4 ps
 ============ ====== ================ ================
 
 Sign-off times the routed block with its real arrivals and passes with
-+13.7 ps of setup slack at SS, +5.0 ps of hold slack at FF and 8 ps of port
-skew (run signoff_7). The ``ring_clk`` tree is far shorter than the ``clk``
++11.4 ps of setup slack at SS, +6.2 ps of hold slack at FF and 7.7 ps of port
+skew (run signoff_9). The ``ring_clk`` tree is far shorter than the ``clk``
 tree, so buffers at its root bring its mean latency to that of ``clk``. This
 matters in shift mode, where both clocks come from one source and are timed
 together.
@@ -448,7 +449,10 @@ flops by at least 50 ps at FF on the placed tree. The address and write paths
 start at a register next to the pins and can afford the setup they lose. The
 read path gains the same time.
 
-Only the floor of the lead is held. In the signed-off block (run signoff_7),
+Only the floor of the lead is held. In the grade's signed-off block (run
+signoff_9) the leads are 118 to 149 ps at SS and 60.3 to 94.7 ps at FF, with
+no hold buffer on an SRAM input. The rest of this paragraph is release 1.1's
+study at 909 ps. In its signed-off block (run signoff_7),
 the clock report gives leads of 97 to 118 ps at SS and 47.1 to 62.8 ps at FF,
 so repair and routing took the least lead 2.9 ps below the hook's floor. The
 report measures each lead from the macro's clock pin to the earliest flop that
@@ -666,9 +670,11 @@ cycle after a reset that finds the sequencer idle.
 Size and floorplan
 ------------------
 
-The core is sized from the area of the scan netlist at 54% utilisation (cells,
-taps and macros over the core) and an aspect ratio of 1.6 to 1, long side east
-to west:
+The core was sized at the RTL freeze of the 1.1 GHz grade from the area of
+the scan netlist at 54% utilisation (cells, taps and macros over the core) and
+an aspect ratio of 1.6 to 1, long side east to west. The 1.2 GHz grade keeps
+that outline, pinned in the floorplan hook, and the floorplan check holds its
+scan netlist's starting utilisation to 54% within one point:
 
 .. math::
 
@@ -696,7 +702,8 @@ outline is frozen with the RTL.
 
 The placed taps take 80.5 um², less than the estimate, so the floorplan
 starts at 53.9%. The clock trees, timing repair and hold buffers bring the
-routed block to 56.2% (run signoff_7).
+routed block to 56.2% (run signoff_7). The grade's netlist starts at 54.0%,
+and its routed block is at 58.1% (run signoff_9).
 
 Floorplan
 ~~~~~~~~~
@@ -704,8 +711,9 @@ Floorplan
 The data enters on the west edge and leaves on the east edge, so the lanes run
 west to east, lane 0 in the north half and lane 1 in the south half. The front
 end, the in-flight table and the read issue sit in the west third. The
-nonseparable unit sits in the middle band between the lanes, because it takes
-operands from both. The composite, the write issue and the flatten sit in the
+nonseparable unit takes operands from both lanes. No region holds it, and
+the placer puts it against the east edge, south of the middle (the README's
+layout picture), where its paths to both lanes meet timing. The composite, the write issue and the flatten sit in the
 east third.
 
 The SRAMs stand with the long side north to south in the middle third of the
@@ -879,10 +887,13 @@ stays under that ceiling. The cell count is recorded in ``runs/cell_count``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2798cdb. The frozen design uses a die of
+The RTL of the 1.1 GHz grade was frozen at commit 2798cdb, with a die of
 176.256 x 110.16 um and a core of 171.936 x 105.84 um with its lower left
-corner at (2.16, 2.16). An RTL change after the freeze needs a reason from a
-report, a review or a failing test. A change to the layout scripts, such as
+corner at (2.16, 2.16). The 1.2 GHz grade keeps that outline. Its RTL differs
+from the freeze by two changes, each with its reason: CONTROL.stop_on_error
+(Stop on error), and the flatten's output clock gate without
+``m_axis_tready`` (1.2 GHz grade, Hard paths). An RTL change after the freeze
+needs a reason from a report, a review or a failing test. A change to the layout scripts, such as
 the SRAM grid, rebuilds the layout from the stage that it changes. A change
 that is asked for as an ECO leaves the frozen RTL and scripts as they are, so
 that make rebuilds the database, and is a script on that database, with any
@@ -1106,4 +1117,6 @@ standard-cell power becomes about 28.3 mW at 1.2 GHz. The idle and partial
 ratios do not move with the clock. The drop follows the total power, of which
 the eight SRAMs' 32 mW are fixed, so 1.50% becomes about 1.56%. LVT leaks about
 five times as much as RVT, so with more LVT the leakage rises from 196.8 uW at
-SS towards 300 uW.
+SS towards 300 uW. Run signoff_9 measured 26.849 mW at full load, less than
+this estimate because the set clock tree (Clock tree and hold) takes 1.55 mW
+off release 1.2's clock power, and 244.7 uW of leakage at SS.

@@ -34,3 +34,8 @@ signoff_8,2026-12-20,06d30f1,signoff,14.0,0,4.2,0,0,8099.8
 hold_margin_3,2026-12-20,06d30f1,final,,,3.5,,,8099.8
 eco_1,2026-12-20,15f2ea3,signoff,14.0,0,4.2,0,0,8099.8
 release_3,2026-12-20,7bf4cf8,signoff,14.0,0,4.2,0,0,8099.8
+budget_833,2026-12-20,7bf4cf8,signoff,-62.0,-44411.4,,,,8099.8
+grade_1,2026-12-20,e88ac13,signoff,12.4,0,5.0,0,0,8356.1
+clock_tree_2,2026-12-20,42e3c39,cts,,,,,,
+signoff_9,2026-12-20,42e3c39,signoff,11.4,0,6.2,0,0,8244.9
+hold_margin_4,2026-12-20,42e3c39,final,,,5.9,,,8244.9
