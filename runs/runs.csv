@@ -39,3 +39,4 @@ grade_1,2026-12-20,e88ac13,signoff,12.4,0,5.0,0,0,8356.1
 clock_tree_2,2026-12-20,42e3c39,cts,,,,,,
 signoff_9,2026-12-20,42e3c39,signoff,11.4,0,6.2,0,0,8244.9
 hold_margin_4,2026-12-20,42e3c39,final,,,5.9,,,8244.9
+release_4,2026-12-20,eb05b35,signoff,11.4,0,6.2,0,0,8244.9

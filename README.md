@@ -37,7 +37,9 @@ resets), the design review table and the integration notes.
 The 1.2 GHz grade is **signed off**. Run signoff_9 gave `SIGNOFF PASS` with
 every check of `signoff/grebe_1200.toml` passed, and every own check passed,
 on the layout of the flow of commit 42e3c39 (runs/signoff_9.rst). Nothing
-stands in signoff/pending. Release 1.3 is the commit tagged `v1.3`.
+stands in signoff/pending. Release 1.3 is commit eb05b35, tagged `v1.3`, rebuilt and
+signed off from a clean clone with the release bars (run release_4); the
+commits after it change documents and records only.
 
 All figures below are those of run signoff_9 unless the row says otherwise.
 
@@ -105,10 +107,20 @@ Open points and weaknesses:
   extraction, which overstated sign-off's hold slack by at most 5.2, 4.3 and
   3.9 ps on the three layouts measured (runs/hold_margin_1.rst,
   runs/hold_margin_3.rst, runs/hold_margin_4.rst).
-- Most hold buffers stand on the west inputs, whose minimum input delay of
-  0 ps stays as the interface states it.
+- In release 1.1's ledger most hold buffers stood on the west inputs, whose
+  minimum input delay of 0 ps stays as the interface states it. The grade's
+  hold buffers were not sorted by path again (`make ledger` was not run).
 
 ## Release 1.3
+
+Release 1.3 is commit eb05b35, tagged `v1.3`. A fresh clone of it, with an
+empty build folder, ran `make signoff SIGNOFF_ARGS=--release` and then
+`make views views-check` (run release_4, runs/release_4.rst, 26 minutes).
+Sign-off with the release bars gave `SIGNOFF PASS` (29 checks passed, the lock
+and the 26 recorded figures among them), the own checks passed, every
+hand-off view loaded as the top level would load it, the DEF and GDS were byte
+for byte those of run signoff_9, and every figure equals the tables here. The
+open points are those listed under Status; none is a listed miss.
 
 Release 1.3 is the 1.2 GHz grade of the block: the function of release 1.2
 with CONTROL.stop_on_error in its RTL, closed at 833 ps in the same outline
@@ -129,8 +141,8 @@ and one change of the RTL:
   flow stops if SLVT passes 35%. On this layout LVT closed every path, and
   the threshold swap left no SLVT cell.
 - The clock tree's structure is set (LVT buffers, a 45 ps leaf slew, the 30
-  ps skew limit). The 896 buffers of release 1.2's base were the builder's
-  rework at the skew limit, which switched between one and two buffer levels
+  ps skew limit). The 896 tree cells of release 1.2's base (842 of them the
+  builder's buffers) were the builder's rework at the skew limit, which switched between one and two buffer levels
   behind the clock gates with sub-micron moves. The set tree has 557 cells,
   and on two placements of the grade its buffers and clock power stayed
   within 5% and 2% (runs/clock_tree_2.rst).
@@ -329,7 +341,7 @@ fetched too:
 
 | Release | Commit | Tag | Grade |
 |---|---|---|---|
-| 1.3 | the commit tagged `v1.3` | `v1.3` | 1.2 GHz, 833 ps |
+| 1.3 | eb05b35 | `v1.3` | 1.2 GHz, 833 ps |
 | 1.2 | 7bf4cf8 | `v1.2` | 1.1 GHz, 909 ps, base and ECO layout |
 | 1.1 | b062893 | `v1.1` | 1.1 GHz |
 | 1.0 | 41563aa | `v1.0` | 1.1 GHz |
