@@ -52,7 +52,27 @@ before routing miss by more than their 5 ps margin at the 99th percentile
 (5.7 and 9.1 ps). They bound nothing, and the final repair mends what they
 leave: 10 hold buffers in functional mode and 83 in shift mode, where the
 repair found -38.9 ps before it, against 7 and none on release 1.2's base.
-The worst shift-mode endpoint before that repair was the scan input of a
-ring-domain flop at the head of chain 1
-(``u_ring.g_channel[1].read_value[23]``). Why the shift mode asked for 83
-buffers on this layout was not looked into further.
+The ledger of the layout (``make ledger``) sorts the hold buffers by the
+path that they mend:
+
+======================= ===== ====== ===== =====
+Path                    tree  global ECO   all
+                              route
+======================= ===== ====== ===== =====
+west inputs             265   0      2     267
+ring crossing           1     0      80    81
+functional, from an     34    10     0     44
+SRAM
+input ``scan_in``       15    4      6     25
+scan, across leaves     11    7      2     20
+ring inputs             10    0      3     13
+all                     336   21     93    450
+======================= ===== ====== ===== =====
+
+80 of the ECO's buffers mend the ring crossing in shift mode, where both
+clocks come from one source and are timed together. The tree hook delays the
+``ring_clk`` tree to the ``clk`` tree's mean latency on the tree step's
+estimates. After routing, the clock report gives ``ring_clk`` 290.6 ps
+against 263.1 ps at SS and 170.8 against 153.3 ps at FF, so the ring
+arrives 17.5 ps late at FF and the crossing's hold is mended by buffers.
+Matching the two trees on the routed block was not tried.

@@ -84,9 +84,13 @@ Open points and weaknesses:
   sign-off's power and drop figures count each SRAM at 10.06 mW where the
   specification assumes 4 mW. Nothing fails from it.
 - The final hold repair in shift mode added 83 buffers on this layout, where
-  release 1.2's base needed none; the worst endpoint before it was the scan
-  input of a ring-domain flop at the head of chain 1. Why was not looked into
-  (runs/hold_margin_4.rst).
+  release 1.2's base needed none. The ledger puts 80 of them on the ring
+  crossing, which shift mode times with both clocks from one source: the
+  ring delay buffers matched the `ring_clk` tree to the `clk` tree on the
+  tree step's estimates, and after routing `ring_clk` arrives 27.5 ps later
+  at SS and 17.5 ps later at FF (runs/hold_margin_4.rst). They cost 6.7 um2
+  and no measurable power; matching the trees on the routed block was not
+  tried.
 - The register clock slew aim of the tree is 45 ps; after the tree step a
   counter's 32 registers on one clock gate reach about 50 ps, and the gates'
   clock inputs up to 68 ps, at SS on placement estimates
@@ -107,9 +111,8 @@ Open points and weaknesses:
   extraction, which overstated sign-off's hold slack by at most 5.2, 4.3 and
   3.9 ps on the three layouts measured (runs/hold_margin_1.rst,
   runs/hold_margin_3.rst, runs/hold_margin_4.rst).
-- In release 1.1's ledger most hold buffers stood on the west inputs, whose
-  minimum input delay of 0 ps stays as the interface states it. The grade's
-  hold buffers were not sorted by path again (`make ledger` was not run).
+- Most hold buffers (267 of 450) stand on the west inputs, whose minimum
+  input delay of 0 ps stays as the interface states it (`make ledger`).
 
 ## Release 1.3
 
