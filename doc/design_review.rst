@@ -238,7 +238,7 @@ record in ``runs/``.
      - Run grade_1, the own Vt mix check.
    * - 20
      - 1.2 GHz grade, budget. The section said that only two stages had time
-       to give, but E1, E9 to E15 and E18 of the lanes and S0 and S2 of the
+       to give, but E1, E3, E9 to E15 and E18 of the lanes and S8 of the
        nonseparable unit meet 833 ps on release 1.2's layout.
      - minor
      - The section lists the stages that meet and says why none of them

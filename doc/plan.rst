@@ -984,17 +984,17 @@ the 909 ps period, so every stage that was then near the period is now about
 ================================ ========== ===========================
 Stages                           Worst      Endpoints
 ================================ ========== ===========================
-lanes, E2 to E8, E16 and E17     -62.0 ps   804
+lanes, E2, E4 to E8, E16, E17    -62.0 ps   804
 register unit                    -61.6 ps   108
-nonseparable unit, S1, S3 to S7  -60.9 ps   104
+nonseparable unit, S1 to S7      -60.9 ps   104
 stack control, SRAM inputs       -49.4 ps   107
 front end, hazard compare        -42.8 ps   4
 flatten                          -35.2 ps   3
 ================================ ========== ===========================
 
-The other stages meet 833 ps: E0, E1, E9 to E15 and E18 of the lanes, S0 and
-S2 of the nonseparable unit, and the read stage, which has 411 ps to spare
-from the SRAM's output to the E3 register. None of them can take work from a
+The other stages meet 833 ps: E0, E1, E9 to E15 and E18 of the lanes, S8 of
+the nonseparable unit, and the read stage, which has 411 ps to spare from the
+SRAM's output to the E3 register. None of them can take work from a
 failing neighbour at no cost. A table lookup cannot start before the read
 word that it indexes is registered at E3, since a stage holds at most one
 stack read or one lookup. Moving blend work from E6 to E8 into the later
