@@ -1,0 +1,300 @@
+Grebe-BTC release notes
+=======================
+
+Every release is a commit of the repository's history, tagged where the tags
+were fetched. It was released from a fresh clone of that commit with an empty
+build folder, by ``make signoff SIGNOFF_ARGS=--release`` and then
+``make views views-check``, and the record of that run is named in its
+section. The newest release comes first.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit eb05b35, tagged ``v1.3``. It is the 1.2 GHz grade of the
+block: the function of release 1.2 with CONTROL.stop_on_error in its RTL,
+closed at 833 ps in the same outline under every other limit of the 1.1 GHz
+grade (plan, 1.2 GHz grade).
+
+Timed at 833 ps, release 1.2's layout missed setup at 1,130 endpoints by up to
+62 ps, spread evenly over the pipeline's stages (runs/budget_833.rst). The
+grade keeps the stage assignment and takes the speed from the cells, the clock
+tree and one change of the RTL:
+
+* The flatten's output clock gate no longer takes ``m_axis_tready``, which
+  reached its enable through one OR2 and missed by 35 ps. The port now selects
+  in front of the register's data inputs, and the assertion
+  ``a_skid_behind_beat`` and the flatten's unit test cover the change (design
+  review rows 18 and 23).
+* Synthesis maps at 909 ps, so that the scan netlist keeps release 1.2's area
+  in the pinned outline. Each repair from placement on runs first in LVT and
+  RVT and then once more with SLVT on the failing paths alone, and the flow
+  stops if SLVT passes 35%. On this layout LVT closed every path, and the
+  threshold swap left no SLVT cell.
+* The clock tree's structure is set (LVT buffers, a 45 ps leaf slew, the
+  30 ps skew limit). The 896 tree cells of release 1.2's base, 842 of them
+  the builder's buffers, were the builder's rework at the skew limit, which
+  switched between one and two buffer levels behind the clock gates when the
+  placement moved by less than a micron. The set tree has 557 cells, and on
+  two placements of the grade its buffers and clock power stayed within 5%
+  and 2% (runs/clock_tree_2.rst).
+* The first layout (runs/grade_1.rst) passed every check at 833 ps with the
+  builder's default tree, at 8.27 mW of clock power, and the set tree took
+  2.9 mW off it. The hold margin was measured again (runs/hold_margin_4.rst).
+
+The 1.2 figures below are those of run eco_1 and its base's ledger, and the
+1.3 figures those of run signoff_9. Power is that of the own power check's
+full-load window at TT, on each block's own activity at its own period, and
+leakage is that of ``make leakage``.
+
+==================================================== ============================ ==========================
+Figure                                               Release 1.2 (ECO layout)     Release 1.3
+==================================================== ============================ ==========================
+period, core clock                                   909 ps                       833 ps
+worst setup slack, SS, and total negative slack      +14.0 ps, 0                  +11.4 ps, 0
+worst hold slack, FF                                 +4.2 ps                      +6.2 ps
+placed cells, of them spare cells                    55,866, 1,085 (30 in use)    57,571, 1,085
+hold buffers (after the tree, global route,          345 (305, 33, 7, 0)          450 (336, 21, 10, 83)
+ECO func, ECO shift)
+clock tree cells                                     896                          557
+clock power, full load, TT                           6.939 mW                     5.388 mW
+SLVT, LVT and RVT share of the cells                 0%, 23.2%, 76.8%             0%, 28.8%, 71.2%
+standard-cell area                                   8,099.8 um²                  8,244.9 um²
+utilisation, routed                                  57.3%                        58.1%
+full-load standard-cell power, TT                    25.966 mW                    26.849 mW
+sequential, combinational                            9.778, 9.229 mW              10.957, 10.478 mW
+partial load, idle                                   40.9%, 9.2%                  39.1%, 6.3%
+leakage at SS (100 C), TT (25 C)                     196.8 uW, 18.5 uW            244.7 uW, 23.5 uW
+static drop                                          1.50%                        1.58%
+wire length                                          317,407 um                   324,501 um
+==================================================== ============================ ==========================
+
+The grade runs 9% faster on 3.1% more cells and 3.4% more standard-cell
+power, because the set clock tree saves most of what the faster clock costs.
+The idle ratio fell from 9.2% to 6.3% with the smaller tree and with the
+flatten's output register, whose old gate enable opened on every cycle
+without a beat, idle ones included. Leakage rose by 24% with the LVT share.
+
+The release run (run release_4, runs/release_4.rst) took 26 minutes. Sign-off
+with the release bars gave ``SIGNOFF PASS`` with 29 checks passed, the lock
+and the 26 recorded figures among them. The own checks passed, every hand-off
+view loaded as the top level would load it, and the DEF and GDS were byte for
+byte those of run signoff_9. Every figure equals those above and in the
+README's targets table. The open points at the release are those of the
+README's status, and none of them is a listed miss.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 7bf4cf8, tagged ``v1.2``. It gives the block spare cells
+in its base layers, so that a late fix can be made on metal alone, and makes
+one such fix.
+
+The base keeps the RTL, outline, limits, testbench and flow of release 1.1 and
+adds 31 clusters of spare gates and flops (plan, Spare cells). It was signed
+off and frozen (runs/signoff_8.rst). ``make`` rebuilds exactly its database,
+and the ECO stage stops unless the rebuilt DEF and GDS match the checksums in
+``eco/base.sha256``.
+
+The fix adds CONTROL.stop_on_error (interface, Stopping on an error). Its RTL,
+model, bench case and unit test are the patch ``eco/stop_on_error.patch``,
+which make applies to a copy of the tree, and ``make change`` maps the change
+onto the base's spares and wires it on metal alone (runs/eco_1.rst). The SRAM
+clock lead was judged and kept (runs/sram_lead_1.rst), and the hold margin was
+measured again on the base (runs/hold_margin_3.rst).
+
+The 1.1 figures below are from run signoff_7, the base's from run signoff_8
+and the ECO layout's from run eco_1. Power is that of the own power check's
+full-load window at TT, and leakage that of ``make leakage``.
+
+================================= ============= ======================== ====================
+Figure                            Release 1.1   1.2 base                 1.2 (ECO layout)
+================================= ============= ======================== ====================
+placed cells                      54,346        55,866                   55,866
+of them spare cells               none          1,085                    1,085, 30 in use
+standard-cell area                7,904.5 um²   8,099.8 um²              8,099.8 um²
+of it spare cells                 none          116.6 um²                116.6 um²
+utilisation, routed               56.2%         57.3%                    57.3%
+full-load standard-cell power, TT 24.803 mW     25.965 mW                25.966 mW
+sequential                        9.792 mW      9.778 mW                 9.778 mW
+combinational                     9.236 mW      9.228 mW                 9.229 mW
+clock                             5.776 mW      6.939 mW                 6.939 mW
+partial load, idle                41.1%, 9.2%   40.9%, 9.2%              40.9%, 9.2%
+leakage at SS, 100 C              194.5 uW      196.8 uW (spares 1.3)    196.8 uW
+leakage at TT, 25 C               18.3 uW       18.5 uW (spares 0.11)    18.5 uW
+worst setup slack, SS             +13.7 ps      +14.0 ps                 +14.0 ps
+worst hold slack, FF              +5.0 ps       +4.2 ps                  +4.2 ps
+static drop, VDD                  1.50%         1.50%                    1.50%
+wire length                       314,383 um    316,323 um               317,407 um
+================================= ============= ======================== ====================
+
+The spares themselves add 1,085 cells, 116.6 um² and 1.3 uW of leakage at SS.
+The base's other 435 new cells come mostly from the tree builder's larger
+clock tree and the setup repair after it, and its clock power is 1.16 mW
+higher (runs/signoff_8.rst).
+
+The ECO's own figures (runs/eco_1.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - inputs re-driven
+     - 8: the CONTROL gate's enable, pause, keep_page, ``read_held[2]`` of
+       both ring channels, and the three new registers
+   * - spares used
+     - 9 AND2, 5 INV, 3 OAI22, 2 AO21, 2 AO22, 2 NAND2, 2 OR2, 1 NOR2, 1 OA21
+       and 3 scan flops, 30 of 1,085, 16 of them in the cluster beside the
+       register unit
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0 (sign-off's frozen check, whose bound in the goals is 0)
+   * - nets rerouted
+     - 83 (bound 100): the 82 nets whose pins the change moves and one
+       neighbour
+   * - masks that change
+     - M1 to M7 and V1 to V6. M8, M9, V7, V8 and every base layer stay
+   * - setup, SS
+     - +14.0 ps before and after, +173.5 ps at worst through the new logic
+   * - hold, FF
+     - +4.2 ps before and after, +47.8 ps at worst through the new logic
+   * - scan
+     - the three new bits on spare flops in their chains, 376 to 379 flops,
+       every chain shifts
+
+The release run (run release_3, runs/release_3.rst) took 43 minutes. The
+rebuilt base matched the frozen checksums, and both configurations gave
+``SIGNOFF PASS`` with the release bars, 29 checks passed in each. The 26
+recorded figures of each were among them, and the lock was compared in the
+base's. Both sets of own checks passed, every hand-off view of the ECO layout
+loaded as the top level would load it, and the ECO layout's DEF was byte for
+byte that of run eco_1. Every figure equalled the README's at that release.
+The open points were those that the README then listed, and none was a listed
+miss.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit b062893, tagged ``v1.1``. It takes back the area and
+power that release 1.0 spent on hold repair and on margins. The RTL, the
+outline, the locked limits and the testbench are those of 1.0, and the power
+figures come from the same workload window, corner (TT) and kind of
+parasitics (the routed block's SPEF). Each change was judged on its own
+layout against the last, and each has a record in runs/:
+
+* The chains are ordered by clock leaf after the tree
+  (runs/scan_order_1.rst). The ledger of 1.0 (runs/hold_buffers_1.rst)
+  confirmed the cause: 3,121 of its 4,344 hold buffers mended scan paths
+  between leaves, and one a scan path within a leaf.
+* The flow's hold margins are what the measured difference to sign-off
+  needs. They are 6 ps in the ECO on the routed block, which now repairs both
+  modes, and 5 ps before routing, in place of 10 ps at every step, and the
+  repair keeps no reserve above them (runs/hold_margin_1.rst). The
+  measurement confirmed that the 10 ps were more than needed, since the
+  flow's extraction overstated sign-off's hold slack by at most 5.2 ps.
+* Only the AO and OA masters under the router's pin access faults are padded
+  (runs/padding_1.rst). The router's record bore it out. The route closed
+  with no violation, and the wires are 4% shorter.
+* LVT data cells are swapped to RVT where setup slack stays above 10 ps
+  (runs/vt_swap_1.rst).
+* The west inputs keep their 0 ps minimum input delay. Their hold buffers
+  were 212 in 1.0 and are 273 in 1.1.
+
+The 1.0 figures below are from runs signoff_6 and hold_buffers_1, the 1.1
+figures from run signoff_7 and its ledger (``make ledger``,
+``make leakage``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Change
+   * - placed cells
+     - 59,053
+     - 54,346
+     - -4,707
+   * - hold buffers (after the tree, global route, ECO)
+     - 4,344 (2,359, 1,106, 879)
+     - 371 (312, 48, 11)
+     - -91%
+   * - standard-cell area
+     - 8,264.7 um²
+     - 7,904.5 um²
+     - -360.2 um² (-4.4%)
+   * - full-load standard-cell power
+     - 26.015 mW
+     - 24.803 mW
+     - -1.212 mW (-4.7%)
+   * - sequential
+     - 9.503 mW
+     - 9.792 mW
+     - +0.289 mW
+   * - combinational
+     - 10.096 mW
+     - 9.236 mW
+     - -0.860 mW
+   * - clock
+     - 6.416 mW
+     - 5.776 mW
+     - -0.640 mW
+   * - partial load, idle
+     - 41.0%, 9.1%
+     - 41.1%, 9.2%
+     -
+   * - leakage at SS, 100 C
+     - 253.5 uW
+     - 194.5 uW
+     - -59.0 uW (-23%)
+   * - leakage at TT, 25 C
+     - 24.5 uW
+     - 18.3 uW
+     - -6.2 uW
+   * - LVT share of the cells
+     - 39.6%
+     - 23.6%
+     -
+   * - worst setup slack, SS
+     - +20.1 ps
+     - +13.7 ps
+     - -6.4 ps
+   * - worst hold slack, FF
+     - +12.0 ps
+     - +5.0 ps
+     - -7.0 ps
+   * - static drop, VDD and VSS
+     - 1.50%, 1.28%
+     - 1.50%, 1.28%
+     -
+   * - utilisation, routed
+     - 58.2%
+     - 56.2%
+     - -2.0 points
+   * - wire length
+     - 315,425 um
+     - 314,383 um
+     -
+
+The setup slack that 1.1 gives up is the slack that the threshold swap was set
+to spend. The hold slack is the ECO's 6 ps margin less the difference between
+the flow's extraction and sign-off's.
+
+The release run (run release_2, runs/release_2.rst) took 21 minutes.
+Sign-off with the release bars gave ``SIGNOFF PASS`` with 29 checks passed,
+the lock and the 26 recorded figures among them. The own checks passed, every
+hand-off view loaded as the top level would load it, and the DEF was byte for
+byte that of run signoff_7. Every figure equalled the README's targets table
+at that release. The open points were those that the README then listed, and
+none was a listed miss.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 41563aa, tagged ``v1.0``, the first release of the
+block, at the 1.1 GHz grade (909 ps). Its release run (run release_1, runs/release_1.rst) gave
+``SIGNOFF PASS`` with the release bars, 29 checks passed, the lock and the
+recorded figures among them. The own checks passed, every hand-off view
+loaded as the top level would load it, and every figure equalled that of run
+signoff_6.
