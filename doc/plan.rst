@@ -7,7 +7,8 @@ stack of four group levels, following the PDF 2.0 transparency model on CMYK,
 and streams the finished page level to the halftoner. It is one flat ASAP7 macro
 of about 50,000 cells and eight 128x64 SRAMs, closed at 833 ps at the slow
 corner (SS, 0.63 V, 100 C), the 1.2 GHz grade. Releases 1.0 to 1.2 closed it
-at 909 ps. The ports, formats and registers are in the
+at 909 ps. A six-level derivative is built from the same RTL (Six-level
+derivative). The ports, formats and registers are in the
 interface document. This page gives the units, the arithmetic, the pipeline,
 the clocking and the floorplan.
 
@@ -1120,3 +1121,314 @@ five times as much as RVT, so with more LVT the leakage rises from 196.8 uW at
 SS towards 300 uW. Run signoff_9 measured 26.849 mW at full load, less than
 this estimate because the set clock tree (Clock tree and hold) takes 1.55 mW
 off release 1.2's clock power, and 244.7 uW of leakage at SS.
+
+Six-level derivative
+--------------------
+
+A second product of the controller nests transparency groups two levels
+deeper before the interpreter flattens them upstream. The six-level
+derivative is the same RTL built with a stack of six levels, closed at the
+1.2 GHz grade (833 ps at SS) under every other limit of the four-level block.
+The depth is the top parameter ``LEVELS`` of ``grebe``, 4 by default. It
+defaults from the define ``GREBE_LEVELS``, which the derivative's design
+description (``designs/grebe_stack6.json``) sets to 6, because the testbench
+and the own harnesses instantiate the top with its defaults. Synthesis passes
+``LEVELS=6`` as a top parameter. The derivative's sign-off configuration is
+``signoff/grebe_stack6.toml``, and it builds in ``build/grebe_stack6``. The
+four-level block keeps building and signing off as release 1.3 did.
+
+The pipeline, its stage count and its stage assignment stay. What grows is
+the stack controller's level bookkeeping, the read selects and the SRAM
+fan-out. The figures in this section are estimates, derived before the
+layout from the release 1.3 layout of run signoff_9 (its sign-off
+extraction at SS, its drop solution and its clock report). Measured figures
+come from the derivative's own runs.
+
+Function
+~~~~~~~~
+
+======================= ============================ ==============================
+Item                    Four-level block             Six-level derivative
+======================= ============================ ==============================
+macros                  8, level v = 0 to 3          12, level v = 0 to 5
+depth (STATUS bits 2:0) 1 to 4                       1 to 6
+protocol error          push at depth 4, pop at      push at depth 6, pop at
+                        depth 1                      depth 1
+STACK_LEVELS (0x0B)     unlisted, reads 0            reads 6
+ID (0x00)               0x47524542                   0x47524542
+in-flight level field   2 bits                       3 bits
+======================= ============================ ==============================
+
+Every other rule of the plan holds at every depth. Isolated, non-isolated and
+knockout groups nest in any order up to depth six, and a group whose parent is
+a knockout group takes the parent's initial backdrop (Level operations). A pop
+still reads at most three macros of its lane (child, parent and the parent's
+initial backdrop), now out of six. A push or pop takes 128 cycles, a
+nonseparable pop 256, a pixel is written at E20 and the first flattened beat
+leaves within 4 cycles, as in the four-level block. The erring push is counted
+in ERRORS and dropped. Only level 0 is cleared after a core reset, because
+every push writes its level in full. The ID stays the same in both builds, so
+the ring master tells them apart by STACK_LEVELS, which no test case of the
+four-level block reads.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The four-level block has 50,594 logic cells (run signoff_9) and 7,461.9 um² of
+scan netlist when synthesis maps at 909 ps (run grade_1). The two added levels
+grow only the stack controller:
+
+============================================== ========== ==========
+Change at LEVELS = 6                           Cells      Area (um²)
+============================================== ========== ==========
+read selects of prev, back and child, 4:1 to   about 350  about 46
+6:1 on 56 bits, two lanes
+level flags, backdrop levels, select and       about 57   about 21
+enable registers, in-flight level bits
+(scan flops)
+flag selects, level decodes, in-flight level   about 150  about 18
+compares
+total                                          about 560  about 85
+============================================== ========== ==========
+
+The estimate is therefore about 51,000 logic cells (50,594 + about 560), far
+below the derivative's ceiling of 102,000. The outline follows from the scan
+netlist by the rule of Size and floorplan, with 7,461.9 + 85 um² of cells, twelve
+macros of 280.9 um² and the taps scaled with the core (141 um²):
+
+.. math::
+
+   A_\mathrm{core} = \frac{7547 + 141 + 12 \times 280.9}{0.54} = 20{,}479\ \mathrm{um}^2,
+   \qquad W = 181.0\ \mathrm{um}, \qquad H = 113.1\ \mathrm{um}
+
+Rounded to groups of eight rows, the core is 112.32 um high (416 rows) and
+182.304 um wide, and the die is 186.62 x 116.64 um (21,768 um²). With the
+1.3 netlist's area and only the four added macros, the same rule gives a die
+of 185.22 x 116.64 um. The derivative is therefore planned at about
+185 x 117 um, 1.6 to 1, and the outline is pinned from its own scan netlist at
+its RTL freeze and then locked as a die-area goal. The figures below use the
+182.3 um core.
+
+Floorplan
+~~~~~~~~~
+
+Lane 0's six macros stand in a row against the north edge (y = 80.88 to
+114.48 um) and lane 1's against the south edge (y = 2.16 to 35.76 um), which
+leaves 45.12 um between the rows for the datapath. Each row is three
+back-to-back pairs with a 12 um pin channel between neighbouring pairs, 74.4 um
+wide in all. Level 0 stays nearest the east edge for the flatten, and the
+deeper levels run westward towards the read issue. Each macro keeps its 2 um halo,
+and soft blockages cover each channel and its mouths. The macro script finds
+the macros by name and places any number of levels by this rule.
+
+Level 0 keeps its distance from the east edge of the core, 63.16 um as in the
+four-level block, and the row grows westward from it:
+
+============ ===== =========== ============ ======================================
+West to east Level Orientation x (um)       Pins face
+============ ===== =========== ============ ======================================
+first        5     R0          46.91        west, to the read issue
+second       4     MY          55.35        east, into the first channel
+channel      --    --          63.71        12 um wide
+third        3     R0          75.71        west, into the first channel
+fourth       2     MY          84.15        east, into the second channel
+channel      --    --          92.51        12 um wide
+fifth        1     R0          104.51       west, into the second channel
+sixth        0     MY          112.95       east, to the composite and flatten
+============ ===== =========== ============ ======================================
+
+Level 0's pin edge then stands at x = 121.31 um. The strip west of the rows
+narrows from 63.2 um to 44.7 um, and the trial placement must show that the
+front end and the read issue fit there.
+
+The choice weighs three placements of the row by the paths at either end of
+it. The in-flight table sits beside the front end near the west edge, and the
+flatten's output registers beside level 0's pins, so a move of level 0
+relative to the west edge lengthens the west-to-east paths, and a move
+relative to the east edge lengthens the east port paths:
+
+=========================== ============== ============== ========================
+Row                         Level 0 from   Level 0 from   Paths that grow
+                            the west edge  the east edge
+=========================== ============== ============== ========================
+centred in the core         +19.6 um       -9.2 um        read address of level 0,
+                                                          crossing into the flatten
+grown westward, level 0 at  +10.4 um       0              the same, by half as
+its distance from the east                                much
+grown westward, level 0 at  0              +10.4 um       ``m_axis_tready`` into
+its present x                                             the output register,
+                                                          east outputs
+=========================== ============== ============== ========================
+
+The cost of a micron comes from the 1.3 layout's wire delays. Timed once with
+sign-off's extraction and once without wires, the read address of level 0 in
+lane 1 spends 133.9 ps in its wires over 151.9 um between pins, 0.88 ps/um.
+Its long hops, driven by INVx4 over 42 to 49 um, cost 0.43 to 0.49 ps/um, and
+its last hop, an AO32x1 driving 19.7 um to the macro, costs 1.87 ps/um. An
+added length is taken on a driven hop after repair, so it costs about
+0.5 ps/um, and at most the path's 0.9 ps/um. The port path from
+``m_axis_tready`` costs 0.25 to 0.35 ps/um on its buffered hops and
+0.66 ps/um as a whole.
+
+Growing the row westward with level 0 at its distance from the east edge
+costs the west-to-east paths 5 to 9 ps and the ports nothing. Centring it
+costs those paths twice as much. Keeping level 0 at its present x costs
+``m_axis_tready`` (+24.1 ps) 3 to 7 ps and the east outputs (+53.7 ps) about
+10 to 14 ps, and the port budgets are the specification's, so no change of
+logic can give that time back. The west-to-east paths can be mended inside
+the block, by sizing and buffering and, for the SRAM inputs, by the clock
+lead. The derivative therefore keeps level 0 at its distance from the east
+edge.
+
+SRAM inputs of level 0 and the crossing into the flatten
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tightest SRAM inputs are level 0's read address and read enable, because
+the flatten's address select sits in front of them. On the 1.3 layout the
+read address of lane 1, level 0 starts at an in-flight valid bit
+(``u_stack.g_stage[6].valid[0]``, x = 13 um), runs through the hazard terms
+beside the front end, crosses 49 um to the flatten's select at x = 71 um and
+reaches the macro's pin edge at x = 110.9 um. It meets 833 ps by +28.8 ps,
+after a clock lead of 162 ps at SS between the late launch and the macro's
+early clock. Lane 0's read address of level 0 has +39.8 ps. The levels
+behind them have at least +257 ps on their read addresses, because those
+start at the read issue's own registers. The flow's extraction reads level
+0's inputs lower, at +14.0 and +19.8 ps (``make clock-report``), and the
+repairs work from that figure.
+
+The crossing into the flatten starts at the same in-flight bit and ends at the
+flatten's address register (``u_flatten.address[6]``, x = 78 um) with
++55.0 ps. The budget map's group "west to east past the macros (into the
+flatten)" takes every path into a flatten register, and on the 1.3 layout
+its worst path, +24.1 ps, is the east input ``m_axis_tready`` into the output
+register, which the group of that input reports as well. That path grows
+only with the distance from the east edge, which the floorplan keeps.
+
+With level 0 10.4 um farther from the west edge, the estimates at 833 ps are:
+
+========================================== ========= =====================
+Path                                       1.3       Derivative, estimate
+========================================== ========= =====================
+read address of level 0, lane 1            +28.8 ps  +19 to +24 ps
+read address of level 0, lane 0            +39.8 ps  +30 to +35 ps
+crossing into the flatten's address        +55.0 ps  +42 to +50 ps
+``m_axis_tready`` into the output register +24.1 ps  +24.1 ps
+========================================== ========= =====================
+
+The in-flight table's level field gains a bit, but it has no timed path into
+``s_axis_tready`` on the 1.3 layout, so the hazard compare (+23.6 ps) keeps
+its address compare as the longest path. The SRAM inputs and the clock-gate
+enables are judged from the clock tree on, as in the 1.2 GHz grade.
+
+SRAM outputs into E3
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane reads one of six macros on each of its three read ports, so the
+read data select in front of E3 becomes 6:1. Its control is registered at
+E2 with the read addresses, as the four-level block's is, so it is stable
+long before the data leaves a macro 240 ps (derated) after its clock. On the
+1.3 layout the SRAM outputs meet 833 ps by +404.8 ps into the flatten's
+output register and by +414.6 to +463.2 ps into the lanes' E3 registers,
+through a select of three gates. The wider select adds a gate, about 40 to
+60 ps, and the longer row adds about 29 um to the farthest macro, about 45 ps
+at the 1.5 ps/um of these short, weakly driven hops. About 300 ps remain, so
+the read side is not a risk.
+
+Write fan-out
+~~~~~~~~~~~~~
+
+The E19 write register of each lane drives the write address, data and
+enables of six macros instead of four. Each address and data bit then reaches
+six pins along 74.4 um of row instead of four along 45.6 um. On the 1.3
+layout these inputs meet 833 ps by at least +239.4 ps (data), +303.6 ps
+(address) and +316.0 ps (enables). The final hop of the worst data bit costs
+0.88 ps/um, so the 28.8 um of added row costs about 25 ps and the two added
+pins a few ps more. The write inputs keep about 200 ps, and repair may add up
+to about one buffer per address and data bit, about 140 cells. The enables
+are one register bit per macro, so their load does not grow.
+
+SRAM clock lead and input hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock hook hangs each macro on a point of the ``clk`` tree that leads its
+driving flops by at least 50 ps at FF, so the derivative has twelve SRAM clock
+buffers where the four-level block has eight. The rule is per macro and does
+not depend on their number. On the 1.3 layout the leads are 117.9 to
+149.2 ps at SS and 60.3 to 94.7 ps at FF, the SRAM inputs hold by at least
+57.2 ps at FF and no SRAM input has a hold buffer (run signoff_9,
+``make clock-report``). At the floor, a scan flop's clock-to-output delay of
+at least 30 ps at FF gives 50 + 30 - 50 - 8 = +22 ps of input hold before any
+wire, so none of the twelve macros needs a hold buffer while the hook keeps
+its floor. Levels 4 and 5 take their read addresses from the same read issue
+registers as levels 1 to 3 and stand nearer them, which shortens those paths
+by a few ps at FF and leaves that bound as it is. The floor stays at 50 ps,
+for the reasons of run sram_lead_1.
+
+Drop
+~~~~
+
+Sign-off's drop at an SRAM is set by the macro's current carried from its
+centre to the nearest feed row, and each macro has its own mesh, so the number
+of macros matters little. Sign-off counts each SRAM at the 6.59 to 6.65 mW
+of its Liberty view at 833 ps plus the specification's 4 mW. On the 1.3
+layout the north row's centres stand 14.2 um from the feed row at
+y = 77.16 um and drop 8.9 to 11.0 mV on VDD (1.27 to 1.58%), and the south
+row's stand 8.1 um from the row at y = 27.16 um and drop 6.6 to 8.2 mV
+(0.94 to 1.16%). Macro by macro, the drop rises by 0.38 to 0.47 mV a micron
+from 3.6 to 4.4 mV at the feed row itself.
+
+In the derivative's outline the north row's centres stand at y = 97.68 um.
+With the four-level block's feed rows (25 um above the core's south edge and
+every 50 um), every macro of that row is 20.5 um from its nearest feed row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 26 14
+
+   * - Feed rows
+     - North row, each macro
+     - South row, each macro
+     - Limit
+   * - at y = 27.16 and 77.16 um
+     - 11 to 14 mV (1.6 to 2.0%), or 16 mV (2.3%) if the drop scales with
+       the distance alone
+     - 6.6 to 8.2 mV (0.9 to 1.2%)
+     - 17.5 mV
+   * - one through each macro row (y = 18.96 and 97.68 um)
+     - 3.6 to 4.4 mV (about 0.6%)
+     - 3.6 to 4.4 mV (about 0.6%)
+     - 17.5 mV
+
+Kept as they are, the feed rows leave the north row 0.2 to 0.9 points under
+the limit on an estimate that rests on two distances, and the feed list also
+ends at x = 173.66 um, short of the wider core. The derivative's feed rows are
+therefore set for its own outline, one crossing each macro row, before the
+outline is pinned, and its sign-off settings carry its own feed points,
+because an included settings file cannot be overridden. The integration notes
+give their positions. The standard cells between the rows are then up to
+39 um from a feed row instead of 25 um. On the 1.3 layout the cells away from
+the SRAMs drop at most about 5 mV on VDD, so the cells are not expected to
+set the figure, and the grid study on the trial floorplan shows it. The mesh
+over each macro is repeated over the added ones.
+
+Power
+~~~~~
+
+The added cells are about 1.2% of the logic, and the four added SRAM clock
+buffers and the longer SRAM input nets add a little to the clock and the
+write data. Scaled from the 1.3 figures of run signoff_9:
+
+=============================== ============== ==================== ============
+Figure                          1.3            Derivative, estimate Limit
+=============================== ============== ==================== ============
+full-load standard cells, TT    26.849 mW      about 27.3 mW        reference
+partial load                    39.1%          about 39%            45%
+idle                            6.3%           about 6.4%           15%
+SRAMs at 4 mW each              32 mW          48 mW
+=============================== ============== ==================== ============
+
+Both ratios stay far within their limits, because the added logic works only
+where the four-level block's read selects and stack controller already work.
+The SRAMs' Liberty share depends on each macro's own activity in the
+derivative's workload run, so sign-off's count of the macros is measured, not
+scaled.
