@@ -9,6 +9,8 @@ Rows 14 to 16 hold for the plan as it now stands. Any later change to the
 architecture is reviewed in the same way and adds its rows here. Rows 18 to
 25 come from the review of the 1.2 GHz grade (plan, 1.2 GHz grade), which
 takes ``m_axis_tready`` off the enable of the flatten's output clock gate.
+Rows 26 to 31 come from the review of the six-level derivative, in their own
+section below.
 
 Tests are named by the testbench run (``+test=NAME``), and runs by their
 record in ``runs/``.
@@ -284,3 +286,96 @@ record in ``runs/``.
      - The plan gives the grade's period and the figures of its sign-off run,
        and marks the lead trial as release 1.1's.
      - The grade's sign-off run.
+
+Six-level derivative
+--------------------
+
+The six-level derivative (plan, Six-level derivative) was reviewed as a change
+of the architecture, for its function at six levels, its build and lock, its
+limits and its budgets. Rows 26 to 31 are its findings. The plan was changed
+where a fix is given, and the four-level block's rows above hold for the
+derivative as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 26
+     - The drop at the north SRAM row of the derivative. The plan put the drop
+       down to the number of macros, but sign-off sets the drop at an SRAM by
+       the distance from the macro's centre to the nearest feed row. In the
+       taller outline the feed row at y = 77.16 um falls below the north row,
+       whose centres stand about 20.5 um from it instead of 14.2 um, and the
+       drop rises from 1.58% to about 2.0 to 2.3% against the 2.5% limit. The
+       feed list of the four-level settings also ends at x = 173.66 um, short
+       of the wider core, and an included settings file cannot be overridden.
+     - serious
+     - The derivative's feed rows are set for its own outline, one crossing
+       each macro row, before the outline is pinned, which brings each macro
+       to about 0.6% (plan, Six-level derivative, Drop). Its sign-off settings
+       carry its own feed points.
+     - The grid study on the derivative's trial floorplan, and sign-off's drop
+       on the derivative.
+   * - 27
+     - The SRAM paths of the derivative. The plan named the SRAM outputs into
+       E3 as the risk of the read side, a path with about 400 ps to spare at
+       833 ps. The tight SRAM inputs are level 0's read address, which runs
+       from the in-flight table through the flatten's select (+28.8 ps on the
+       1.3 layout, after the clock lead), and the paths into the flatten. With
+       the rows centred, level 0's pin edge moves 19.6 um east, nearly twice
+       the core's growth of 10.4 um.
+     - serious
+     - The plan derives level 0's inputs and the crossing into the flatten
+       (+55.0 ps, where the budget map's +24.1 ps for that group is the east
+       input ``m_axis_tready``) at the row's real position, from the 1.3
+       layout's wire delays (0.5 to 0.9 ps/um). The rows grow westward with
+       level 0 at its distance from the east edge, which costs those paths 5
+       to 9 ps and the east ports nothing (plan, Six-level derivative,
+       Floorplan).
+     - Sign-off's SRAM input and flatten paths on the derivative, judged from
+       the clock tree on (``make budget-map``).
+   * - 28
+     - The derivative's outline left to a later release. Its release run would
+       then accept any die area, while the requirements lock the outline at
+       RTL freeze.
+     - serious
+     - The derivative reaches RTL freeze with its outline pinned from its own
+       scan netlist. The outline is then locked as a die-area goal, and
+       closure and release follow.
+     - The lock check and the die-area goal in the derivative's sign-off.
+   * - 29
+     - A depth of six in the registers. The testbench and the four-state
+       reset simulation compare the ID register with 0x47524542, and the
+       four-level block's cases read several addresses for exact values, so a
+       new ID or a depth field in an existing register breaks one build or the
+       other.
+     - minor
+     - Both builds keep the ID. The depth is the read-only register
+       STACK_LEVELS at 0x0B, which no case of the four-level block reads and
+       which reads 0 there, as every unlisted address does.
+     - The derivative's ring run (``+test=stack6/ring``), and the four-level
+       block's ring and errors runs.
+   * - 30
+     - More bench runs for the derivative. Sign-off takes at most 12 runs a
+       bench, and the make target of the four-state bench puts the ``/`` of
+       ``stack6/NAME`` into its log names, so added runs or such a log name
+       fail.
+     - minor
+     - The six-level behaviour goes into the derivative's groups, errors and
+       ring cases, which keep the four-level block's run names, and the log
+       names replace the ``/``.
+     - The four-state bench in CI and sign-off's design check on the
+       derivative.
+   * - 31
+     - A limits file that is not in the lock. A project copy of it gives only
+       a note that the configuration's limits are its own, so the derivative
+       could pass against limits that were never locked.
+     - minor
+     - The derivative's limits file is in the lock before the work starts,
+       and its lock result must not carry that note.
+     - The lock check's items on ``signoff/grebe_stack6.toml``.
