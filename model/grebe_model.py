@@ -4,7 +4,8 @@ import grebe_arith as arith
 
 SEGMENT_PIXELS = 256
 FLATTEN_BEATS = 128
-MAXIMUM_DEPTH = 4
+DEFAULT_LEVELS = 4
+LEVEL_CHOICES = (4, 6)
 WORD_MASK = (1 << 64) - 1
 COUNTER_MASK = (1 << 32) - 1
 
@@ -20,6 +21,7 @@ REGISTER_FLATTENS = 0x06
 REGISTER_ERRORS = 0x07
 REGISTER_HAZARD_HOLDS = 0x08
 REGISTER_OUT_STALLS = 0x09
+REGISTER_STACK_LEVELS = 0x0B
 
 ID_VALUE = 0x47524542
 CONTROL_PAUSE = 1 << 0
@@ -67,8 +69,11 @@ def span_beats(x, pixels, mode=0, opacity=255):
 
 
 class Compositor:
-    def __init__(self):
-        self.levels = [[0] * SEGMENT_PIXELS for _ in range(MAXIMUM_DEPTH)]
+    def __init__(self, levels=DEFAULT_LEVELS):
+        if levels not in LEVEL_CHOICES:
+            raise ValueError("the stack has 4 or 6 levels, not %r" % (levels,))
+        self.maximum_depth = levels
+        self.levels = [[0] * SEGMENT_PIXELS for _ in range(levels)]
         self.output = []
         self.core_reset()
 
@@ -77,9 +82,9 @@ class Compositor:
     def core_reset(self):
         self.levels[0] = [0] * SEGMENT_PIXELS
         self.depth = 1
-        self.isolated = [False] * MAXIMUM_DEPTH
-        self.knockout = [False] * MAXIMUM_DEPTH
-        self.backdrop_level = [None] * MAXIMUM_DEPTH
+        self.isolated = [False] * self.maximum_depth
+        self.knockout = [False] * self.maximum_depth
+        self.backdrop_level = [None] * self.maximum_depth
         self.control = 0
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.span = None
@@ -94,6 +99,10 @@ class Compositor:
             return self.control
         if address == REGISTER_STATUS:
             return self.depth
+
+        # The four-level block leaves STACK_LEVELS unlisted, so there it reads 0
+        if address == REGISTER_STACK_LEVELS and self.maximum_depth != DEFAULT_LEVELS:
+            return self.maximum_depth
         return self.counters.get(address, 0)
 
     def write_reg(self, address, value):
@@ -224,7 +233,7 @@ class Compositor:
     # Level operations
 
     def push(self, isolated, knockout):
-        if self.depth == MAXIMUM_DEPTH:
+        if self.depth == self.maximum_depth:
             return False
         parent = self.depth - 1
         level = self.depth

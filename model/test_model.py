@@ -544,6 +544,203 @@ def reset_resync():
     assert compositor.depth == 2 and compositor.read_reg(model.REGISTER_LEVEL_OPS) == 1
 
 
+# Six-level stack
+
+def command(compositor, opcode, **fields):
+    send(compositor, [(model.header_beat(opcode, **fields), True)])
+
+
+@check
+def six_level_depth():
+    compositor = model.Compositor(6)
+    assert compositor.read_reg(model.REGISTER_STATUS) == 1
+
+    # Push to depth 6, then once more
+    for depth in range(2, 7):
+        command(compositor, model.OPCODE_PUSH, isolated=depth % 2 == 0, knockout=depth % 3 == 0)
+        assert compositor.read_reg(model.REGISTER_STATUS) == depth, "STATUS after push %d" % (depth - 1)
+    assert compositor.read_reg(model.REGISTER_ERRORS) == 0
+    command(compositor, model.OPCODE_PUSH)
+    assert compositor.depth == 6, "a push at depth 6 ran"
+    assert compositor.read_reg(model.REGISTER_ERRORS) == 1
+    assert compositor.read_reg(model.REGISTER_LEVEL_OPS) == 5
+
+    # Refuse a flatten at every depth on the way back to 1
+    for depth in range(6, 1, -1):
+        command(compositor, model.OPCODE_FLATTEN)
+        assert compositor.output == [], "flatten ran at depth %d" % depth
+        command(compositor, model.OPCODE_POP)
+        assert compositor.read_reg(model.REGISTER_STATUS) == depth - 1
+    command(compositor, model.OPCODE_POP)
+    assert compositor.depth == 1
+    assert compositor.read_reg(model.REGISTER_ERRORS) == 7
+    assert compositor.read_reg(model.REGISTER_LEVEL_OPS) == 10
+    command(compositor, model.OPCODE_FLATTEN)
+    assert len(compositor.output) == 128
+
+    # Keep the four-level limit on the default model
+    compositor = fresh()
+    for _ in range(4):
+        command(compositor, model.OPCODE_PUSH)
+    assert compositor.depth == 4 and compositor.read_reg(model.REGISTER_ERRORS) == 1
+
+    # Take only the two built depths
+    for levels in (0, 3, 5, 8):
+        try:
+            model.Compositor(levels)
+        except ValueError:
+            continue
+        raise AssertionError("a model with %d levels was built" % levels)
+
+
+@check
+def stack_levels_register():
+    four = fresh()
+    six = model.Compositor(6)
+    assert four.read_reg(model.REGISTER_STACK_LEVELS) == 0
+    assert six.read_reg(model.REGISTER_STACK_LEVELS) == 6
+
+    # Ignore writes, pushes and resets
+    for compositor in (four, six):
+        compositor.write_reg(model.REGISTER_STACK_LEVELS, 0x1234)
+        command(compositor, model.OPCODE_PUSH)
+        compositor.core_reset()
+        compositor.write_reg(model.REGISTER_STACK_LEVELS, 0)
+        assert compositor.read_reg(model.REGISTER_ID) == model.ID_VALUE
+        for address in (0x0A, 0x0C, 0x10, 0x20, 0x3F):
+            assert compositor.read_reg(address) == 0, "address 0x%02X reads nonzero" % address
+    assert four.read_reg(model.REGISTER_STACK_LEVELS) == 0
+    assert six.read_reg(model.REGISTER_STACK_LEVELS) == 6
+
+
+def level_color(level):
+    return (20 + 40 * level, 230 - 40 * level, 60 + 30 * level, 11 * level)
+
+
+def expected_backdrop(flags, level):
+    """Walk down from a pushed level to the level that holds its initial backdrop, or None."""
+    isolated, _ = flags[level]
+    if isolated:
+        return None
+    parent = level - 1
+    while parent > 0 and flags[parent][1]:
+        if flags[parent][0]:
+            return None
+        parent -= 1
+    return parent
+
+
+def flag_patterns():
+    """Every knockout pattern of levels 1 to 5, with no isolated group and with one."""
+    for isolated_shift in (None, 0, 1, 2, 3, 4):
+        for knockout_bits in range(32):
+            if isolated_shift is not None and knockout_bits % 5 != isolated_shift:
+                continue
+            isolated_bits = 0 if isolated_shift is None else 1 << isolated_shift
+            yield [(False, False)] + [(isolated_bits >> level & 1 == 1, knockout_bits >> level & 1 == 1)
+                                      for level in range(5)]
+
+
+@check
+def six_level_backdrops():
+    half_magenta = model.pixel(0, 255, 0, 0, 255, 128)
+    sources_seen = set()
+    for flags in flag_patterns():
+        compositor = model.Compositor(6)
+        send(compositor, model.span_beats(0, [model.pixel(*level_color(0))]))
+        send(compositor, model.span_beats(255, [model.pixel(*level_color(0))]))
+        for level in range(1, 6):
+            isolated, knockout = flags[level]
+            command(compositor, model.OPCODE_PUSH, isolated=isolated, knockout=knockout)
+
+            # Check the start words against the walked-down level
+            source = expected_backdrop(flags, level)
+            sources_seen.add((level, source))
+            for x in (0, 255):
+                word = compositor.levels[level][x]
+                expected = 0 if source is None else compositor.levels[source][x] & 0x0000_FF00_FFFF_FFFF
+                assert word == expected, "flags %s: level %d x %d starts %016x, expected %016x from level %s" % (
+                    flags, level, x, word, expected, source)
+
+            # Paint half magenta twice, which a knockout group takes only once
+            send(compositor, model.span_beats(1, [half_magenta]))
+            once = compositor.levels[level][1]
+            send(compositor, model.span_beats(1, [half_magenta]))
+            assert (compositor.levels[level][1] == once) == knockout, \
+                "flags %s: level %d repainted as if knockout were %s" % (flags, level, not knockout)
+
+            # Mark the level for the groups above it
+            send(compositor, model.span_beats(0, [model.pixel(*level_color(level))]))
+            send(compositor, model.span_beats(255, [model.pixel(*level_color(level))]))
+        assert compositor.depth == 6
+
+    # See that every level took its backdrop from every level below it, and from none
+    assert len(sources_seen) == 2 + 3 + 4 + 5 + 6, "patterns miss some backdrops: %s" % sorted(sources_seen, key=str)
+
+
+@check
+def six_level_knockout_pop():
+    compositor = model.Compositor(6)
+    paint_page(compositor, YELLOW)
+
+    # Nest knockout groups K1 to K5, each over the page
+    for level in range(1, 6):
+        command(compositor, model.OPCODE_PUSH, knockout=True)
+        assert channels(compositor.levels[level][0])[:4] == YELLOW, "K%d did not copy the page" % level
+        paint_page(compositor, CYAN)
+    paint_page(compositor, BLACK, constant=128)
+    word = channels(compositor.levels[5][0])
+    assert word[:4] == (0, 0, 127, 128), "K5 holds %s" % (word,)
+
+    # Pop K5 into K4, which composites against the page
+    command(compositor, model.OPCODE_POP)
+    word = channels(compositor.levels[4][0])
+    assert word[:4] == (0, 0, 127, 128), "K4 holds %s after the pop" % (word,)
+
+    # Put G at depth 6 under K4 and pop it in
+    command(compositor, model.OPCODE_PUSH)
+    assert channels(compositor.levels[5][0])[:4] == YELLOW, "G did not copy the page"
+    paint_page(compositor, MAGENTA, constant=128)
+    command(compositor, model.OPCODE_POP)
+    word = channels(compositor.levels[4][0])
+    assert word[:4] == (0, 128, 127, 0), "K4 holds %s after G" % (word,)
+
+    # Close K4 to K1
+    for _ in range(4):
+        command(compositor, model.OPCODE_POP)
+    assert compositor.depth == 1
+    word = channels(compositor.levels[0][0])
+    assert word[:4] == (0, 128, 127, 0), "page holds %s" % (word,)
+
+
+@check
+def four_levels_within_six():
+    generator = random.Random(8)
+    four = fresh()
+    six = model.Compositor(6)
+    for _ in range(150):
+        choice = generator.random()
+        if choice < 0.6:
+            length = generator.randrange(1, 17)
+            x = generator.randrange(0, 257 - length)
+            beats = model.span_beats(x, [arith.random_pixel(generator) for _ in range(length)],
+                                     generator.randrange(16), arith.random_byte(generator))
+        elif choice < 0.75 and four.depth < 4:
+            beats = [(model.header_beat(model.OPCODE_PUSH, isolated=generator.random() < 0.4,
+                                        knockout=generator.random() < 0.4), True)]
+        elif choice < 0.9:
+            beats = [(model.header_beat(model.OPCODE_POP, mode=generator.randrange(16),
+                                        opacity=arith.random_byte(generator)), True)]
+        else:
+            beats = [(model.header_beat(model.OPCODE_FLATTEN), True)]
+        send(four, beats)
+        send(six, beats)
+    assert four.levels == six.levels[:4] and four.output == six.output and len(four.output) > 0
+    for address in range(64):
+        if address != model.REGISTER_STACK_LEVELS:
+            assert four.read_reg(address) == six.read_reg(address), "address 0x%02X differs" % address
+
+
 VECTOR_WIDTHS = (1, 1, 2, 1, 1, 12, 16, 16, 16, 16)
 
 
@@ -601,9 +798,12 @@ def luminosity_keeps_backdrop_black(original):
     return blend_nonseparable
 
 
+# Slow only the painted pixels, because the pushes of the six-level checks
+# would otherwise take the faulty run past twenty minutes
 def slow_lane_word(original):
     def lane_word(*arguments):
-        time.sleep(0.001)
+        if arguments[0] == arith.SPAN:
+            time.sleep(0.001)
         return original(*arguments)
     return lane_word
 
@@ -629,6 +829,14 @@ def patch_write_reg(original):
     return write_reg
 
 
+def patch_push(original):
+    def push(self, isolated, knockout):
+        if self.depth == 4:
+            return False
+        return original(self, isolated, knockout)
+    return push
+
+
 def apply_fault(name):
     if name == "mul":
         arith.mul = lambda a, b: (a * b) // 255
@@ -648,6 +856,10 @@ def apply_fault(name):
         model.Compositor.initial_backdrop = lambda self, level, x: self.levels[level - 1][x]
     elif name == "luminosity_black":
         arith.blend_nonseparable = luminosity_keeps_backdrop_black(arith.blend_nonseparable)
+    elif name == "depth_limit":
+        model.Compositor.push = patch_push(model.Compositor.push)
+    elif name == "stack_levels":
+        model.DEFAULT_LEVELS = 6
     elif name == "keep_page":
         model.CONTROL_KEEP_PAGE = 0
     elif name == "errors":
@@ -675,8 +887,11 @@ FAULTS = {
     "set_saturation": ["nonseparable_blend_reference"],
     "normal": ["normal_opaque_source"],
     "push_copy": ["push_words", "empty_group_over_half_alpha"],
-    "knockout_backdrop": ["knockout_initial_backdrop", "three_level_knockout_pop"],
+    "knockout_backdrop": ["knockout_initial_backdrop", "three_level_knockout_pop", "six_level_backdrops",
+                          "six_level_knockout_pop"],
     "luminosity_black": ["nonseparable_pops"],
+    "depth_limit": ["six_level_depth", "six_level_backdrops", "six_level_knockout_pop"],
+    "stack_levels": ["stack_levels_register"],
     "keep_page": ["flatten_output"],
     "errors": ["protocol_errors"],
     "counter_clear": ["registers"],
