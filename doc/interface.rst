@@ -2,12 +2,32 @@ Grebe-BTC interface
 ===================
 
 Grebe-BTC sits between the display-list interpreter and the halftoner. It takes
-commands and source pixels on its west edge, composites them into a four-level
-group stack, and sends the finished page level of each 256-pixel band segment
+commands and source pixels on its west edge, composites them into a group stack
+of four levels, and sends the finished page level of each 256-pixel band segment
 out of its east edge. A configuration ring on the north edge reads and writes
 its registers. This page gives what you see at the ports and registers, with
 enough detail to verify the block from it. The arithmetic that produces each
 stored and flattened value is given in the plan (section "Arithmetic").
+
+The six-level derivative is a build of the same RTL with a stack of six levels.
+You select it with the top parameter ``LEVELS``, which takes its default from
+the define ``GREBE_LEVELS`` (4 when the define is not given). Everything on this
+page holds for both builds, except where the table below or the text says
+otherwise.
+
+================================== ================== ====================
+Item                               Four-level block   Six-level derivative
+================================== ================== ====================
+``LEVELS``                         4                  6
+depth (open levels)                1 to 4             1 to 6
+stack SRAMs (128 x 64, two lanes)  8                  12
+push that is a protocol error      at depth 4         at depth 6
+STACK_LEVELS (0x0B)                unlisted, reads 0  6
+ID (0x00)                          0x47524542         0x47524542
+================================== ================== ====================
+
+Ports, segment size, lanes and every cycle count on this page are the same in
+both builds, and a level operation takes as long at depth 6 as at depth 2.
 
 Ports
 -----
@@ -112,9 +132,11 @@ The marker bit lets the block find the next header after a core reset (see
 Commands
 --------
 
-The block keeps a stack of up to four levels. Level 0 is the page and is always
-open. The depth is the number of open levels (1 to 4), and the current level is
-depth - 1.
+The block keeps a stack of up to ``LEVELS`` levels. Level 0 is the page and is
+always open. The depth is the number of open levels (1 to ``LEVELS``), and the
+current level is depth - 1. Every kind of group (isolated or not, knockout or
+not) can be pushed at every depth, and a group can be nested in a group of any
+kind.
 
 Span
   Paints ``length`` source pixels at x to x + length - 1 onto the current level
@@ -127,8 +149,10 @@ Push
   An isolated group starts transparent. A non-isolated group starts as a copy of
   its initial backdrop, with shape and group alpha 0. The initial backdrop of a
   group is the level below it, except that a group whose parent is a knockout
-  group takes the parent's initial backdrop, and an isolated group has none. A
-  push at depth 4 is a protocol error.
+  group takes the parent's initial backdrop, and an isolated group has none.
+  Through a run of nested knockout groups the initial backdrop can therefore
+  come from any level below the new one. A push at depth ``LEVELS`` (4, or 6
+  on the derivative) is a protocol error.
 
 Pop
   Closes the current level and composites it into its parent as one element,
@@ -161,7 +185,7 @@ span with length 0, or x + length above 256    header and its beats dropped up t
 ``s_axis_tlast`` before a span's last beat     the span ends there; its remaining pixels are not painted
 no ``s_axis_tlast`` on a span's last beat      the span is painted; beats are dropped up to ``s_axis_tlast``
 no ``s_axis_tlast`` on a one-beat command      the command runs; beats are dropped up to ``s_axis_tlast``
-push at depth 4, pop at depth 1                dropped
+push at depth ``LEVELS``, pop at depth 1       dropped
 flatten at depth above 1                       dropped
 ============================================== ==========================================================
 
@@ -299,8 +323,9 @@ Addr   Name          Type Function
                           bit 1 keep_page: a flatten leaves level 0 as it is;
                           bit 2 stop_on_error: an error sets pause (see
                           "Stopping on an error")
-0x02   STATUS        ro   bits 2:0 depth; bit 3 busy (pipeline, level operation
-                          or flatten in progress); bit 4 page clear in progress
+0x02   STATUS        ro   bits 2:0 depth (1 to ``LEVELS``); bit 3 busy
+                          (pipeline, level operation or flatten in progress);
+                          bit 4 page clear in progress
 0x03   SPANS         cnt  span headers accepted
 0x04   PIXELS        cnt  source pixels painted
 0x05   LEVEL_OPS     cnt  pushes and pops performed
@@ -309,6 +334,8 @@ Addr   Name          Type Function
 0x08   HAZARD_HOLDS  cnt  cycles with ``s_axis_tvalid`` high and ``s_axis_tready``
                           held low by a stack hazard
 0x09   OUT_STALLS    cnt  cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
+0x0B   STACK_LEVELS  ro   6 on the six-level derivative; not listed on the
+                          four-level block, where it reads 0
 ====== ============= ==== =====================================================
 
 A counter (cnt) counts modulo 2\ :sup:`32`. Reading it leaves it unchanged, and a write of any value clears it.
@@ -329,7 +356,7 @@ Core reset alone (``rst_n``)
   ``s_axis_tready`` rises, so every segment starts on a transparent page. The
   first beat accepted after that is taken as a header only if its marker bit is
   1; beats with marker 0 (the rest of a span that the reset cut) are accepted
-  and dropped. Levels 1 to 3 are not cleared, because the next push
+  and dropped. The levels above level 0 are not cleared, because the next push
   writes every word of its level. ``m_axis_tvalid`` is low from the start of the reset until a new
   flatten. The ring side keeps forwarding bytes and answers every frame that it
   acts on with op 3 while the core is in reset. A ring access that is under way
