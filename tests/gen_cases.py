@@ -437,16 +437,19 @@ def case_groups(levels):
     case = Case("groups", 13, levels)
     case.pace(valid_gap=20, ready_low=30)
 
-    # Every flag pair over a varied page
-    case.note("group flags")
-    case.background()
-    for isolated in (False, True):
-        for knockout in (False, True):
-            case.push(isolated, knockout)
-            for _ in range(3):
-                case.random_span(mode=case.random.choice((0, 1, 2, 9, 12, 15)), longest=96)
-            case.pop(case.random.randrange(16), arith.random_byte(case.random))
-    case.flatten()
+    # Every flag pair over a varied page, at every depth where the stack has more than four levels
+    if case.deep:
+        flags_at_every_depth(case)
+    else:
+        case.note("group flags")
+        case.background()
+        for isolated in (False, True):
+            for knockout in (False, True):
+                case.push(isolated, knockout)
+                for _ in range(3):
+                    case.random_span(mode=case.random.choice((0, 1, 2, 9, 12, 15)), longest=96)
+                case.pop(case.random.randrange(16), arith.random_byte(case.random))
+        case.flatten()
 
     # Yellow page, knockout group painted cyan, and a group nested in it
     case.note("knockout nesting")
@@ -462,21 +465,22 @@ def case_groups(levels):
             case.pop(arith.NORMAL, 255)
             case.flatten()
 
-    # Knockout inside knockout, four levels deep
-    case.note("deep knockout")
-    case.background()
-    case.push(knockout=True)
-    case.random_span(longest=128)
-    case.push(isolated=True, knockout=True)
-    case.random_span(longest=128)
-    case.push()
-    case.span(0, case.random_pixels(256), arith.OVERLAY, 200)
-    case.pop(arith.SOFT_LIGHT, 220)
-    case.pop(arith.SATURATION, 255)
-    case.pop(arith.DIFFERENCE, 150)
-    case.flatten()
+    # Knockout inside knockout, four levels deep, or to the full depth
     if case.deep:
-        deep_groups(case)
+        deep_knockout(case)
+    else:
+        case.note("deep knockout")
+        case.background()
+        case.push(knockout=True)
+        case.random_span(longest=128)
+        case.push(isolated=True, knockout=True)
+        case.random_span(longest=128)
+        case.push()
+        case.span(0, case.random_pixels(256), arith.OVERLAY, 200)
+        case.pop(arith.SOFT_LIGHT, 220)
+        case.pop(arith.SATURATION, 255)
+        case.pop(arith.DIFFERENCE, 150)
+        case.flatten()
 
     # An empty non-isolated group over alpha 128
     case.note("empty group")
@@ -491,17 +495,18 @@ def case_groups(levels):
     case.pop(arith.HUE, 255)
     case.flatten()
 
-    # A pop in every mode
-    case.note("pop modes")
-    for mode in ALL_MODES:
-        if mode % 4 == 0:
-            case.background()
-        case.push(isolated=mode % 2 == 1, knockout=mode % 3 == 0)
-        case.span(0, case.random_pixels(256), arith.NORMAL, 255)
-        case.random_span(longest=64)
-        case.pop(mode, arith.random_byte(case.random))
-        if mode % 4 == 3:
-            case.flatten()
+    # A pop in every mode, which the nesting at every depth has made where the stack has more than four levels
+    if not case.deep:
+        case.note("pop modes")
+        for mode in ALL_MODES:
+            if mode % 4 == 0:
+                case.background()
+            case.push(isolated=mode % 2 == 1, knockout=mode % 3 == 0)
+            case.span(0, case.random_pixels(256), arith.NORMAL, 255)
+            case.random_span(longest=64)
+            case.pop(mode, arith.random_byte(case.random))
+            if mode % 4 == 3:
+                case.flatten()
 
     # Spans in flight when a push copies or a pop reads, with no gaps
     case.note("stale parent")
@@ -529,54 +534,58 @@ def case_groups(levels):
     return case
 
 
-def deep_groups(case):
-    """Nest to the full depth with every flag pair at every level, then knockout groups under knockout groups."""
+def flags_at_every_depth(case):
+    """Nest to the full depth four times, so that every level takes every flag pair and the pops take every mode."""
     case.note("flags at depth")
+    pop_modes = iter(list(ALL_MODES) * 2)
     for rotation in range(len(FLAG_PAIRS)):
         case.background()
         for depth in range(2, case.levels + 1):
             case.push(*FLAG_PAIRS[(rotation + depth) % len(FLAG_PAIRS)])
-            case.random_span(mode=case.random.choice((0, 1, 5, 8, 13)), longest=48)
+            case.span(32 * (depth - 2), case.random_pixels(96), arith.NORMAL, 255)
+            case.random_span(mode=case.random.choice((0, 1, 2, 9, 12, 15)), longest=48)
         while case.model.depth > 1:
-            case.pop(case.random.randrange(16), arith.random_byte(case.random))
+            case.pop(next(pop_modes), arith.random_byte(case.random))
         case.flatten()
 
-    # Knockout groups at the two deepest levels under a knockout parent, whose
-    # initial backdrop is a plain group two levels down
-    case.note("deep knockout 6")
+    # Let the input drain, because the bench gives each step 20000 cycles
+    # and the six-level case runs longer than that
+    case.settle()
+
+
+def deep_knockout(case):
+    """Knockout groups under knockout groups at depths 5 and 6, over a plain group and under an isolated one."""
+
+    # Knockout groups from depth 4 up, whose initial backdrop is the plain
+    # group at depth 3, then a plain group under the knockout group at depth 4
+    case.note("deep knockout")
+    case.pace(valid_gap=5, ready_low=10)
     case.background()
     case.push()
     case.random_span(longest=128)
     case.push()
     case.span(0, case.random_pixels(256), arith.MULTIPLY, 220)
-    for _ in range(case.levels - 3):
+    for _ in range(4, case.levels + 1):
         case.push(knockout=True)
-        case.random_span(longest=128)
+        case.random_span(longest=96)
         case.span(64, case.random_pixels(128), arith.SCREEN, 180)
     case.pop(arith.LUMINOSITY, 255)
     case.pop(arith.HARD_LIGHT, 200)
-    case.push(knockout=True)
-    case.span(32, case.random_pixels(160), arith.NORMAL, 140)
     case.push()
     case.span(0, case.random_pixels(256), arith.EXCLUSION, 255)
     case.pop(arith.COLOR, 230)
-    while case.model.depth > 1:
-        case.pop(case.random.randrange(12), arith.random_byte(case.random))
-    case.flatten()
+    case.pop(arith.OVERLAY, 255)
 
-    # The same under an isolated knockout group, which starts them transparent
-    case.note("isolated knockout")
-    case.background()
-    for _ in range(2):
-        case.push(isolated=True)
-        case.random_span(longest=96)
+    # The same depths under an isolated knockout group, which starts them transparent
     for depth in range(4, case.levels + 1):
         case.push(isolated=depth == 4, knockout=True)
         case.span(0, case.random_pixels(256), arith.NORMAL, 200)
         case.random_span(longest=64)
-    for mode in (arith.SOFT_LIGHT, arith.HUE, arith.NORMAL, arith.COLOR_BURN, arith.SATURATION):
+    for mode in (arith.SOFT_LIGHT, arith.HUE, arith.COLOR_BURN, arith.SATURATION, arith.NORMAL):
         case.pop(mode, arith.random_byte(case.random))
     case.flatten()
+    case.settle()
+    case.pace(valid_gap=20, ready_low=30)
 
 
 # Read-after-write hazards and flattens against the next segment
@@ -829,8 +838,11 @@ def case_core_reset(levels):
     case.note("reset mid-push")
     case.pace(valid_gap=10, ready_low=10)
     case.background()
-    for depth in range(2, case.levels if case.deep else 0):
-        case.push(*FLAG_PAIRS[depth % len(FLAG_PAIRS)])
+    if case.deep:
+        for depth in range(2, case.levels):
+            case.push(*FLAG_PAIRS[depth % len(FLAG_PAIRS)])
+        case.settle(LEVEL_SETTLE)
+        case.ring_read(STATUS)
     case.push(isolated=True)
     case.core_reset(50)
     case.span(0, case.random_pixels(256), arith.SCREEN, 255)
