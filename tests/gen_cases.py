@@ -558,6 +558,7 @@ def deep_knockout(case):
 
     # Knockout groups from depth 4 up, whose initial backdrop is the plain
     # group at depth 3, then a plain group under the knockout group at depth 4
+    # Pace lightly here to keep the run near the four-level case's length
     case.note("deep knockout")
     case.pace(valid_gap=5, ready_low=10)
     case.background()
@@ -585,6 +586,8 @@ def deep_knockout(case):
         case.pop(mode, arith.random_byte(case.random))
     case.flatten()
     case.settle()
+
+    # Restore the pace of the rest of the case
     case.pace(valid_gap=20, ready_low=30)
 
 
