@@ -1,7 +1,13 @@
 // Grebe-BTC band transparency compositor
 
+// Stack depth of the build, four levels unless the derivative defines six
+`ifndef GREBE_LEVELS
+`define GREBE_LEVELS 4
+`endif
+
 module grebe #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int LEVELS = `GREBE_LEVELS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,6 +41,11 @@ module grebe #(
   // The stack, the pop timing and the hazard window assume two lanes
   if (LANES != 2) begin : g_lanes_check
     $fatal(1, "grebe supports LANES = 2 only");
+  end
+
+  // Depth and STATUS keep three bits, and the floorplan places four or six macros a lane
+  if (LEVELS != 4 && LEVELS != 6) begin : g_levels_check
+    $fatal(1, "grebe supports LEVELS = 4 or 6 only");
   end
 
   assign scan_out = '0;
@@ -105,7 +116,9 @@ module grebe #(
   logic count_out_stall;
   logic input_busy;
 
-  grebe_front u_front (
+  grebe_front #(
+    .LEVELS (LEVELS)
+  ) u_front (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
@@ -159,7 +172,9 @@ module grebe #(
   logic [1:0][63:0] page_data;
   logic quiet;
 
-  grebe_stack u_stack (
+  grebe_stack #(
+    .LEVELS (LEVELS)
+  ) u_stack (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -290,7 +305,9 @@ module grebe #(
     .core_ready        (core_ready)
   );
 
-  grebe_regs u_regs (
+  grebe_regs #(
+    .LEVELS (LEVELS)
+  ) u_regs (
     .clk               (clk),
     .rst               (rst),
     .ring_rst          (ring_rst_core),

@@ -1,6 +1,8 @@
 // Grebe span front end
 
-module grebe_front (
+module grebe_front #(
+  parameter int LEVELS = 4
+) (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
@@ -173,7 +175,7 @@ module grebe_front (
   assign last_pair = one_left;
 
   assign op_start = header_beat
-                    & ((opcode == OPCODE_PUSH & depth != 3'd4)
+                    & ((opcode == OPCODE_PUSH & depth != 3'(LEVELS))
                        | (opcode == OPCODE_POP & depth != 3'd1));
   assign flatten_start = header_beat & (opcode == OPCODE_FLATTEN) & (depth == 3'd1);
   assign op_pop = opcode == OPCODE_POP;

@@ -1,6 +1,8 @@
 // Grebe registers and counters
 
-module grebe_regs (
+module grebe_regs #(
+  parameter int LEVELS = 4
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        ring_rst,
@@ -44,7 +46,12 @@ module grebe_regs (
   localparam logic [5:0] ADDRESS_ERRORS = 6'h07;
   localparam logic [5:0] ADDRESS_HAZARD_HOLDS = 6'h08;
   localparam logic [5:0] ADDRESS_OUT_STALLS = 6'h09;
+  localparam logic [5:0] ADDRESS_STACK_LEVELS = 6'h0B;
   localparam logic [31:0] ID_VALUE = 32'h4752_4542;
+
+  // The four-level block leaves STACK_LEVELS unlisted, so that it reads 0
+  // there as every unlisted address does
+  localparam logic [31:0] STACK_LEVELS_VALUE = LEVELS == 4 ? 32'd0 : 32'(LEVELS);
 
   localparam int COUNTERS = 7;
 
@@ -212,6 +219,7 @@ module grebe_regs (
       ADDRESS_ERRORS: read_value = counter[4];
       ADDRESS_HAZARD_HOLDS: read_value = counter[5];
       ADDRESS_OUT_STALLS: read_value = counter[6];
+      ADDRESS_STACK_LEVELS: read_value = STACK_LEVELS_VALUE;
       default: read_value = '0;
     endcase
   end

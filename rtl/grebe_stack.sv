@@ -1,6 +1,8 @@
 // Grebe group-stack controller
 
-module grebe_stack (
+module grebe_stack #(
+  parameter int LEVELS = 4
+) (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
@@ -55,30 +57,34 @@ module grebe_stack (
 );
 
   localparam int LAST_STAGE = 19;
+  localparam int LEVEL_BITS = $clog2(LEVELS);
+  localparam logic [LEVELS-1:0] LEVEL_0 = 1;
 
   localparam logic [1:0] OP_SPAN = 2'd0;
   localparam logic [1:0] OP_PUSH = 2'd1;
   localparam logic [1:0] OP_POP = 2'd2;
 
   // Level flags. Level 0 is the page and keeps its reset values.
-  logic [3:0] level_isolated;
-  logic [3:0] level_knockout;
-  logic [3:0][1:0] level_backdrop;
-  logic [3:0] level_has_backdrop;
-  logic [3:0] span_read_levels;
+  logic [LEVELS-1:0] level_isolated;
+  logic [LEVELS-1:0] level_knockout;
+  logic [LEVELS-1:0][LEVEL_BITS-1:0] level_backdrop;
+  logic [LEVELS-1:0] level_has_backdrop;
+  logic [LEVELS-1:0] span_read_levels;
 
-  logic [1:0] current;
-  logic [1:0] parent;
+  logic [LEVEL_BITS-1:0] current;
+  logic [LEVEL_BITS-1:0] parent;
   logic current_knockout;
   logic current_isolated;
-  logic [1:0] current_backdrop;
+  logic [LEVEL_BITS-1:0] current_backdrop;
   logic current_has_backdrop;
   logic parent_knockout;
-  logic [1:0] parent_backdrop;
+  logic [LEVEL_BITS-1:0] parent_backdrop;
   logic parent_has_backdrop;
 
-  assign current = 2'(depth - 3'd1);
-  assign parent = current - 2'd1;
+  // The page has no parent, but a push still loads this index into the
+  // sequencer. Wrap it to the top level so that it names a macro at any depth.
+  assign current = LEVEL_BITS'(depth - 3'd1);
+  assign parent = current == '0 ? LEVEL_BITS'(LEVELS - 1) : current - 1'b1;
   assign current_knockout = level_knockout[current];
   assign current_isolated = level_isolated[current];
   assign current_backdrop = level_backdrop[current];
@@ -89,10 +95,10 @@ module grebe_stack (
 
   // Levels and selects of a new push or pop
   logic push_has_backdrop;
-  logic [1:0] push_backdrop;
-  logic [3:0] start_read_levels;
-  logic [1:0] start_write_level;
-  logic [1:0] start_back;
+  logic [LEVEL_BITS-1:0] push_backdrop;
+  logic [LEVELS-1:0] start_read_levels;
+  logic [LEVEL_BITS-1:0] start_write_level;
+  logic [LEVEL_BITS-1:0] start_back;
   logic start_back_zero;
   logic start_knockout;
   logic start_isolated;
@@ -102,8 +108,8 @@ module grebe_stack (
 
   always_comb begin
     if (op_pop) begin
-      start_read_levels = (4'b0001 << current) | (4'b0001 << parent)
-                          | ((parent_knockout & parent_has_backdrop) ? 4'b0001 << parent_backdrop : 4'b0000);
+      start_read_levels = (LEVEL_0 << current) | (LEVEL_0 << parent)
+                          | ((parent_knockout & parent_has_backdrop) ? LEVEL_0 << parent_backdrop : '0);
       start_write_level = parent;
       start_back = parent_knockout ? parent_backdrop : parent;
       start_back_zero = parent_knockout & ~parent_has_backdrop;
@@ -111,8 +117,8 @@ module grebe_stack (
       start_isolated = current_isolated;
     end
     else begin
-      start_read_levels = push_has_backdrop ? 4'b0001 << push_backdrop : 4'b0000;
-      start_write_level = 2'(depth);
+      start_read_levels = push_has_backdrop ? LEVEL_0 << push_backdrop : '0;
+      start_write_level = LEVEL_BITS'(depth);
       start_back = push_backdrop;
       start_back_zero = ~push_has_backdrop;
       start_knockout = op_knockout;
@@ -144,10 +150,10 @@ module grebe_stack (
     end
     else begin
       depth <= depth + 3'd1;
-      level_isolated[2'(depth)] <= op_isolated;
-      level_knockout[2'(depth)] <= op_knockout;
-      level_backdrop[2'(depth)] <= push_backdrop;
-      level_has_backdrop[2'(depth)] <= push_has_backdrop;
+      level_isolated[LEVEL_BITS'(depth)] <= op_isolated;
+      level_knockout[LEVEL_BITS'(depth)] <= op_knockout;
+      level_backdrop[LEVEL_BITS'(depth)] <= push_backdrop;
+      level_has_backdrop[LEVEL_BITS'(depth)] <= push_has_backdrop;
     end
   end
 
@@ -170,15 +176,15 @@ module grebe_stack (
 
   always_ff @(posedge levels_clock) begin
     if (rst)
-      span_read_levels <= 4'b0001;
+      span_read_levels <= LEVEL_0;
     else
-      span_read_levels <= (4'b0001 << current)
-                          | ((current_knockout & current_has_backdrop) ? 4'b0001 << current_backdrop : 4'b0000);
+      span_read_levels <= (LEVEL_0 << current)
+                          | ((current_knockout & current_has_backdrop) ? LEVEL_0 << current_backdrop : '0);
   end
 
   // In-flight table, filled below
   logic [LAST_STAGE:1][1:0] table_valid;
-  logic [LAST_STAGE-1:1][1:0] table_level;
+  logic [LAST_STAGE-1:1][LEVEL_BITS-1:0] table_level;
   logic [LAST_STAGE-1:1][6:0] table_address;
 
   // Push and pop sequencer
@@ -187,12 +193,12 @@ module grebe_stack (
   logic op_phase;
   logic op_is_pop;
   logic op_nonseparable;
-  logic [3:0] op_read_levels;
-  logic [1:0] op_write_level;
-  logic [1:0] op_prev;
-  logic [1:0] op_back;
+  logic [LEVELS-1:0] op_read_levels;
+  logic [LEVEL_BITS-1:0] op_write_level;
+  logic [LEVEL_BITS-1:0] op_prev;
+  logic [LEVEL_BITS-1:0] op_back;
   logic op_back_zero;
-  logic [1:0] op_child;
+  logic [LEVEL_BITS-1:0] op_child;
   logic [3:0] op_blend_mode;
   logic [7:0] op_blend_opacity;
   logic op_knockout_flag;
@@ -282,11 +288,11 @@ module grebe_stack (
   // E1 decode register, shared part
   logic [1:0] item_valid;
   logic [6:0] e1_address;
-  logic [1:0] e1_write_level;
-  logic [1:0] e1_prev;
-  logic [1:0] e1_back;
+  logic [LEVEL_BITS-1:0] e1_write_level;
+  logic [LEVEL_BITS-1:0] e1_prev;
+  logic [LEVEL_BITS-1:0] e1_back;
   logic e1_back_zero;
-  logic [1:0] e1_child;
+  logic [LEVEL_BITS-1:0] e1_child;
   logic e1_clock;
 
   assign item_valid = (|beat_valid) ? beat_valid : {2{op_issue}};
@@ -322,9 +328,9 @@ module grebe_stack (
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic decode_clock;
-    logic [3:0] read_enable;
+    logic [LEVELS-1:0] read_enable;
     logic [6:0] read_address;
-    logic [3:0][63:0] read_data;
+    logic [LEVELS-1:0][63:0] read_data;
 
     // E1 decode register of the lane
     logic valid;
@@ -383,12 +389,13 @@ module grebe_stack (
     assign dec_isolated[lane] = isolated;
     assign dec_pixel[lane] = pixel;
 
-    // Level selects for the read data, registered at E2
+    // Level selects for the read data, registered at E2. Their decode settles
+    // well before the macros' data, which arrives 218 ps after E2.
     logic select_clock;
-    logic [1:0] select_prev;
-    logic [1:0] select_back;
+    logic [LEVEL_BITS-1:0] select_prev;
+    logic [LEVEL_BITS-1:0] select_back;
     logic select_back_zero;
-    logic [1:0] select_child;
+    logic [LEVEL_BITS-1:0] select_child;
 
     grebe_clock_gate u_select_gate (
       .clk         (clk),
@@ -419,7 +426,7 @@ module grebe_stack (
 
     // E19 write register: lane word, flatten clear or page clear
     logic write_clock;
-    logic [3:0] write_enable;
+    logic [LEVELS-1:0] write_enable;
     logic [6:0] write_address;
     logic [63:0] write_data;
 
@@ -435,17 +442,17 @@ module grebe_stack (
         write_enable <= '0;
       end
       else if (wr_valid[lane]) begin
-        write_enable <= 4'b0001 << table_level[18];
+        write_enable <= LEVEL_0 << table_level[18];
         write_address <= table_address[18];
         write_data <= wr_data[lane];
       end
       else if (flatten_clear) begin
-        write_enable <= 4'b0001;
+        write_enable <= LEVEL_0;
         write_address <= flatten_address;
         write_data <= '0;
       end
       else if (page_clear) begin
-        write_enable <= 4'b0001;
+        write_enable <= LEVEL_0;
         write_address <= page_clear_address;
         write_data <= '0;
       end
@@ -459,13 +466,13 @@ module grebe_stack (
     // page clear after it outlasts the window, so both turn the check off.
     a_write_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || page_clear !== 1'b0)
       $past(beat_valid[lane], 19) |->
-        write_enable == $past(4'b0001 << current, 19) && write_address == $past(beat_address, 19));
+        write_enable == $past(LEVEL_0 << current, 19) && write_address == $past(beat_address, 19));
 
     a_lane_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       wr_valid[lane] == table_valid[18][lane]);
 
-    // The four level macros of the lane
-    for (genvar level = 0; level < 4; level++) begin : g_level
+    // Level macros of the lane
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
       logic macro_read;
       logic [6:0] macro_address;
 
@@ -539,7 +546,7 @@ module grebe_stack (
 
     // The write register's stage needs no level or address
     if (stage < LAST_STAGE) begin : g_target
-      logic [1:0] level;
+      logic [LEVEL_BITS-1:0] level;
       logic [6:0] address;
 
       always_ff @(posedge stage_clock) begin
