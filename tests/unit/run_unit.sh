@@ -128,26 +128,50 @@ run_xcheck() {
     +vectors="$build/lane_vectors_bad.txt"
 }
 
-# Check the stack controller's registers after each reset
+# Check the stack controller at both depths: its registers after each
+# reset, then depth, flags, read and write levels over pushes and pops
 run_stack() {
   need_four_state
-  local list=$build/stack_reset.f
-  printf '%s\n' "$root/tests/unit/grebe_clock_gate_model.sv" \
-    "$rtl/grebe_sram.sv" "$root/tb/models/fakeregfile_128x64.sv" \
-    "$rtl/grebe_stack.sv" "$root/tests/unit/tb_stack_reset.sv" >"$list"
+  local levels
+  for levels in 4 6; do
+    local reset_list=$build/stack_reset_$levels.f
+    printf '%s\n' "$root/tests/unit/grebe_clock_gate_model.sv" \
+      "$rtl/grebe_sram.sv" "$root/tb/models/fakeregfile_128x64.sv" \
+      "$rtl/grebe_stack.sv" "$root/tests/unit/tb_stack_reset.sv" >"$reset_list"
 
-  echo "run_unit: four-state reset test of the stack controller"
-  if ! $FOUR_STATE_SIM -f "$list" --top tb_stack_reset 2>&1 |
-    tee "$build/stack_reset.log" | grep "tb_stack_reset:"; then
-    echo "run_unit: stack controller reset test failed"
-    exit 1
-  fi
+    echo "run_unit: four-state reset test of the stack controller at $levels levels"
+    if ! $FOUR_STATE_SIM -f "$reset_list" --top tb_stack_reset +define+TEST_LEVELS=$levels 2>&1 |
+      tee "$build/stack_reset_$levels.log" | grep "tb_stack_reset:"; then
+      echo "run_unit: stack controller reset test failed at $levels levels"
+      exit 1
+    fi
+
+    local levels_list=$build/stack_levels_$levels.f
+    printf '%s\n' "$root/tests/unit/grebe_clock_gate_model.sv" \
+      "$rtl/grebe_sram.sv" "$root/tb/models/fakeregfile_128x64.sv" \
+      "$rtl/grebe_stack.sv" "$root/tests/unit/tb_stack_levels.sv" >"$levels_list"
+
+    echo "run_unit: four-state level test of the stack controller at $levels levels"
+    if ! $FOUR_STATE_SIM -f "$levels_list" --top tb_stack_levels +define+TEST_LEVELS=$levels 2>&1 |
+      tee "$build/stack_levels_$levels.log" | grep "tb_stack_levels:"; then
+      echo "run_unit: stack controller level test failed at $levels levels"
+      exit 1
+    fi
+  done
 
   # Drop the reset term of the sequencer's clock gate enable
-  expect_failure tb_stack_reset $FOUR_STATE_SIM -f "$list" --top tb_stack_reset \
+  expect_failure tb_stack_reset $FOUR_STATE_SIM -f "$build/stack_reset_4.f" --top tb_stack_reset \
     +define+DROP_SEQUENCER_RESET
   grep -q "idle reset left" "$build/tb_stack_reset.negative.log" || {
     echo "run_unit: tb_stack_reset failed for another reason than the idle reset"
+    exit 1
+  }
+
+  # Let a push under a knockout parent take the parent as its backdrop
+  expect_failure tb_stack_levels $FOUR_STATE_SIM -f "$build/stack_levels_6.f" --top tb_stack_levels \
+    +define+TEST_LEVELS=6 +define+PLANT_BACKDROP_FAULT
+  grep -q "backdrop got" "$build/tb_stack_levels.negative.log" || {
+    echo "run_unit: tb_stack_levels failed for another reason than the backdrop level"
     exit 1
   }
 }
@@ -160,12 +184,15 @@ run_regs() {
     "$rtl/grebe_sync.sv" "$rtl/grebe_regs.sv" \
     "$root/tests/unit/tb_regs.sv" >"$list"
 
-  echo "run_unit: four-state test of the register unit"
-  if ! $FOUR_STATE_SIM -f "$list" --top tb_regs 2>&1 |
-    tee "$build/regs.log" | grep "tb_regs:"; then
-    echo "run_unit: register unit test failed"
-    exit 1
-  fi
+  local levels
+  for levels in 4 6; do
+    echo "run_unit: four-state test of the register unit at $levels levels"
+    if ! $FOUR_STATE_SIM -f "$list" --top tb_regs +define+TEST_LEVELS=$levels 2>&1 |
+      tee "$build/regs_$levels.log" | grep "tb_regs:"; then
+      echo "run_unit: register unit test failed at $levels levels"
+      exit 1
+    fi
+  done
 
   # Let a CONTROL write win over an error in the same cycle
   expect_failure tb_regs $FOUR_STATE_SIM -f "$list" --top tb_regs \

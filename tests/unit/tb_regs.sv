@@ -1,9 +1,16 @@
 // Register unit test of CONTROL.stop_on_error
 
+`ifndef TEST_LEVELS
+`define TEST_LEVELS 4
+`endif
+
 module tb_regs;
+
+  localparam int LEVELS = `TEST_LEVELS;
 
   localparam logic [5:0] ADDRESS_CONTROL = 6'h01;
   localparam logic [5:0] ADDRESS_ERRORS = 6'h07;
+  localparam logic [5:0] ADDRESS_STACK_LEVELS = 6'h0B;
 
   localparam logic [31:0] PAUSE = 32'd1;
   localparam logic [31:0] KEEP_PAGE = 32'd2;
@@ -22,7 +29,9 @@ module tb_regs;
   logic             keep_page;
   logic             count_error = 1'b0;
 
-  grebe_regs u_regs (
+  grebe_regs #(
+    .LEVELS (LEVELS)
+  ) u_regs (
     .clk               (clk),
     .rst               (rst),
     .ring_rst          (1'b0),
@@ -113,7 +122,7 @@ module tb_regs;
   task automatic check_register(input string step, input logic [5:0] address, input logic [31:0] expected);
     logic [31:0] value;
     access(1'b0, address, 32'd0, 1'b0, value);
-    expect_value(step, address == ADDRESS_CONTROL ? "CONTROL" : "ERRORS", value, expected);
+    expect_value(step, $sformatf("register %h", address), value, expected);
   endtask
 
   // Pulse an error for one cycle, then check pause and keep_page at once
@@ -140,6 +149,13 @@ module tb_regs;
     core_reset(4);
     step = "power-up";
     check_register(step, ADDRESS_CONTROL, 32'd0);
+    $display("tb_regs: %s done", step);
+
+    // Read the depth where it is listed, and 0 beside it
+    step = $sformatf("STACK_LEVELS at %0d levels", LEVELS);
+    check_register(step, ADDRESS_STACK_LEVELS, LEVELS == 4 ? 32'd0 : 32'(LEVELS));
+    check_register(step, ADDRESS_STACK_LEVELS - 6'd1, 32'd0);
+    check_register(step, ADDRESS_STACK_LEVELS + 6'd1, 32'd0);
     $display("tb_regs: %s done", step);
 
     // Leave pause alone with the bit at 0

@@ -1,5 +1,9 @@
 // Stack controller reset test
 
+`ifndef TEST_LEVELS
+`define TEST_LEVELS 4
+`endif
+
 module tb_stack_reset;
 
   logic             clk = 1'b0;
@@ -17,7 +21,9 @@ module tb_stack_reset;
   logic [1:0]       wr_valid;
   logic [16:0][1:0] lane_delay;
 
-  grebe_stack u_stack (
+  grebe_stack #(
+    .LEVELS (`TEST_LEVELS)
+  ) u_stack (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (1'b0),
