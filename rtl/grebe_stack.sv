@@ -58,6 +58,7 @@ module grebe_stack #(
 
   localparam int LAST_STAGE = 19;
   localparam int LEVEL_BITS = $clog2(LEVELS);
+  localparam int SLOTS = 2 ** LEVEL_BITS;
   localparam logic [LEVELS-1:0] LEVEL_0 = 1;
 
   localparam logic [1:0] OP_SPAN = 2'd0;
@@ -81,17 +82,29 @@ module grebe_stack #(
   logic [LEVEL_BITS-1:0] parent_backdrop;
   logic parent_has_backdrop;
 
-  // The page has no parent, but a push still loads this index into the
-  // sequencer. Wrap it to the top level so that it names a macro at any depth.
+  // A level index of three bits can name levels 6 and 7, which a six-level
+  // stack lacks, and the page's parent index wraps to 7. Read the flags through
+  // copies padded with zeros to eight entries, so that such an index gives 0
+  // in simulation and netlist alike, rather than x.
+  logic [SLOTS-1:0] isolated_slots;
+  logic [SLOTS-1:0] knockout_slots;
+  logic [SLOTS-1:0][LEVEL_BITS-1:0] backdrop_slots;
+  logic [SLOTS-1:0] has_backdrop_slots;
+
+  assign isolated_slots = SLOTS'(level_isolated);
+  assign knockout_slots = SLOTS'(level_knockout);
+  assign backdrop_slots = (SLOTS * LEVEL_BITS)'(level_backdrop);
+  assign has_backdrop_slots = SLOTS'(level_has_backdrop);
+
   assign current = LEVEL_BITS'(depth - 3'd1);
-  assign parent = current == '0 ? LEVEL_BITS'(LEVELS - 1) : current - 1'b1;
-  assign current_knockout = level_knockout[current];
-  assign current_isolated = level_isolated[current];
-  assign current_backdrop = level_backdrop[current];
-  assign current_has_backdrop = level_has_backdrop[current];
-  assign parent_knockout = level_knockout[parent];
-  assign parent_backdrop = level_backdrop[parent];
-  assign parent_has_backdrop = level_has_backdrop[parent];
+  assign parent = current - 1'b1;
+  assign current_knockout = knockout_slots[current];
+  assign current_isolated = isolated_slots[current];
+  assign current_backdrop = backdrop_slots[current];
+  assign current_has_backdrop = has_backdrop_slots[current];
+  assign parent_knockout = knockout_slots[parent];
+  assign parent_backdrop = backdrop_slots[parent];
+  assign parent_has_backdrop = has_backdrop_slots[parent];
 
   // Levels and selects of a new push or pop
   logic push_has_backdrop;
@@ -206,13 +219,16 @@ module grebe_stack #(
   logic op_hazard;
   logic op_issue;
   logic sequencer_clock;
+  logic [SLOTS-1:0] op_read_slots;
+
+  assign op_read_slots = SLOTS'(op_read_levels);
 
   always_comb begin
     op_hazard = 1'b0;
     for (int stage = 1; stage <= 18; stage++) begin
       if ((|table_valid[stage])
           && table_address[stage] == op_address
-          && op_read_levels[table_level[stage]])
+          && op_read_slots[table_level[stage]])
         op_hazard = 1'b1;
     end
   end
@@ -331,6 +347,7 @@ module grebe_stack #(
     logic [LEVELS-1:0] read_enable;
     logic [6:0] read_address;
     logic [LEVELS-1:0][63:0] read_data;
+    logic [SLOTS-1:0][63:0] read_slots;
 
     // E1 decode register of the lane
     logic valid;
@@ -419,9 +436,10 @@ module grebe_stack #(
       end
     end
 
-    assign rd_prev[lane] = read_data[select_prev];
-    assign rd_back[lane] = select_back_zero ? 64'd0 : read_data[select_back];
-    assign rd_child[lane] = read_data[select_child];
+    assign read_slots = (SLOTS * 64)'(read_data);
+    assign rd_prev[lane] = read_slots[select_prev];
+    assign rd_back[lane] = select_back_zero ? 64'd0 : read_slots[select_back];
+    assign rd_child[lane] = read_slots[select_child];
     assign page_data[lane] = read_data[0];
 
     // E19 write register: lane word, flatten clear or page clear
