@@ -75,7 +75,7 @@ export SCAN_CHAINS = 20
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GREBE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(GREBE_FLOW)/scan_stitch.tcl
 
 # Keep a site free on either side of the AO and OA masters under the
 # detailed router's pin access faults, and of no other cell. The padding

@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 lassign [scan_flops_by_domain $block] core ring
 
-# Find each chain's head net and tail pin behind the port buffers
+# Find each chain's head net and tail pin behind the port buffers. Repair
+# may have put a pair of inverters in place of a buffer.
 proc scan_element {iterm} {
     expr {[$iterm getMTerm] ne "NULL" && ([[$iterm getMTerm] getName] eq "SI"
         || [string match scan_lockup_* [[$iterm getInst] getName]])}
@@ -20,7 +21,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {[llength [lmap iterm $loads { expr {[scan_element $iterm] ? $iterm : [continue]} }]]} {
             break
         }
-        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        if {[llength $loads] != 1 || ![regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
             error "scan order: scan_in\[$chain\] reaches no chain"
         }
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]

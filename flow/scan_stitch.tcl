@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] scan_chain.tcl]
 
+# The chains are stitched on the global placement with the pins in place
+# and stay out of it. Stitched on the placement without pins, they tied the
+# west input registers to the east output registers, which had stood
+# side by side there, and dragged the east ones west.
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 lassign [scan_flops_by_domain $block] core ring
@@ -65,5 +69,46 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "scan stitch: chain $chain has $size flops[expr {[llength $ring_flops] ? " with the ring behind a lockup latch" : ""}]"
 }
 
-# Tie the lockup latches to the supplies
+# Buffer each scan port as the flow buffered the others, which it passed
+# over while they were unconnected, and mark the buffers as it marks its own
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set buffer_master [$port_buffer getMaster]
+if {![string match BUF* [$buffer_master getName]]} {
+    error "scan stitch: scan_en has no port buffer"
+}
+proc place_near {inst bterm} {
+    $inst setSourceType TIMING
+    set core [[ord::get_db_block] getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$scan_in getNet]
+    set head [odb::dbNet_create $block scan_head_$chain]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $head
+    }
+    set buffer [odb::dbInst_create $block $buffer_master scan_input_$chain]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $head
+    place_near $buffer $scan_in
+
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tail [$scan_out getNet]
+    set port_net [odb::dbNet_create $block [$scan_out getName]]
+    $scan_out disconnect
+    $scan_out connect $port_net
+    set buffer [odb::dbInst_create $block $buffer_master scan_output_$chain]
+    [$buffer findITerm A] connect $tail
+    [$buffer findITerm Y] connect $port_net
+    place_near $buffer $scan_out
+}
+puts "scan stitch: [expr {2 * $chain_count}] scan port buffers of [$buffer_master getName]"
+
+# Tie the lockup latches and buffers to the supplies
 global_connect
