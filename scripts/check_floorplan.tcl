@@ -438,6 +438,80 @@ if {![llength $spare_flops]} {
         $spare_cells [expr {100.0 * $spare_cells / $placed_cells}] $placed_cells [llength $spare_flops] $worst]
 }
 
+# Port registers: each register that a stream's port reaches through logic
+# alone stands within reach of its pin, and one on several ports within
+# reach of the nearest. The limit lies under the 46.9 um at which the west
+# input registers had stood in release 1.3 and over the 36 um at which a
+# control register stands when its pin is held near the middle of the edge
+# (runs/port_registers_1.rst).
+proc check_port_registers {reach} {
+    set block [ord::get_db_block]
+    set nearest [dict create]
+    foreach bterm [$block getBTerms] {
+        if {![string match {[sm]_axis_*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set box [$bterm getBBox]
+        set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set seen [dict create]
+        set nets [list [$bterm getNet]]
+        for {set hop 0} {$hop < 16 && [llength $nets]} {incr hop} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set name [$inst getName]
+                    if {[dict exists $seen $name] || [[$inst getMaster] isBlock]} {
+                        continue
+                    }
+                    dict set seen $name 1
+                    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+                        set box [$inst getBBox]
+                        set distance [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $pin_x)
+                            + abs([microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $pin_y)}]
+                        if {![dict exists $nearest $name] || $distance < [lindex [dict get $nearest $name] 0]} {
+                            dict set nearest $name [list $distance [$bterm getName]]
+                        }
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        if {[$other getNet] ne "NULL" && ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    if {![dict size $nearest]} {
+        fail "no register found on the s_axis and m_axis ports"
+        return
+    }
+    set distances [lsort -real [lmap {name entry} $nearest { lindex $entry 0 }]]
+    set far 0
+    dict for {name entry} $nearest {
+        lassign $entry distance port
+        if {$distance > $reach} {
+            incr far
+            if {$far <= 5} {
+                fail [format "%s stands %.1f um from %s, more than %.0f um" $name $distance $port $reach]
+            }
+        }
+    }
+    if {$far > 5} {
+        fail "[expr {$far - 5}] more port registers stand over [format %.0f $reach] um from their pins"
+    }
+    note [format "port registers: %d, median %.1f um and at most %.1f um from their pins (limit %.0f um)" \
+        [llength $distances] [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end] $reach]
+}
+check_port_registers 40.0
+
 if {$failures} {
     note "$failures failures"
     exit 1
