@@ -81,3 +81,53 @@ proc sram_clock_offset {inst corner} {
     }
     return [expr {$earliest - $sram}]
 }
+
+# Register clock pins by clock, the clock gates aside
+proc register_clock_pins {} {
+    set registers [dict create clk {} ring_clk {}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        if {[$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/CLK]
+        foreach clock {clk ring_clk} {
+            if {[rise_arrival $pin slow $clock] ne ""} {
+                dict lappend registers $clock $pin
+                break
+            }
+        }
+    }
+    return $registers
+}
+
+proc mean_arrival {pins clock {corner slow}} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [rise_arrival $pin $corner $clock]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Delay buffers at the ring_clk root, from the port inwards. The layout
+# tool adds a number to the name that each is given.
+proc ring_delay_buffers {} {
+    set buffers {}
+    set net [[[ord::get_db_block] findBTerm ring_clk] getNet]
+    while 1 {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match ring_clock_delay_* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $buffers
+        }
+        lappend buffers $next
+        set net [[$next findITerm Y] getNet]
+    }
+}

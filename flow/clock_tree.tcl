@@ -126,36 +126,13 @@ foreach inst [stack_srams] {
     incr hung
 }
 
-# Sort the register clock pins by clock
-set registers [dict create clk {} ring_clk {}]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-        continue
-    }
-    if {[$inst findITerm CLK] eq "NULL"} {
-        continue
-    }
-    set pin [get_pins [$inst getName]/CLK]
-    foreach clock {clk ring_clk} {
-        if {[rise_arrival $pin slow $clock] ne ""} {
-            dict lappend registers $clock $pin
-            break
-        }
-    }
-}
-proc mean_arrival {pins clock} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [rise_arrival $pin slow $clock]}]
-    }
-    expr {$sum / [llength $pins]}
-}
-
 # Delay the ring_clk tree to the mean latency of the clk tree at SS. In
 # shift both clocks come from one tester source and are timed together,
 # so the lockup hop and the handshake's crossings see the gap between the
 # trees, and the ring tree is the far shorter one. Buffers go in at its root.
+# The estimates read the routed clk tree slow, so the hold ECO matches the
+# two again on the routed block.
+set registers [register_clock_pins]
 set core_mean [mean_arrival [dict get $registers clk] clk]
 set ring_pins [dict get $registers ring_clk]
 set ring_port [$block findBTerm ring_clk]
@@ -169,7 +146,7 @@ for {set added 0} {$added < 16} {incr added} {
     }
     insert_buffer -buffer_cell $::env(RING_CLOCK_DELAY_BUFFER) -net [get_nets ring_clk] \
         -location $ring_location -buffer_name ring_clock_delay_$added -net_name ring_clock_delay_$added
-    set_dont_touch [get_cells ring_clock_delay_$added]
+    set_dont_touch [get_cells [[lindex [ring_delay_buffers] 0] getName]]
     estimate_parasitics -placement
     set before $ring_mean
     set ring_mean [mean_arrival $ring_pins ring_clk]
