@@ -168,3 +168,24 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Report the clock slews at SS against their aims. The builder aims only at
+# register pins. A gate's own clock input may be slower, because the gate's
+# output edge barely follows it and its enable setup grows by under 3 ps up
+# to the gate aim.
+set worst [dict create register 0.0 gate 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    if {[rise_arrival $pin slow] eq "" && [rise_arrival $pin slow ring_clk] eq ""} {
+        continue
+    }
+    set kind [expr {[string match ICG* [$master getName]] ? "gate" : "register"}]
+    dict set worst $kind [expr {max([dict get $worst $kind], [get_property $pin slew_max_rise])}]
+}
+puts [format "clock tree: clock slew at SS up to %.1f ps at registers (aim %s ps), %.1f ps at gates (aim %s ps)" \
+    [dict get $worst register] $::env(CTS_LEAF_SLEW_PS) [dict get $worst gate] $::env(CTS_GATE_SLEW_PS)]
+

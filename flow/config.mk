@@ -123,7 +123,10 @@ export RING_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # leaf clusters, because a fixed cluster size and diameter raised the skew.
 export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 CTS_SKEW_LIMIT_PS = 30
-CTS_LEAF_SLEW_PS = 45
+export CTS_LEAF_SLEW_PS = 45
+# Aim at the clock inputs of the gates, which the builder leaves to its
+# upper levels (runs/clock_tree_3.rst)
+export CTS_GATE_SLEW_PS = 65
 
 export SETUP_SLACK_MARGIN = 0
 # Hold is repaired before routing on estimated wires, which overstated
