@@ -75,7 +75,11 @@ export SCAN_CHAINS = 20
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GREBE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(GREBE_FLOW)/scan_stitch.tcl
+
+# The registers of the west and east streams stay in a band along their edge
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GREBE_FLOW)/port_registers.tcl
+export PORT_BAND_UM = 10
 
 # Keep a site free on either side of the AO and OA masters under the
 # detailed router's pin access faults, and of no other cell. The padding
@@ -119,7 +123,10 @@ export RING_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # leaf clusters, because a fixed cluster size and diameter raised the skew.
 export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 CTS_SKEW_LIMIT_PS = 30
-CTS_LEAF_SLEW_PS = 45
+export CTS_LEAF_SLEW_PS = 45
+# Aim at the clock inputs of the gates, which the builder leaves to its
+# upper levels (runs/clock_tree_3.rst)
+export CTS_GATE_SLEW_PS = 65
 
 export SETUP_SLACK_MARGIN = 0
 # Hold is repaired before routing on estimated wires, which overstated
