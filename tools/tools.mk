@@ -67,6 +67,9 @@ endef
 
 # Simulation: Poppy, four-state, for the unit tests and the project's own checks
 FOUR_STATE_SIM := poppy sim
+
+# Macro definitions of a design description (NAME=VALUE) as simulator options
+sim_defines = $(foreach definition,$(1),-D $(definition))
 VERILATE := verilator
 
 # Simulation of netlists and harnesses in the project's own checks: the
