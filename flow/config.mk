@@ -13,6 +13,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
+export SRAM_MASTER = fakeregfile_128x64
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_VIEW = $(GREBE_ROOT)/build/grebe/views/fakeregfile_128x64.lef
@@ -48,9 +49,11 @@ export SYNTH_PARAMETERS = LANES=2
 export SCAN_EN_FREE = 1
 
 # Floorplan
-# The outline is the 1.1 GHz grade's, set in the floorplan hook: a core of
-# 171.936 x 105.84 um (392 rows) inside a 2.16 um margin. The floorplan
-# check holds the scan netlist's starting utilisation to 54%.
+# The outline is the 1.1 GHz grade's, pinned in the floorplan hook: a core
+# of 171.936 x 105.84 um (392 rows) inside a 2.16 um margin. Without
+# CORE_WIDTH_UM and CORE_HEIGHT_UM the hook sizes the core from the scan
+# netlist instead. The floorplan check holds the scan netlist's starting
+# utilisation to 54%.
 export CORE_TARGET_UTILISATION = 0.54
 export CORE_TARGET_ASPECT = 1.6
 export CORE_MARGIN_UM = 2.16
@@ -60,6 +63,7 @@ export PRE_FLOORPLAN_TCL = $(GREBE_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(GREBE_FLOW)/scan_swap.tcl
 export PRE_IO_PLACEMENT_TCL = $(GREBE_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(GREBE_FLOW)/macros.tcl
+export STACK_LEVELS = 4
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -146,3 +150,9 @@ FILL_CELL_MASTERS = $(foreach vt,$(ASAP7_USE_VT),$(foreach cell,FILLERxp5 FILLER
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 export SKIP_REPORT_METRICS = 1
+
+# Static drop
+# Feed points of the integration notes on every M9 strap, in rows 50 um
+# apart from 25 um above the core's south edge
+FEED_FIRST_UM = 25
+FEED_PITCH_UM = 50
