@@ -5,18 +5,36 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
-include flow/config.mk
+
+# Design variant: the four-level block of the 1.2 GHz grade (grebe) or the
+# six-level derivative (grebe_stack6). Each has its own design description,
+# layout settings, build folder and sign-off configuration.
+VARIANTS := grebe grebe_stack6
+VARIANT ?= grebe
+ifeq ($(VARIANT),grebe)
+DESIGN := design.json
+FLOW_CONFIG := flow/config.mk
+SIGNOFF_CONFIG := signoff/grebe_1200.toml
+else ifeq ($(VARIANT),grebe_stack6)
+DESIGN := designs/grebe_stack6.json
+FLOW_CONFIG := flow/grebe_stack6.mk
+SIGNOFF_CONFIG := signoff/grebe_stack6.toml
+else
+$(error VARIANT is $(VARIANT), not one of $(VARIANTS))
+endif
+include $(FLOW_CONFIG)
 
 TOP := grebe
-BUILD := build/grebe
+BUILD := build/$(VARIANT)
+SRAM_COUNT := $(shell expr 2 \* $(STACK_LEVELS))
+SIGNOFF_OUT := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
-# Sign-off configuration of the 1.2 GHz grade and its output folder
-SIGNOFF_CONFIG := signoff/grebe_1200.toml
-SIGNOFF_OUT := build/signoff/grebe_1200
-
-# Core clock period of the grade, from the design description
-CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Core clock period, sources and macro definitions from the design description
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
+BENCH_WORKLOAD := $(shell python3 -c 'import json; \
+	print([run for run in json.load(open("$(DESIGN)"))["bench"]["plusargs"] if "workload" in run][0])')
 
 .PHONY: synth floorplan place timing picture equiv flow-check early-signoff floorplan-check ci-flow trial
 
@@ -61,7 +79,7 @@ $(1)/place/$(2).odb: $(1)/floorplan/$(2).odb flow/pins.tcl flow/scan_stitch.tcl 
 		$(LAYOUT) flow/export.tcl
 endef
 
-$(eval $(call stages,$(BUILD),$(TOP),flow/config.mk,$(RTL),constraints/grebe_func.sdc,$(SYNTH_PARAMETERS)))
+$(eval $(call stages,$(BUILD),$(TOP),$(FLOW_CONFIG),$(RTL),constraints/grebe_func.sdc,$(SYNTH_PARAMETERS)))
 
 # SRAM layout view with its supply rails open to vias from above
 $(SRAM_VIEW): $(SRAM_LEF) flow/sram_view.tcl
@@ -79,8 +97,8 @@ $(BUILD)/place/timing.txt: $(BUILD)/place/$(TOP).odb flow/timing_report.tcl cons
 		REPORT_LIBS="$(SYNTH_LIB_FILES)" $(LAYOUT) flow/timing_report.tcl
 
 # Picture of the placed layout
-picture: runs/grebe_place.png
-runs/grebe_place.png: $(BUILD)/place/$(TOP).odb flow/picture.tcl
+picture: runs/$(VARIANT)_place.png
+runs/$(VARIANT)_place.png: $(BUILD)/place/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE=$@ LEF_FILES="$(LAYOUT_LEF_FILES)" \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
@@ -110,12 +128,12 @@ ci-flow: flow-check equiv early-signoff floorplan-check
 
 # Back end: clock tree, global route, detailed route with fill, and the
 # finished layout with its GDS, each stage kept in its own folder
-BACK_END = $(call flow_run,$(BUILD),$(TOP),flow/config.mk)
+BACK_END = $(call flow_run,$(BUILD),$(TOP),$(FLOW_CONFIG))
 RESULTS = $(call flow_results,$(BUILD),$(TOP))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/clock_detach.tcl flow/clock_tree.tcl \
 		flow/clock_arrival.tcl flow/layer_rc.tcl flow/scan_order.tcl flow/scan_chain.tcl flow/repair_options.tcl \
-		flow/padding.tcl flow/config.mk tools/tools.mk
+		flow/padding.tcl $(FLOW_CONFIG) flow/config.mk tools/tools.mk
 	mkdir -p $(@D)
 	cp $(BUILD)/place/$(TOP).odb $(RESULTS)/3_place.odb
 	cp $(BUILD)/place/$(TOP).sdc $(RESULTS)/3_place.sdc
@@ -198,7 +216,7 @@ ir-drop: $(FINAL)/ir_drop.txt
 $(FINAL)/ir_drop.txt: $(FINAL)/$(TOP).gds flow/ir_drop.tcl
 	env -u SCAN_EN_FREE TYPICAL_LIBS="$(LIB_FILES_TT)" IR_ODB=$(FINAL)/$(TOP).odb IR_SPEF=$(FINAL)/$(TOP).spef \
 		IR_SDC=constraints/grebe_func.sdc LAYER_RC=flow/layer_rc.tcl SRAM_POWER_MW=4 IR_SUPPLY=0.7 \
-		FEED_FIRST_UM=25 FEED_PITCH_UM=50 IR_REPORT=$@ $(LAYOUT) flow/ir_drop.tcl
+		FEED_FIRST_UM=$(FEED_FIRST_UM) FEED_PITCH_UM=$(FEED_PITCH_UM) IR_REPORT=$@ $(LAYOUT) flow/ir_drop.tcl
 .PHONY: clock-report ir-drop
 
 # Static drop of another supply grid, rebuilt on the layout of a whole
@@ -212,9 +230,9 @@ GRID_MACRO_MW ?= 4
 GRID_RUN ?= $(SIGNOFF_OUT)
 GRID_LAYOUT ?= $(GRID_RUN)/layout/final.odb
 GRID_SOLVER ?= openroad -threads $(THREADS) -no_init -exit
-GRID_REPORT ?= build/grid_study/$(basename $(notdir $(GRID_PDN)))_$(GRID_MACRO_MW)mw.txt
+GRID_REPORT ?= build/grid_study/$(VARIANT)_$(basename $(notdir $(GRID_PDN)))_$(GRID_MACRO_MW)mw.txt
 feed_points = python3 -c 'import sys, tomllib; \
-	print(" ".join("{%s %s}" % tuple(p[1:]) for p in tomllib.load(open("signoff/grebe.common.toml", "rb"))["power"]["sources"][sys.argv[1]]))'
+	print(" ".join("{%s %s}" % tuple(p[1:]) for p in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["power"]["sources"][sys.argv[1]]))'
 grid-study:
 	mkdir -p $(dir $(GRID_REPORT))
 	GRID_LAYOUT=$(GRID_LAYOUT) GRID_POWER=$(GRID_RUN)/power/instances.tsv GRID_PDN=$(GRID_PDN) \
@@ -225,25 +243,26 @@ grid-study:
 .PHONY: grid-study
 
 # Picture of the routed layout, with the wires on M4 to M7 and no grid
-runs/grebe_route.png: $(FINAL)/$(TOP).gds flow/picture.tcl
+runs/$(VARIANT)_route.png: $(FINAL)/$(TOP).gds flow/picture.tcl
 	PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=$@ LEF_FILES="$(LAYOUT_LEF_FILES)" PICTURE_HIDE="M1 M2 M3 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 		PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-route-picture: runs/grebe_route.png
+route-picture: runs/$(VARIANT)_route.png
 
 # Picture of the supply grid over lane 0's SRAM row, M4 to M8
-runs/grebe_grid.png: $(FINAL)/$(TOP).gds flow/picture.tcl
+GRID_PICTURE_AREA ?= 60 70 117 109
+runs/$(VARIANT)_grid.png: $(FINAL)/$(TOP).gds flow/picture.tcl
 	PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=$@ LEF_FILES="$(LAYOUT_LEF_FILES)" PICTURE_HIDE="M1 M2 M3 M9 V1 V2 V3" \
-		PICTURE_SUPPLY_ONLY=1 PICTURE_AREA="60 70 117 109" PICTURE_WIDTH=720 \
+		PICTURE_SUPPLY_ONLY=1 PICTURE_AREA="$(GRID_PICTURE_AREA)" PICTURE_WIDTH=720 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-grid-picture: runs/grebe_grid.png
+grid-picture: runs/$(VARIANT)_grid.png
 
 # Picture of the whole block for the README: cells coloured by unit, the SRAMs
 # with their supply mesh and the channels, without the signal wires and M9
-runs/grebe_layout.png: $(FINAL)/$(TOP).gds flow/picture.tcl flow/picture_units.tcl
+runs/$(VARIANT)_layout.png: $(FINAL)/$(TOP).gds flow/picture.tcl flow/picture_units.tcl
 	PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=$@ LEF_FILES="$(LAYOUT_LEF_FILES)" PICTURE_UNITS=1 \
 		PICTURE_HIDE="M1 M2 M3 M4 M9 V1 V2 V3 V4 V5 V6 V7 V8" PICTURE_SUPPLY_ONLY=1 PICTURE_WIDTH=720 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-layout-picture: runs/grebe_layout.png
+layout-picture: runs/$(VARIANT)_layout.png
 .PHONY: route-picture grid-picture layout-picture
 
 # Hand-off views of the finished layout. Each timing view is written in a
@@ -308,12 +327,20 @@ $(VIEWS)/$(TOP)_%.sdc: constraints/grebe_%.sdc $(VIEWS)/$(TOP).spef flow/sdc_vie
 # command in both modes, then the project's own checks where they are
 # defined. The flow's free scan_en stays out of the sign-off's reading.
 # SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv.
+# make signoff takes every variant in turn, signoff-variant the one named.
 SIGNOFF_ARGS ?=
-signoff: $(FINAL)/$(TOP).gds
+signoff:
+	verdict=0; \
+	for variant in $(VARIANTS); do \
+		echo "signoff: $$variant"; \
+		$(MAKE) --no-print-directory VARIANT=$$variant signoff-variant || verdict=1; \
+	done; \
+	exit $$verdict
+signoff-variant: $(FINAL)/$(TOP).gds
 	env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); verdict=$$?; \
 	$(MAKE) -k own-checks OWN_STAGE=final || verdict=1; \
 	exit $$verdict
-.PHONY: signoff
+.PHONY: signoff signoff-variant
 
 # Placed trial of the product stage
 TRIAL := $(BUILD)/trial
@@ -332,25 +359,34 @@ unit-check:
 
 # Sign-off's lock, design, bench, coverage and mutant checks
 function-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)_function
 
-# Continuous integration
-ci: model-check unit-check bench-fourstate function-signoff ci-flow
-.PHONY: model-check unit-check function-signoff ci
+# Continuous integration: the model and unit tests once, then each variant
+ci: model-check unit-check
+	for variant in $(VARIANTS); do \
+		echo "ci: $$variant"; \
+		$(MAKE) --no-print-directory VARIANT=$$variant ci-variant || exit 1; \
+	done
+ci-variant: bench-fourstate function-signoff ci-flow
+.PHONY: model-check unit-check function-signoff ci ci-variant
 
 # Every bench run in the four-state simulator, which also evaluates the RTL's
 # assertions (the 20-cycle write latency, no read and write of one word at one edge)
+# A run's log is named after its plusargs, with the folder of a case
+# (stack6/NAME) joined to its name.
 BENCH_FILES = $(RTL) tb/models/fakeregfile_128x64.sv tests/smoke/icg_model.sv tb/grebe_tb.sv
+FOURSTATE := $(BUILD)/fourstate
 bench-fourstate:
-	mkdir -p build/fourstate
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/fourstate/runs.txt
-	printf '%s\n' $(BENCH_FILES) > build/fourstate/files.f
+	mkdir -p $(FOURSTATE)
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $(FOURSTATE)/runs.txt
+	printf '%s\n' $(BENCH_FILES) > $(FOURSTATE)/files.f
 	while read -r run; do \
 		echo "bench-fourstate: $$run"; \
-		$(FOUR_STATE_SIM) -f build/fourstate/files.f --top grebe_tb --timescale 1ns/1ps $$run +period_ns=$(CORE_PERIOD_NS) \
-			> "build/fourstate/$${run//[ +=]/_}.log" 2>&1 || { tail -20 "build/fourstate/$${run//[ +=]/_}.log"; exit 1; }; \
-		tail -1 "build/fourstate/$${run//[ +=]/_}.log" | grep -qx 'BENCH PASS' || { echo "bench-fourstate: no BENCH PASS in $$run"; exit 1; }; \
-	done < build/fourstate/runs.txt
+		log=$${run//[ +=]/_}; log="$(FOURSTATE)/$${log//\//_}.log"; \
+		$(FOUR_STATE_SIM) -f $(FOURSTATE)/files.f $(call sim_defines,$(RTL_DEFINES)) --top grebe_tb --timescale 1ns/1ps \
+			$$run +period_ns=$(CORE_PERIOD_NS) > "$$log" 2>&1 || { tail -20 "$$log"; exit 1; }; \
+		tail -1 "$$log" | grep -qx 'BENCH PASS' || { echo "bench-fourstate: no BENCH PASS in $$run"; exit 1; }; \
+	done < $(FOURSTATE)/runs.txt
 	echo "bench-fourstate: every run passed"
 .PHONY: bench-fourstate
 
@@ -370,7 +406,7 @@ HANDOFF_REPORT := $(SIGNOFF_REPORT)
 $(VIEWS)/$(TOP)_power.rst: $(HANDOFF_OWN)/power/full.json scripts/power_report.py $(wildcard $(HANDOFF_REPORT))
 	mkdir -p $(@D)
 	python3 scripts/power_report.py --power $(HANDOFF_OWN)/power --log $(HANDOFF_OWN)/check-power-ratio.log \
-		--macro-mw $(OWN_MACRO_MW) --macros 8 --corner "TT (0.7 V, 25 C)" \
+		--macro-mw $(OWN_MACRO_MW) --macros $(SRAM_COUNT) --corner "TT (0.7 V, 25 C)" \
 		--def $(HANDOFF)/$(TOP).def --signoff "$(wildcard $(HANDOFF_REPORT))" --output $@
 
 # Cells that each stage added beyond synthesis, with their area and their

@@ -1,6 +1,6 @@
 # Grebe own sign-off checks
 
-OWN := build/own
+OWN := $(BUILD)/own
 OWN_CHECKS := check-fourstate check-scan-shift check-power-ratio check-clock-gating check-vt-mix \
 	check-utilisation check-scan-balance
 
@@ -35,7 +35,7 @@ OWN_POWER_LIBS = $(foreach vt,$(ASAP7_USE_VT),$(filter-out %FAKE.lib,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_*))) $(SRAM_LIB)
 OWN_VT_PATTERN := _ASAP7_75t_([A-Z]+)$$
 OWN_LIMITED_VT := SL
-OWN_WORKLOAD = +test=workload +period_ns=$(CORE_PERIOD_NS)
+OWN_WORKLOAD = $(BENCH_WORKLOAD) +period_ns=$(CORE_PERIOD_NS)
 
 # The checks run on two threads. The simulator's main thread comes on top of
 # the workers it is given, which keeps it within three.
