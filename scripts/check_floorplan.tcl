@@ -11,6 +11,13 @@ set top_signal_layer M7
 set supply_layers {M1 M2 M8 M9}
 set sram_grid_layers {M5 M6 M7}
 
+# Targets of this build: its stack depth, a pinned outline, and level 0's
+# pin edge where the rows are not centred
+set stack_levels $::env(STACK_LEVELS)
+set pinned_outline [expr {[info exists ::env(CORE_WIDTH_UM)] && $::env(CORE_WIDTH_UM) ne ""}]
+set level0_edge [expr {[info exists ::env(SRAM_LEVEL0_EDGE_UM)] ? $::env(SRAM_LEVEL0_EDGE_UM) : ""}]
+set track_tolerance 0.048
+
 set failures 0
 proc fail {message} {
     incr ::failures
@@ -76,15 +83,65 @@ if {abs($width / $height - $target_aspect) > 0.02 * $target_aspect} {
 note [format "core %.2f x %.2f um, %.2f to 1, %.1f%% used at the floorplan" \
     $width $height [expr {$width / $height}] [expr {100 * $utilisation}]]
 
+# Pinned outline: the core's size and margin as the settings give them
+if {$pinned_outline} {
+    set margin $::env(CORE_MARGIN_UM)
+    if {abs($width - $::env(CORE_WIDTH_UM)) > 1e-3 || abs($height - $::env(CORE_HEIGHT_UM)) > 1e-3} {
+        fail [format "the core is %.3f x %.3f um, not the pinned %s x %s um" \
+            $width $height $::env(CORE_WIDTH_UM) $::env(CORE_HEIGHT_UM)]
+    }
+    if {abs([microns [$core xMin]] - $margin) > 1e-3 || abs([microns [$core yMin]] - $margin) > 1e-3} {
+        fail "the core does not start $margin um inside the die"
+    }
+    note "outline pinned at $::env(CORE_WIDTH_UM) x $::env(CORE_HEIGHT_UM) um"
+} else {
+    note "outline sized from the netlist, not yet pinned"
+}
+
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set die [$block getDieArea]
 
+# Rows: each lane's levels from the deepest in the west to level 0 in the
+# east, a pin channel between pairs, and level 0's pin edge in its place
+proc check_rows {macros levels channel_width level0_edge} {
+    set order {}
+    for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
+        lappend order $level
+    }
+    foreach lane {0 1} {
+        if {![dict exists $macros $lane] || [lsort -integer [dict keys [dict get $macros $lane]]] ne [lreverse $order]} {
+            fail "lane $lane does not have SRAMs of levels [lreverse $order]"
+            continue
+        }
+        set edges [dict get $macros $lane]
+        set placed [lsort -real -index 1 [lmap level $order { list $level [lindex [dict get $edges $level] 0] }]]
+        if {[lmap entry $placed { lindex $entry 0 }] ne $order} {
+            fail "lane $lane runs [lmap entry $placed { lindex $entry 0 }] from west to east, not $order"
+        }
+        set channels {}
+        for {set level 2} {$level < $levels} {incr level 2} {
+            set channel [expr {[lindex [dict get $edges [expr {$level - 1}]] 0] - [lindex [dict get $edges $level] 1]}]
+            if {abs($channel - $channel_width) > 1.0} {
+                fail [format "lane %d's pin channel east of level %d is %.2f um wide" $lane $level $channel]
+            }
+            lappend channels [format %.2f $channel]
+        }
+        set east [lindex [dict get $edges 0] 1]
+        if {$level0_edge ne "" && abs($east - $level0_edge) > $::track_tolerance} {
+            fail [format "lane %d's level 0 has its pin edge at %.3f um, not at %s um" $lane $east $level0_edge]
+        }
+        note [format "lane %d: SRAMs %s from west to east, pin channels %s um, level 0's pin edge at %.3f um" \
+            $lane $order [join $channels ", "] $east]
+    }
+}
+
 # SRAMs: upright, lane 0 against the north edge and lane 1 against the
-# south edge, in the middle third, pins facing the shared channel or the
-# logic on the outside, level 0 nearest the east edge
+# south edge, in the middle third or with level 0 at its set place, pins
+# facing the shared channel or the logic on the outside, level 0 nearest
+# the east edge
 set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -105,7 +162,7 @@ foreach inst [$block getInsts] {
     if {$y1 - $y0 <= $x1 - $x0} {
         fail "$name lies with its long side east to west"
     }
-    if {$x0 < $core_x0 + ($core_x1 - $core_x0) / 3 || $x1 > $core_x0 + 2 * ($core_x1 - $core_x0) / 3} {
+    if {$level0_edge eq "" && ($x0 < $core_x0 + ($core_x1 - $core_x0) / 3 || $x1 > $core_x0 + 2 * ($core_x1 - $core_x0) / 3)} {
         fail "$name is outside the middle third of the width"
     }
     set edge [expr {$lane == 0 ? abs($y1 - $core_y1) : abs($y0 - $core_y0)}]
@@ -117,22 +174,7 @@ foreach inst [$block getInsts] {
         fail "$name faces its pins [expr {$pins_west ? "west" : "east"}] ($orientation)"
     }
 }
-foreach lane {0 1} {
-    if {![dict exists $macros $lane] || [dict size [dict get $macros $lane]] != 4} {
-        fail "lane $lane does not have four SRAMs"
-        continue
-    }
-    set levels [dict get $macros $lane]
-    set order [lsort -real -index 1 [lmap level {0 1 2 3} { list $level [lindex [dict get $levels $level] 0] }]]
-    if {[lmap entry $order { lindex $entry 0 }] ne {3 2 1 0}} {
-        fail "lane $lane runs [lmap entry $order { lindex $entry 0 }] from west to east, not 3 2 1 0"
-    }
-    set channel [expr {[lindex [dict get $levels 1] 0] - [lindex [dict get $levels 2] 1]}]
-    if {abs($channel - $sram_channel) > 1.0} {
-        fail [format "lane %d's pin channel is %.2f um wide" $lane $channel]
-    }
-    note [format "lane %d: SRAMs 3 2 1 0 from west to east, pin channel %.2f um" $lane $channel]
-}
+check_rows $macros $stack_levels $sram_channel $level0_edge
 
 # Keep-outs: no cell in a macro's halo, and soft blockages over the channels
 set intruders 0
@@ -163,8 +205,9 @@ set soft 0
 foreach blockage [$block getBlockages] {
     incr soft [$blockage isSoft]
 }
-if {$soft < 2} {
-    fail "the pin channels have $soft soft blockages, not one a row"
+set channel_blockages [expr {2 * (($stack_levels - 1) / 2)}]
+if {$soft < $channel_blockages} {
+    fail "the pin channels have $soft soft blockages, not one a row for each channel ($channel_blockages)"
 }
 note "keep-outs: $intruders cells in SRAM halos, $soft soft blockages"
 
@@ -180,7 +223,12 @@ proc side_of {bterm} {
     }
     return [list none 0]
 }
-set sram_west [lindex [dict get $macros 0 3] 0]
+set sram_west $core_x1
+dict for {lane levels} $macros {
+    dict for {level edges} $levels {
+        set sram_west [expr {min($sram_west, [lindex $edges 0])}]
+    }
+}
 set sides [dict create]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
