@@ -11,11 +11,12 @@ export CORE_WIDTH_UM =
 export CORE_HEIGHT_UM =
 export STACK_LEVELS = 6
 
-# Hold level 0's pin edge where the four-level block has it, and grow the
-# rows westward. The level 0 read address from the in-flight table and the
-# crossing into the flatten then keep their length, and only the flatten's
-# wires to the east output grow with the wider die.
-export SRAM_LEVEL0_EDGE_UM = 110.94
+# Keep level 0's pin edge as far from the east edge as in the four-level
+# block, and grow the rows westward. The east port paths, whose budgets are
+# the specification's, then keep their length, and the west-to-east paths
+# into level 0 and the flatten, which sizing and the SRAM clock lead can
+# mend, take the wider die.
+export SRAM_LEVEL0_FROM_EAST_UM = 63.156
 
 # Placement
 # A sixth row of spare clusters, because the macro rows take the middle
@@ -23,9 +24,9 @@ export SRAM_LEVEL0_EDGE_UM = 110.94
 export SPARE_ROWS = 6
 
 # Static drop
-# One feed row crosses each macro row, at equal distance from the two rows'
-# centres, and the rows stay 50 um apart
-FEED_FIRST_UM = 31.16
+# Three feed rows 50 um apart, the outer two crossing the macro rows at
+# equal distance from their centres
+FEED_FIRST_UM = 6.16
 
 # Pictures
-GRID_PICTURE_AREA = 30 76 117 115
+GRID_PICTURE_AREA = 40 76 128 115

@@ -65,9 +65,10 @@ for {set level 1} {$level < $levels} {incr level} {
     set row_width [expr {$row_width + ($level % 2 ? $pair_gap : $channel)}]
 }
 
-# Centre the row, unless the settings hold level 0's pin edge in place
-if {[info exists ::env(SRAM_LEVEL0_EDGE_UM)] && $::env(SRAM_LEVEL0_EDGE_UM) ne ""} {
-    set east [snap_up $::env(SRAM_LEVEL0_EDGE_UM) $track_origin $track_step]
+# Centre the row, unless the settings hold level 0's pin edge at a
+# distance from the core's east edge
+if {[info exists ::env(SRAM_LEVEL0_FROM_EAST_UM)] && $::env(SRAM_LEVEL0_FROM_EAST_UM) ne ""} {
+    set east [snap_up [expr {$core_x1 - $::env(SRAM_LEVEL0_FROM_EAST_UM)}] $track_origin $track_step]
 } else {
     set east [snap_up [expr {($core_x0 + $core_x1 + $row_width) / 2}] $track_origin $track_step]
 }

@@ -12,10 +12,10 @@ set supply_layers {M1 M2 M8 M9}
 set sram_grid_layers {M5 M6 M7}
 
 # Targets of this build: its stack depth, a pinned outline, and level 0's
-# pin edge where the rows are not centred
+# distance from the east edge where the rows are not centred
 set stack_levels $::env(STACK_LEVELS)
 set pinned_outline [expr {[info exists ::env(CORE_WIDTH_UM)] && $::env(CORE_WIDTH_UM) ne ""}]
-set level0_edge [expr {[info exists ::env(SRAM_LEVEL0_EDGE_UM)] ? $::env(SRAM_LEVEL0_EDGE_UM) : ""}]
+set level0_from_east [expr {[info exists ::env(SRAM_LEVEL0_FROM_EAST_UM)] ? $::env(SRAM_LEVEL0_FROM_EAST_UM) : ""}]
 set track_tolerance 0.048
 
 set failures 0
@@ -106,7 +106,7 @@ set die [$block getDieArea]
 
 # Rows: each lane's levels from the deepest in the west to level 0 in the
 # east, a pin channel between pairs, and level 0's pin edge in its place
-proc check_rows {macros levels channel_width level0_edge} {
+proc check_rows {macros levels channel_width level0_from_east core_x1} {
     set order {}
     for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
         lappend order $level
@@ -129,12 +129,13 @@ proc check_rows {macros levels channel_width level0_edge} {
             }
             lappend channels [format %.2f $channel]
         }
-        set east [lindex [dict get $edges 0] 1]
-        if {$level0_edge ne "" && abs($east - $level0_edge) > $::track_tolerance} {
-            fail [format "lane %d's level 0 has its pin edge at %.3f um, not at %s um" $lane $east $level0_edge]
+        set from_east [expr {$core_x1 - [lindex [dict get $edges 0] 1]}]
+        if {$level0_from_east ne "" && abs($from_east - $level0_from_east) > $::track_tolerance} {
+            fail [format "lane %d's level 0 has its pin edge %.3f um from the east edge, not %s um" \
+                $lane $from_east $level0_from_east]
         }
-        note [format "lane %d: SRAMs %s from west to east, pin channels %s um, level 0's pin edge at %.3f um" \
-            $lane $order [join $channels ", "] $east]
+        note [format "lane %d: SRAMs %s from west to east, pin channels %s um, level 0's pin edge %.3f um from the east edge" \
+            $lane $order [join $channels ", "] $from_east]
     }
 }
 
@@ -162,7 +163,7 @@ foreach inst [$block getInsts] {
     if {$y1 - $y0 <= $x1 - $x0} {
         fail "$name lies with its long side east to west"
     }
-    if {$level0_edge eq "" && ($x0 < $core_x0 + ($core_x1 - $core_x0) / 3 || $x1 > $core_x0 + 2 * ($core_x1 - $core_x0) / 3)} {
+    if {$level0_from_east eq "" && ($x0 < $core_x0 + ($core_x1 - $core_x0) / 3 || $x1 > $core_x0 + 2 * ($core_x1 - $core_x0) / 3)} {
         fail "$name is outside the middle third of the width"
     }
     set edge [expr {$lane == 0 ? abs($y1 - $core_y1) : abs($y0 - $core_y0)}]
@@ -174,7 +175,7 @@ foreach inst [$block getInsts] {
         fail "$name faces its pins [expr {$pins_west ? "west" : "east"}] ($orientation)"
     }
 }
-check_rows $macros $stack_levels $sram_channel $level0_edge
+check_rows $macros $stack_levels $sram_channel $level0_from_east $core_x1
 
 # Keep-outs: no cell in a macro's halo, and soft blockages over the channels
 set intruders 0
