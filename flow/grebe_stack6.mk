@@ -1,0 +1,32 @@
+# Grebe six-level derivative settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Synthesis
+export SYNTH_PARAMETERS = LANES=2 LEVELS=6
+
+# Floorplan
+# The hook sizes the core from the scan netlist until the RTL freeze pins it
+export CORE_WIDTH_UM =
+export CORE_HEIGHT_UM =
+export STACK_LEVELS = 6
+
+# Keep level 0's pin edge as far from the east edge as in the four-level
+# block, and grow the rows westward. The east port paths, whose budgets are
+# the specification's, then keep their length, and the west-to-east paths
+# into level 0 and the flatten, which sizing and the SRAM clock lead can
+# mend, take the wider die.
+export SRAM_LEVEL0_FROM_EAST_UM = 63.156
+
+# Placement
+# A sixth row of spare clusters, because the macro rows take the middle
+# columns of four of the five rows and the band between them is taller
+export SPARE_ROWS = 6
+
+# Static drop
+# Three feed rows 50 um apart, the outer two crossing the macro rows at
+# equal distance from their centres
+FEED_FIRST_UM = 6.16
+
+# Pictures
+GRID_PICTURE_AREA = 40 76 128 115
