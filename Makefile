@@ -67,7 +67,7 @@ $(1)/floorplan/$(2).odb: $(1)/synth/$(2).v $(5) $(3) flow/config.mk flow/outline
 		$(LAYOUT) flow/export.tcl
 
 $(1)/place/$(2).odb: $(1)/floorplan/$(2).odb flow/pins.tcl flow/scan_stitch.tcl flow/scan_chain.tcl flow/repair.tcl \
-		flow/padding.tcl flow/spares.tcl
+		flow/padding.tcl flow/spares.tcl flow/port_registers.tcl
 	mkdir -p $(1)/place
 	cp $(1)/floorplan/$(2).odb $(call flow_results,$(1),$(2))/2_floorplan.odb
 	cp $(1)/floorplan/$(2).sdc $(call flow_results,$(1),$(2))/2_floorplan.sdc
@@ -170,7 +170,7 @@ ECO_SETUP_MARGIN_PS := 10
 eco_hold = SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=flow/layer_rc.tcl \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="$(FILL_CELL_MASTERS)" \
 	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) $(LAYOUT) flow/eco_hold.tcl
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_hold.tcl flow/padding.tcl flow/vt_swap.tcl constraints/grebe_func.sdc \
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_hold.tcl flow/padding.tcl flow/vt_swap.tcl flow/clock_arrival.tcl constraints/grebe_func.sdc \
 		constraints/grebe_shift.sdc
 	mkdir -p $(@D)
 	ECO_SDC=constraints/grebe_func.sdc ECO_VT_SWAP=1 ECO_INPUT=$< ECO_OUTPUT=$(@D)/func.odb \
