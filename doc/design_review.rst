@@ -9,8 +9,8 @@ Rows 14 to 16 hold for the plan as it now stands. Any later change to the
 architecture is reviewed in the same way and adds its rows here. Rows 18 to
 25 come from the review of the 1.2 GHz grade (plan, 1.2 GHz grade), which
 takes ``m_axis_tready`` off the enable of the flatten's output clock gate.
-Rows 26 to 31 come from the review of the six-level derivative, in their own
-section below.
+Rows 26 to 31 come from the review of the six-level derivative, and rows 32
+to 41 from a second review of it, each in its own section below.
 
 Tests are named by the testbench run (``+test=NAME``), and runs by their
 record in ``runs/``.
@@ -318,7 +318,7 @@ derivative as well.
      - The derivative's feed rows are set for its own outline, one crossing
        each macro row, before the outline is pinned, which brings each macro
        to about 0.6% (plan, Six-level derivative, Drop). Its sign-off settings
-       carry its own feed points.
+       carry its own feed points. Row 35 replaces the two rows with three.
      - The grid study on the derivative's trial floorplan, and sign-off's drop
        on the derivative.
    * - 27
@@ -378,4 +378,167 @@ derivative as well.
      - minor
      - The derivative's limits file is in the lock before the work starts,
        and its lock result must not carry that note.
-     - The lock check's items on ``signoff/grebe_stack6.toml``.
+     - The lock check's items on the locked limits file
+       ``signoff/grebe_stack6.limits.toml``, which the derivative's
+       configuration ``signoff/grebe_stack6.toml`` includes (row 41).
+
+Second review of the six-level derivative
+-----------------------------------------
+
+One reviewer who had no part in the derivative read the requirements, the plan
+with its new section and the interface, and tried to break it. The findings
+were checked against the RTL, the flow, the sign-off settings, the cases and
+the run records. Rows 32 to 41 are its findings. A note changes neither the
+function nor a margin. The plan, the integration notes and the README were
+changed where a fix is given. Several rows are judged on the derivative's
+first whole sign-off, which is recorded as run stack6_signoff_1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 32
+     - Level 0's SRAM clock lead at SS. The estimate of +19 to +24 ps for
+       lane 1's read address of level 0 charged only the added wire and kept
+       release 1.3's lead on that path (162 ps at SS) as fixed, while the
+       clock hook holds only a floor at FF. On the 1.3 layout the SS leads of
+       the eight macros spread over 31.3 ps (117.9 to 149.2 ps), and lane 1's
+       level 0 had the least. A rebuilt tree of twelve macros that gives it a
+       lead from the top of that range takes the path to about -7 to -12 ps.
+     - serious
+     - The plan gives level 0's lead at SS as a row of its estimate table.
+       The first pass measures every SRAM's lead and input slack. A ceiling
+       on the lead in the tree hook follows only if that pass shows the
+       inputs failing (plan, Six-level derivative, SRAM inputs of level 0
+       and the crossing into the flatten).
+     - ``make clock-report`` and sign-off's SRAM input paths on the
+       derivative, in run stack6_signoff_1.
+   * - 33
+     - The in-flight level field into the clock-gate enables. In the stack
+       controller, ``op_hazard`` selects each of the 18 stages' read levels
+       by that stage's ``table_level``, a 4:1 select on a 2-bit index that
+       becomes a select of six levels on a 3-bit index. ``op_issue`` drives
+       ``item_valid`` and from it the enables of ``u_e1_gate`` and both
+       lanes' ``u_decode_gate``, as well as the sequencer's address. The gate
+       enables are the block's tightest class (+20.8 ps in run signoff_9),
+       and the plan gave this path no figure.
+     - minor
+     - The plan names the path. It has no estimate of its own and is judged
+       on the first pass.
+     - Sign-off's clock-gate enable paths on the derivative, in run
+       stack6_signoff_1.
+   * - 34
+     - The hold bound of the SRAM inputs. The plan's 50 + 30 - 50 - 8 =
+       +22 ps left out the SRAM's 10% derate, which makes its 50 ps hold
+       55 ps, and the 5% clock derate on both branches below their common
+       point, about 10 to 13 ps at FF. With both the bound is about +5 ps
+       before any wire, so the claim that no macro needs a hold buffer rests
+       on the paths, not on the floor.
+     - minor
+     - The plan states the bound with both derates and says that release
+       1.3's least SRAM input hold slack (57.2 ps at FF) comes from the wire
+       and logic of the paths.
+     - Sign-off's FF hold on the SRAM inputs of the derivative.
+   * - 35
+     - The feed rows of row 26, at y = 18.96 and 97.68 um, stand 78.72 um
+       apart, where the integration notes tell the top level that feed points
+       farther apart than 50 um raise the block's drop above its share. The
+       standard cells midway stand 39.4 um from a feed row instead of 25 um.
+       The drop of a uniformly loaded strap grows with the square of the
+       span, so their drop of about 5 mV becomes about 8 to 12 mV, and the
+       cells, not the SRAMs, would set the block's figure. The plan also said
+       that the integration notes gave the new rows, which they did not.
+     - serious
+     - Three feed rows 50 um apart, at y = 8.32, 58.32 and 108.32 um. The
+       outer two cross the macro rows, each 10.64 um from its macros'
+       centres, and no cell stands more than 25 um from a feed row. The rows
+       are in the derivative's sign-off settings
+       (``signoff/grebe_stack6.toml``) and its part of the integration notes.
+     - The grid study on the derivative's trial floorplan, and sign-off's
+       drop on the derivative.
+   * - 36
+     - The integration notes held nothing on the derivative (outline, pins,
+       twelve SRAMs and their clock leads, feed points, scan chains, spare
+       cells), so the top level would get the four-level block's figures
+       with the derivative's views. Worked by hand, the plan's spare rule
+       gives about 27 clusters in the derivative's core, not the 31 that the
+       plan and the notes stated.
+     - minor
+     - The integration notes have a part for the derivative with its
+       outline, pins, twelve SRAMs, feed points, scan and spares. Its spare
+       clusters take six rows of the grid, and their count comes from its
+       own placement (plan, Six-level derivative, Floorplan).
+     - The floorplan check on the derivative's placement.
+   * - 37
+     - SRAM power. The plan counted each SRAM at the 6.59 to 6.65 mW of its
+       Liberty view plus 4 mW, while the integration notes and the README
+       gave 10.06 mW (6.06 + 4 mW), a figure from the 909 ps period, beside
+       the drop of run signoff_9.
+     - minor
+     - One figure in the plan, the integration notes and the README. Run
+       signoff_9 counts each SRAM at about 10.6 mW, the 6.6 mW that the
+       kit's Liberty view gives it at the grade's activity plus the locked
+       4 mW, 84.8 mW for eight.
+     - Sign-off's power and drop on the derivative.
+   * - 38
+     - The derivative's cases are not in the lock. The lock holds the
+       testbench and the four-level cases but not ``tests/cases/stack6``, so
+       the derivative's bench judges against expected outputs that the
+       project can regenerate at will. The four-level cases cannot stand in
+       for them. On the six-level build ``+test=errors`` reads ERRORS 12
+       against 13 and LEVEL_OPS 10 against 8, because a push at depth four is
+       legal there, and a bench of at most 12 runs has no room for both sets.
+     - serious
+     - The project cannot add to the lock, which the specification's owner
+       keeps. Until the cases are locked, ``make model-check``, which CI
+       runs, regenerates both case sets from the model and fails on any
+       changed, missing or extra file. The plan lists the derivative's ten
+       runs and says why the four-level cases are not run on it. The row
+       stays open until the lock holds the cases.
+     - ``make model-check`` in CI, seen failing on an extra file in
+       ``tests/cases/stack6``. Sign-off's lock check listing the stack6
+       files, once they are locked.
+   * - 39
+     - CI and the project's own checks for two builds of one RTL. CI had
+       judged only the four-level block, its equivalence check proves the
+       netlist equal to the current RTL only, and ``make equiv-release`` ran
+       outside CI. An edit to a shared unit made for the derivative could
+       then land with CI green while it changed the four-level block. The
+       plan did not say how the own harnesses get ``GREBE_LEVELS=6``.
+     - minor
+     - CI runs the model test and the unit tests once, the stack and
+       register unit tests at four and six levels, and then for each build
+       the four-state bench, sign-off's lock, design, bench and coverage
+       checks and the flow through placement. The mutant draw runs on the
+       four-level block. ``make equiv-release`` joins CI, and until the
+       ``ci`` target runs it that part stays open. The own checks simulate
+       the derivative's netlist, which synthesis builds with ``LEVELS=6``,
+       and the activity run takes the derivative's workload case from its
+       design description. The RTL half of the four-state reset simulation
+       reads the four-level design description and gets no define, so on the
+       derivative it simulates the four-level RTL. That stays open.
+     - A CI log with both builds and the release proof passing. The
+       derivative's whole sign-off with the own checks.
+   * - 40
+     - Both builds keep the module ``grebe`` and the ID, so their LEF macro,
+       Liberty cell and GDS top cell carry one name with two outlines. A
+       library that took both would hold two macros under one name, and only
+       STACK_LEVELS tells them apart on silicon.
+     - note
+     - The two builds are never put in one library, and the derivative's
+       views are written at its release (plan, Six-level derivative,
+       Verification and views).
+     - ``make views-check`` on the derivative's views at its release.
+   * - 41
+     - Row 31's covering item named ``signoff/grebe_stack6.toml``, which is
+       not the locked file.
+     - note
+     - Row 31 names the locked limits file
+       ``signoff/grebe_stack6.limits.toml`` and the configuration
+       ``signoff/grebe_stack6.toml`` that includes it.
+     - Sign-off's lock check on the derivative.
