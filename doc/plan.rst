@@ -440,7 +440,15 @@ Sign-off times the routed block with its real arrivals and passes with
 skew (run signoff_9). The ``ring_clk`` tree is far shorter than the ``clk``
 tree, so buffers at its root bring its mean latency to that of ``clk``. This
 matters in shift mode, where both clocks come from one source and are timed
-together.
+together. The tree hook matches the two at SS on placement estimates, which
+read the routed ``clk`` tree about 20 ps slow. The hold ECO therefore matches
+them again at FF, where shift-mode hold binds, on its own extraction of the
+routed block. It takes ring delay buffers off the root, or adds them there,
+by the gap, routes and extracts the change, and only then reads hold. On
+release 1.3's routed block ``ring_clk`` arrived 17.5 ps after ``clk`` at FF,
+and the ring crossing took 81 hold buffers. With the match the trees stand
+1.7 ps apart at FF, the crossing takes none and the ECO's shift-mode pass
+adds 2 buffers instead of 83 (runs/clock_tree_3.rst, run signoff_10).
 
 The SRAM clock pins are taken from an earlier point of the ``clk`` tree than
 the flops that drive them. The macro needs 50 ps of hold on its inputs at
@@ -537,17 +545,18 @@ Hold margins
 Hold is repaired three times: after the tree and at global route on estimated
 wires, and in the ECO on the routed and extracted block, first in functional
 mode with the scan paths timed, then in shift mode, which alone times the two
-clocks together. The specification's 8 ps of uncertainty and the 5% early
-derate are in the constraints. The flow's own margins cover only the
-difference between its reading of hold slack and sign-off's. On one routed
-block, the flow's extraction overstated sign-off's hold slack by at most
-5.2 ps over the 8,236 endpoints under 30 ps, and the estimates before routing
-by at most 13.8 ps (global route) and 19.8 ps (placement), with 99th
-percentiles of 4.7 and 4.9 ps (runs/hold_margin_1.rst). The ECO's margin is
-therefore 6 ps, which bounds sign-off's slack from below. The margin before
-routing is 5 ps, the 99th percentile, so that most endpoints need nothing
-after routing and the ECO mends the rest. Each repair pads only the endpoints
-that miss its margin, with no reserve above it.
+clocks together. The ECO reads hold only after it has matched the ring clock
+to the core clock (Clocks, resets and modes). The specification's 8 ps of
+uncertainty and the 5% early derate are in the constraints. The flow's own
+margins cover only the difference between its reading of hold slack and
+sign-off's. On one routed block, the flow's extraction overstated sign-off's
+hold slack by at most 5.2 ps over the 8,236 endpoints under 30 ps, and the
+estimates before routing by at most 13.8 ps (global route) and 19.8 ps
+(placement), with 99th percentiles of 4.7 and 4.9 ps (runs/hold_margin_1.rst).
+The ECO's margin is therefore 6 ps, which bounds sign-off's slack from below.
+The margin before routing is 5 ps, the 99th percentile, so that most endpoints
+need nothing after routing and the ECO mends the rest. Each repair pads only
+the endpoints that miss its margin, with no reserve above it.
 
 The measurement was repeated on a second layout, the base of release 1.2 with
 its spare cells (runs/hold_margin_3.rst). There the flow's extraction
@@ -563,19 +572,26 @@ Test and power
 --------------
 
 The flow swaps every flop for a scan flop after the floorplan and stitches 20
-chains by location after global placement, so that the placed block can be
-checked. After the clock tree, the chains are taken apart and wired again by
-clock leaf: the flops are grouped by the net at their clock pins, the leaves
-are ordered along a snake over ten columns of about equal flop count, and the
-flops of a leaf follow the column's direction. A chain then leaves each leaf
-once, and the shift paths between flops of one leaf see no skew, so they need
-no hold buffer. Of the 7,509 links from one scan flop to the next, 606 cross
-between leaves, against 5,540 when the chains were stitched by location alone
-(runs/scan_order_1.rst). The longest chain is at most 5% longer than the
-shortest. ASAP7's scan flops have only QN, so each stage of a
-chain inverts. The ring-domain flops form the head of one chain, and a lockup
-latch on ``ring_clk`` holds their last bit for the ``clk`` flops that follow.
-The hop is timed in shift mode, where both clocks come from one source. The clock gates take ``scan_en`` as their test enable.
+chains by location after the global placement with pins, so that the placed
+block can be checked. The chains are stitched after that placement, not on the
+first placement without pins, so that they steer no cell. Stitched on the
+first placement, they had joined west input registers to east output registers
+that stood side by side there, and the placement with pins then drew the
+registers of ``m_axis_tdata[36]`` to ``[63]`` to x = 49 to 62 um, far from
+their pins on the east edge (runs/port_registers_1.rst). After the clock tree,
+the chains are taken apart and wired again by clock leaf: the flops are
+grouped by the net at their clock pins, the leaves are ordered along a snake
+over ten columns of about equal flop count, and the flops of a leaf follow the
+column's direction. A chain then leaves each leaf once, and the shift paths
+between flops of one leaf see no skew, so they need no hold buffer. Of the
+7,509 links from one scan flop to the next, 606 cross between leaves, against
+5,540 when the chains were stitched by location alone (runs/scan_order_1.rst).
+The longest chain is at most 5% longer than the shortest. ASAP7's scan flops
+have only QN, so each stage of a chain inverts. The ring-domain flops form the
+head of one chain, and a lockup latch on ``ring_clk`` holds their last bit for
+the ``clk`` flops that follow. The hop is timed in shift mode, where both
+clocks come from one source. The clock gates take ``scan_en`` as their test
+enable.
 
 Clock gates stand at register-group grain, so that at least 90% of flops sit
 behind one:
@@ -775,6 +791,25 @@ south   ``scan_*``                            at least 4 um west of the macro ro
 The west edge carries 131 pins over 110 um, so pin pitch sets no limit. The
 first trial placement set the orientation, the channel width and the pin order
 by congestion and by the slack of the SRAM paths.
+
+Every port register stands at the boundary, next to its pin. Left free, the
+east output registers stand by the level 0 SRAMs, which their read data reach
+first, and the front end can pull its input registers into the middle. A
+placement hook (``flow/port_registers.tcl``) therefore finds the registers
+that each ``s_axis`` and ``m_axis`` port reaches through logic alone, adds the
+flatten's skid buffer to the east group, and holds each group in a band 10 um
+wide along its edge of the core. Other cells may share the band. The hook runs
+before the first placement, so that the pins are placed facing the registers.
+
+The floorplan check holds every register on an ``s_axis`` or ``m_axis`` port
+path within 40 um of its nearest pin. The limit lies above the 34.9 um of
+``s_axis_tvalid``'s register, whose pin is held near the middle of the edge
+while its loads lie further north, and below the 46.9 um that the west input
+registers reached on release 1.3. The check fails on release 1.3's placement,
+with 92 registers over 40 um and the farthest 170.2 um off. With the bands,
+the east output registers stand a median 12.1 um from their pins against
+82.4 um, and the west input registers 12.5 um against 26.7 um
+(runs/port_registers_1.rst).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1089,6 +1124,8 @@ sink groups                    each clock gate's register group, and the
 buffer masters                 ``BUFx4f`` to ``BUFx24``, LVT
 leaf size and fanout           bounded by a 45 ps slew at the register clock
                                pins, about 16 registers a leaf
+clock slew aim at the gates    65 ps at SS at the clock inputs of the clock
+                               gates (``CTS_GATE_SLEW_PS``)
 levels                         5 to 7 from the port to the deepest register
 skew limit                     30 ps
 SRAM clock and ring delay      LVT ``BUFx16f`` and ``BUFx4``
@@ -1104,6 +1141,17 @@ With the 45 ps slew and LVT buffers its first tree meets the limit, so it is
 never reworked. Across two placements of the grade the count stayed within
 5% and the clock power within 2% (runs/clock_tree_2.rst). The 45 ps is the largest register clock slew that
 release 1.1's signed-off tree ran after the tree step.
+
+The builder aims only at the register clock pins. The clock gates hang on its
+upper levels, whose nets are long, and their clock inputs need less. In the
+gates' SS Liberty, the output edge that the registers behind a gate see moves
+by under 2 ps as the gate's input slew goes from 40 to 80 ps, and the enable's
+setup grows by 2 to 3 ps between 45 and 65 ps. The gates therefore have an aim
+of their own, 65 ps at SS, and the register aim stays at 45 ps. The tree hook
+reports both, and the builder is given only the register aim. On the layout
+with the port register bands the register pins reach 45.4 ps after the tree
+step and 45.5 ps routed, and the gate inputs 61.2 and 56.8 ps
+(runs/clock_tree_3.rst).
 
 Faster data cells shorten the short paths too, so hold needs more work. The
 flow's margins stay as they are (5 ps before routing and 6 ps in the ECO), and
@@ -1171,6 +1219,17 @@ every push writes its level in full. The ID stays the same in both builds, so
 the ring master tells them apart by STACK_LEVELS, which no test case of the
 four-level block reads.
 
+The RTL sizes the level flags, backdrop levels, read and write enables and
+the in-flight table's level field by ``LEVELS``, so the field has 2 bits at
+four levels and 3 at six. Each lane's read selects are registered at E2 as
+binary level indices, with a flag that gives a transparent backdrop, and not
+as one-hot selects, because a one-hot select could not be proved equal to
+release 1.3's RTL. A 3-bit index can name levels 6 and 7, which do not exist,
+so the flags, the read levels and the read data are read through copies
+padded to eight entries, and such an index reads 0. STATUS bits 2:0 give the
+depth. At four levels the RTL is proved equal to release 1.3's
+(``make equiv-release``).
+
 Size and outline
 ~~~~~~~~~~~~~~~~
 
@@ -1192,7 +1251,31 @@ total                                          about 560  about 85
 ============================================== ========== ==========
 
 The estimate is therefore about 51,000 logic cells (50,594 + about 560), far
-below the derivative's ceiling of 102,000. The outline follows from the scan
+below the derivative's ceiling of 102,000.
+
+Synthesis of the merged RTL (``make synth`` and ``make floorplan`` for each
+build, at commit 7d7c246) confirms the estimate in total and finds the
+increment smaller:
+
+=============================== ================ ================ ==========
+Figure                          Four levels      Six levels       Added
+=============================== ================ ================ ==========
+logic cells                     50,770           51,169           399 (0.8%)
+registers                       7,533            7,592            59
+logic area                      6,912.8 um²      6,983.4 um²      70.6 um²
+=============================== ================ ================ ==========
+
+The 59 added registers are close to the estimate's 57. The added logic is
+about 160 cells below the estimate, and the scan netlist's area, as the
+floorplan step counts it with every flop as its scan twin, grows from 7,461.9
+to 7,536.9 um², 75.0 um² against the estimate's 85 um². The same synthesis
+gives the four-level build 176 cells more than the 50,594 of run signoff_9, so
+the six-level total of 51,169 lands on the estimate of about 51,000 while the
+increment does not. The outline below keeps the estimate's area, which errs on
+the large side, and the layout sizes the outline from the derivative's own
+scan netlist.
+
+The outline follows from the scan
 netlist by the rule of Size and floorplan, with 7,461.9 + 85 um² of cells, twelve
 macros of 280.9 um² and the taps scaled with the core (141 um²):
 
@@ -1218,8 +1301,12 @@ leaves 45.12 um between the rows for the datapath. Each row is three
 back-to-back pairs with a 12 um pin channel between neighbouring pairs, 74.4 um
 wide in all. Level 0 stays nearest the east edge for the flatten, and the
 deeper levels run westward towards the read issue. Each macro keeps its 2 um halo,
-and soft blockages cover each channel and its mouths. The macro script finds
-the macros by name and places any number of levels by this rule.
+and soft blockages cover each channel and its mouths. The floorplan hook
+finds the SRAMs by master and name and steps each lane's row westward from
+level 0 in back-to-back pairs, for any number of levels. The macro rows cover
+the middle columns of four of the spare grid's five rows and the band between
+them is taller, so the spare clusters take six rows of the grid. Their count
+comes from the derivative's own placement.
 
 Level 0 keeps its distance from the east edge of the core, 63.16 um as in the
 four-level block, and the row grows westward from it:
@@ -1278,7 +1365,8 @@ costs those paths twice as much. Keeping level 0 at its present x costs
 logic can give that time back. The west-to-east paths can be mended inside
 the block, by sizing and buffering and, for the SRAM inputs, by the clock
 lead. The derivative therefore keeps level 0 at its distance from the east
-edge.
+edge. Its layout settings hold level 0's pin edge 63.156 um inside the core's
+east edge, and the floorplan check holds it there.
 
 SRAM inputs of level 0 and the crossing into the flatten
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1306,19 +1394,42 @@ only with the distance from the east edge, which the floorplan keeps.
 
 With level 0 10.4 um farther from the west edge, the estimates at 833 ps are:
 
-========================================== ========= =====================
-Path                                       1.3       Derivative, estimate
-========================================== ========= =====================
-read address of level 0, lane 1            +28.8 ps  +19 to +24 ps
-read address of level 0, lane 0            +39.8 ps  +30 to +35 ps
-crossing into the flatten's address        +55.0 ps  +42 to +50 ps
-``m_axis_tready`` into the output register +24.1 ps  +24.1 ps
-========================================== ========= =====================
+=============================================== ================ =======================
+Item                                            1.3              Derivative, estimate
+=============================================== ================ =======================
+read address of level 0, lane 1                 +28.8 ps         +19 to +24 ps
+read address of level 0, lane 0                 +39.8 ps         +30 to +35 ps
+crossing into the flatten's address             +55.0 ps         +42 to +50 ps
+``m_axis_tready`` into the output register      +24.1 ps         +24.1 ps
+SRAM clock lead at SS, level 0 of lanes 0 and 1 135.2, 117.9 ps  measured on the first
+                                                                 pass
+=============================================== ================ =======================
 
-The in-flight table's level field gains a bit, but it has no timed path into
+The slack estimates keep release 1.3's clock lead on each path, 162 ps at SS
+on lane 1's read address of level 0. The clock hook holds only the floor of
+the lead at FF, so the rebuilt tree of twelve macros may lead level 0 by
+more. On the 1.3 layout the SS leads of the eight macros spread over 31.3 ps
+(117.9 to 149.2 ps, by ``make clock-report``), and lane 1's level 0 had the
+least. A lead from the top of that range would take lane 1's read address of
+level 0 to about -7 to -12 ps. The derivative's first pass therefore measures
+every SRAM's lead and input slack, by ``make clock-report`` and by sign-off's
+SRAM input paths, and its record is runs/stack6_signoff_1.rst. The tree hook
+gets a ceiling on the lead only if that pass shows the inputs failing.
+
+The in-flight table's level field gains a bit. It has no timed path into
 ``s_axis_tready`` on the 1.3 layout, so the hazard compare (+23.6 ps) keeps
-its address compare as the longest path. The SRAM inputs and the clock-gate
-enables are judged from the clock tree on, as in the 1.2 GHz grade.
+its address compare as the longest path. The field does reach the clock-gate
+enables. For a level operation, ``u_stack.op_hazard`` tests in each of the 18
+stages whether the operation reads the level that the stage writes, a select
+of the operation's read levels by the stage's ``table_level``. That is a 4:1
+select on a 2-bit index at four levels and a select of six levels on a 3-bit
+index at six. ``op_issue`` then drives ``item_valid``, and from it the enables
+of ``u_e1_gate`` and both lanes' ``u_decode_gate``, as well as the
+sequencer's address. The gate enables are the block's tightest class
+(+20.8 ps in run signoff_9). This path has no estimate of its own and is
+judged on the first pass, by sign-off's gate enable paths on the derivative.
+The SRAM inputs and the clock-gate enables are judged from the clock tree on,
+as in the 1.2 GHz grade.
 
 SRAM outputs into E3
 ~~~~~~~~~~~~~~~~~~~~
@@ -1356,30 +1467,53 @@ buffers where the four-level block has eight. The rule is per macro and does
 not depend on their number. On the 1.3 layout the leads are 117.9 to
 149.2 ps at SS and 60.3 to 94.7 ps at FF, the SRAM inputs hold by at least
 57.2 ps at FF and no SRAM input has a hold buffer (run signoff_9,
-``make clock-report``). At the floor, a scan flop's clock-to-output delay of
-at least 30 ps at FF gives 50 + 30 - 50 - 8 = +22 ps of input hold before any
-wire, so none of the twelve macros needs a hold buffer while the hook keeps
-its floor. Levels 4 and 5 take their read addresses from the same read issue
+``make clock-report``).
+
+The floor alone does not give that hold. At a lead of 50 ps, a scan flop's
+clock-to-output delay of at least 30 ps at FF meets the macro's 50 ps hold,
+which the 10% derate on its typical view makes 55 ps, and the 8 ps of
+uncertainty. The 5% clock derate on both branches below their common point
+takes about 10 to 13 ps more at FF, at a mean latency of 153 ps:
+
+.. math::
+
+   50 + 30 - 55 - 8 - (10\ \mathrm{to}\ 13) = +4\ \mathrm{to}\ +7\ \mathrm{ps}
+
+That bound is left before any wire. The 57.2 ps of release 1.3 come from the
+wire and logic of the paths and from leads above the floor, not from the
+floor. Levels 4 and 5 take their read addresses from the same read issue
 registers as levels 1 to 3 and stand nearer them, which shortens those paths
-by a few ps at FF and leaves that bound as it is. The floor stays at 50 ps,
-for the reasons of run sram_lead_1.
+by a few ps at FF. Sign-off's FF hold on the derivative's SRAM inputs shows
+whether any of the twelve macros needs a hold buffer. The floor stays at
+50 ps, for the reasons of run sram_lead_1.
 
 Drop
 ~~~~
 
 Sign-off's drop at an SRAM is set by the macro's current carried from its
 centre to the nearest feed row, and each macro has its own mesh, so the number
-of macros matters little. Sign-off counts each SRAM at the 6.59 to 6.65 mW
-of its Liberty view at 833 ps plus the specification's 4 mW. On the 1.3
-layout the north row's centres stand 14.2 um from the feed row at
+of macros matters little. Sign-off counts each SRAM at about 10.6 mW in run
+signoff_9, the 6.6 mW that the kit's Liberty view gives it at the grade's
+activity plus the specification's 4 mW, which the locked limits add. On the
+1.3 layout the north row's centres stand 14.2 um from the feed row at
 y = 77.16 um and drop 8.9 to 11.0 mV on VDD (1.27 to 1.58%), and the south
 row's stand 8.1 um from the row at y = 27.16 um and drop 6.6 to 8.2 mV
 (0.94 to 1.16%). Macro by macro, the drop rises by 0.38 to 0.47 mV a micron
 from 3.6 to 4.4 mV at the feed row itself.
 
-In the derivative's outline the north row's centres stand at y = 97.68 um.
-With the four-level block's feed rows (25 um above the core's south edge and
-every 50 um), every macro of that row is 20.5 um from its nearest feed row:
+In the derivative's outline the macro centres stand at y = 18.96 um (lane 1)
+and 97.68 um (lane 0). With the four-level block's feed rows, 25 um above the
+core's south edge and every 50 um, every macro of the north row would be
+20.5 um from its nearest feed row. The derivative's feed rows are therefore
+three rows 50 um apart, at y = 8.32, 58.32 and 108.32 um. The outer two cross
+the macro rows, each 10.64 um from the centres of its row's macros, and the
+pitch stays at the 50 um that the integration notes ask of the top level, so
+no standard cell stands more than 25 um from a feed row. On the 1.3 layout,
+whose cells stand up to about 31 um from a feed row, the cells away from the
+SRAMs drop at most about 5 mV on VDD. Two rows, one through the centres of each macro
+row, would stand 78.72 um apart and leave the cells midway 39 um from a feed
+row. A uniformly loaded strap drops with the square of the span, so those
+cells would drop about 8 to 12 mV and set the block's figure.
 
 .. list-table::
    :header-rows: 1
@@ -1389,32 +1523,27 @@ every 50 um), every macro of that row is 20.5 um from its nearest feed row:
      - North row, each macro
      - South row, each macro
      - Limit
-   * - at y = 27.16 and 77.16 um
+   * - at y = 27.16 and 77.16 um (four-level block)
      - 11 to 14 mV (1.6 to 2.0%), or 16 mV (2.3%) if the drop scales with
        the distance alone
      - 6.6 to 8.2 mV (0.9 to 1.2%)
      - 17.5 mV
-   * - one through each macro row (y = 18.96 and 97.68 um)
-     - 3.6 to 4.4 mV (about 0.6%)
-     - 3.6 to 4.4 mV (about 0.6%)
+   * - at y = 8.32, 58.32 and 108.32 um
+     - 7.6 to 9.4 mV (1.1 to 1.3%)
+     - 7.6 to 9.4 mV (1.1 to 1.3%)
      - 17.5 mV
 
-Kept as they are, the feed rows leave the north row 0.2 to 0.9 points under
-the limit on an estimate that rests on two distances, and the feed list also
-ends at x = 173.66 um, short of the wider core. The derivative's feed rows are
-therefore set for its own outline, one crossing each macro row, before the
-outline is pinned, and its sign-off settings carry its own feed points,
-because an included settings file cannot be overridden. The integration notes
-give their positions. The standard cells between the rows are then up to
-39 um from a feed row instead of 25 um. On the 1.3 layout the cells away from
-the SRAMs drop at most about 5 mV on VDD, so the cells are not expected to
-set the figure, and the grid study on the trial floorplan shows it. The mesh
-over each macro is repeated over the added ones.
+The derivative's sign-off settings (``signoff/grebe_stack6.toml``) carry
+these feed points, because an included settings file cannot be overridden,
+and the integration notes give them in the derivative's part. The grid study
+on the trial floorplan and sign-off's drop on the derivative give the
+measured figures. The mesh over each macro is repeated over the added ones.
 
 Power
 ~~~~~
 
-The added cells are about 1.2% of the logic, and the four added SRAM clock
+The added cells are about 1.2% of the logic by the estimate and 0.8% by
+synthesis, and the four added SRAM clock
 buffers and the longer SRAM input nets add a little to the clock and the
 write data. Scaled from the 1.3 figures of run signoff_9:
 
@@ -1432,3 +1561,60 @@ where the four-level block's read selects and stack controller already work.
 The SRAMs' Liberty share depends on each macro's own activity in the
 derivative's workload run, so sign-off's count of the macros is measured, not
 scaled.
+
+Verification and views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's bench runs ten cases of its own, which the model generates
+at six levels into ``tests/cases/stack6``. The testbench runs them as
+``+test=stack6/NAME``, and sign-off names them without the prefix:
+
+============== ====== ============== ======
+Case           Seed   Case           Seed
+============== ====== ============== ======
+workload       --     ring           6
+modes          1      random_1       7
+groups         2      random_2       8
+hazards        3      stop_on_error  9
+errors         4
+core_reset     5
+============== ====== ============== ======
+
+The six-level behaviour goes mostly into the groups case, which nests groups
+of every kind to depth six, the errors case, which takes the push at depth six
+as the protocol error, and the ring case, which reads STACK_LEVELS and the
+depth in STATUS. The seeds are those of the four-level block's runs. The
+four-level cases are not run on the derivative. A push at depth four is legal
+at six levels, so the four-level errors case fails there by design (ERRORS
+reads 12 against 13 and LEVEL_OPS 10 against 8), and sign-off takes at most 12
+runs a bench, which leaves no room for both sets. The four-level cases are in
+the lock and the stack6 cases are not. The lock is kept by the specification's
+owner, and the project cannot add to it. Until the cases are locked,
+``make model-check`` regenerates both sets from the model and fails on any
+file that differs, is missing or is extra, so an expected output can change
+only with the model.
+
+Continuous integration (``make ci``) runs the model test and the unit tests
+once, with the stack controller's and the register unit's tests at four and
+six levels. It then runs for each build the four-state bench, sign-off's
+lock, design, bench and coverage checks, and the flow through placement
+(flow check, equivalence of the placed netlist, sign-off's early checks and
+the floorplan check). The mutant draw runs on the four-level block. The proof
+of the four-level build against release 1.3's RTL (``make equiv-release``)
+joins CI, so that an edit to a shared unit made for the derivative cannot
+change the four-level block with CI passing.
+
+The four-state bench and sign-off's bench take ``GREBE_LEVELS=6`` from the
+derivative's design description. The project's own checks simulate the
+derivative's netlist, which synthesis builds with ``LEVELS=6``, and the
+activity run takes the derivative's workload case from its design
+description. The four-state reset simulation also simulates the RTL beside
+the netlist, and that half reads the four-level design description without
+the define, so on the derivative it simulates the four-level RTL until it is
+given the derivative's description.
+
+Both builds keep the module ``grebe`` and the ID, so their LEF macro, Liberty
+cell and GDS top cell carry one name with two outlines, and only
+STACK_LEVELS tells them apart on silicon. The two builds are therefore never
+put in one library. The derivative's views are written at its release, from
+its own build folder.
