@@ -254,8 +254,8 @@ block's drop from those points   1.58% (run signoff_9)
 
 The feed points stand for your bumps or grid taps of each rail at a 50 um
 pitch. The drop counts the standard cells at their full-load power and each
-SRAM at 10.06 mW, which is the 6.06 mW that the kit's Liberty view gives it
-at full load plus the specification's 4 mW. Drops add through the hierarchy,
+SRAM at about 10.6 mW, which is the 6.6 mW that the kit's Liberty view gives
+it at the grade's activity plus the specification's 4 mW. Drops add through the hierarchy,
 so your grid must deliver each rail to the feed points with the chip's budget
 less the block's 2.5%. If your feed points are farther apart than 50 um, the
 block's drop rises above its share and must be computed again from your feed
@@ -332,7 +332,7 @@ These figures rest on the SRAM model and are estimates:
 * the slack of every path into or out of an SRAM, and the SRAM clock leads
 * the Liberty arcs that depend on an SRAM path
 * the SRAMs' share of the power report
-* the static drop, which counts each SRAM at 10.06 mW injected at the macro's
+* the static drop, which counts each SRAM at about 10.6 mW injected at the macro's
   centre
 
 With the SRAM current spread over all of the macro's rails instead, the drop

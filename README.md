@@ -62,7 +62,7 @@ All figures below are those of run signoff_9 unless the row says otherwise.
 | Cells | about 50,000, ceiling 100,000 | 50,594 logic cells synthesized, 57,571 placed, 1,085 of them spare | signoff_9 |
 | Outline | 1.6:1, 54% starting utilisation; die area at most 19,416.4 um2 (the 1.1 GHz grade's outline) | die 176.26 x 110.16 um (19,416.4 um2), core 171.94 x 105.84 um, 54.0% at the floorplan, 58.1% routed (57.5% without the spares) | signoff_9 |
 | Layers | signals M1 to M7, power M8 and M9 | met; the supply also has rails on M1 and M2 and a mesh on M5 to M7 over each SRAM (plan, Size and floorplan) | signoff_9 |
-| Static IR drop | at most 2.5% per rail, 4 mW per SRAM | 1.58% with each SRAM at 10.06 mW (see below) | signoff_9 |
+| Static IR drop | at most 2.5% per rail, 4 mW per SRAM | 1.58% with each SRAM at about 10.6 mW (see below) | signoff_9 |
 | Vt mix | SLVT at most 35% of cells | 0% (0 cells); 28.8% LVT and 71.2% RVT, or 29.4% and 70.6% without the spares, which are RVT | signoff_9, own check, `make leakage` |
 | Clock gating | at least 90% of flops behind clock gates, at register-group grain | 99.0% (7,454 of 7,533) | signoff_9, own check |
 | Scan | full scan in 20 chains, balanced within 5%, shift at 100 MHz | 376 to 377 flops, 0.3%; every chain shifts; shift mode timed at 100 MHz | signoff_9, own checks |
@@ -73,8 +73,8 @@ All figures below are those of run signoff_9 unless the row says otherwise.
 The own checks (`make own-checks OWN_STAGE=final`, run by `make signoff`) ran
 on the same routed block.
 
-Sign-off counts each SRAM at 10.06 mW: the 6.06 mW that the kit's Liberty
-view gives it at full load, plus the specification's 4 mW, which the locked
+Sign-off counts each SRAM at about 10.6 mW: the 6.6 mW that the kit's Liberty
+view gives it at the grade's activity, plus the specification's 4 mW, which the locked
 limits add (`macro_mw`) rather than set. Its power at full load, 111.1 mW, is
 26.3 mW of standard cells and 84.8 mW of SRAMs on that count; at the
 specification's 4 mW per SRAM the block takes 58.8 mW, as the own power check
@@ -84,7 +84,7 @@ SRAM power. The grid is unchanged since release 1.0.
 Open points and weaknesses:
 
 - The locked limits' `macro_mw` is added to the Liberty's SRAM power, so
-  sign-off's power and drop figures count each SRAM at 10.06 mW where the
+  sign-off's power and drop figures count each SRAM at about 10.6 mW where the
   specification assumes 4 mW. Nothing fails from it.
 - The final hold repair in shift mode added 83 buffers on this layout, where
   release 1.2's base needed none. The ledger puts 80 of them on the ring
