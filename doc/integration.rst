@@ -338,3 +338,67 @@ These figures rest on the SRAM model and are estimates:
 With the SRAM current spread over all of the macro's rails instead, the drop
 reads 3.7% at sign-off's SRAM power and 1.5% at the specification's 4 mW
 (``runs/grebe_grid_2.rst``).
+
+Six-level derivative
+--------------------
+
+The six-level derivative is the same block built with a stack of six levels
+(``make VARIANT=grebe_stack6``). It has twelve SRAMs, six for each lane, and
+you place, connect, time and test it as the four-level block, with every pin
+on the same edge and layer. Its outline and its feed rows differ. The outline
+is sized from the derivative's own scan netlist by the four-level block's rule
+(1.6 to 1, long side east to west, 54% starting utilisation) and is pinned at
+its RTL freeze. The figures below are those of its trial floorplan (run
+stack6_trial_1), so take the final outline from the freeze.
+
+=============================== ==============================================
+Item                            Value
+=============================== ==============================================
+die                             186.948 x 116.64 um (21,805.6 um²)
+core                            182.628 x 112.32 um (416 rows), 2.16 um
+                                inside the die
+SRAM rows                       lane 0 at y = 80.88 to 114.48 um, lane 1 at
+                                y = 2.16 to 35.76 um, each from x = 47.24 to
+                                121.64 um
+north and south pins            west of x = 43.2 um
+straps                          as in the four-level block, 31 VSS and 30 VDD,
+                                the last VSS at x = 181.66 to 183.66 um
+feed points assumed             one every 50 um along each strap, in rows at
+                                y = 8.32, 58.32 and 108.32 um, each a 2 um
+                                square
+block's share of the drop       2.5% per rail (17.5 mV)
+=============================== ==============================================
+
+Level 0 of each lane stands as far from the east edge as in the four-level
+block (its pin edge 63.16 um inside the core's east edge), and the deeper
+levels extend westward. The paths to the east pins are therefore as long as
+in the four-level block.
+
+The feed rows keep the 50 um pitch of the four-level block, and the outer two
+cross the macro rows, each 10.64 um from the centres of that row's macros.
+The four-level block's rows (25 um above the core's south edge) would leave
+the north row's macros 20.5 um from the nearest feed row in this taller
+outline. Your bumps or grid taps must stand at the rows of the table, which
+lie 6.16 um above the core's south edge and every 50 um after it. If yours
+stand elsewhere, the block's drop must be computed again from your feed
+points.
+
+The drop was computed by ``make grid-study VARIANT=grebe_stack6`` on the
+trial placement, with each SRAM's current at the macro's centre as sign-off
+puts it. The trial has no power run, so the standard cells draw nothing in
+it. The same study on the four-level block's trial placement reads 10.49 mV
+(1.50%) at 10.06 mW, against sign-off's 1.58% with the cells on the routed
+block of run signoff_9.
+
+=========================== =============== =============== ===============
+Feed rows (y, um)           Rail            SRAM at         SRAM at
+                                            10.06 mW        4 mW
+=========================== =============== =============== ===============
+8.32, 58.32, 108.32         VDD             8.34 mV (1.19%) 3.31 mV (0.47%)
+8.32, 58.32, 108.32         VSS             9.61 mV (1.37%) 3.82 mV (0.55%)
+27.16, 77.16 (four-level)   VDD             25.15 mV        not run
+                                            (3.59%)
+=========================== =============== =============== ===============
+
+These drops are estimates, for the reasons of "Estimates" above, and because
+the cells were left out. The derivative's own sign-off gives the figure.
