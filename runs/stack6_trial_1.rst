@@ -86,10 +86,21 @@ of them.
 Not passed
 ----------
 
-The floorplan check fails on the kept placement: four of lane 0's E16 flops
-(``mix_e16``) stand inside the north row's pin channels, 22.7 to 23.8 um from
-the nearest spare flop, against the 20 um rule. In the other placement
-eight of them stood in the channel between levels 1 and 2 at the north edge,
+The floorplan check fails on the kept placement of commit 30930ac: four of
+lane 0's E16 flops (``mix_e16``) stand inside the north row's pin channels,
+22.7 to 23.8 um from
+the nearest spare flop, against the 20 um rule. In the other placement eight
+of them stood in the channel between levels 1 and 2 at the north edge,
 32 um from a spare. The soft blockages over the channels do not keep them
-out, and no spare may stand in a channel, so the placement of lane 0's
-composite around the north row must change before the derivative passes.
+out, and no spare may stand in a channel.
+
+The RTL of commit bdc69b7, which pads the stack's level selects to a power of
+two, gives 51,181 cells after synthesis and 7,536.9 um² of scan netlist, a
+core of 182.25 x 112.32 um and a die of 186.57 x 116.64 um, with the rows and
+feed rows as above. Its placement meets 833 ps by +19.1 ps (worst path
+``u_nonsep`` S2 to S3, then lane 0's E15 to E16 at +22.3 ps) with no failing
+endpoint, and it passes the floorplan check with every functional flop
+within 15.6 um of a spare (``make VARIANT=grebe_stack6 ci-variant``, 10 minutes
+on four threads). The channel flops came with the first placement and may
+come back with another, since the soft blockages do not bar them, and the
+floorplan check catches them.
