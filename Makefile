@@ -15,10 +15,15 @@ ifeq ($(VARIANT),grebe)
 DESIGN := design.json
 FLOW_CONFIG := flow/config.mk
 SIGNOFF_CONFIG := signoff/grebe_1200.toml
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 else ifeq ($(VARIANT),grebe_stack6)
 DESIGN := designs/grebe_stack6.json
 FLOW_CONFIG := flow/grebe_stack6.mk
 SIGNOFF_CONFIG := signoff/grebe_stack6.toml
+# CI draws mutants on the four-level block alone, whose RTL the derivative
+# shares. The derivative's own draw runs in the whole sign-off, so that CI
+# keeps within its time.
+FUNCTION_CHECKS := lock,design,bench,coverage
 else
 $(error VARIANT is $(VARIANT), not one of $(VARIANTS))
 endif
@@ -359,7 +364,7 @@ unit-check:
 
 # Sign-off's lock, design, bench, coverage and mutant checks
 function-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)_function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)_function
 
 # Continuous integration: the model and unit tests once, then each variant
 ci: model-check unit-check
