@@ -88,11 +88,10 @@ Not passed
 
 The floorplan check fails on the kept placement of commit 30930ac: four of
 lane 0's E16 flops (``mix_e16``) stand inside the north row's pin channels,
-22.7 to 23.8 um from
-the nearest spare flop, against the 20 um rule. In the other placement eight
-of them stood in the channel between levels 1 and 2 at the north edge,
-32 um from a spare. The soft blockages over the channels do not keep them
-out, and no spare may stand in a channel.
+22.7 to 23.8 um from the nearest spare flop, against the 20 um rule. In the
+other placement eight of them stood in the channel between levels 1 and 2 at
+the north edge, 32 um from a spare. The soft blockages over the channels do
+not keep them out, and no spare may stand in a channel.
 
 The RTL of commit bdc69b7, which pads the stack's level selects to a power of
 two, gives 51,181 cells after synthesis and 7,536.9 um² of scan netlist, a
