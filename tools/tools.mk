@@ -112,5 +112,7 @@ sim_defines = $(foreach definition,$(1),-D $(definition))
 VERILATE := verilator
 
 # Simulation of netlists and harnesses in the project's own checks: the
-# caller appends the top module, the sources and the plusargs
-SIMULATE = $(FOUR_STATE_SIM) --threads $(THREADS) --build-threads $(THREADS) --top
+# caller appends the top module, the sources and the plusargs. The design
+# description's definitions choose the RTL's build, such as the derivative's
+# stack depth, and leave a netlist as it is.
+SIMULATE = $(FOUR_STATE_SIM) $(call sim_defines,$(RTL_DEFINES)) --threads $(THREADS) --build-threads $(THREADS) --top
