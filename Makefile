@@ -366,8 +366,9 @@ unit-check:
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)_function
 
-# Continuous integration: the model and unit tests once, then each variant
-ci: model-check unit-check
+# Continuous integration: the model and unit tests and the proof against
+# release 1.3's RTL once, then each variant
+ci: model-check unit-check equiv-release
 	for variant in $(VARIANTS); do \
 		echo "ci: $$variant"; \
 		$(MAKE) --no-print-directory VARIANT=$$variant ci-variant || exit 1; \

@@ -50,7 +50,7 @@ own_log = 2>&1 | tee $(OWN)/$@.log || { grep -qE '^[a-z_]+: (PASS|FAIL) ' $(OWN)
 
 check-fourstate:
 	mkdir -p $(OWN)/fourstate
-	python3 scripts/own/fourstate.py --netlist $(OWN_NETLIST) $(own_models) --build $(OWN)/fourstate \
+	python3 scripts/own/fourstate.py --netlist $(OWN_NETLIST) --design $(DESIGN) $(own_models) --build $(OWN)/fourstate \
 		$(OWN_CELL_LIBS) $(own_log)
 
 check-scan-shift:
