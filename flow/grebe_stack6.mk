@@ -6,9 +6,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SYNTH_PARAMETERS = LANES=2 LEVELS=6
 
 # Floorplan
-# The hook sizes the core from the scan netlist until the RTL freeze pins it
-export CORE_WIDTH_UM =
-export CORE_HEIGHT_UM =
+# Outline pinned at the derivative's RTL freeze, as the hook sized it from
+# the scan netlist at 54% and 1.6:1: a core of 182.25 x 112.32 um (416 rows)
+# in a die of 186.57 x 116.64 um (21,761.5 um2)
+export CORE_WIDTH_UM = 182.25
+export CORE_HEIGHT_UM = 112.32
 export STACK_LEVELS = 6
 
 # Keep level 0's pin edge as far from the east edge as in the four-level
