@@ -42,3 +42,4 @@ hold_margin_4,2026-12-20,42e3c39,final,,,5.9,,,8244.9
 release_4,2026-12-20,eb05b35,signoff,11.4,0,6.2,0,0,8244.9
 port_registers_1,2026-12-20,c6b94a9,place,22.9,0,,,,
 signoff_10,2026-12-20,df5ce03,signoff,10.2,0,5.1,0,0,8167.2
+signoff_11,2026-12-20,7d7c246,signoff,10.2,0,5.1,0,0,8167.2
