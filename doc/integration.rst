@@ -346,20 +346,20 @@ The six-level derivative is the same block built with a stack of six levels
 (``make VARIANT=grebe_stack6``). It has twelve SRAMs, six for each lane, and
 you place, connect, time and test it as the four-level block, with every pin
 on the same edge and layer. Its outline and its feed rows differ. The outline
-is sized from the derivative's own scan netlist by the four-level block's rule
-(1.6 to 1, long side east to west, 54% starting utilisation) and is pinned at
-its RTL freeze. The figures below are those of its trial floorplan (run
-stack6_trial_1), so take the final outline from the freeze.
+was sized from the derivative's own scan netlist by the four-level block's rule
+(1.6 to 1, long side east to west, 54% starting utilisation) and is pinned
+since its RTL freeze. The figures below are those of its first full pass
+(run stack6_signoff_1).
 
 =============================== ==============================================
 Item                            Value
 =============================== ==============================================
-die                             186.948 x 116.64 um (21,805.6 um²)
-core                            182.628 x 112.32 um (416 rows), 2.16 um
+die                             186.57 x 116.64 um (21,761.5 um²)
+core                            182.25 x 112.32 um (416 rows), 2.16 um
                                 inside the die
 SRAM rows                       lane 0 at y = 80.88 to 114.48 um, lane 1 at
-                                y = 2.16 to 35.76 um, each from x = 47.24 to
-                                121.64 um
+                                y = 2.16 to 35.76 um, each from x = 46.86 to
+                                121.34 um
 north and south pins            west of x = 43.2 um
 straps                          as in the four-level block, 31 VSS and 30 VDD,
                                 the last VSS at x = 181.66 to 183.66 um
@@ -401,4 +401,6 @@ Feed rows (y, um)           Rail            SRAM at         SRAM at
 =========================== =============== =============== ===============
 
 These drops are estimates, for the reasons of "Estimates" above, and because
-the cells were left out. The derivative's own sign-off gives the figure.
+the cells were left out. On the routed first pass, with the cells' power of
+its workload and each SRAM at its Liberty power plus 4 mW, sign-off read
+12.4 mV (1.77%) from these feed rows (run stack6_signoff_1).
