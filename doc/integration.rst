@@ -359,7 +359,7 @@ core                            182.25 x 112.32 um (416 rows), 2.16 um
                                 inside the die
 SRAM rows                       lane 0 at y = 80.88 to 114.48 um, lane 1 at
                                 y = 2.16 to 35.76 um, each from x = 46.86 to
-                                121.34 um
+                                121.26 um
 north and south pins            west of x = 43.2 um
 straps                          as in the four-level block, 31 VSS and 30 VDD,
                                 the last VSS at x = 181.66 to 183.66 um

@@ -1314,18 +1314,19 @@ four-level block, and the row grows westward from it:
 ============ ===== =========== ============ ======================================
 West to east Level Orientation x (um)       Pins face
 ============ ===== =========== ============ ======================================
-first        5     R0          46.91        west, to the read issue
-second       4     MY          55.35        east, into the first channel
-channel      --    --          63.71        12 um wide
-third        3     R0          75.71        west, into the first channel
-fourth       2     MY          84.15        east, into the second channel
-channel      --    --          92.51        12 um wide
-fifth        1     R0          104.51       west, into the second channel
-sixth        0     MY          112.95       east, to the composite and flatten
+first        5     R0          46.86        west, to the read issue
+second       4     MY          55.30        east, into the first channel
+channel      --    --          63.66        12 um wide
+third        3     R0          75.66        west, into the first channel
+fourth       2     MY          84.10        east, into the second channel
+channel      --    --          92.46        12 um wide
+fifth        1     R0          104.46       west, into the second channel
+sixth        0     MY          112.90       east, to the composite and flatten
 ============ ===== =========== ============ ======================================
 
-Level 0's pin edge then stands at x = 121.31 um. The strip west of the rows
-narrows from 63.2 um to 44.7 um, and the trial placement must show that the
+These are the positions on the pinned core of 182.25 um. Level 0's pin edge
+then stands at x = 121.26 um. The strip west of the rows narrows from 63.2 um
+to 44.7 um, and the trial placement must show that the
 front end and the read issue fit there.
 
 The choice weighs three placements of the row by the paths at either end of
@@ -1609,12 +1610,47 @@ derivative's design description. The project's own checks simulate the
 derivative's netlist, which synthesis builds with ``LEVELS=6``, and the
 activity run takes the derivative's workload case from its design
 description. The four-state reset simulation also simulates the RTL beside
-the netlist, and that half reads the four-level design description without
-the define, so on the derivative it simulates the four-level RTL until it is
-given the derivative's description.
+the netlist, and that half reads the derivative's design description and
+builds the RTL with its define.
 
 Both builds keep the module ``grebe`` and the ID, so their LEF macro, Liberty
 cell and GDS top cell carry one name with two outlines, and only
 STACK_LEVELS tells them apart on silicon. The two builds are therefore never
 put in one library. The derivative's views are written at its release, from
 its own build folder.
+
+First pass
+~~~~~~~~~~
+
+The first full pass (runs/stack6_signoff_1.rst) took the RTL of the freeze
+through the whole flow in the pinned outline, a die of 186.57 x 116.64 um
+(21,761.5 um²) with a core of 182.25 x 112.32 um at 54.0% starting
+utilisation. Every check of sign-off passed in both modes except the record
+check, which has no recorded row for the derivative until its sign-off.
+
+================================= ================= =====================
+Figure                            Estimate          First pass
+================================= ================= =====================
+logic cells synthesized           about 51,000      51,169
+die                               about 185 x 117   186.57 x 116.64 um
+worst setup slack, SS             --                +12.8 ps (lane 0, E15
+                                                    to E16)
+level 0's read address            +19 to +24 ps     +17.0 ps (lane 1)
+into the flatten                  +24.1 ps          +19.7 ps
+                                                    (``m_axis_tready``)
+into the clock-gate enables       +20.8 ps (1.3)    +38.0 ps
+SRAM outputs into E3              about 300 ps      +259.8 ps
+worst hold slack, FF              --                +3.3 ps
+static drop                       1.1 to 1.3%       1.77%
+full load, partial, idle          about 27.3 mW,    25.514 mW, 41.7%,
+                                  39%, 6.4%         7.4%
+================================= ================= =====================
+
+Level 0's SRAM of lane 1 is clocked 167 ps at SS ahead of the register that
+launches its read address, 5 ps more than the 162 ps of the 1.3 layout, and
+its input meets by 2 ps less than the estimate's lower end, so the tree hook
+keeps the floor alone. The drop exceeds the grid
+study's estimate because the study left the cells' current out. The pass
+needed no change of the RTL, so the RTL of commit bdc69b7 is the derivative's
+freeze.
+
