@@ -515,13 +515,12 @@ first whole sign-off, which is recorded as run stack6_signoff_1.
        register unit tests at four and six levels, and then for each build
        the four-state bench, sign-off's lock, design, bench and coverage
        checks and the flow through placement. The mutant draw runs on the
-       four-level block. ``make equiv-release`` joins CI, and until the
-       ``ci`` target runs it that part stays open. The own checks simulate
-       the derivative's netlist, which synthesis builds with ``LEVELS=6``,
-       and the activity run takes the derivative's workload case from its
-       design description. The RTL half of the four-state reset simulation
-       reads the four-level design description and gets no define, so on the
-       derivative it simulates the four-level RTL. That stays open.
+       four-level block. ``make ci`` runs ``make equiv-release`` once. The
+       own checks simulate the derivative's netlist, which synthesis builds
+       with ``LEVELS=6``, and the activity run takes the derivative's
+       workload case from its design description. The RTL half of the
+       four-state reset simulation reads the design description in check and
+       builds the RTL with its define.
      - A CI log with both builds and the release proof passing. The
        derivative's whole sign-off with the own checks.
    * - 40
