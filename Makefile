@@ -72,7 +72,7 @@ $(1)/floorplan/$(2).odb: $(1)/synth/$(2).v $(5) $(3) flow/config.mk flow/outline
 		$(LAYOUT) flow/export.tcl
 
 $(1)/place/$(2).odb: $(1)/floorplan/$(2).odb flow/pins.tcl flow/scan_stitch.tcl flow/scan_chain.tcl flow/repair.tcl \
-		flow/padding.tcl flow/spares.tcl flow/port_registers.tcl
+		flow/padding.tcl flow/spares.tcl flow/port_registers.tcl flow/channel_flops.tcl
 	mkdir -p $(1)/place
 	cp $(1)/floorplan/$(2).odb $(call flow_results,$(1),$(2))/2_floorplan.odb
 	cp $(1)/floorplan/$(2).sdc $(call flow_results,$(1),$(2))/2_floorplan.sdc
