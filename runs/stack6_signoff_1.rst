@@ -97,6 +97,14 @@ enables has 38.0 ps to spare.
 Open
 ----
 
+* The floorplan check (``make floorplan-check VARIANT=grebe_stack6``), which
+  CI runs on the placement, fails on this layout: lane 0's
+  ``mix_e16[1][3]`` stands in the north pin channel between levels 3 and 4,
+  20.5 um from the nearest spare flop, against 20 um. Global placement put it
+  there through the channel's soft blockage, and no spare may stand in a
+  channel. The flow now moves such flops to the channel's mouth after global
+  placement (commit af85acb), and the pass was run again on it
+  (runs/stack6_signoff_2.rst).
 * The record check fails until the derivative's figures are recorded.
 * Hold at FF is +3.3 ps in functional mode, on a lane path
   (``g_color_line[13].delayed[8]`` to ``prev_shape_e4[1]``), against the 6 ps
