@@ -58,16 +58,16 @@ grebe_1200,bench_nonseparable_pop_cycles,256
 grebe_1200,bench_partial_end_ns,6720.2
 grebe_1200,bench_partial_start_ns,4307.9
 grebe_1200,bench_separable_pixels_per_lane_clock,0.9846
-grebe_1200,cell_area_um2,8167.19
+grebe_1200,cell_area_um2,8157.57
 grebe_1200,core_area_um2,18197.7
 grebe_1200,die_area_um2,19416.4
 grebe_1200,excepted_endpoints,758
 grebe_1200,exceptions,12
-grebe_1200,hold_slack_ns,0.005089
+grebe_1200,hold_slack_ns,0.005595
 grebe_1200,max_delays_ns,10.833
 grebe_1200,period_ns,0.833
-grebe_1200,power_mw,110.205
-grebe_1200,setup_slack_ns,0.010245
+grebe_1200,power_mw,110.306
+grebe_1200,setup_slack_ns,0.013088
 grebe_1200,synth_cells,50770
 grebe_1200,timed_endpoints,31872
-grebe_1200,wire_length_um,291648
+grebe_1200,wire_length_um,293019
