@@ -349,7 +349,7 @@ on the same edge and layer. Its outline and its feed rows differ. The outline
 was sized from the derivative's own scan netlist by the four-level block's rule
 (1.6 to 1, long side east to west, 54% starting utilisation) and is pinned
 since its RTL freeze. The figures below are those of its first full pass
-(run stack6_signoff_1).
+(run stack6_signoff_2).
 
 =============================== ==============================================
 Item                            Value
@@ -403,4 +403,4 @@ Feed rows (y, um)           Rail            SRAM at         SRAM at
 These drops are estimates, for the reasons of "Estimates" above, and because
 the cells were left out. On the routed first pass, with the cells' power of
 its workload and each SRAM at its Liberty power plus 4 mW, sign-off read
-12.4 mV (1.77%) from these feed rows (run stack6_signoff_1).
+11.9 mV (1.70%) from these feed rows (run stack6_signoff_2).

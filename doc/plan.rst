@@ -1622,35 +1622,43 @@ its own build folder.
 First pass
 ~~~~~~~~~~
 
-The first full pass (runs/stack6_signoff_1.rst) took the RTL of the freeze
-through the whole flow in the pinned outline, a die of 186.57 x 116.64 um
-(21,761.5 um²) with a core of 182.25 x 112.32 um at 54.0% starting
-utilisation. Every check of sign-off passed in both modes except the record
-check, which has no recorded row for the derivative until its sign-off.
+The first full pass took the RTL of the freeze through the whole flow in the
+pinned outline, a die of 186.57 x 116.64 um (21,761.5 um²) with a core of
+182.25 x 112.32 um at 54.0% starting utilisation. Its first run
+(runs/stack6_signoff_1.rst) left lane 0's ``mix_e16[1][3]`` in a pin channel,
+20.5 um from the nearest spare flop, because the channels' soft blockages do
+not bar global placement, and the floorplan check failed on it. The flow now
+moves a flop in a channel to the channel's mouth after global placement, in
+both builds, and the pass was run again (runs/stack6_signoff_2.rst). Every
+check of sign-off passed in both modes except the record check, which has no
+recorded row for the derivative until its sign-off.
 
 ================================= ================= =====================
 Figure                            Estimate          First pass
 ================================= ================= =====================
 logic cells synthesized           about 51,000      51,169
 die                               about 185 x 117   186.57 x 116.64 um
-worst setup slack, SS             --                +12.8 ps (lane 0, E15
-                                                    to E16)
-level 0's read address            +19 to +24 ps     +17.0 ps (lane 1)
-into the flatten                  +24.1 ps          +19.7 ps
-                                                    (``m_axis_tready``)
-into the clock-gate enables       +20.8 ps (1.3)    +38.0 ps
-SRAM outputs into E3              about 300 ps      +259.8 ps
-worst hold slack, FF              --                +3.3 ps
-static drop                       1.1 to 1.3%       1.77%
-full load, partial, idle          about 27.3 mW,    25.514 mW, 41.7%,
-                                  39%, 6.4%         7.4%
+worst setup slack, SS             --                +13.6 ps (nonseparable
+                                                    unit, S2 to S3)
+into an SRAM                      +19 to +24 ps     +36.3 ps (lane 0,
+                                                    level 0)
+into the flatten                  +24.1 ps          +35.0 ps
+into the clock-gate enables       +20.8 ps (1.3)    +16.4 ps (flatten's
+                                                    read pointer into
+                                                    lane 1's write gate)
+SRAM outputs into E3              about 300 ps      +258.9 ps
+worst hold slack, FF              --                +4.9 ps
+static drop                       1.1 to 1.3%       1.70%
+full load, partial, idle          about 27.3 mW,    25.666 mW, 41.5%,
+                                  39%, 6.4%         7.2%
 ================================= ================= =====================
 
-Level 0's SRAM of lane 1 is clocked 167 ps at SS ahead of the register that
-launches its read address, 5 ps more than the 162 ps of the 1.3 layout, and
-its input meets by 2 ps less than the estimate's lower end, so the tree hook
-keeps the floor alone. The drop exceeds the grid
-study's estimate because the study left the cells' current out. The pass
-needed no change of the RTL, so the RTL of commit bdc69b7 is the derivative's
-freeze.
-
+On the first run level 0's SRAM of lane 1 was clocked 167 ps at SS ahead of
+the register that launches its read address, 5 ps more than the 162 ps of the
+1.3 layout, and its read address met by +17.0 ps, 2 ps under the estimate's
+lower end. The tree hook therefore keeps the floor of the lead alone. The
+in-flight level's select into the gate enables met by +38.0 ps there, and the
+gate enables' worst path on the second run comes from the flatten's read
+pointer instead. The drop exceeds the grid study's estimate because the study
+left the cells' current out. The pass needed no change of the RTL, so the RTL
+of commit bdc69b7 is the derivative's freeze.

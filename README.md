@@ -11,8 +11,8 @@ top parameter `LEVELS`:
 
 | Build | Stack | SRAMs (128x64) | Die | Placed cells | State |
 |---|---|---|---|---|---|
-| four-level block (`grebe`, the main build) | 4 levels | 8 | 176.256 x 110.16 um | 56,944, 1,085 of them spare | signed off (run signoff_11) |
-| six-level derivative (`grebe_stack6`) | 6 levels | 12 | 186.57 x 116.64 um | 57,755, 1,190 of them spare | RTL frozen, first full pass (run stack6_signoff_1), not signed off |
+| four-level block (`grebe`, the main build) | 4 levels | 8 | 176.256 x 110.16 um | 56,717, 1,085 of them spare | signed off (run signoff_12) |
+| six-level derivative (`grebe_stack6`) | 6 levels | 12 | 186.57 x 116.64 um | 57,854, 1,190 of them spare | RTL frozen, first full pass (run stack6_signoff_2), not signed off |
 
 ![Layout of the four-level block](runs/grebe_layout.png)
 
@@ -28,7 +28,7 @@ nonseparable unit take the north-west corner, lane 1 the west half and the
 middle, and lane 0 the east half. The SRAMs stand in two rows of four in the
 middle third of the width, under their supply mesh, with the 12 um pin channel
 between the two pairs of each row; the signal wires and the M9 straps are left
-out (`make layout-picture`, run signoff_11).
+out (`make layout-picture`, run signoff_12).
 
 ![Layout of the six-level derivative](runs/grebe_stack6_layout.png)
 
@@ -36,7 +36,7 @@ The derivative's rows hold six SRAMs each, level 0 nearest the east edge and
 the deeper levels westward. Lane 0 runs through the north half and lane 1
 through the south half, with the nonseparable unit at the east edge beside the
 flatten's band (`make layout-picture VARIANT=grebe_stack6`, run
-stack6_signoff_1).
+stack6_signoff_2).
 
 The specification is in doc/: the plan (units, arithmetic, pipeline, clocking,
 floorplan, the 1.2 GHz grade and the six-level derivative), the interface
@@ -47,46 +47,47 @@ each release changed, with its figures.
 ## Status
 
 The figures of this section come from the runs named in each row, made on
-the flow of commit 7d7c246 (the four-level block) and 6584141 (the
-derivative), whose layout steps are those of this commit.
+the flow of commit af85acb, whose layout steps are those of this commit.
 
 ### Four-level block
 
-The four-level block is **signed off**. Run signoff_11 gave `SIGNOFF PASS`
+The four-level block is **signed off**. Run signoff_12 gave `SIGNOFF PASS`
 with every check of `signoff/grebe_1200.toml` passed and its figures recorded
-(`--record`), and every own check passed (runs/signoff_11.rst). Its RTL is
+(`--record`), and every own check passed (runs/signoff_12.rst). Its RTL is
 proved equal to release 1.3's (`make equiv-release`, run in CI). Since
 release 1.3 its layout moved: the port registers of both streams stand in a
 band along their edge and the scan chains are stitched after the placement
 with pins, so the east output registers stand a median 12.1 um from their
 pins instead of 82.4 um (runs/port_registers_1.rst); the ring clock is matched
 to `clk` on the routed block, and the ring crossing takes no hold buffer
-instead of 81 (runs/clock_tree_3.rst); and the wire is 10% shorter. Nothing
-stands in signoff/pending.
+instead of 81 (runs/clock_tree_3.rst); a flop that global placement puts in
+an SRAM pin channel is moved to its mouth, within reach of a spare flop
+(runs/signoff_12.rst); and the wire is 10% shorter. Nothing stands in
+signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.2 GHz at SS (0.63 V, 100 C): 833 ps, 27 ps setup uncertainty, 5% derates, 10% on the SRAMs | +10.2 ps worst slack, routed and extracted, into a counter of the register unit; total negative slack 0 | signoff_11 |
-| Hold | at SS and FF, 8 ps uncertainty, both modes | +5.1 ps worst slack (FF, both modes) | signoff_11 |
-| Ring clock | 100 MHz, 300 ps uncertainty | met in both modes | signoff_11 |
-| Port budgets | west input and output delay 365 ps, east 455 ps, ring 4.5 ns in and out (scan 40% of the period, from the plan) | met; port skew 9.9 ps | signoff_11 |
-| Separable throughput | 1 pixel per clock per lane (goal at least 0.98) | 0.9846 | signoff_11, bench workload run |
-| Nonseparable throughput | 1 pixel per clock (goal at least 0.98) | 0.9942 | signoff_11, bench workload run |
-| Push or pop | 128 cycles to push or pop a level | 128 for a push or a separable pop; 256 for a nonseparable pop, because the one shared nonseparable unit blends one pixel a clock and a segment holds 256 pixels (plan, Level operation timing) | signoff_11, bench workload run |
-| Flatten latency | at most 4 cycles | 3 | signoff_11, bench workload run |
+| Core clock, setup | 1.2 GHz at SS (0.63 V, 100 C): 833 ps, 27 ps setup uncertainty, 5% derates, 10% on the SRAMs | +13.1 ps worst slack, routed and extracted, on a lane datapath path into E6; total negative slack 0 | signoff_12 |
+| Hold | at SS and FF, 8 ps uncertainty, both modes | +5.6 ps worst slack (FF, both modes) | signoff_12 |
+| Ring clock | 100 MHz, 300 ps uncertainty | met in both modes | signoff_12 |
+| Port budgets | west input and output delay 365 ps, east 455 ps, ring 4.5 ns in and out (scan 40% of the period, from the plan) | met; port skew 7.2 ps | signoff_12 |
+| Separable throughput | 1 pixel per clock per lane (goal at least 0.98) | 0.9846 | signoff_12, bench workload run |
+| Nonseparable throughput | 1 pixel per clock (goal at least 0.98) | 0.9942 | signoff_12, bench workload run |
+| Push or pop | 128 cycles to push or pop a level | 128 for a push or a separable pop; 256 for a nonseparable pop, because the one shared nonseparable unit blends one pixel a clock and a segment holds 256 pixels (plan, Level operation timing) | signoff_12, bench workload run |
+| Flatten latency | at most 4 cycles | 3 | signoff_12, bench workload run |
 | Write latency | at most 20 cycles after the beat is accepted, identical for every blend mode | 20 cycles in every mode; the RTL assertion holds in every bench run in the four-state simulator | `make bench-fourstate`, CI |
-| Function | bit-exact with the model | every bench run, stop_on_error among them, passes on RTL and both netlists; coverage 98.9% of lines, 97.0% of branches; 29 of 30 and 20 of 20 control mutants caught. The survivor (the reset term of the idle sequencer's clock-gate enable) changes no port or SRAM pin; the unit test `tests/unit/tb_stack_reset.sv` catches it (plan, Verification) | signoff_11, `make unit-check` |
+| Function | bit-exact with the model | every bench run, stop_on_error among them, passes on RTL and both netlists; coverage 98.9% of lines, 97.0% of branches; 29 of 30 and 20 of 20 control mutants caught. The survivor (the reset term of the idle sequencer's clock-gate enable) changes no port or SRAM pin; the unit test `tests/unit/tb_stack_reset.sv` catches it (plan, Verification) | signoff_12, `make unit-check` |
 | Stop on error | `s_axis_tready` low from the second edge after the erring beat's | the RTL assertion holds in every bench run; the register unit's unit test places the same-cycle events | `make bench-fourstate`, `make unit-check`, CI |
-| Cells | about 50,000, ceiling 100,000 | 50,594 logic cells synthesized, 56,944 placed, 1,085 of them spare | signoff_11 |
-| Outline | 1.6:1, 54% starting utilisation; die area at most 19,416.4 um2 (the 1.1 GHz grade's outline) | die 176.26 x 110.16 um (19,416.4 um2), core 171.94 x 105.84 um, 54.0% at the floorplan, 57.7% routed (57.0% without the spares) | signoff_11 |
-| Layers | signals M1 to M7, power M8 and M9 | met; the supply also has rails on M1 and M2 and a mesh on M5 to M7 over each SRAM (plan, Size and floorplan) | signoff_11 |
-| Static IR drop | at most 2.5% per rail, 4 mW per SRAM | 1.58% with each SRAM at about 10.6 mW (see below) | signoff_11 |
-| Vt mix | SLVT at most 35% of cells | 0% (0 cells); 29.9% LVT and 70.1% RVT, or 30.5% and 69.5% without the spares, which are RVT | signoff_11, own check |
-| Clock gating | at least 90% of flops behind clock gates, at register-group grain | 99.0% (7,454 of 7,533) | signoff_11, own check |
-| Scan | full scan in 20 chains, balanced within 5%, shift at 100 MHz | 376 to 377 flops, 0.3%; every chain shifts; shift mode timed at 100 MHz | signoff_11, own checks |
-| Idle power | standard cells at most 15% of full load | 7.0% of 25.9 mW | signoff_11, own check |
-| Partial-load power | standard cells at most 45% of full load | 39.5% | signoff_11, own check |
-| DRC and LVS | DRC and LVS clean (ASAP7: no class of error beyond a stock block's) | 0 router violations; DRC passes on the deck's 44 windows; LVS passes (ASAP7 has no antenna rules) | signoff_11 |
+| Cells | about 50,000, ceiling 100,000 | 50,594 logic cells synthesized, 56,717 placed, 1,085 of them spare | signoff_12 |
+| Outline | 1.6:1, 54% starting utilisation; die area at most 19,416.4 um2 (the 1.1 GHz grade's outline) | die 176.26 x 110.16 um (19,416.4 um2), core 171.94 x 105.84 um, 54.0% at the floorplan, 57.6% routed (57.0% without the spares) | signoff_12 |
+| Layers | signals M1 to M7, power M8 and M9 | met; the supply also has rails on M1 and M2 and a mesh on M5 to M7 over each SRAM (plan, Size and floorplan) | signoff_12 |
+| Static IR drop | at most 2.5% per rail, 4 mW per SRAM | 1.58% with each SRAM at about 10.6 mW (see below) | signoff_12 |
+| Vt mix | SLVT at most 35% of cells | 0.0% (10 cells); 31.2% LVT and 68.8% RVT, or 31.8% and 68.2% without the spares, which are RVT | signoff_12, own check |
+| Clock gating | at least 90% of flops behind clock gates, at register-group grain | 99.0% (7,454 of 7,533) | signoff_12, own check |
+| Scan | full scan in 20 chains, balanced within 5%, shift at 100 MHz | 376 to 377 flops, 0.3%; every chain shifts; shift mode timed at 100 MHz | signoff_12, own checks |
+| Idle power | standard cells at most 15% of full load | 6.7% of 26.0 mW | signoff_12, own check |
+| Partial-load power | standard cells at most 45% of full load | 39.2% | signoff_12, own check |
+| DRC and LVS | DRC and LVS clean (ASAP7: no class of error beyond a stock block's) | 0 router violations; DRC passes on the deck's 44 windows; LVS passes (ASAP7 has no antenna rules) | signoff_12 |
 
 The own checks (`make own-checks OWN_STAGE=final`, run by `make signoff`) ran
 on the same routed block.
@@ -94,7 +95,7 @@ on the same routed block.
 Sign-off counts each SRAM at about 10.6 mW: the 6.6 mW that the kit's
 Liberty view gives it at the grade's full load, plus the specification's
 4 mW, which the locked limits add (`macro_mw`) rather than set. Its power at
-full load, 110.2 mW, is 25.4 mW of standard cells and 84.8 mW of SRAMs on
+full load, 110.3 mW, is 25.5 mW of standard cells and 84.8 mW of SRAMs on
 that count. The drop therefore meets its limit at 2.6 times the
 specification's SRAM power. The grid is unchanged since release 1.0.
 
@@ -104,27 +105,31 @@ The derivative's RTL is **frozen** at commit bdc69b7 and its outline is
 pinned in its settings (`flow/grebe_stack6.mk`, commit 6584141): a die of
 186.57 x 116.64 um (21,761.5 um2) with a core of 182.25 x 112.32 um (416
 rows), sized from its scan netlist by the block's rule at 54.0% starting
-utilisation. Its **first full pass** (runs/stack6_signoff_1.rst) is **not
-signed off**: every design check of `signoff/grebe_stack6.toml` passed in
-both modes, and the record check failed because the derivative has no
-recorded row yet. Its figures are recorded at its sign-off, after its outline
-is locked as a die-area goal. The first pass needed no change of the RTL.
+utilisation. Its **first full pass** is **not signed off**: every design
+check of `signoff/grebe_stack6.toml` passed in both modes, and the record
+check failed because the derivative has no recorded row yet. Its figures are
+recorded at its sign-off, after its outline is locked as a die-area goal. The
+first run of the pass (runs/stack6_signoff_1.rst) left a flop in a pin
+channel 20.5 um from a spare flop, which fails the floorplan check; the flow
+now moves such flops to the channel's mouth, and the figures below are those
+of the pass run again on it (runs/stack6_signoff_2.rst). The pass needed no
+change of the RTL.
 
 | Target | Specification | First pass | Run |
 |---|---|---|---|
-| Core clock, setup | as the four-level block | +12.8 ps worst slack (lane 0, E15 to E16); total negative slack 0; level 0's read address +17.0 ps, into the flatten +19.7 ps, into clock-gate enables +38.0 ps | stack6_signoff_1 |
-| Hold | as the four-level block | +3.3 ps (FF, functional), +5.1 ps (FF, shift) | stack6_signoff_1 |
-| Port budgets | as the four-level block | met; port skew 11.2 ps | stack6_signoff_1 |
-| Function | depth 1 to 6, a push at depth six the protocol error, groups of every kind at every depth; bit-exact with the model at six levels | the ten stack6 cases pass on the RTL and both netlists; coverage 99.0% of lines, 97.3% of branches; 29 of 30 and 20 of 20 control mutants caught | stack6_signoff_1 |
-| Throughput and latencies | as the four-level block | 0.9846, 0.9942, 128 cycles, flatten latency 3 | stack6_signoff_1, bench workload run |
-| Cells | about 51,000, ceiling 102,000 | 50,993 logic cells, 57,755 placed, 1,190 of them spare | stack6_signoff_1 |
-| Outline | 1.6:1, 54% starting utilisation, pinned at RTL freeze | die 186.57 x 116.64 um, core 182.25 x 112.32 um, 54.0% at the floorplan, 57.5% routed | stack6_signoff_1 |
-| Static IR drop | at most 2.5% per rail, 4 mW per SRAM | 1.77% with each SRAM at about 10.6 mW, from the derivative's own feed rows | stack6_signoff_1 |
-| Clock tree | the structure of the 1.2 GHz grade | 554 cells (533 builder buffers, 12 SRAM clock buffers, 9 ring delay buffers); latency 321 ps, skew 51.6 ps at SS | stack6_signoff_1 |
-| Vt mix | SLVT at most 35% of cells | 2 SLVT cells (0.0%); 29.8% LVT and 70.2% RVT | stack6_signoff_1, own check |
-| Power | idle at most 15%, partial at most 45% of full load | 7.4% and 41.7% of 25.5 mW | stack6_signoff_1, own check |
-| Scan, clock gating | as the four-level block | 20 chains of 379 to 380 flops, every chain shifts; 99.0% of flops gated | stack6_signoff_1, own checks |
-| DRC and LVS | as the four-level block | 0 router violations; DRC and LVS pass | stack6_signoff_1 |
+| Core clock, setup | as the four-level block | +13.6 ps worst slack (nonseparable unit, S2 to S3); total negative slack 0; into an SRAM +36.3 ps, into the flatten +35.0 ps, into clock-gate enables +16.4 ps | stack6_signoff_2 |
+| Hold | as the four-level block | +4.9 ps (FF, both modes) | stack6_signoff_2 |
+| Port budgets | as the four-level block | met; port skew 13.2 ps | stack6_signoff_2 |
+| Function | depth 1 to 6, a push at depth six the protocol error, groups of every kind at every depth; bit-exact with the model at six levels | the ten stack6 cases pass on the RTL and both netlists; coverage 99.0% of lines, 97.3% of branches; 29 of 30 and 20 of 20 control mutants caught | stack6_signoff_2 |
+| Throughput and latencies | as the four-level block | 0.9846, 0.9942, 128 cycles, flatten latency 3 | stack6_signoff_2, bench workload run |
+| Cells | about 51,000, ceiling 102,000 | 50,993 logic cells, 57,854 placed, 1,190 of them spare | stack6_signoff_2 |
+| Outline | 1.6:1, 54% starting utilisation, pinned at RTL freeze | die 186.57 x 116.64 um, core 182.25 x 112.32 um, 54.0% at the floorplan, 57.7% routed | stack6_signoff_2 |
+| Static IR drop | at most 2.5% per rail, 4 mW per SRAM | 1.70% with each SRAM at about 10.6 mW, from the derivative's own feed rows | stack6_signoff_2 |
+| Clock tree | the structure of the 1.2 GHz grade | 536 cells (517 builder buffers, 12 SRAM clock buffers, 7 ring delay buffers); latency 277 ps, skew 45.7 ps at SS | stack6_signoff_2 |
+| Vt mix | SLVT at most 35% of cells | 5 SLVT cells (0.0%); 29.5% LVT and 70.5% RVT | stack6_signoff_2, own check |
+| Power | idle at most 15%, partial at most 45% of full load | 7.2% and 41.5% of 25.7 mW | stack6_signoff_2, own check |
+| Scan, clock gating | as the four-level block | 20 chains of 379 to 380 flops, every chain shifts; 99.0% of flops gated | stack6_signoff_2, own checks |
+| DRC and LVS | as the four-level block | 0 router violations; DRC and LVS pass | stack6_signoff_2 |
 
 ### Open points and weaknesses
 
@@ -133,17 +138,23 @@ is locked as a die-area goal. The first pass needed no change of the RTL.
 - The derivative's test cases (tests/cases/stack6) are not in the lock. Until
   they are, `make model-check` regenerates them from the model and fails on a
   changed, missing or extra file.
-- On the derivative, the shift-mode pass of the hold ECO added 70 buffers,
-  after a worst shift hold of -37.5 ps at the first flop of scan chain 5
-  (`u_ring.g_stage[4].data[5]`); the cause was not traced. Its functional hold
-  is +3.3 ps, and its clock skew 51.6 ps at SS against 32.6 ps in the
-  four-level block.
-- On the four-level block, hold fell from +6.2 to +5.1 ps and the port skew
-  rose from 7.7 to 9.9 ps with the new placement; which endpoints moved was
-  not studied, and the hold margin measurement was not repeated.
-- The tree's slew aim is 45 ps at register clock pins and 65 ps at the clock
-  inputs of the gates (runs/clock_tree_3.rst); the gate aim is reported by
-  the tree step, not enforced.
+- On the derivative, the hold ECO found `ring_clk` 11.4 ps after `clk` at FF
+  and took one of eight ring delay buffers off; its shift-mode pass then
+  padded 37 endpoints from a worst of -9.3 ps (70 from -37.5 ps on the first
+  run, at the first flop of scan chain 5). The cause was not traced. Its clock
+  skew is 45.7 ps at SS against 35.0 ps in the four-level block.
+- Hold of the four-level block is +5.6 ps at FF against +6.2 ps in release
+  1.3, with 443 hold buffers against 450; the hold margin measurement was not
+  repeated on this layout.
+- The tree builder's target for the register clock pins stays 45 ps, and at
+  the tree step, on the placement's estimates at SS, the pins reach up to
+  48.1 ps (four-level block) and 47.0 ps (derivative). The aim for those pins
+  is set at 50 ps, from what they need: the scan flop's clock-to-output rises
+  about 0.15 ps per ps of clock slew at SS in the kit's Liberty (61.9 ps at
+  40 ps, 67.9 ps at 80 ps), so 5 ps more slew costs under 1 ps. The clock
+  inputs of the gates have their own aim of 65 ps (runs/clock_tree_3.rst),
+  and read 55.4 and 55.6 ps. Both aims are reported by the tree step, not
+  enforced. Sign-off's clock slew check reads 33.9 and 30.5 ps at TT.
 - The locked limits' `macro_mw` is added to the Liberty's SRAM power, so
   sign-off's power and drop figures count each SRAM at about 10.6 mW where the
   specification assumes 4 mW. Nothing fails from it.
@@ -159,8 +170,9 @@ is locked as a die-area goal. The first pass needed no change of the RTL.
   are estimates.
 - Sign-off's mutant check keeps one survivor in each build, caught only by
   the unit test.
-- Most hold buffers of the four-level block (265 of 349) stand on the west
-  inputs, whose minimum input delay of 0 ps stays as the interface states it.
+- Most hold buffers of the four-level block stand on the west inputs (265 of
+  349 on the layout of run signoff_10, by `make ledger`), whose minimum input
+  delay of 0 ps stays as the interface states it.
 - The hand-off views were not rebuilt on either layout of this commit; those
   of release 1.3 are in its commit.
 
