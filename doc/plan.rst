@@ -1147,11 +1147,18 @@ upper levels, whose nets are long, and their clock inputs need less. In the
 gates' SS Liberty, the output edge that the registers behind a gate see moves
 by under 2 ps as the gate's input slew goes from 40 to 80 ps, and the enable's
 setup grows by 2 to 3 ps between 45 and 65 ps. The gates therefore have an aim
-of their own, 65 ps at SS, and the register aim stays at 45 ps. The tree hook
-reports both, and the builder is given only the register aim. On the layout
-with the port register bands the register pins reach 45.4 ps after the tree
-step and 45.5 ps routed, and the gate inputs 61.2 and 56.8 ps
-(runs/clock_tree_3.rst).
+of their own, 65 ps at SS. The tree hook reports both, and the builder is
+given 45 ps as its target for the register pins. On the layout with the port
+register bands the register pins reached 45.4 ps after the tree step and
+45.5 ps routed, and the gate inputs 61.2 and 56.8 ps (runs/clock_tree_3.rst).
+The builder does not hold its target exactly: after the channel flops were
+moved, the register pins reached 48.1 ps in the four-level block and 47.0 ps
+in the derivative after the tree step (runs/signoff_12.rst,
+runs/stack6_signoff_2.rst). The aim that the register pins need is therefore
+set at 50 ps. The scan flop's clock-to-output rises about 0.15 ps for each ps
+of clock slew at SS (61.9 ps at 40 ps and 67.9 ps at 80 ps for SDFHx1 in
+LVT), so 5 ps more slew costs under 1 ps of setup, and the skew limit of
+30 ps bounds the rest.
 
 Faster data cells shorten the short paths too, so hold needs more work. The
 flow's margins stay as they are (5 ps before routing and 6 ps in the ECO), and
