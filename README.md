@@ -173,8 +173,9 @@ change of the RTL.
 - Most hold buffers of the four-level block stand on the west inputs (265 of
   349 on the layout of run signoff_10, by `make ledger`), whose minimum input
   delay of 0 ps stays as the interface states it.
-- The hand-off views were not rebuilt on either layout of this commit; those
-  of release 1.3 are in its commit.
+- The derivative's hand-off views are not built before its release. Those of
+  the four-level block were rebuilt on the layout of run signoff_12 and
+  passed every view check (runs/handoff_3.rst).
 
 ## Releases
 
