@@ -100,3 +100,10 @@ max = 128
 [[goal]]
 figure = "bench_flatten_latency_cycles"
 max = 4
+
+# the derivative's outline as pinned at its RTL freeze: 186.57 x 116.64 um
+# die, 1.6:1 with the long side east-west, sized for 54% starting
+# utilisation of the 182.25 x 112.32 um core
+[[goal]]
+figure = "die_area_um2"
+max = 21761.6
