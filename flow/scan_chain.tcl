@@ -139,17 +139,22 @@ proc end_off_first_stage {flops} {
     error "scan chain: every flop of a run is a synchroniser's first stage"
 }
 
-# Wire one chain from the net at its head through the ring flops, a
-# lockup latch that holds their last bit through the core clock's edge,
-# and the core flops. Returns the net of the last output.
+# Wire one chain from the net at its head through the core flops, a lockup
+# latch on the core clock and the ring flops. Returns the net of the last
+# output. The ring flops stand last because their clock arrives after the
+# core clock's mean, to which the scan ports are timed: at the head of a
+# chain the first ring flop missed hold from scan_in by up to 37 ps at FF,
+# while at its tail the late clock only adds to scan_out's hold. The latch
+# opens on the core clock's low phase, so the hop into the later ring clock
+# holds by half a shift cycle.
 proc wire_chain {chain previous ring flops} {
     set block [ord::get_db_block]
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [net_of [$inst findITerm QN] scan_link_[incr ::scan_links]]
+    }
     if {[llength $ring]} {
-        foreach inst $ring {
-            [$inst findITerm SI] connect $previous
-            set previous [net_of [$inst findITerm QN] scan_link_[incr ::scan_links]]
-        }
-        set last [lindex $ring end]
+        set last [lindex $flops end]
         set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
         set lockup [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
         [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
@@ -157,10 +162,10 @@ proc wire_chain {chain previous ring flops} {
         $lockup setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
         $lockup setPlacementStatus PLACED
         set previous [net_of [$lockup findITerm Q] scan_link_[incr ::scan_links]]
-    }
-    foreach inst $flops {
-        [$inst findITerm SI] connect $previous
-        set previous [net_of [$inst findITerm QN] scan_link_[incr ::scan_links]]
+        foreach inst $ring {
+            [$inst findITerm SI] connect $previous
+            set previous [net_of [$inst findITerm QN] scan_link_[incr ::scan_links]]
+        }
     }
     return $previous
 }

@@ -111,7 +111,7 @@ foreach column $column_leaves {
     incr index
 }
 
-# Cut the order into chains, the ring flops ending in the lockup latch
+# Cut the order into chains, the ring flops last behind a lockup latch
 set ring_chain [nearest_chain $order $ring $chain_count]
 set chains [cut_chains $order $ring $ring_chain $chain_count]
 if {[llength $ring]} {

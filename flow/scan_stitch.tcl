@@ -26,7 +26,7 @@ for {set column 0} {$column < $columns} {incr column} {
     }
 }
 
-# Cut the snake into chains, the ring flops ending in the lockup latch
+# Cut the snake into chains, the ring flops last behind a lockup latch
 set ring_chain [nearest_chain $snake $ring $chain_count]
 set chains [cut_chains $snake $ring $ring_chain $chain_count]
 if {[llength $ring]} {
