@@ -178,9 +178,9 @@ eco_hold = SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=f
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_hold.tcl flow/padding.tcl flow/vt_swap.tcl flow/clock_arrival.tcl constraints/grebe_func.sdc \
 		constraints/grebe_shift.sdc
 	mkdir -p $(@D)
-	ECO_SDC=constraints/grebe_func.sdc ECO_VT_SWAP=1 ECO_INPUT=$< ECO_OUTPUT=$(@D)/func.odb \
+	ECO_SDC=constraints/grebe_func.sdc ECO_VT_SWAP=1 ECO_RING_MATCH=0 ECO_INPUT=$< ECO_OUTPUT=$(@D)/func.odb \
 		$(eco_hold) 2>&1 | tee $(@D)/eco_func.log
-	env -u SCAN_EN_FREE ECO_SDC=constraints/grebe_shift.sdc ECO_VT_SWAP=0 ECO_INPUT=$(@D)/func.odb ECO_OUTPUT=$@ \
+	env -u SCAN_EN_FREE ECO_SDC=constraints/grebe_shift.sdc ECO_VT_SWAP=0 ECO_RING_MATCH=1 ECO_INPUT=$(@D)/func.odb ECO_OUTPUT=$@ \
 		$(eco_hold) 2>&1 | tee $(@D)/eco.log
 	cp $(BUILD)/route/$(TOP).sdc $(@D)/$(TOP).sdc
 

@@ -24,12 +24,15 @@ proc extract {name} {
 set spef [file rootname $::env(ECO_OUTPUT)].spef
 extract $spef
 
-# Match the ring_clk tree to the clk tree at FF, where shift-mode hold
-# binds. The tree hook matched them on placement estimates, which read the
-# routed clk tree about 20 ps slower than it is, so the ring arrived late
-# and the hold repair padded every crossing into it. Delay buffers leave
-# or join the ring root, a whole buffer at a time, and the changed nets are
-# routed and extracted before hold is read.
+# Match the ring_clk tree to the clk tree at FF in shift mode, the one
+# mode that times the crossings between them, as both clocks come from one
+# tester source there. Matched on the mean arrivals, the handshake's
+# crossings into the ring still saw up to 28 ps of skew between the early
+# register unit leaves and the gated ring leaves, and the hold repair
+# padded each of them. The ring root's delay is set instead to leave the
+# fewest crossing endpoints, in either direction, under the hold margin.
+# Delay buffers leave or join the ring root a whole buffer at a time, and
+# the changed nets are routed and extracted before hold is read.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 set block [ord::get_db_block]
 set registers [register_clock_pins]
@@ -37,19 +40,58 @@ proc ring_gap {} {
     expr {[mean_arrival [dict get $::registers ring_clk] ring_clk fast]
         - [mean_arrival [dict get $::registers clk] clk fast]}
 }
-set buffers [ring_delay_buffers]
-if {![llength $buffers]} {
-    error "eco: no delay buffer at the ring_clk root"
+proc crossing_slacks {from to} {
+    set paths [find_timing_paths -path_delay min -from [all_registers -clock $from -clock_pins] \
+        -to [all_registers -clock $to -data_pins] -group_path_count 100000 -endpoint_path_count 1 -slack_max 200]
+    lmap path $paths { get_property $path slack }
 }
-set steps {}
-foreach buffer $buffers {
-    lappend steps [expr {[rise_arrival [get_pins [$buffer getName]/Y] fast ring_clk]
-        - [rise_arrival [get_pins [$buffer getName]/A] fast ring_clk]}]
+proc crossing_report {into out_of} {
+    format "worst %s ps into the ring and %s ps out of it" \
+        [expr {[llength $into] ? [format %.1f [tcl::mathfunc::min {*}$into]] : "none"}] \
+        [expr {[llength $out_of] ? [format %.1f [tcl::mathfunc::min {*}$out_of]] : "none"}]
 }
-set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
-set gap [ring_gap]
-set change [expr {min(round($gap / $step), [llength $buffers] - 1)}]
-puts [format "eco: ring_clk %+.1f ps from clk at FF, %d delay buffers of %.1f ps" $gap [llength $buffers] $step]
+set change 0
+if {$::env(ECO_RING_MATCH)} {
+    set buffers [ring_delay_buffers]
+    if {![llength $buffers]} {
+        error "eco: no delay buffer at the ring_clk root"
+    }
+    set steps {}
+    foreach buffer $buffers {
+        lappend steps [expr {[rise_arrival [get_pins [$buffer getName]/Y] fast ring_clk]
+            - [rise_arrival [get_pins [$buffer getName]/A] fast ring_clk]}]
+    }
+    set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+    set into [crossing_slacks clk ring_clk]
+    set out_of [crossing_slacks ring_clk clk]
+    if {![llength $into] || ![llength $out_of]} {
+        error "eco: no timed crossing between clk and ring_clk under the mode's constraints"
+    }
+    puts [format "eco: ring_clk %+.1f ps from clk at FF, %d delay buffers of %.1f ps, crossings %s" \
+        [ring_gap] [llength $buffers] $step [crossing_report $into $out_of]]
+
+    # Count the crossing endpoints under the margin for each buffer taken
+    # off (or added), and take the fewest, then the best worst slack
+    set margin $::env(ECO_HOLD_MARGIN_PS)
+    set best ""
+    for {set taken -4} {$taken < [llength $buffers]} {incr taken} {
+        set shift [expr {$taken * $step}]
+        set short 0
+        foreach slack $into {
+            incr short [expr {$slack + $shift < $margin}]
+        }
+        foreach slack $out_of {
+            incr short [expr {$slack - $shift < $margin}]
+        }
+        set worst [expr {min([tcl::mathfunc::min {*}$into] + $shift, [tcl::mathfunc::min {*}$out_of] - $shift)}]
+        if {$best eq "" || $short < [lindex $best 1] || ($short == [lindex $best 1] && $worst > [lindex $best 2])} {
+            set best [list $taken $short $worst]
+        }
+    }
+    set change [lindex $best 0]
+    puts [format "eco: %d delay buffers off the ring root leave %d crossing endpoints under %.1f ps" \
+        $change [lindex $best 1] $margin]
+}
 if {$change != 0} {
     remove_fillers
     global_route -start_incremental
@@ -92,7 +134,8 @@ if {$change != 0} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     extract $spef
-    puts [format "eco: ring_clk %+.1f ps from clk at FF with %d delay buffers" [ring_gap] [llength [ring_delay_buffers]]]
+    puts [format "eco: ring_clk %+.1f ps from clk at FF with %d delay buffers, crossings %s" [ring_gap] \
+        [llength [ring_delay_buffers]] [crossing_report [crossing_slacks clk ring_clk] [crossing_slacks ring_clk clk]]]
 }
 puts "eco: hold slack before [format %.1f [worst_slack -min]] ps"
 
