@@ -202,6 +202,12 @@ eco: $(BUILD)/eco/$(TOP).odb
 final: $(FINAL)/$(TOP).gds
 .PHONY: cts grt route eco final
 
+# Cell area in the port register bands and in the rest of the core, on the
+# routed block
+band-density: $(FINAL)/$(TOP).gds scripts/band_density.tcl
+	BAND_ODB=$(FINAL)/$(TOP).odb BAND_UM=$(PORT_BAND_UM) $(LAYOUT) scripts/band_density.tcl
+.PHONY: band-density
+
 # Clock tree figures: insertion delay, skew and the SRAM clock lead at SS
 # and FF, on placement estimates after the tree and extracted after routing
 LIB_FILES_FF = $(subst _SS_,_FF_,$(SYNTH_LIB_FILES))

@@ -83,7 +83,7 @@ export POST_GLOBAL_PLACE_TCL = $(GREBE_FLOW)/scan_stitch.tcl
 
 # The registers of the west and east streams stay in a band along their edge
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GREBE_FLOW)/port_registers.tcl
-export PORT_BAND_UM = 10
+export PORT_BAND_UM = 3
 
 # Keep a site free on either side of the AO and OA masters under the
 # detailed router's pin access faults, and of no other cell. The padding
