@@ -11,6 +11,27 @@ proc rise_arrival {pin corner {clock clk}} {
     return ""
 }
 
+# Falling-edge arrival of a clock at a pin in one corner, counted from the
+# edge at its source, midway between early and late
+proc fall_arrival {pin corner {clock clk}} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    set number {-?[0-9][0-9.]*}
+    if {![regexp "\\($clock v\\) r ---:--- f ($number):($number)" $text -> early late]} {
+        return ""
+    }
+    set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]
+    return [expr {($early + $late) / 2.0 - $edge}]
+}
+
+# Arrival of a register's active edge. The lockup latches (DLL) open on the
+# falling edge, and sign-off takes that edge for their clock latency.
+proc active_arrival {pin corner {clock clk}} {
+    if {[string match DLL* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        return [fall_arrival $pin $corner $clock]
+    }
+    return [rise_arrival $pin $corner $clock]
+}
+
 proc stack_srams {} {
     set srams {}
     foreach inst [[ord::get_db_block] getInsts] {

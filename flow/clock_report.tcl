@@ -54,27 +54,44 @@ foreach inst [$block getInsts] {
 }
 say "registers: [llength [dict get $registers clk]] on clk, [llength [dict get $registers ring_clk]] on ring_clk, $gates clock gates"
 
-# Measure insertion delay and skew at the register clock pins
+# Measure insertion delay and skew at the register clock pins, each at its
+# active edge, as sign-off counts them, and name the earliest and latest
 say ""
 say [format "%-9s %-5s %9s %9s %9s %9s" clock corner "min ps" "mean ps" "max ps" "skew ps"]
+set extremes {}
 dict for {clock pins} $registers {
     foreach corner $corners {
         set arrivals {}
+        set low ""
+        set high ""
         foreach pin $pins {
-            set arrival [rise_arrival $pin $corner $clock]
-            if {$arrival ne ""} {
-                lappend arrivals $arrival
+            set arrival [active_arrival $pin $corner $clock]
+            if {$arrival eq ""} {
+                continue
+            }
+            lappend arrivals $arrival
+            if {$low eq "" || $arrival < [lindex $low 0]} {
+                set low [list $arrival [get_full_name $pin]]
+            }
+            if {$high eq "" || $arrival > [lindex $high 0]} {
+                set high [list $arrival [get_full_name $pin]]
             }
         }
         if {![llength $arrivals]} {
             say [format "%-9s %-5s no register reached" $clock $corner]
             continue
         }
-        set low [tcl::mathfunc::min {*}$arrivals]
-        set high [tcl::mathfunc::max {*}$arrivals]
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        say [format "%-9s %-5s %9.1f %9.1f %9.1f %9.1f" $clock $corner $low $mean $high [expr {$high - $low}]]
+        say [format "%-9s %-5s %9.1f %9.1f %9.1f %9.1f" $clock $corner [lindex $low 0] $mean [lindex $high 0] \
+            [expr {[lindex $high 0] - [lindex $low 0]}]]
+        if {$corner eq "slow"} {
+            lappend extremes [format "%s at SS: earliest %s (%.1f ps), latest %s (%.1f ps)" $clock \
+                [lindex $low 1] [lindex $low 0] [lindex $high 1] [lindex $high 0]]
+        }
     }
+}
+foreach line $extremes {
+    say $line
 }
 
 # Measure each SRAM's lead over its driving flops, the hold buffers on the
