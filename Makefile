@@ -275,14 +275,20 @@ layout-picture: runs/$(VARIANT)_layout.png
 # drivers, which the top level brings itself.
 HANDOFF := $(FINAL)
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).v \
-	$(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_power.rst
+
+# Each build ships under its own name, the derivative as grebe_stack6, so that
+# a library or GDS that takes both builds holds two cells. The views are
+# copies of the layout with the top renamed and every other cell as it is.
+VIEW_NAME := $(VARIANT)
+VIEW_PREFIX := $(VIEWS)/$(VIEW_NAME)
+views: $(VIEW_PREFIX).gds $(VIEW_PREFIX).lef $(VIEW_PREFIX)_ss.lib $(VIEW_PREFIX)_ff.lib $(VIEW_PREFIX).v \
+	$(VIEW_PREFIX).spef $(VIEW_PREFIX)_func.sdc $(VIEW_PREFIX)_shift.sdc $(VIEW_PREFIX)_power.rst
 .PHONY: views
 
 # Hand-off views loaded as the top level would, one run for each part and
 # corner, with the slacks held to those of a whole sign-off run
 VIEWS_REPORT ?= $(SIGNOFF_OUT)/report.json
-check_views = env -u SCAN_EN_FREE CHECK_VIEWS=$(VIEWS) CHECK_LEFS="$(LAYOUT_LEF_FILES)" \
+check_views = env -u SCAN_EN_FREE CHECK_VIEWS=$(VIEWS) CHECK_NAME=$(VIEW_NAME) CHECK_LEFS="$(LAYOUT_LEF_FILES)" \
 	CHECK_REPORT=$(VIEWS_REPORT) CHECK_THREADS=$(THREADS) $(LAYOUT) scripts/check_views.tcl
 views-check: views
 	CHECK_PART=layout $(check_views)
@@ -292,40 +298,51 @@ views-check: views
 	CHECK_PART=timing CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF)" $(check_views)
 .PHONY: views-check
 
-$(VIEWS)/$(TOP).lef: $(HANDOFF)/$(TOP).gds flow/layout_view.tcl
+$(VIEW_PREFIX).lef: $(HANDOFF)/$(TOP).gds flow/layout_view.tcl
 	mkdir -p $(@D)
-	VIEW_ODB=$(HANDOFF)/$(TOP).odb VIEW_LEF=$@ $(LAYOUT) flow/layout_view.tcl
+	VIEW_ODB=$(HANDOFF)/$(TOP).odb VIEW_NAME=$(VIEW_NAME) VIEW_LEF=$@ $(LAYOUT) flow/layout_view.tcl
 
 $(VIEWS)/timing_view.sdc: constraints/grebe_func.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-timing_view = env -u SCAN_EN_FREE VIEW_ODB=$(HANDOFF)/$(TOP).odb VIEW_SPEF=$(VIEWS)/$(TOP).spef \
-	VIEW_SDC=$(VIEWS)/timing_view.sdc VIEW_LIB=$@ $(LAYOUT) flow/timing_view.tcl
-$(VIEWS)/$(TOP)_ss.lib: $(HANDOFF)/$(TOP).gds $(VIEWS)/$(TOP).spef $(VIEWS)/timing_view.sdc flow/timing_view.tcl
-	VIEW_LIBS="$(SYNTH_LIB_FILES)" VIEW_CORNER=ss $(timing_view)
-$(VIEWS)/$(TOP)_ff.lib: $(HANDOFF)/$(TOP).gds $(VIEWS)/$(TOP).spef $(VIEWS)/timing_view.sdc flow/timing_view.tcl
-	VIEW_LIBS="$(LIB_FILES_FF)" VIEW_CORNER=ff $(timing_view)
-
-$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds: $(VIEWS)/$(TOP).%: $(HANDOFF)/$(TOP).gds
-	mkdir -p $(@D)
-	cp $(HANDOFF)/$(TOP).$* $@
-
 # Parasitics of the routed block, extracted from its DEF with the kit's rules
 # and cut resistances in the open OpenROAD release, whose extraction is the
-# one that sign-off's timing uses
-$(VIEWS)/$(TOP).spef: $(HANDOFF)/$(TOP).gds flow/extract_view.tcl scripts/sheet_ohms.py
+# one that sign-off's timing uses. It keeps the layout's top name, because
+# the timing and SDC views are written from the layout's database and the
+# timing tool warns on parasitics of another design. The hand-off SPEF is a
+# renamed copy.
+EXTRACTED := $(BUILD)/extract/$(TOP).spef
+$(EXTRACTED): $(HANDOFF)/$(TOP).gds flow/extract_view.tcl scripts/sheet_ohms.py
 	mkdir -p $(@D)
 	VIEW_LEFS="$(LAYOUT_LEF_FILES)" VIEW_DEF=$(HANDOFF)/$(TOP).def VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		VIEW_CUT_OHMS="$$(python3 scripts/sheet_ohms.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef)" \
 		VIEW_SPEF=$@ openroad -threads $(THREADS) -no_init -exit flow/extract_view.tcl
 
+timing_view = env -u SCAN_EN_FREE VIEW_ODB=$(HANDOFF)/$(TOP).odb VIEW_SPEF=$(EXTRACTED) VIEW_NAME=$(VIEW_NAME) \
+	VIEW_SDC=$(VIEWS)/timing_view.sdc VIEW_LIB=$@ $(LAYOUT) flow/timing_view.tcl
+$(VIEW_PREFIX)_ss.lib: $(HANDOFF)/$(TOP).gds $(EXTRACTED) $(VIEWS)/timing_view.sdc flow/timing_view.tcl
+	VIEW_LIBS="$(SYNTH_LIB_FILES)" VIEW_CORNER=ss $(timing_view)
+$(VIEW_PREFIX)_ff.lib: $(HANDOFF)/$(TOP).gds $(EXTRACTED) $(VIEWS)/timing_view.sdc flow/timing_view.tcl
+	VIEW_LIBS="$(LIB_FILES_FF)" VIEW_CORNER=ff $(timing_view)
+
+# Rename the top of the GDS, the netlist and the parasitics
+$(VIEW_PREFIX).gds: $(HANDOFF)/$(TOP).gds scripts/view_rename.py
+	mkdir -p $(@D)
+	python3 scripts/view_rename.py gds $< $@ --old $(TOP) --new $(VIEW_NAME)
+$(VIEW_PREFIX).v: $(HANDOFF)/$(TOP).gds scripts/view_rename.py
+	mkdir -p $(@D)
+	python3 scripts/view_rename.py verilog $(HANDOFF)/$(TOP).v $@ --old $(TOP) --new $(VIEW_NAME)
+$(VIEW_PREFIX).spef: $(EXTRACTED) scripts/view_rename.py
+	mkdir -p $(@D)
+	python3 scripts/view_rename.py spef $< $@ --old $(TOP) --new $(VIEW_NAME)
+
 # Each mode's constraints as the timing tool holds them on the routed block,
 # every value a number and every port budget against a register of the tree
-$(VIEWS)/$(TOP)_%.sdc: constraints/grebe_%.sdc $(VIEWS)/$(TOP).spef flow/sdc_view.tcl
+$(VIEW_PREFIX)_%.sdc: constraints/grebe_%.sdc $(EXTRACTED) flow/sdc_view.tcl
 	mkdir -p $(@D)
-	env -u SCAN_EN_FREE VIEW_LIBS="$(SYNTH_LIB_FILES)" VIEW_ODB=$(HANDOFF)/$(TOP).odb VIEW_SPEF=$(VIEWS)/$(TOP).spef \
-		VIEW_SDC_SOURCE=$< VIEW_MODE=$* VIEW_SDC=$@ $(LAYOUT) flow/sdc_view.tcl
+	env -u SCAN_EN_FREE VIEW_LIBS="$(SYNTH_LIB_FILES)" VIEW_ODB=$(HANDOFF)/$(TOP).odb VIEW_SPEF=$(EXTRACTED) \
+		VIEW_SDC_SOURCE=$< VIEW_MODE=$* VIEW_NAME=$(VIEW_NAME) VIEW_SDC=$@ $(LAYOUT) flow/sdc_view.tcl
 
 
 # Whole sign-off from a clean checkout: every stage to GDS, the sign-off
@@ -422,7 +439,7 @@ $(OWN)/power/full.json: $(FINAL)/$(TOP).gds scripts/own/power_windows.py
 # sign-off run of the finished layout
 HANDOFF_OWN := $(OWN)
 HANDOFF_REPORT := $(SIGNOFF_REPORT)
-$(VIEWS)/$(TOP)_power.rst: $(HANDOFF_OWN)/power/full.json scripts/power_report.py $(wildcard $(HANDOFF_REPORT))
+$(VIEW_PREFIX)_power.rst: $(HANDOFF_OWN)/power/full.json scripts/power_report.py $(wildcard $(HANDOFF_REPORT))
 	mkdir -p $(@D)
 	python3 scripts/power_report.py --power $(HANDOFF_OWN)/power --log $(HANDOFF_OWN)/check-power-ratio.log \
 		--macro-mw $(OWN_MACRO_MW) --macros $(SRAM_COUNT) --corner "TT (0.7 V, 25 C)" \
@@ -486,9 +503,9 @@ budget-map: $(MAP_RUN)/report.json scripts/budget_map.tcl
 HOLD_MARGIN := $(BUILD)/hold_margin
 hold_slacks = HOLD_LIBS="$(LIB_FILES_FF)" HOLD_ODB=$(FINAL)/$(TOP).odb HOLD_RC=flow/layer_rc.tcl \
 	$(LAYOUT) scripts/hold_slacks.tcl
-hold-margin: $(VIEWS)/$(TOP).spef scripts/hold_slacks.tcl scripts/hold_compare.py
+hold-margin: $(EXTRACTED) scripts/hold_slacks.tcl scripts/hold_compare.py
 	mkdir -p $(HOLD_MARGIN)
-	for reading in signoff=$(VIEWS)/$(TOP).spef flow=$(FINAL)/$(TOP).spef global_route=global_route placement=placement; do \
+	for reading in signoff=$(EXTRACTED) flow=$(FINAL)/$(TOP).spef global_route=global_route placement=placement; do \
 		name=$${reading%%=*}; spef=$${reading#*=}; \
 		SCAN_EN_FREE=1 HOLD_SDC=constraints/grebe_func.sdc HOLD_SPEF=$$spef HOLD_TABLE=$(HOLD_MARGIN)/func_$$name.txt \
 			$(hold_slacks) || exit 1; \

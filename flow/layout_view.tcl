@@ -35,7 +35,24 @@ foreach line $lines {
         lappend output $line
     }
 }
+
+# Give the macro the build's own name
+# The MACRO, FOREIGN and END lines name the block, and each must stand
+# exactly once, so that the macro and its GDS cell keep one name.
+set block [[ord::get_db_block] getName]
+set view_name $::env(VIEW_NAME)
+foreach {kind pattern} [list MACRO "^MACRO $block\\s*\$" FOREIGN "^\\s*FOREIGN $block\\s" END "^END $block\\s*\$"] {
+    set found [lsearch -all -regexp $output $pattern]
+    if {[llength $found] != 1} {
+        puts "layout view: [llength $found] $kind lines for $block in $view, not one"
+        exit 1
+    }
+    set index [lindex $found 0]
+    regsub "\\m$block\\M" [lindex $output $index] $view_name line
+    lset output $index $line
+}
+
 set channel [open $view w]
 puts $channel [join $output \n]
 close $channel
-puts "layout view: $view, obstructions left out on [expr {[llength $dropped] ? [lsort -unique $dropped] : "no layer"}]"
+puts "layout view: $view, macro $view_name, obstructions left out on [expr {[llength $dropped] ? [lsort -unique $dropped] : "no layer"}]"

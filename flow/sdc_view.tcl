@@ -14,14 +14,24 @@ read_sdc $::env(VIEW_SDC_SOURCE)
 set body $::env(VIEW_SDC).body
 write_sdc -no_timestamp $body
 
-# Put a title on the written file
+# Read the written file back
 set input [open $body]
 set text [read $input]
 close $input
 file delete $body
+
+# Name the build's own design in place of the layout's top
+set block [[ord::get_db_block] getName]
+set view_name $::env(VIEW_NAME)
+if {[regsub -all -line "^current_design\\s+$block\\s*\$" $text "current_design $view_name" text] != 1} {
+    puts "sdc view: no single current_design $block line in $::env(VIEW_SDC)"
+    exit 1
+}
+
+# Put a title on the file
 set output [open $::env(VIEW_SDC) w]
 puts $output "# Grebe-BTC, $::env(VIEW_MODE) mode: the constraints of the signed-off block as the timing tool holds them"
 puts $output "# Times are in ps and loads in fF, the units of the kit's Liberty files"
 puts -nonewline $output $text
 close $output
-puts "sdc view: $::env(VIEW_SDC) from $::env(VIEW_SDC_SOURCE)"
+puts "sdc view: $::env(VIEW_SDC), design $view_name, from $::env(VIEW_SDC_SOURCE)"

@@ -9,9 +9,10 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
-# Write the block as one cell
+# Write the block as one cell under the build's own name
 set view $::env(VIEW_LIB)
-write_timing_model -library_name grebe_$::env(VIEW_CORNER) -cell_name grebe $view
+set view_name $::env(VIEW_NAME)
+write_timing_model -library_name ${view_name}_$::env(VIEW_CORNER) -cell_name $view_name $view
 
 # Find the corner's operating conditions in the first kit library
 set kit [lindex $::env(VIEW_LIBS) 0]
@@ -72,8 +73,17 @@ if {$added != 1} {
     puts "timing view: no single nom_voltage line in $view"
     exit 1
 }
+
+# Check that the file holds the one cell of that name
+set cells [lsearch -all -regexp $lines {^\s*cell\s*\(}]
+set named [lsearch -all -regexp $lines "^\\s*cell\\s*\\(\\s*\"?$view_name\"?\\s*\\)"]
+if {[llength $cells] != 1 || [llength $named] != 1} {
+    puts "timing view: [llength $cells] cells in $view, [llength $named] of them named $view_name, not one"
+    exit 1
+}
+
 set channel [open $view w]
 puts $channel [join $output \n]
 close $channel
-puts "timing view: $view at $::env(VIEW_CORNER), operating conditions $condition\
+puts "timing view: $view, cell $view_name at $::env(VIEW_CORNER), operating conditions $condition\
     (process [dict get $values process], [dict get $values voltage] V, [dict get $values temperature] C)"

@@ -38,12 +38,12 @@ proc need {path} {
 }
 
 # Count the top-level port bits of the netlist, from its module header
-proc netlist_ports {path} {
+proc netlist_ports {path module} {
     set channel [open $path]
     set text [read $channel]
     close $channel
-    if {![regexp -indices {(?n)^module\s+grebe\s*\(} $text found]} {
-        fail "no module grebe in $path"
+    if {![regexp -indices "(?n)^module\\s+$module\\s*\\(" $text found]} {
+        fail "no module $module in $path"
         finish
     }
     set ports {}
@@ -155,7 +155,8 @@ proc session {label} {
 
 set part [setting CHECK_PART]
 set views [setting CHECK_VIEWS]
-set netlist [need [file join $views grebe.v]]
+set view_name [setting CHECK_NAME]
+set netlist [need [file join $views $view_name.v]]
 set edge_layer {west M4 east M4 north M5 south M5}
 
 # Drive the sessions
@@ -184,7 +185,7 @@ if {![info exists ::env(CHECK_SESSION)]} {
             }
             say "comparing with [file tail $report_file], tolerance $tolerance ps"
             foreach mode {func shift} {
-                set sdc [need [file join $views grebe_$mode.sdc]]
+                set sdc [need [file join $views ${view_name}_$mode.sdc]]
                 say "timing $mode at $kit_corner for $side with [file tail $sdc]"
                 set ::env(CHECK_MODE) $mode
                 set output [session timing_${mode}_$corner]
@@ -221,22 +222,22 @@ switch -- $part {
 layout {
     # Load the kit and the block as a macro
     set lefs [setting CHECK_LEFS]
-    say "reading [llength $lefs] kit LEF files, then grebe.lef"
+    say "reading [llength $lefs] kit LEF files, then $view_name.lef"
     foreach lef $lefs {
         read_lef [need $lef]
     }
-    read_lef [need [file join $views grebe.lef]]
+    read_lef [need [file join $views $view_name.lef]]
     set db [ord::get_db]
     set micron [[$db getTech] getDbUnitsPerMicron]
     set master NULL
     foreach library [$db getLibs] {
-        set found [$library findMaster grebe]
+        set found [$library findMaster $view_name]
         if {$found ne "NULL"} {
             set master $found
         }
     }
     if {$master eq "NULL"} {
-        fail "no macro grebe in grebe.lef"
+        fail "no macro $view_name in $view_name.lef"
         finish
     }
 
@@ -244,8 +245,8 @@ layout {
     set width [$master getWidth]
     set height [$master getHeight]
     set ratio [expr {double($width) / $height}]
-    say [format "macro grebe %.3f x %.3f um, %.1f um2, aspect %.3f, class %s" \
-        [expr {double($width) / $micron}] [expr {double($height) / $micron}] \
+    say [format "macro %s %.3f x %.3f um, %.1f um2, aspect %.3f, class %s" \
+        $view_name [expr {double($width) / $micron}] [expr {double($height) / $micron}] \
         [expr {double($width) * $height / $micron / $micron}] $ratio [$master getType]]
     if {[$master getType] ne "BLOCK"} {
         fail "macro class [$master getType], not BLOCK"
@@ -255,7 +256,7 @@ layout {
     }
 
     # Sort the signal pins by edge
-    set ports [netlist_ports $netlist]
+    set ports [netlist_ports $netlist $view_name]
     set counts {west 0 east 0 north 0 south 0}
     set pin_layers {}
     set supplies {}
@@ -352,15 +353,15 @@ layout {
 
 liberty {
     set corner [setting CHECK_CORNER]
-    set view [need [file join $views grebe_$corner.lib]]
-    set ports [netlist_ports $netlist]
+    set view [need [file join $views ${view_name}_$corner.lib]]
+    set ports [netlist_ports $netlist $view_name]
 
     # Load the view alone
     say "reading [file tail $view] alone"
     read_liberty $view
-    set cells [get_lib_cells */grebe]
+    set cells [get_lib_cells */$view_name]
     if {[llength $cells] != 1} {
-        fail "[llength $cells] cells named grebe in [file tail $view]"
+        fail "[llength $cells] cells named $view_name in [file tail $view]"
         finish
     }
     set cell [lindex $cells 0]
@@ -482,8 +483,8 @@ timing {
         read_liberty [need $library]
     }
     read_verilog $netlist
-    link_design grebe
-    set spef [need [file join $views grebe.spef]]
+    link_design $view_name
+    set spef [need [file join $views $view_name.spef]]
     read_spef $spef
 
     # Read the mode's constraints with the clocks propagated
@@ -491,7 +492,7 @@ timing {
     # the top level holds scan_en in every mode as sign-off does.
     unset -nocomplain ::env(SCAN_EN_FREE)
     set ::clock_tree_built 1
-    read_sdc [need [file join $views grebe_$mode.sdc]]
+    read_sdc [need [file join $views ${view_name}_$mode.sdc]]
 
     # Read the parasitics again after the SDC
     # The SDC asks for clock arrivals, and a load set after that is timed
