@@ -286,11 +286,14 @@ views: $(VIEW_PREFIX).gds $(VIEW_PREFIX).lef $(VIEW_PREFIX)_ss.lib $(VIEW_PREFIX
 .PHONY: views
 
 # Hand-off views loaded as the top level would, one run for each part and
-# corner, with the slacks held to those of a whole sign-off run
+# corner, with the slacks held to those of a whole sign-off run. The name
+# check comes first, and also holds the GDS view to the layout's GDS.
+PYTHON_EXE ?= python3
 VIEWS_REPORT ?= $(SIGNOFF_OUT)/report.json
 check_views = env -u SCAN_EN_FREE CHECK_VIEWS=$(VIEWS) CHECK_NAME=$(VIEW_NAME) CHECK_LEFS="$(LAYOUT_LEF_FILES)" \
 	CHECK_REPORT=$(VIEWS_REPORT) CHECK_THREADS=$(THREADS) $(LAYOUT) scripts/check_views.tcl
 views-check: views
+	$(PYTHON_EXE) scripts/check_view_names.py --views $(VIEWS) --name $(VIEW_NAME) --layout $(HANDOFF)/$(TOP).gds
 	CHECK_PART=layout $(check_views)
 	CHECK_PART=liberty CHECK_CORNER=ss CHECK_LIBS="$(SYNTH_LIB_FILES)" $(check_views)
 	CHECK_PART=liberty CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF)" $(check_views)
