@@ -48,3 +48,4 @@ stack6_signoff_1,2026-12-20,6584141,signoff,12.8,0,3.3,0,0,8293.3
 signoff_12,2026-12-20,af85acb,signoff,13.1,0,5.6,0,0,8157.6
 stack6_signoff_2,2026-12-20,af85acb,signoff,13.6,0,4.9,0,0,8351.8
 handoff_3,2026-12-20,af85acb,views,12.7,0,5.6,,,
+handoff_4,2026-12-21,bd6509f,views,12.8,0,5.0,,,
