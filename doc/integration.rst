@@ -60,8 +60,52 @@ conditions by the same name as those of the kit's cells. The LEF's
 obstructions lie on routing layers alone. The implant layers of the kit's
 cells (``LVTN``, ``LVTP``, ``RVTN`` and ``RVTP``), which the LEF writer also
 obstructs, are taken out when the view is built. ``make views-check`` fails on
-a Liberty view without its corner's group as the default, and on an
-obstruction on any layer other than a routing or cut layer.
+a Liberty view without its corner's group as the default, on an obstruction
+on any layer other than a routing or cut layer, on a view whose top carries
+another name than its build's, and on a GDS view that differs from its layout
+in anything but the top cell's name.
+
+Each build ships under its own name, so that one library or one GDS can hold
+both. The four-level block is the cell ``grebe`` and the six-level derivative
+is the cell ``grebe_stack6``. ``make views VARIANT=grebe_stack6`` writes the
+derivative's views into ``build/grebe_stack6/views/``. They are copies of the
+derivative's finished layout in which only the top carries the new name, and
+the SRAMs and standard cells keep their names. The RTL module is ``grebe`` in
+both builds, with the same ID register value, so a simulation of the
+derivative's netlist instantiates ``grebe_stack6`` where its RTL simulation
+instantiates ``grebe``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - View
+     - Four-level block
+     - Six-level derivative
+   * - GDS
+     - ``grebe.gds``, top cell ``grebe``
+     - ``grebe_stack6.gds``, top cell ``grebe_stack6``
+   * - LEF
+     - ``grebe.lef``, macro ``grebe``
+     - ``grebe_stack6.lef``, macro ``grebe_stack6``
+   * - Liberty
+     - ``grebe_ss.lib`` and ``grebe_ff.lib``, libraries ``grebe_ss`` and
+       ``grebe_ff``, cell ``grebe``
+     - ``grebe_stack6_ss.lib`` and ``grebe_stack6_ff.lib``, libraries
+       ``grebe_stack6_ss`` and ``grebe_stack6_ff``, cell ``grebe_stack6``
+   * - Netlist
+     - ``grebe.v``, module ``grebe``
+     - ``grebe_stack6.v``, module ``grebe_stack6``
+   * - SPEF
+     - ``grebe.spef``, design ``grebe``
+     - ``grebe_stack6.spef``, design ``grebe_stack6``
+   * - SDC
+     - ``grebe_func.sdc`` and ``grebe_shift.sdc``, design ``grebe``
+     - ``grebe_stack6_func.sdc`` and ``grebe_stack6_shift.sdc``, design
+       ``grebe_stack6``
+   * - Power report
+     - ``grebe_power.rst``
+     - ``grebe_stack6_power.rst``
 
 Placement and pins
 ------------------

@@ -1620,11 +1620,14 @@ description. The four-state reset simulation also simulates the RTL beside
 the netlist, and that half reads the derivative's design description and
 builds the RTL with its define.
 
-Both builds keep the module ``grebe`` and the ID, so their LEF macro, Liberty
-cell and GDS top cell carry one name with two outlines, and only
-STACK_LEVELS tells them apart on silicon. The two builds are therefore never
-put in one library. The derivative's views are written at its release, from
-its own build folder.
+Both builds keep the RTL module ``grebe`` and the ID, and only STACK_LEVELS
+tells them apart on silicon. Their views therefore ship under the build's own
+name, so that the LEF macro, Liberty cell and GDS top cell of the two
+outlines never share one name: ``grebe`` for the four-level block and
+``grebe_stack6`` for the derivative, in its own build folder. The derivative's
+views are copies of its layout with only the top renamed, and
+``make views-check`` fails on a view whose top carries another name than its
+build's.
 
 First pass
 ~~~~~~~~~~

@@ -173,9 +173,11 @@ change of the RTL.
 - Most hold buffers of the four-level block stand on the west inputs (265 of
   349 on the layout of run signoff_10, by `make ledger`), whose minimum input
   delay of 0 ps stays as the interface states it.
-- The derivative's hand-off views are not built before its release. Those of
-  the four-level block were rebuilt on the layout of run signoff_12 and
-  passed every view check (runs/handoff_3.rst).
+- The derivative's hand-off views ship as `grebe_stack6`. They were built on
+  the layout of run stack6_signoff_2, which is not signed off, and passed
+  every view check (runs/handoff_4.rst). Those of the four-level block were
+  rebuilt on the layout of run signoff_12 and passed every view check
+  (runs/handoff_3.rst).
 
 ## Releases
 
@@ -201,9 +203,10 @@ in a session with only its own corner loaded, holds the kit's operating
 conditions of its corner (`PVT_0P63V_100C` at SS, `PVT_0P77V_0C` at FF) and
 names them as its default, and the LEF's obstructions lie on M1 to M9 alone.
 `make views-check` fails on a view without them. runs/handoff_1.rst and
-runs/handoff_2.rst say what loading each view showed. The two builds share
-the module name `grebe`, so their views are never put in one library; the
-derivative's views are written at its release.
+runs/handoff_2.rst say what loading each view showed. Each build ships under
+its own name, the four-level block as `grebe` and the derivative as
+`grebe_stack6` in build/grebe_stack6/views/, so one library or GDS can take
+both. The RTL module stays `grebe` in both builds.
 
 ## Building and testing
 
@@ -238,8 +241,8 @@ signoff` take both in turn, and `make signoff-variant VARIANT=...` one.
 | `make eco` | the hold repair of both modes and the threshold swap (SLVT to LVT, then LVT to RVT) on the routed block (runs/hold_margin_1.rst, runs/vt_swap_1.rst) |
 | `make signoff` | for each build, every stage from a clean checkout to GDS, the whole sign-off run of its configuration, then the project's own checks |
 | `make equiv-release` | the four-level build's RTL proved equal to release 1.3's, read from this history |
-| `make views` | the hand-off views in build/grebe/views/: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode and the power report (doc/integration.rst) |
-| `make views-check` | each view loaded as the top level would, with the slacks held to the sign-off run's, the Liberty views' operating conditions and the LEF's obstruction layers (runs/handoff_2.rst) |
+| `make views` | the hand-off views in build/VARIANT/views/, named after the build (`grebe` or `grebe_stack6`): GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode and the power report (doc/integration.rst) |
+| `make views-check` | each view loaded as the top level would, with the slacks held to the sign-off run's, the Liberty views' operating conditions, the LEF's obstruction layers (runs/handoff_2.rst) and each view's top name (runs/handoff_4.rst) |
 | `make own-checks OWN_STAGE=final` | the project's own checks on the routed block: power windows at the grade's period, clock gating, Vt mix with the spares apart, scan shift and balance, four-state run, utilisation |
 | `make budget-map` | setup at SS by unit, pipeline stage and the plan's hard paths, on a whole sign-off run's layout (`MAP_RUN`) at the committed period (runs/budget_833.rst) |
 | `make hold-margin` | the flow's and the estimates' hold slack against sign-off's extraction, endpoint by endpoint (runs/hold_margin_4.rst) |
