@@ -140,21 +140,29 @@ proc end_off_first_stage {flops} {
 }
 
 # Wire one chain from the net at its head through the core flops, a lockup
-# latch on the core clock and the ring flops. Returns the net of the last
-# output. The ring flops stand last because their clock arrives after the
-# core clock's mean, to which the scan ports are timed: at the head of a
-# chain the first ring flop missed hold from scan_in by up to 37 ps at FF,
-# while at its tail the late clock only adds to scan_out's hold. The latch
-# opens on the core clock's low phase, so the hop into the later ring clock
-# holds by half a shift cycle.
+# latch on the core clock, the ring flops and the last core flop. Returns
+# the net of the last output. The ring flops stand late in the chain
+# because their clock arrives after the core clock's mean, to which the scan
+# ports are timed: at the head of a chain the first ring flop missed hold
+# from scan_in by up to 37 ps at FF. The latch opens on the core clock's low
+# phase, so the hop into the later ring clock holds by half a shift cycle.
+# A core flop still ends the chain, so that scan_out, which the functional
+# mode times on the core clock, is no crossing from the ring.
 proc wire_chain {chain previous ring flops} {
     set block [ord::get_db_block]
-    foreach inst $flops {
+    if {[llength $ring]} {
+        set head [lrange $flops 0 end-1]
+        set tail [lrange $flops end end]
+    } else {
+        set head $flops
+        set tail {}
+    }
+    foreach inst $head {
         [$inst findITerm SI] connect $previous
         set previous [net_of [$inst findITerm QN] scan_link_[incr ::scan_links]]
     }
     if {[llength $ring]} {
-        set last [lindex $flops end]
+        set last [lindex $head end]
         set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
         set lockup [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
         [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
@@ -162,10 +170,10 @@ proc wire_chain {chain previous ring flops} {
         $lockup setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
         $lockup setPlacementStatus PLACED
         set previous [net_of [$lockup findITerm Q] scan_link_[incr ::scan_links]]
-        foreach inst $ring {
-            [$inst findITerm SI] connect $previous
-            set previous [net_of [$inst findITerm QN] scan_link_[incr ::scan_links]]
-        }
+    }
+    foreach inst [concat $ring $tail] {
+        [$inst findITerm SI] connect $previous
+        set previous [net_of [$inst findITerm QN] scan_link_[incr ::scan_links]]
     }
     return $previous
 }
