@@ -138,7 +138,7 @@ RESULTS = $(call flow_results,$(BUILD),$(TOP))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/clock_detach.tcl flow/clock_tree.tcl \
 		flow/clock_arrival.tcl flow/layer_rc.tcl flow/scan_order.tcl flow/scan_chain.tcl flow/repair_options.tcl \
-		flow/padding.tcl $(FLOW_CONFIG) flow/config.mk tools/tools.mk
+		flow/padding.tcl flow/channel_flops.tcl $(FLOW_CONFIG) flow/config.mk tools/tools.mk
 	mkdir -p $(@D)
 	cp $(BUILD)/place/$(TOP).odb $(RESULTS)/3_place.odb
 	cp $(BUILD)/place/$(TOP).sdc $(RESULTS)/3_place.sdc

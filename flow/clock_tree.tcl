@@ -164,6 +164,10 @@ source [file join [file dirname [info script]] repair_options.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+source [file join [file dirname [info script]] channel_flops.tcl]
+if {[move_channel_flops]} {
+    detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -13,6 +13,10 @@ report_worst_slack -max -digits 1
 allow_slvt
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN_PS) -repair_tns 100 {*}$::env(SLVT_REPAIR_OPTIONS)
 detailed_placement
+source [file join [file dirname [info script]] channel_flops.tcl]
+if {[move_channel_flops]} {
+    detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 

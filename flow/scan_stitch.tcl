@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] scan_chain.tcl]
 source [file join [file dirname [info script]] channel_flops.tcl]
+move_channel_flops
 
 # The chains are stitched on the global placement with the pins in place
 # and stay out of it. Stitched on the placement without pins, they tied the
