@@ -526,3 +526,10 @@ hold-margin: $(EXTRACTED) scripts/hold_slacks.tcl scripts/hold_compare.py
 		--reading global_route=$(HOLD_MARGIN)/both_global_route.txt --reading placement=$(HOLD_MARGIN)/both_placement.txt \
 		| tee $(HOLD_MARGIN)/compare.txt
 .PHONY: hold-margin
+
+# Shift-mode hold of each clock pair on the block that the hold ECO's shift
+# pass takes in, before it pads anything
+crossing-hold: $(BUILD)/eco/$(TOP).odb scripts/crossing_hold.tcl
+	env -u SCAN_EN_FREE HOLD_LIBS="$(LIB_FILES_FF)" HOLD_ODB=$(BUILD)/eco/func.odb HOLD_SPEF=$(BUILD)/eco/func.spef \
+		HOLD_SDC=constraints/grebe_shift.sdc HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(LAYOUT) scripts/crossing_hold.tcl
+.PHONY: crossing-hold
