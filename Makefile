@@ -170,15 +170,19 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/grt/$(TOP).odb
 # extraction overstated sign-off's hold slack (plan, Hold margins).
 ECO_HOLD_MARGIN_PS := 6
 
-# Setup slack beyond this margin goes to leakage in the functional ECO
+# A setup pass comes first, on the slow corner alone, and repairs setup up to
+# this margin and gives the slack beyond it to leakage
 ECO_SETUP_MARGIN_PS := 10
-eco_hold = SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=flow/layer_rc.tcl \
+eco_env = SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=flow/layer_rc.tcl \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="$(FILL_CELL_MASTERS)" \
-	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) $(LAYOUT) flow/eco_hold.tcl
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_hold.tcl flow/padding.tcl flow/vt_swap.tcl flow/clock_arrival.tcl constraints/grebe_func.sdc \
-		constraints/grebe_shift.sdc
+	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
+eco_hold = $(eco_env) $(LAYOUT) flow/eco_hold.tcl
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_setup.tcl flow/eco_hold.tcl flow/padding.tcl flow/vt_swap.tcl \
+		flow/threshold.tcl flow/clock_arrival.tcl constraints/grebe_func.sdc constraints/grebe_shift.sdc
 	mkdir -p $(@D)
-	ECO_SDC=constraints/grebe_func.sdc ECO_VT_SWAP=1 ECO_RING_MATCH=0 ECO_INPUT=$< ECO_OUTPUT=$(@D)/func.odb \
+	env -u SCAN_EN_FREE ECO_SDC=constraints/grebe_func.sdc ECO_INPUT=$< ECO_OUTPUT=$(@D)/setup.odb \
+		$(eco_env) $(LAYOUT) flow/eco_setup.tcl 2>&1 | tee $(@D)/eco_setup.log
+	ECO_SDC=constraints/grebe_func.sdc ECO_VT_SWAP=0 ECO_RING_MATCH=0 ECO_INPUT=$(@D)/setup.odb ECO_OUTPUT=$(@D)/func.odb \
 		$(eco_hold) 2>&1 | tee $(@D)/eco_func.log
 	env -u SCAN_EN_FREE ECO_SDC=constraints/grebe_shift.sdc ECO_VT_SWAP=0 ECO_RING_MATCH=1 ECO_INPUT=$(@D)/func.odb ECO_OUTPUT=$@ \
 		$(eco_hold) 2>&1 | tee $(@D)/eco.log

@@ -494,15 +494,15 @@ first whole sign-off, which is recorded as run stack6_signoff_1.
        against 13 and LEVEL_OPS 10 against 8, because a push at depth four is
        legal there, and a bench of at most 12 runs has no room for both sets.
      - serious
-     - The project cannot add to the lock, which the specification's owner
-       keeps. Until the cases are locked, ``make model-check``, which CI
-       runs, regenerates both case sets from the model and fails on any
+     - The lock now holds the twenty files of ``tests/cases/stack6``, and
+       sign-off's lock check compares them with the rest of its 46 locked
+       files in both configurations. ``make model-check``, which CI runs,
+       still regenerates both case sets from the model and fails on any
        changed, missing or extra file. The plan lists the derivative's ten
-       runs and says why the four-level cases are not run on it. The row
-       stays open until the lock holds the cases.
+       runs and says why the four-level cases are not run on it.
      - ``make model-check`` in CI, seen failing on an extra file in
-       ``tests/cases/stack6``. Sign-off's lock check listing the stack6
-       files, once they are locked.
+       ``tests/cases/stack6``. Sign-off's lock check, which compares the
+       stack6 files (runs stack6_signoff_3 and release_5).
    * - 39
      - CI and the project's own checks for two builds of one RTL. CI had
        judged only the four-level block, its equivalence check proves the
@@ -529,10 +529,13 @@ first whole sign-off, which is recorded as run stack6_signoff_1.
        library that took both would hold two macros under one name, and only
        STACK_LEVELS tells them apart on silicon.
      - note
-     - The two builds are never put in one library, and the derivative's
-       views are written at its release (plan, Six-level derivative,
-       Verification and views).
-     - ``make views-check`` on the derivative's views at its release.
+     - Each build ships under its own name: the four-level block as
+       ``grebe`` and the derivative as ``grebe_stack6`` (LEF macro, Liberty
+       cells, GDS top cell, netlist module, SPEF design and each mode's SDC),
+       as copies of the layout with every other cell name kept. The RTL
+       module and the ID stay (integration notes, Hand-off views).
+     - ``make views-check``, which fails on a view whose top does not carry
+       the build's name (runs/handoff_4.rst, runs/release_5.rst).
    * - 41
      - Row 31's covering item named ``signoff/grebe_stack6.toml``, which is
        not the locked file.

@@ -438,17 +438,21 @@ Clock        Corner Mean latency     Skew
 Sign-off times the routed block with its real arrivals and passes with
 +11.4 ps of setup slack at SS, +6.2 ps of hold slack at FF and 7.7 ps of port
 skew (run signoff_9). The ``ring_clk`` tree is far shorter than the ``clk``
-tree, so buffers at its root bring its mean latency to that of ``clk``. This
+tree, so buffers at its root bring its latency to that of ``clk``. This
 matters in shift mode, where both clocks come from one source and are timed
-together. The tree hook matches the two at SS on placement estimates, which
-read the routed ``clk`` tree about 20 ps slow. The hold ECO therefore matches
-them again at FF, where shift-mode hold binds, on its own extraction of the
-routed block. It takes ring delay buffers off the root, or adds them there,
-by the gap, routes and extracts the change, and only then reads hold. On
-release 1.3's routed block ``ring_clk`` arrived 17.5 ps after ``clk`` at FF,
-and the ring crossing took 81 hold buffers. With the match the trees stand
-1.7 ps apart at FF, the crossing takes none and the ECO's shift-mode pass
-adds 2 buffers instead of 83 (runs/clock_tree_3.rst, run signoff_10).
+together, and the handshake's crossings between the register unit and the
+ring node are timed as synchronous paths. The tree hook matches the mean
+latencies at SS on placement estimates, which read the routed ``clk`` tree
+about 20 ps slow. The hold ECO's shift pass then sets the root's delay on its
+own extraction of the routed block, from the crossings themselves: it reads
+the hold slack of every endpoint between the two clocks in each direction,
+and takes ring delay buffers off the root, or adds them there, a whole buffer
+at a time, to leave the fewest crossing endpoints under the hold margin.
+Matched on the mean latencies instead, the register unit's early leaves and
+the ring's gated leaves still stood up to 28 ps apart, and on the
+derivative's first pass the shift pass padded 35 crossings. With the match
+on the crossings it pads 5 endpoints on the four-level block and 4 on the
+derivative (runs/clock_tree_4.rst, runs signoff_13 and stack6_signoff_3).
 
 The SRAM clock pins are taken from an earlier point of the ``clk`` tree than
 the flops that drive them. The macro needs 50 ps of hold on its inputs at
@@ -587,10 +591,16 @@ between flops of one leaf see no skew, so they need no hold buffer. Of the
 7,509 links from one scan flop to the next, 606 cross between leaves, against
 5,540 when the chains were stitched by location alone (runs/scan_order_1.rst).
 The longest chain is at most 5% longer than the shortest. ASAP7's scan flops
-have only QN, so each stage of a chain inverts. The ring-domain flops form the
-head of one chain, and a lockup latch on ``ring_clk`` holds their last bit for
-the ``clk`` flops that follow. The hop is timed in shift mode, where both
-clocks come from one source. The clock gates take ``scan_en`` as their test
+have only QN, so each stage of a chain inverts. The ring-domain flops stand near
+the end of one chain: its ``clk`` flops, a lockup latch on the ``clk`` leaf of
+the last of them, the ring flops, and one ``clk`` flop that ends the chain.
+The latch opens on the low phase of ``clk``, so the hop into the later ring
+clock holds by half a shift cycle. The ring flops stood at the head of the
+chain before, where ``scan_in``, timed from the mean ``clk`` latency, missed
+hold at the first ring flop by up to 11 ps at FF. The ``clk`` flop at the end
+keeps ``scan_out``, which the functional constraints time on ``clk``, from
+being driven by a ring flop, which sign-off's crossing check fails. The hops
+are timed in shift mode, where both clocks come from one source. The clock gates take ``scan_en`` as their test
 enable.
 
 Clock gates stand at register-group grain, so that at least 90% of flops sit
@@ -797,19 +807,24 @@ east output registers stand by the level 0 SRAMs, which their read data reach
 first, and the front end can pull its input registers into the middle. A
 placement hook (``flow/port_registers.tcl``) therefore finds the registers
 that each ``s_axis`` and ``m_axis`` port reaches through logic alone, adds the
-flatten's skid buffer to the east group, and holds each group in a band 10 um
-wide along its edge of the core. Other cells may share the band. The hook runs
-before the first placement, so that the pins are placed facing the registers.
+flatten's skid buffer to the east group, and holds each group in a band 3 um
+wide along its edge of the core. The placer keeps every other cell out of the
+band, so its width is held to what the registers need: at 10 um the bands
+held the registers alone at 5.8% and 7.1% of their area and left the rest of
+the four-level core at 58.0%, and at 3 um they hold 21.5% and 23.9% and the
+rest 52.7% (runs/port_registers_2.rst). The hook runs before the first
+placement, so that the pins are placed facing the registers.
 
 The floorplan check holds every register on an ``s_axis`` or ``m_axis`` port
 path within 40 um of its nearest pin. The limit lies above the 34.9 um of
 ``s_axis_tvalid``'s register, whose pin is held near the middle of the edge
 while its loads lie further north, and below the 46.9 um that the west input
 registers reached on release 1.3. The check fails on release 1.3's placement,
-with 92 registers over 40 um and the farthest 170.2 um off. With the bands,
-the east output registers stand a median 12.1 um from their pins against
-82.4 um, and the west input registers 12.5 um against 26.7 um
-(runs/port_registers_1.rst).
+with 92 registers over 40 um and the farthest 170.2 um off. With the 10 um
+bands the east output registers stood a median 12.1 um from their pins
+against 82.4 um, and the west input registers 12.5 um against 26.7 um
+(runs/port_registers_1.rst). With the 3 um bands the port registers stand a
+median 5.0 um and at most 23.1 um from their pins (run signoff_13).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1639,7 +1654,10 @@ pinned outline, a die of 186.57 x 116.64 um (21,761.5 um²) with a core of
 20.5 um from the nearest spare flop, because the channels' soft blockages do
 not bar global placement, and the floorplan check failed on it. The flow now
 moves a flop in a channel to the channel's mouth after global placement, in
-both builds, and the pass was run again (runs/stack6_signoff_2.rst). Every
+both builds, and the pass was run again (runs/stack6_signoff_2.rst). The
+legalisations after the repairs of placement and of the tree can push an
+upsized flop back in (lane 0's ``mix_e16[2][2]``, 26.1 um from a spare flop
+on a four-level trial), so the move is repeated after each of them. Every
 check of sign-off passed in both modes except the record check, which has no
 recorded row for the derivative until its sign-off.
 
