@@ -39,18 +39,18 @@ of 2 x 10 um. The floorplan check's 40 um limit is unchanged.
 Results
 -------
 
-Runs signoff_13 and stack6_signoff_3 (commit 8ec7786), routed block:
+Runs signoff_13 and stack6_signoff_3 (commit fa6f020), routed block:
 
-================================ ============ ============ ============ ============
-Figure                           signoff_12   signoff_13   stack6_      stack6_
-                                 (10 um)      (3 um)       signoff_2    signoff_3
-================================ ============ ============ ============ ============
-west band, cell density          5.8%         21.5%        5.1%         18.3%
-east band, cell density          7.1%         23.9%        6.5%         22.4%
-rest of the core, cell density   58.0%        52.7%        55.3%        49.9%
-port registers to their pins,    12.3 um,     5.0 um,      12.4 um,     5.1 um,
-median and most (placement)      36.1 um      23.1 um      36.8 um      31.2 um
-================================ ============ ============ ============ ============
+================================ ================ ================ ================ ================
+Figure                           signoff_12       signoff_13       stack6_signoff_2 stack6_signoff_3
+                                 (10 um)          (3 um)           (10 um)          (3 um)
+================================ ================ ================ ================ ================
+west band, cell density          5.8%             21.5%            5.1%             18.3%
+east band, cell density          7.1%             23.9%            6.5%             22.4%
+rest of the core, cell density   58.0%            52.7%            55.3%            49.9%
+port registers to their pins,    12.3 um,         5.0 um,          12.4 um,         5.1 um,
+median and most (placement)      36.1 um          23.1 um          36.8 um          31.2 um
+================================ ================ ================ ================ ================
 
 The rest of the core now runs 5.3 points (four-level block) and 5.4 points
 (derivative) less dense, and the registers stand closer to their pins. The

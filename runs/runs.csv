@@ -49,3 +49,7 @@ signoff_12,2026-12-20,af85acb,signoff,13.1,0,5.6,0,0,8157.6
 stack6_signoff_2,2026-12-20,af85acb,signoff,13.6,0,4.9,0,0,8351.8
 handoff_3,2026-12-20,af85acb,views,12.7,0,5.6,,,
 handoff_4,2026-12-21,bd6509f,views,12.8,0,5.0,,,
+port_registers_2,2026-12-21,fa6f020,route,,,,,,
+clock_tree_4,2026-12-21,fa6f020,eco,,,,,,
+signoff_13,2026-12-21,fa6f020,signoff,10.2,0,5.5,0,0,8221.4
+stack6_signoff_3,2026-12-21,fa6f020,signoff,13.3,0,4.1,0,0,8325.7
