@@ -9,6 +9,14 @@ its south edge. This page gives what you need to place, connect, time, power
 and test the block at the top level. The ports and registers are specified in
 the interface document, and the floorplan and clocking in the plan.
 
+Release 1.4 ships two builds of the same RTL. The four-level block has a group
+stack of four levels in eight SRAMs and ships as the cell ``grebe``. The
+six-level derivative has six levels in twelve SRAMs, a larger outline and its
+own feed rows, and ships as the cell ``grebe_stack6``. Both have the same
+ports on the same edges and layers, the same clocks and the same port budgets.
+Where a figure differs, this page gives it for each build, and the section
+"Six-level derivative" gives what is particular to the derivative.
+
 Hand-off views
 --------------
 
@@ -23,8 +31,9 @@ error) is part of the block's RTL, so every view has it.
    * - View
      - Content
    * - GDS
-     - the block's layout, with the eight SRAMs as empty cells named
-       ``fakeregfile_128x64`` (see "SRAM model" below)
+     - the block's layout, with the SRAMs (eight, or twelve in the
+       derivative) as empty cells named ``fakeregfile_128x64`` (see "SRAM
+       model" below)
    * - LEF
      - the outline, the signal pins, the M9 supply pins, and obstructions on
        M1 to M9 over the whole outline. No other layer is obstructed
@@ -274,6 +283,22 @@ master can find the block's hop number by reading the ID register at each
 hop. A frame cut short by ``ring_in_valid`` going low is passed on unchanged
 and not acted on.
 
+Both builds return the same ID (0x47524542). To tell them apart, read the
+read-only register STACK_LEVELS at address 0x0B:
+
+================== ================= ==========================================
+Build              STACK_LEVELS      Depth in STATUS bits 2:0
+================== ================= ==========================================
+four-level block   0 (unlisted)      1 to 4
+six-level          6                 1 to 6
+derivative
+================== ================= ==========================================
+
+On the four-level block 0x0B is an unlisted address and reads 0, as every
+unlisted address does. A push at the full depth (four or six) is the protocol
+error of the interface document ("Commands"), so the interpreter must flatten
+deeper nesting upstream to the depth of the build that it drives.
+
 Supply
 ------
 
@@ -324,10 +349,20 @@ enable         ``scan_en`` at 1 to shift and at 0 otherwise. It is also the
                test enable of every clock gate
 shift clock    ``clk`` and ``ring_clk`` at 100 MHz from one tester source, in
                phase
-lockup latch   one, in chain 1. The ``ring_clk`` flops stand at the head of
-               the chain, and a latch on ``ring_clk`` holds their last bit
-               before the ``clk`` flops
+lockup latch   one, in the chain that holds the ``ring_clk`` flops (see
+               below)
 ============== ==============================================================
+
+All the ``ring_clk`` flops stand together in one chain, late in it. That chain
+runs from ``scan_in`` through its ``clk`` flops, then through a lockup latch
+clocked by ``clk`` and open while ``clk`` is low, then through every
+``ring_clk`` flop, and one more ``clk`` flop ends it at ``scan_out``. The
+``ring_clk`` tree arrives later than the ``clk`` tree, so a ``ring_clk`` flop
+at the head of a chain would miss hold from ``scan_in``, which is timed to the
+mean ``clk`` arrival. The latch holds the last ``clk`` bit for half a shift
+cycle, so the hop into the later ``ring_clk`` flops holds. The last ``clk``
+flop keeps ``scan_out`` on ``clk``, the clock on which the func mode times
+it.
 
 In shift mode every port has 40% of the 10 ns period outside the block (4 ns),
 except the ring ports, which keep their 4.5 ns (see "Port budgets"). Sign-off
