@@ -21,8 +21,10 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the signed-off layout into
-``build/grebe/views/``. CONTROL.stop_on_error (interface, Stopping on an
-error) is part of the block's RTL, so every view has it.
+``build/grebe/views/``. The views of release 1.4 are built from the layouts of
+runs signoff_13 (four-level block) and stack6_signoff_3 (derivative).
+CONTROL.stop_on_error (interface, Stopping on an error) is part of the block's
+RTL, so every view has it.
 
 .. list-table::
    :header-rows: 1
@@ -120,84 +122,119 @@ Placement and pins
 ------------------
 
 Place the block unrotated (R0), so that its west edge faces the interpreter
-and its east edge the halftoner. The outline is 176.256 x 110.16 um, long side
-east to west. Every metal layer from M1 to M9 is obstructed over the whole
-outline, so no top-level wire can cross the block.
+and its east edge the halftoner. Both outlines are 1.6 to 1 with the long side
+east to west, and both are pinned. Every metal layer from M1 to M9 is
+obstructed over the whole outline, so no top-level wire can cross the block.
+The figures below are those that sign-off read in runs signoff_13 and
+stack6_signoff_3:
+
+========================== ============================== ==============================
+Item                       Four-level block               Six-level derivative
+========================== ============================== ==============================
+die                        176.256 x 110.16 um            186.57 x 116.64 um
+                           (19,416.4 um²)                 (21,761.5 um²)
+core                       171.936 x 105.84 um, 2.16 um   182.25 x 112.32 um, 2.16 um
+                           inside the die                 inside the die
+SRAM row of lane 0         y = 74.40 to 108.00 um         y = 80.88 to 114.48 um
+SRAM row of lane 1         y = 2.16 to 35.76 um           y = 2.16 to 35.76 um
+SRAM rows, west to east    x = 65.34 to 110.94 um         x = 46.86 to 121.26 um
+========================== ============================== ==============================
 
 Pins are 0.024 um wide and 0.084 um deep. Positions are measured from the
-block's south-west corner:
+block's south-west corner and were read from the layouts of runs signoff_13
+and stack6_signoff_3:
 
-======= ===== ============================================ =====================
-Edge    Layer Ports                                        Position (um)
-======= ===== ============================================ =====================
-west    M4    ``s_axis_tdata[63:0]`` (lane 0)              y = 55.1 to 109.4
-west    M4    ``s_axis_tvalid``, ``s_axis_tlast``,         y = 60.9 to 61.1
+======= ===== ================================== ================= =================
+Edge    Layer Ports                              Four-level block  Derivative
+                                                 (um)              (um)
+======= ===== ================================== ================= =================
+west    M4    ``s_axis_tdata[63:0]`` (lane 0)    y = 55.1 to 109.4 y = 58.5 to 115.8
+west    M4    ``s_axis_tvalid``,                 y = 60.2 to 61.1  y = 58.4 to 61.4
+              ``s_axis_tlast``,
               ``s_axis_tready``
-west    M4    ``s_axis_tdata[127:64]`` (lane 1)            y = 0.8 to 55.0
-east    M4    ``m_axis_tdata[31:0]`` (lane 0)              y = 84.8 to 108.1
-east    M4    ``m_axis_tvalid``, ``m_axis_tlast``,         y = 60.9 to 61.1
+west    M4    ``s_axis_tdata[127:64]`` (lane 1)  y = 0.8 to 55.0   y = 0.8 to 58.3
+east    M4    ``m_axis_tdata[31:0]`` (lane 0)    y = 62.2 to 82.9  y = 67.2 to 87.2
+east    M4    ``m_axis_tvalid``,                 y = 49.2 to 52.8  y = 52.3 to 52.5
+              ``m_axis_tlast``,
               ``m_axis_tready``
-east    M4    ``m_axis_tdata[63:32]`` (lane 1)             y = 1.9 to 13.3
-north   M5    ``clk``, ``rst_n``, ``ring_clk``,            x = 59.2 to 61.3
+east    M4    ``m_axis_tdata[63:32]`` (lane 1)   y = 6.7 to 26.7   y = 7.0 to 27.7
+north   M5    ``clk``, ``rst_n``, ``ring_clk``,  x = 59.2 to 61.3  x = 40.8 to 42.8
               ``ring_rst_n``, ``ring_in_*``,
               ``ring_out_*``
-south   M5    ``scan_en``, ``scan_in[19:0]``,              x = 9.1 to 61.3
+south   M5    ``scan_en``, ``scan_in[19:0]``,    x = 0.8 to 61.3   x = 0.8 to 42.8
               ``scan_out[19:0]``
-======= ===== ============================================ =====================
+======= ===== ================================== ================= =================
 
 The order is fixed by lane and by edge, not by bit. Each lane's half of a bus
 lies in its own half of the edge, and the valid, last and ready pins sit
-together near the middle, so keep the lanes apart in your routing to avoid
-crossing the buses. Within a half, the pin placer set the bit order by the
-placement, and the LEF gives each pin's position. On the north edge the pins
-run west to east as ``clk``, ``rst_n``, ``ring_clk`` and ``ring_rst_n``,
-followed by the ring bytes. The north and south pins all lie west of the SRAM
-rows.
+within 6 um of the middle of the edge, so keep the lanes apart in your routing
+to avoid crossing the buses. Within a half, and among the north pins, the pin
+placer set the order by the placement, so the order differs between the
+builds and the LEF gives each pin's position. The north and south pins lie
+west of the SRAM rows, in the part of the edge that ends 4 um short of the
+rows' west end (x = 61.34 um on the four-level block and 42.86 um on the
+derivative), which leaves the edge above and below the SRAMs free of pins.
 
 Clocks
 ------
 
 ``clk`` runs at 1.2 GHz (833 ps) in func mode and at 100 MHz in shift mode, and
-``ring_clk`` at 100 MHz in both. The periods and uncertainties are in the
-plan's clock table. In func mode the two clocks are
-asynchronous to each other.
+``ring_clk`` at 100 MHz in both. Both builds use these periods, which the
+plan's clock table gives with their uncertainties. In func mode the two clocks
+are asynchronous to each other.
 
 The insertion delay from each clock pin to the block's registers was measured
-on the routed and extracted block of run signoff_9 (``make clock-report``):
+by ``make clock-report`` on the routed and extracted layouts of runs
+signoff_13 (four-level block) and stack6_signoff_3 (derivative). Each register
+is counted at its active edge, so the lockup latch of the scan chains counts
+in the ``clk`` figures at its falling edge:
 
-============ ====== ========== ================ ========
-Clock        Corner Mean (ps)  Min to max (ps)  Spread
-============ ====== ========== ================ ========
-``clk``      SS     263.1      253.6 to 273.4   19.7 ps
-``clk``      FF     153.3      144.3 to 162.2   17.9 ps
-``ring_clk`` SS     290.6      287.4 to 293.0   5.6 ps
-``ring_clk`` FF     170.8      169.1 to 172.5   3.4 ps
-============ ====== ========== ================ ========
+============ ====== ========================= =========================
+Clock        Corner Four-level block:         Derivative:
+                    mean (min to max), ps     mean (min to max), ps
+============ ====== ========================= =========================
+``clk``      SS     256.0 (238.3 to 268.3)    281.0 (264.9 to 297.3)
+``clk``      FF     150.6 (137.2 to 162.1)    170.9 (156.2 to 185.4)
+``ring_clk`` SS     237.0 (234.9 to 239.2)    243.2 (241.1 to 244.8)
+``ring_clk`` FF     139.7 (137.8 to 142.7)    144.1 (141.7 to 146.6)
+============ ====== ========================= =========================
+
+The hold ECO set the delay at the root of the ``ring_clk`` tree for the
+crossings between the two clocks in shift mode, where both pins are driven in
+phase. The ``ring_clk`` registers therefore see their clock before the mean
+``clk`` arrival, by 19.0 ps at SS in the four-level block and by 37.8 ps in
+the derivative.
 
 The Liberty views carry this latency inside their arcs. Every setup and hold
 constraint of an input and every clock-to-output delay is measured from the
 clock pin, so you time the block as a cell with its clock pins as they are and
 add no latency for it. For your own clock tree, give each clock pin of the
-block the mean insertion delay of the table as its pin insertion delay, so
+block the mean insertion delay of its build as its pin insertion delay, so
 that your interface registers are balanced against the block's registers.
 
 The SRAM clock pins are taken from an earlier point of the ``clk`` tree than
 the flops that drive them, to give the macros' inputs their hold time (plan,
 "Clocks, resets and modes"). These leads are internal to the block and need
-nothing from you:
+nothing from you. They come from the same clock reports:
 
-=============== ================= =================
-SRAM            Lead at SS (ps)   Lead at FF (ps)
-=============== ================= =================
-lane 0 level 0  135.2             78.9
-lane 0 level 1  138.4             83.6
-lane 0 level 2  137.7             83.0
-lane 0 level 3  149.2             94.7
-lane 1 level 0  117.9             60.3
-lane 1 level 1  119.6             63.9
-lane 1 level 2  119.8             64.1
-lane 1 level 3  119.8             64.2
-=============== ================= =================
+=============== ============== ============== ============== ==============
+SRAM            Four-level     Four-level     Derivative     Derivative
+                lead at SS     lead at FF     lead at SS     lead at FF
+                (ps)           (ps)           (ps)           (ps)
+=============== ============== ============== ============== ==============
+lane 0 level 0  143.4          82.8           155.8          96.7
+lane 0 level 1  145.5          86.3           105.9          61.5
+lane 0 level 2  144.8          85.8           105.8          61.4
+lane 0 level 3  153.3          94.6           106.8          62.4
+lane 0 level 4  no SRAM        no SRAM        170.6          107.9
+lane 0 level 5  no SRAM        no SRAM        180.7          118.3
+lane 1 level 0  92.6           47.2           84.9           44.8
+lane 1 level 1  102.3          56.9           94.9           50.2
+lane 1 level 2  144.9          83.1           154.3          90.4
+lane 1 level 3  103.6          58.3           100.4          55.7
+lane 1 level 4  no SRAM        no SRAM        99.6           54.9
+lane 1 level 5  no SRAM        no SRAM        98.7           53.9
+=============== ============== ============== ============== ==============
 
 Port budgets
 ------------
@@ -209,8 +246,13 @@ boundary, with no logic between the pin and its register, so the block's side
 of each budget is one register and its wire. The one exception is
 ``m_axis_tready``, which selects, in front of each bit of the east output
 register, whether the held beat stays. It reaches data inputs only, never a
-clock-gate enable. The back-pressure signals take
-the budget of their edge, because the same neighbour drives or receives them.
+clock-gate enable. The back-pressure signals take the budget of their edge,
+because the same neighbour drives or receives them. The port registers of
+both streams are placed in a band 3 um wide along their own edge, in front of
+their pins.
+
+The budgets are the same in both builds, at the 833 ps core clock and the
+10 ns ring clock. The SDC views of each build give them as plain numbers:
 
 ================================ ====== ================== ==================
 Ports                            Mode   Input delay        Output delay
@@ -286,13 +328,12 @@ and not acted on.
 Both builds return the same ID (0x47524542). To tell them apart, read the
 read-only register STACK_LEVELS at address 0x0B:
 
-================== ================= ==========================================
-Build              STACK_LEVELS      Depth in STATUS bits 2:0
-================== ================= ==========================================
-four-level block   0 (unlisted)      1 to 4
-six-level          6                 1 to 6
-derivative
-================== ================= ==========================================
+===================== ============= ========================
+Build                 STACK_LEVELS  Depth in STATUS bits 2:0
+===================== ============= ========================
+four-level block      0 (unlisted)  1 to 4
+six-level derivative  6             1 to 6
+===================== ============= ========================
 
 On the four-level block 0x0B is an unlisted address and reads 0, as every
 unlisted address does. A push at the full depth (four or six) is the protocol
@@ -307,62 +348,114 @@ that run north to south over the whole core. Connect your grid to every
 strap. Over each SRAM a mesh on M5 to M8 joins the macro's rails to the
 straps above it, so you need not reach the SRAMs yourself.
 
-================================ ===========================================
-Item                             Value
-================================ ===========================================
-straps                           2 um wide, a VSS and a VDD strap side by
-                                 side every 6 um, 1 um apart, 29 of each
-first straps from the west       VSS at x = 1.66 to 3.66 um, VDD at
-                                 x = 4.66 to 6.66 um
-feed points assumed              one every 50 um along each strap, the first
-                                 25 um above the south edge of the core
-                                 (y = 27.16 and 77.16 um), each a 2 um square
-block's share of the drop        2.5% per rail (17.5 mV)
-block's drop from those points   1.58% (run signoff_9)
-================================ ===========================================
+The straps are 2 um wide, with a VSS and a VDD strap side by side every 6 um,
+1 um apart. The first VSS strap lies at x = 1.66 to 3.66 um and the first VDD
+strap at x = 4.66 to 6.66 um in both builds. Each build assumes its own feed
+points, one every 50 um along each strap, each a 2 um square, in rows across
+the core:
 
-The feed points stand for your bumps or grid taps of each rail at a 50 um
-pitch. The drop counts the standard cells at their full-load power and each
-SRAM at about 10.6 mW, which is the 6.6 mW that the kit's Liberty view gives
-it at the grade's activity plus the specification's 4 mW. Drops add through the hierarchy,
-so your grid must deliver each rail to the feed points with the chip's budget
-less the block's 2.5%. If your feed points are farther apart than 50 um, the
+====================================== ======================== ========================
+Item                                   Four-level block         Six-level derivative
+====================================== ======================== ========================
+straps                                 29 VSS and 29 VDD        31 VSS and 30 VDD, the
+                                                                last VSS at x = 181.66
+                                                                to 183.66 um
+feed rows                              y = 27.16 and 77.16 um   y = 8.32, 58.32 and
+                                                                108.32 um
+first row above the core's south edge  25 um                    6.16 um
+block's share of the drop              2.5% per rail (17.5 mV)  2.5% per rail (17.5 mV)
+drop from the feed rows, VDD           11.0 mV (1.58%)          11.7 mV (1.68%)
+drop from the feed rows, VSS           10.0 mV (1.43%)          10.4 mV (1.49%)
+====================================== ======================== ========================
+
+The drops are sign-off's, on the layouts of runs signoff_13 and
+stack6_signoff_3. The feed points stand for your bumps or grid taps of each
+rail at a 50 um pitch. The drop counts the standard cells at their full-load
+power and each SRAM at about 10.6 mW (see "Power"). Drops add through the hierarchy, so your grid must deliver each rail to
+the feed points with the chip's budget less the block's 2.5%. If your feed
+points are farther apart than 50 um, or stand off the rows of the table, the
 block's drop rises above its share and must be computed again from your feed
 points.
+
+Power
+-----
+
+The power report of each build (``grebe_power.rst`` and
+``grebe_stack6_power.rst``) gives the block's power at TT (0.7 V, 25 C) in
+three windows of its workload run on the routed netlist: full load (the
+sustained workload), partial load (Normal mode only, no groups, one input beat
+in four) and idle (clock running, no spans). The figures below are those of the
+reports made on the layouts of runs signoff_13 and stack6_signoff_3. Each
+build runs its own workload case, so the windows differ in length. The
+leakage at SS is that of ``make leakage`` on the same layouts.
+
+======================================== ==================== ====================
+Figure                                   Four-level block     Six-level derivative
+======================================== ==================== ====================
+standard cells, full load                26.57 mW             25.64 mW
+standard cells, partial load             10.53 mW (39.6%)     10.75 mW (41.9%)
+standard cells, idle                     1.94 mW (7.3%)       1.98 mW (7.7%)
+standard-cell leakage, TT, full load     25 uW                26 uW
+standard-cell leakage, SS (100 C)        245.4 uW             248.5 uW
+SRAMs at 4 mW each                       32 mW (8)            48 mW (12)
+block at full load                       58.57 mW             73.64 mW
+======================================== ==================== ====================
+
+The percentages are of the full-load figure of the same build. The clock runs
+in every window, so the idle figure is mostly the clock tree and the clock
+gates.
+
+Each SRAM is counted at the specification's 4 mW. The kit's Liberty view of
+``fakeregfile_128x64`` gives about 6.6 mW a macro at the workload's activity
+(52.9 mW for the four-level block's eight and 79.2 mW for the derivative's
+twelve), and sign-off adds the two, about 10.6 mW a macro. Sign-off's power
+check therefore reads 110.9 mW for the four-level block and 152.3 mW for the
+derivative, of which 26.0 and 25.1 mW are standard cells. Both SRAM figures are
+estimates (see "SRAM model"). The static drop in "Supply" counts the higher
+one.
 
 Scan
 ----
 
 The block has full scan in 20 chains, ``scan_in[i]`` to ``scan_out[i]``,
 ordered by clock leaf after the clock tree. The netlist gives each chain's
-order.
+order. The chains of each build were traced from ``scan_in`` to ``scan_out``
+on the layouts of runs signoff_13 and stack6_signoff_3:
+
+============================= ================================ ================================
+Item                          Four-level block                 Six-level derivative
+============================= ================================ ================================
+chains                        20, of 376 to 377 flops,         20, of 379 to 380 flops,
+                              7,533 flops in all               7,592 flops in all
+chain with the lockup latch   chain 5: 153 ``clk`` flops, the  chain 1: 155 ``clk`` flops, the
+                              latch, 223 ``ring_clk`` flops,   latch, 223 ``ring_clk`` flops,
+                              1 ``clk`` flop                   1 ``clk`` flop
+============================= ================================ ================================
+
+Both builds share these rules:
 
 ============== ==============================================================
 Item           Value
 ============== ==============================================================
-chains         20, of 376 to 377 flops (spread 0.3%), 7,533 flops in all
 inversion      every scan flop drives the chain from QN, so a chain with an
                odd number of flops gives out the complement of what goes in
-spare flops    93 more, on no chain and with their clock tied low (see
-               "Spare cells")
+spare flops    on no chain, with their clock tied low (see "Spare cells")
 enable         ``scan_en`` at 1 to shift and at 0 otherwise. It is also the
                test enable of every clock gate
 shift clock    ``clk`` and ``ring_clk`` at 100 MHz from one tester source, in
                phase
-lockup latch   one, in the chain that holds the ``ring_clk`` flops (see
-               below)
+lockup latch   one, a ``DLLx1_ASAP7_75t_R`` clocked by ``clk`` and open while
+               ``clk`` is low
 ============== ==============================================================
 
 All the ``ring_clk`` flops stand together in one chain, late in it. That chain
-runs from ``scan_in`` through its ``clk`` flops, then through a lockup latch
-clocked by ``clk`` and open while ``clk`` is low, then through every
-``ring_clk`` flop, and one more ``clk`` flop ends it at ``scan_out``. The
-``ring_clk`` tree arrives later than the ``clk`` tree, so a ``ring_clk`` flop
-at the head of a chain would miss hold from ``scan_in``, which is timed to the
-mean ``clk`` arrival. The latch holds the last ``clk`` bit for half a shift
-cycle, so the hop into the later ``ring_clk`` flops holds. The last ``clk``
-flop keeps ``scan_out`` on ``clk``, the clock on which the func mode times
-it.
+runs from ``scan_in`` through its ``clk`` flops, then through the lockup latch,
+then through every ``ring_clk`` flop, and one more ``clk`` flop ends it at
+``scan_out``. Both ends of every chain are therefore on ``clk``, to whose mean
+arrival the scan ports are timed in both modes, while the two trees arrive
+apart (see "Clocks"). The latch passes the last ``clk`` bit on when ``clk``
+falls, half a shift cycle after that bit was launched, so the hop into the
+``ring_clk`` flops holds.
 
 In shift mode every port has 40% of the 10 ns period outside the block (4 ns),
 except the ring ports, which keep their 4.5 ns (see "Port budgets"). Sign-off
@@ -380,14 +473,28 @@ so your test patterns must mask what they capture.
 Spare cells
 -----------
 
-The base layers hold 31 clusters of spare cells, 1,085 cells in all, for a
-later fix of the block on metal alone (plan, Spare cells). Each cluster has
-small gates, hold-delay cells and three scan flops, with every input tied low
-and every output open. They hold no timing path and draw only leakage
-(1.3 uW at SS). Release 1.2 used 30 of them to add CONTROL.stop_on_error on
-metal alone. That function is now part of the RTL, so every spare is free. A
-later fix of the block keeps the base layers and changes metal and vias only,
-so the LEF and the GDS's base layers stay as they are.
+The base layers hold clusters of spare cells for a later fix of the block on
+metal alone (plan, Spare cells). Each cluster has small gates, hold-delay cells
+and three scan flops, with every input tied low and every output open. They
+hold no timing path and draw only leakage. The derivative has a sixth row of
+clusters for the taller band between its SRAM rows. The counts are those of
+the layouts of runs signoff_13 and stack6_signoff_3, and the leakage that of
+``make leakage`` on those layouts:
+
+=================== ======================= =======================
+Item                Four-level block        Six-level derivative
+=================== ======================= =======================
+clusters            31                      34
+cells               1,085 (116.6 um²)       1,190 (127.9 um²)
+of them scan flops  93                      102
+leakage at SS       1.29 uW                 1.41 uW
+=================== ======================= =======================
+
+Release 1.2 used 30 of the four-level block's spares to add
+CONTROL.stop_on_error on metal alone. That function is now part of the RTL,
+so every spare is free. A later fix of the block keeps the base layers and
+changes metal and vias only, so the LEF and the GDS's base layers stay as they
+are.
 
 SRAM model
 ----------
@@ -411,75 +518,41 @@ These figures rest on the SRAM model and are estimates:
 * the slack of every path into or out of an SRAM, and the SRAM clock leads
 * the Liberty arcs that depend on an SRAM path
 * the SRAMs' share of the power report
-* the static drop, which counts each SRAM at about 10.6 mW injected at the macro's
-  centre
+* the static drop, which injects each SRAM's current at the macro's centre
 
-With the SRAM current spread over all of the macro's rails instead, the drop
-reads 3.7% at sign-off's SRAM power and 1.5% at the specification's 4 mW
-(``runs/grebe_grid_2.rst``).
+With the SRAM current spread over all of the macro's rails instead, the
+four-level block's drop read 3.7% at sign-off's SRAM power and 1.5% at the
+specification's 4 mW in the grid study of run grebe_grid_2, which was made on
+an earlier layout. That study was not repeated on the layouts of release 1.4
+or on the derivative.
 
 Six-level derivative
 --------------------
 
-The six-level derivative is the same block built with a stack of six levels
+The six-level derivative is the same RTL built with a stack of six levels
 (``make VARIANT=grebe_stack6``). It has twelve SRAMs, six for each lane, and
 you place, connect, time and test it as the four-level block, with every pin
-on the same edge and layer. Its outline and its feed rows differ. The outline
-was sized from the derivative's own scan netlist by the four-level block's rule
-(1.6 to 1, long side east to west, 54% starting utilisation) and is pinned
-since its RTL freeze. The figures below are those of its first full pass
-(run stack6_signoff_2).
+on the same edge and layer. Its outline, its pin positions and its feed rows
+differ, and the tables above give each build's figures.
 
-=============================== ==============================================
-Item                            Value
-=============================== ==============================================
-die                             186.57 x 116.64 um (21,761.5 um²)
-core                            182.25 x 112.32 um (416 rows), 2.16 um
-                                inside the die
-SRAM rows                       lane 0 at y = 80.88 to 114.48 um, lane 1 at
-                                y = 2.16 to 35.76 um, each from x = 46.86 to
-                                121.26 um
-north and south pins            west of x = 43.2 um
-straps                          as in the four-level block, 31 VSS and 30 VDD,
-                                the last VSS at x = 181.66 to 183.66 um
-feed points assumed             one every 50 um along each strap, in rows at
-                                y = 8.32, 58.32 and 108.32 um, each a 2 um
-                                square
-block's share of the drop       2.5% per rail (17.5 mV)
-=============================== ==============================================
-
-Level 0 of each lane stands as far from the east edge as in the four-level
-block (its pin edge 63.16 um inside the core's east edge), and the deeper
-levels extend westward. The paths to the east pins are therefore as long as
-in the four-level block.
+The outline was sized from the derivative's own scan netlist by the
+four-level block's rule (1.6 to 1, long side east to west, 54% starting
+utilisation) and has been pinned since its RTL freeze. Level 0 of each lane
+stands as far from the east edge as in the four-level block (its pin edge
+about 63.2 um inside the core's east edge in both builds), and the deeper
+levels extend westward.
+The paths to the east pins are therefore as long as in the four-level block,
+and the north and south pins move west with the rows' west end.
 
 The feed rows keep the 50 um pitch of the four-level block, and the outer two
 cross the macro rows, each 10.64 um from the centres of that row's macros.
 The four-level block's rows (25 um above the core's south edge) would leave
 the north row's macros 20.5 um from the nearest feed row in this taller
-outline. Your bumps or grid taps must stand at the rows of the table, which
+outline. Your bumps or grid taps must stand at the derivative's rows, which
 lie 6.16 um above the core's south edge and every 50 um after it. If yours
 stand elsewhere, the block's drop must be computed again from your feed
-points.
-
-The drop was computed by ``make grid-study VARIANT=grebe_stack6`` on the
-trial placement, with each SRAM's current at the macro's centre as sign-off
-puts it. The trial has no power run, so the standard cells draw nothing in
-it. The same study on the four-level block's trial placement reads 10.49 mV
-(1.50%) at 10.06 mW, against sign-off's 1.58% with the cells on the routed
-block of run signoff_9.
-
-=========================== =============== =============== ===============
-Feed rows (y, um)           Rail            SRAM at         SRAM at
-                                            10.06 mW        4 mW
-=========================== =============== =============== ===============
-8.32, 58.32, 108.32         VDD             8.34 mV (1.19%) 3.31 mV (0.47%)
-8.32, 58.32, 108.32         VSS             9.61 mV (1.37%) 3.82 mV (0.55%)
-27.16, 77.16 (four-level)   VDD             25.15 mV        not run
-                                            (3.59%)
-=========================== =============== =============== ===============
-
-These drops are estimates, for the reasons of "Estimates" above, and because
-the cells were left out. On the routed first pass, with the cells' power of
-its workload and each SRAM at its Liberty power plus 4 mW, sign-off read
-11.9 mV (1.70%) from these feed rows (run stack6_signoff_2).
+points. The rows were chosen by ``make grid-study VARIANT=grebe_stack6`` on the
+derivative's trial placement, with the SRAM currents alone (10.06 mW a macro
+at its centre, no cell power), in run stack6_trial_1. It read 8.34 mV on VDD
+and 9.61 mV on VSS from these rows, against 25.15 mV on VDD from the
+four-level block's rows.
