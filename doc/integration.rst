@@ -520,11 +520,11 @@ These figures rest on the SRAM model and are estimates:
 * the SRAMs' share of the power report
 * the static drop, which injects each SRAM's current at the macro's centre
 
-With the SRAM current spread over all of the macro's rails instead, the
-four-level block's drop read 3.7% at sign-off's SRAM power and 1.5% at the
-specification's 4 mW in the grid study of run grebe_grid_2, which was made on
-an earlier layout. That study was not repeated on the layouts of release 1.4
-or on the derivative.
+With the SRAM current spread over the macro's rails instead, by the layout
+tool's own solver at the specification's 4 mW a macro, the worst drop reads
+1.62% on the four-level block and 2.11% on the derivative, against 1.43% and
+1.68% by sign-off's solver at the same power (runs/grebe_grid_3.rst, on the
+layouts of runs signoff_13 and stack6_signoff_3).
 
 Six-level derivative
 --------------------

@@ -118,11 +118,14 @@ that wire made the registers earlier, and lane 1's level 0 SRAM then led its
 flops by only 47.8 ps at FF, under the 50 ps floor, so that change was
 dropped.
 
-The spread stays within the builder's limit. It costs hold buffers on the
-scan hops between clock leaves (the functional pass of signoff_13 padded 113
-endpoints, most of them scan hops, where that of signoff_12 padded 6), and
-it moves the port budgets' reference register, which the flow now reads on
-the slow corner alone for setup (the setup pass of the ECO).
+The spread stays within the builder's limit. Its cost in hold buffers was
+not separated from the placement's: the four-level block took 502 against
+443 on signoff_12, the functional ECO pass padding 113 endpoints, 93 of them
+on the west inputs (runs/hold_margin_5.rst), where that of signoff_12 padded
+6; the derivative took 473 against 512. Setup stays met with +10.2 and
++13.3 ps. The spread also moves the register that the port budgets count
+from, which the flow now reads on the slow corner alone for setup (the setup
+pass of the ECO).
 
 =================================== ================ ================ ================ ================
 Figure                              signoff_12       signoff_13       stack6_signoff_2 stack6_signoff_3

@@ -53,3 +53,5 @@ port_registers_2,2026-12-21,fa6f020,route,,,,,,
 clock_tree_4,2026-12-21,fa6f020,eco,,,,,,
 signoff_13,2026-12-21,fa6f020,signoff,10.2,0,5.5,0,0,8221.4
 stack6_signoff_3,2026-12-21,fa6f020,signoff,13.3,0,4.1,0,0,8325.7
+hold_margin_5,2026-12-21,fa6f020,signoff,,,,,,
+grebe_grid_3,2026-12-21,fa6f020,signoff,,,,,,
