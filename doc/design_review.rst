@@ -9,8 +9,9 @@ Rows 14 to 16 hold for the plan as it now stands. Any later change to the
 architecture is reviewed in the same way and adds its rows here. Rows 18 to
 25 come from the review of the 1.2 GHz grade (plan, 1.2 GHz grade), which
 takes ``m_axis_tready`` off the enable of the flatten's output clock gate.
-Rows 26 to 31 come from the review of the six-level derivative, and rows 32
-to 41 from a second review of it, each in its own section below.
+Rows 26 to 31 come from the review of the six-level derivative, rows 32 to
+41 from a second review of it and rows 42 to 45 from the review of its
+freeze, each in its own section below.
 
 Tests are named by the testbench run (``+test=NAME``), and runs by their
 record in ``runs/``.
@@ -544,3 +545,60 @@ first whole sign-off, which is recorded as run stack6_signoff_1.
        ``signoff/grebe_stack6.limits.toml`` and the configuration
        ``signoff/grebe_stack6.toml`` that includes it.
      - Sign-off's lock check on the derivative.
+
+Review of the derivative's freeze
+---------------------------------
+
+The layouts of the freeze commit were reviewed ahead of the derivative's
+sign-off, and the layout runs of release 1.4 added one finding. Rows 42 to 45
+are the result, each judged on the release's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 42
+     - The port register bands, 10 um wide, held the port registers alone at
+       6 to 7% of their area, because the placer keeps other cells out of a
+       region. The two bands took 11.6% of the four-level core, and the rest
+       of the core ran at 58.0% against 54.0% at the floorplan.
+     - minor
+     - The bands are 3 um wide, which the registers fill to about a fifth.
+       The rest of the core runs at 52.7% (four-level block) and 49.9%
+       (derivative).
+     - ``make band-density`` and the floorplan check's 40 um limit
+       (runs/port_registers_2.rst).
+   * - 43
+     - In shift mode the first ring flop of a chain, clocked after the core
+       clock's mean arrival to which ``scan_in`` is timed, missed hold by up
+       to 11 ps, and the ECO's match of the ring tree on mean arrivals left
+       the handshake's crossings into the ring up to 28 ps apart, so the
+       derivative's shift pass padded 37 endpoints.
+     - minor
+     - The ring flops stand late in their chain behind a lockup latch on
+       ``clk``, and the ECO sets the ring root's delay from the crossings.
+       The shift pass pads 5 and 4 endpoints.
+     - ``make crossing-hold`` and the ECO's log (runs/clock_tree_4.rst).
+   * - 44
+     - With the ring flops last in their chain, a ring flop drove
+       ``scan_out``, which the functional constraints time on ``clk``.
+     - serious
+     - A ``clk`` flop ends the chain.
+     - Sign-off's crossing check (runs signoff_13 and stack6_signoff_3).
+   * - 45
+     - The flow's sessions with both corners loaded count the port budgets
+       from the register nearest the mean arrival at both corners at once,
+       16.7 ps earlier than the slow corner's mean on the four-level block.
+       The ECO's threshold swap then slowed the east input path from
+       ``m_axis_tready`` to the flatten's read pointer, which sign-off read
+       at -5.3 ps.
+     - serious
+     - The ECO's setup pass, with the threshold swap, runs on the slow
+       corner alone. The repairs of placement and of the tree still read
+       port paths with both corners loaded, which the README lists as open.
+     - Sign-off's slack check (run signoff_13).

@@ -7,6 +7,85 @@ build folder, by ``make signoff SIGNOFF_ARGS=--release`` and then
 ``make views views-check``, and the record of that run is named in its
 section. The newest release comes first.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 02355ed, tagged ``v1.4``. It releases two builds of one
+RTL at 833 ps: the four-level block, with release 1.3's function, and the
+six-level derivative, which stacks six levels on twelve SRAMs in its own
+outline (plan, Six-level derivative). Both were signed off with their figures
+recorded (runs/signoff_13.rst, runs/stack6_signoff_3.rst), and both ship
+their hand-off views under their own names, ``grebe`` and ``grebe_stack6``.
+
+The four-level block's RTL is proved equal to release 1.3's (``make
+equiv-release``). Its layout changed since 1.3:
+
+* The port registers of each stream stand in a band 3 um wide along their
+  edge, so that they sit by their pins (a median 5.0 um from them, against
+  82.4 um for the east outputs on 1.3). The bands were 10 um wide at first
+  and held the registers alone, which left the rest of the core at 58.0%
+  (runs/port_registers_1.rst, runs/port_registers_2.rst).
+* The scan chains are stitched after the global placement with pins, so that
+  they steer no cell.
+* The ring flops stand late in their chain, behind a lockup latch on
+  ``clk``, and a ``clk`` flop ends the chain. ``scan_in`` had missed hold at
+  the first ring flop by 11 ps at FF, and the lockup latch on ``ring_clk``
+  had set sign-off's clock skew with its falling edge.
+* The hold ECO matches the ring tree to ``clk`` on the routed block, and now
+  sets the ring root's delay from the crossings between the two clocks, so
+  that the shift pass pads 5 endpoints (runs/clock_tree_3.rst,
+  runs/clock_tree_4.rst).
+* A flop that placement or a later legalisation puts in an SRAM pin channel is
+  moved to the channel's mouth, within reach of a spare flop.
+* The ECO begins with a setup pass on the slow corner alone, which repairs
+  setup to 10 ps on the flow's extraction and gives the slack beyond it to
+  leakage. With both corners loaded, the threshold swap had read the east
+  input paths 17 ps better than sign-off.
+
+The hold margin was measured again on both builds (runs/hold_margin_5.rst),
+and the drop read by the layout tool's own solver at 4 mW a macro
+(runs/grebe_grid_3.rst).
+
+The figures of the four-level block are those of run signoff_13, and those
+of the derivative of run stack6_signoff_3, both on the flow of commit
+fa6f020. Power is that of the own power check's full-load window at TT,
+leakage that of ``make leakage`` and the hold buffers those of ``make
+ledger``, on the same layouts.
+
+==================================================== ============================ ============================
+Figure                                               Four-level block             Six-level derivative
+==================================================== ============================ ============================
+SRAMs (``fakeregfile_128x64``)                       8                            12
+logic cells (synthesis), placed cells, spare cells   50,594, 57,138, 1,085        50,993, 57,872, 1,190
+die                                                  176.256 x 110.16 um,         186.57 x 116.64 um,
+                                                     19,416.4 um²                 21,761.5 um²
+core                                                 171.936 x 105.84 um          182.25 x 112.32 um
+utilisation, starting and routed                     54.0%, 58.0%                 54.0%, 57.6%
+worst setup slack, SS, and total negative slack      +10.2 ps, 0                  +13.3 ps, 0
+worst hold slack, FF                                 +5.5 ps                      +4.1 ps
+hold buffers (after the tree, global route, ECO)     502 (374, 10, 118)           473 (454, 14, 5)
+clock tree cells                                     580                          504
+clock latency and skew at SS, clock power            255 ps, 27.8 ps, 5.24 mW     280 ps, 32.6 ps, 5.37 mW
+SLVT, LVT and RVT share of the cells                 0%, 28.7%, 71.3%             0%, 29.2%, 70.8%
+full-load standard-cell power, TT                    26.569 mW                    25.640 mW
+partial load, idle                                   39.6%, 7.3%                  41.9%, 7.7%
+leakage at SS (100 C), TT (25 C)                     245.4 uW, 23.6 uW            248.5 uW, 23.9 uW
+static drop                                          1.58%                        1.68%
+wire length                                          300,807 um                   334,379 um
+==================================================== ============================ ============================
+
+Against release 1.3 (run signoff_9), the four-level block placed 433 fewer
+cells and 7.3% less wire (324,501 um), and its full-load power fell from
+26.849 to 26.569 mW. Its setup slack fell from +11.4 to +10.2 ps and its hold
+slack from +6.2 to +5.5 ps, and it took 502 hold buffers against 450 and 580
+tree cells against 557, the tree builder using more of its 30 ps skew limit
+on this placement (runs/clock_tree_4.rst). Leakage and drop are unchanged
+within 1%. The derivative costs 12% more die area than the four-level block
+for four more SRAMs, and its standard cells draw 3.5% less power at full
+load, on the same activity.
+
+RELEASE_RUN_PARAGRAPH
+
 Release 1.3
 -----------
 
