@@ -1690,3 +1690,26 @@ gate enables' worst path on the second run comes from the flatten's read
 pointer instead. The drop exceeds the grid study's estimate because the study
 left the cells' current out. The pass needed no change of the RTL, so the RTL
 of commit bdc69b7 is the derivative's freeze.
+
+Sign-off
+~~~~~~~~
+
+The derivative was signed off in its pinned outline, which its locked limits
+now hold as a die-area goal of 21,761.6 um², on the flow of release 1.4:
+3 um port bands, the ring flops late in their chain, the ring root set from
+the crossings, the channel flops moved after every legalisation and the
+ECO's setup pass on the slow corner alone (run stack6_signoff_3). Sign-off's
+clock skew fell from 45.7 to 32.6 ps with the lockup latch on ``clk``, and
+the ECO's shift pass padded 4 endpoints instead of 37 (runs/clock_tree_4.rst).
+
+================================= ================= =====================
+Figure                            First pass        Sign-off
+================================= ================= =====================
+worst setup slack, SS             +13.6 ps          +13.3 ps
+worst hold slack, FF              +4.9 ps           +4.1 ps
+clock skew at SS                  45.7 ps           32.6 ps
+hold buffers                      512               473
+static drop                       1.70%             1.68%
+full load, partial, idle          25.666 mW, 41.5%, 25.640 mW, 41.9%,
+                                  7.2%              7.7%
+================================= ================= =====================
