@@ -84,7 +84,14 @@ within 1%. The derivative costs 12% more die area than the four-level block
 for four more SRAMs, and its standard cells draw 3.5% less power at full
 load, on the same activity.
 
-RELEASE_RUN_PARAGRAPH
+The release run (run release_5, runs/release_5.rst) took 52.5 minutes for
+both builds. Sign-off with the release bars gave ``SIGNOFF PASS`` with 29
+checks passed for each build, the lock, the goals and the 26 recorded figures
+among them, and the derivative's die area under its goal. The own checks
+passed, every hand-off view of both builds loaded as the top level would load
+it under the build's own name, and each build's DEF and GDS were byte for
+byte those of its recorded run. The open points at the release are those of
+the README's status, and none of them is a listed miss.
 
 Release 1.3
 -----------
