@@ -58,3 +58,7 @@ The views ship as ``grebe`` (build/grebe/views) and ``grebe_stack6``
 Release 1.3's commit still passes the lock check once the lock's files are
 copied into its checkout: a clone of eb05b35 gave ``LOCK FAIL`` before the
 copy and ``LOCK PASS`` after it. Its whole sign-off was not run again.
+
+Continuous integration (``.ci/run`` with an empty ``HOME``, in a clean clone
+of commit f91f60f, whose code and flow are those of the release) passed in
+18.4 minutes, both builds' placement and floorplan checks among its steps.
