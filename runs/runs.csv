@@ -56,3 +56,4 @@ stack6_signoff_3,2026-12-21,fa6f020,signoff,13.3,0,4.1,0,0,8325.7
 hold_margin_5,2026-12-21,fa6f020,signoff,,,,,,
 grebe_grid_3,2026-12-21,fa6f020,signoff,,,,,,
 release_5,2026-12-21,02355ed,release,10.2,0,5.5,0,0,8221.4
+clock_trace_1,2026-12-21,fa6f020,eco,,,,,,
