@@ -52,8 +52,11 @@ router violations, DRC              0, 0                0, 0
 The clock tree holds 567 builder buffers, 8 SRAM clock buffers and 5 ring
 delay buffers. The tree builder used most of its 30 ps skew limit on this
 placement, with the latest registers on gated branches two buffer levels
-behind their gate, and the functional pass of the ECO padded 113 endpoints,
-most of them scan hops between clock leaves. The floorplan check passes:
+behind their gate, and the functional pass of the ECO padded 113 endpoints:
+93 on the west inputs, 18 on ``scan_in`` and 2 scan hops between clock
+leaves. This record first gave most of the 113 as scan hops. The count was
+corrected from the pass's log, the buffers in its output database and the
+ledger (runs/clock_trace_1.rst). The floorplan check passes:
 every functional flop is within 17.7 um of a spare flop, and the port
 registers stand a median 5.0 um and at most 23.1 um from their pins.
 
