@@ -50,21 +50,32 @@ set_load 5 [all_outputs]
 # Count port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
+set core_late $core_edge
+set core_early $core_edge
+
+# A layout session with both corners loaded can name the register that
+# each side counts from: for setup the one nearest the slow corner's mean,
+# for hold the one nearest the fast corner's. A session of one corner,
+# as in sign-off, takes the mean of that corner for both.
+if {[info exists ::port_reference_pins]} {
+    set core_late [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins late]]]
+    set core_early [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins early]]]
+}
 set ring_edge [at_mean_arrival ring_clk]
 
 # West edge, the display-list interpreter
 set west_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$core_edge -max 365 $west_in
-set_input_delay {*}$core_edge -min 0 $west_in
-set_output_delay {*}$core_edge -max 365 [get_ports s_axis_tready]
-set_output_delay {*}$core_edge -min 0 [get_ports s_axis_tready]
+set_input_delay {*}$core_late -max 365 $west_in
+set_input_delay {*}$core_early -min 0 $west_in
+set_output_delay {*}$core_late -max 365 [get_ports s_axis_tready]
+set_output_delay {*}$core_early -min 0 [get_ports s_axis_tready]
 
 # East edge, the halftoner
 set east_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_output_delay {*}$core_edge -max 455 $east_out
-set_output_delay {*}$core_edge -min 0 $east_out
-set_input_delay {*}$core_edge -max 455 [get_ports m_axis_tready]
-set_input_delay {*}$core_edge -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$core_late -max 455 $east_out
+set_output_delay {*}$core_early -min 0 $east_out
+set_input_delay {*}$core_late -max 455 [get_ports m_axis_tready]
+set_input_delay {*}$core_early -min 0 [get_ports m_axis_tready]
 
 # North edge, configuration ring
 set ring_in [get_ports {ring_in_data[*] ring_in_valid}]
@@ -77,10 +88,10 @@ set_output_delay {*}$ring_edge -min 0 $ring_out
 # South edge, scan, at 40% of the core period
 set scan_budget [expr {0.4 * $core_period}]
 set scan_in [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$core_edge -max $scan_budget $scan_in
-set_input_delay {*}$core_edge -min 0 $scan_in
-set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core_late -max $scan_budget $scan_in
+set_input_delay {*}$core_early -min 0 $scan_in
+set_output_delay {*}$core_late -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_early -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # Each reset enters a two-flop synchroniser in its own domain, so the path

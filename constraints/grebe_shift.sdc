@@ -34,6 +34,17 @@ set_load 5 [all_outputs]
 # Count port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
+set core_late $core_edge
+set core_early $core_edge
+
+# A layout session with both corners loaded can name the register that
+# each side counts from: for setup the one nearest the slow corner's mean,
+# for hold the one nearest the fast corner's. A session of one corner,
+# as in sign-off, takes the mean of that corner for both.
+if {[info exists ::port_reference_pins]} {
+    set core_late [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins late]]]
+    set core_early [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins early]]]
+}
 set ring_edge [at_mean_arrival ring_clk]
 
 # Every port at 40% of the tester period
@@ -42,10 +53,10 @@ set budget [expr {0.4 * $test_period}]
 # Core clock ports
 set core_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready scan_in[*] scan_en}]
 set core_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast scan_out[*]}]
-set_input_delay {*}$core_edge -max $budget $core_in
-set_input_delay {*}$core_edge -min 0 $core_in
-set_output_delay {*}$core_edge -max $budget $core_out
-set_output_delay {*}$core_edge -min 0 $core_out
+set_input_delay {*}$core_late -max $budget $core_in
+set_input_delay {*}$core_early -min 0 $core_in
+set_output_delay {*}$core_late -max $budget $core_out
+set_output_delay {*}$core_early -min 0 $core_out
 
 # Ring clock ports keep the ring's own 4.5 ns, which is above 40%
 set ring_in [get_ports {ring_in_data[*] ring_in_valid}]
