@@ -138,7 +138,7 @@ RESULTS = $(call flow_results,$(BUILD),$(TOP))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/clock_detach.tcl flow/clock_tree.tcl \
 		flow/clock_arrival.tcl flow/layer_rc.tcl flow/scan_order.tcl flow/scan_chain.tcl flow/repair_options.tcl \
-		flow/padding.tcl flow/channel_flops.tcl $(FLOW_CONFIG) flow/config.mk tools/tools.mk
+		flow/padding.tcl flow/channel_flops.tcl flow/clock_groups.tcl flow/port_paths.tcl $(FLOW_CONFIG) flow/config.mk tools/tools.mk
 	mkdir -p $(@D)
 	cp $(BUILD)/place/$(TOP).odb $(RESULTS)/3_place.odb
 	cp $(BUILD)/place/$(TOP).sdc $(RESULTS)/3_place.sdc
@@ -146,7 +146,8 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/clock_detach.tcl flow/cl
 	cp $(RESULTS)/4_cts.odb $@
 	cp $(RESULTS)/4_cts.sdc $(@D)/$(TOP).sdc
 
-$(BUILD)/grt/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/global_route.tcl flow/padding.tcl flow/repair_options.tcl
+$(BUILD)/grt/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/global_route.tcl flow/global_route_port.tcl flow/port_paths.tcl \
+		flow/channel_flops.tcl flow/clock_arrival.tcl flow/padding.tcl flow/repair_options.tcl
 	mkdir -p $(@D)
 	cp $(BUILD)/cts/$(TOP).odb $(RESULTS)/4_cts.odb
 	cp $(BUILD)/cts/$(TOP).sdc $(RESULTS)/4_cts.sdc
@@ -177,15 +178,17 @@ eco_env = SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=fl
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="$(FILL_CELL_MASTERS)" \
 	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
 eco_hold = $(eco_env) $(LAYOUT) flow/eco_hold.tcl
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_setup.tcl flow/eco_hold.tcl flow/padding.tcl flow/vt_swap.tcl \
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco_setup.tcl flow/eco_hold.tcl flow/port_paths.tcl flow/padding.tcl flow/vt_swap.tcl \
 		flow/threshold.tcl flow/clock_arrival.tcl constraints/grebe_func.sdc constraints/grebe_shift.sdc
 	mkdir -p $(@D)
-	env -u SCAN_EN_FREE ECO_SDC=constraints/grebe_func.sdc ECO_INPUT=$< ECO_OUTPUT=$(@D)/setup.odb \
+	env -u SCAN_EN_FREE ECO_SDC=constraints/grebe_func.sdc ECO_SETUP_FINAL=0 ECO_INPUT=$< ECO_OUTPUT=$(@D)/setup.odb \
 		$(eco_env) $(LAYOUT) flow/eco_setup.tcl 2>&1 | tee $(@D)/eco_setup.log
 	ECO_SDC=constraints/grebe_func.sdc ECO_VT_SWAP=0 ECO_RING_MATCH=0 ECO_INPUT=$(@D)/setup.odb ECO_OUTPUT=$(@D)/func.odb \
 		$(eco_hold) 2>&1 | tee $(@D)/eco_func.log
-	env -u SCAN_EN_FREE ECO_SDC=constraints/grebe_shift.sdc ECO_VT_SWAP=0 ECO_RING_MATCH=1 ECO_INPUT=$(@D)/func.odb ECO_OUTPUT=$@ \
-		$(eco_hold) 2>&1 | tee $(@D)/eco.log
+	env -u SCAN_EN_FREE ECO_SDC=constraints/grebe_shift.sdc ECO_VT_SWAP=0 ECO_RING_MATCH=1 ECO_INPUT=$(@D)/func.odb \
+		ECO_OUTPUT=$(@D)/shift.odb $(eco_hold) 2>&1 | tee $(@D)/eco.log
+	env -u SCAN_EN_FREE ECO_SDC=constraints/grebe_func.sdc ECO_SETUP_FINAL=1 ECO_INPUT=$(@D)/shift.odb ECO_OUTPUT=$@ \
+		$(eco_env) $(LAYOUT) flow/eco_setup.tcl 2>&1 | tee $(@D)/eco_final.log
 	cp $(BUILD)/route/$(TOP).sdc $(@D)/$(TOP).sdc
 
 # The DEF is written before extraction, as sign-off wants it. The GDS
@@ -224,6 +227,14 @@ $(BUILD)/cts/clock.txt: $(BUILD)/cts/$(TOP).odb flow/clock_report.tcl flow/clock
 $(FINAL)/clock.txt: $(FINAL)/$(TOP).gds flow/clock_report.tcl flow/clock_arrival.tcl
 	$(clock_report) REPORT_ODB=$(FINAL)/$(TOP).odb REPORT_SPEF=$(FINAL)/$(TOP).spef REPORT_FILE=$@ \
 		$(LAYOUT) flow/clock_report.tcl
+
+# Buffers and levels behind each class of clock gate on the routed block
+clock-subtrees: $(FINAL)/subtrees.tsv scripts/gate_classes.py
+	python3 scripts/gate_classes.py $< | tee $(FINAL)/gate_classes.txt
+$(FINAL)/subtrees.tsv: $(FINAL)/$(TOP).gds scripts/clock_subtrees.tcl flow/clock_arrival.tcl
+	env -u SCAN_EN_FREE TREE_LIBS="$(SYNTH_LIB_FILES)" TREE_ODB=$(FINAL)/$(TOP).odb TREE_SPEF=$(FINAL)/$(TOP).spef \
+		TREE_SDC=constraints/grebe_func.sdc LAYER_RC=flow/layer_rc.tcl TREE_TABLE=$@ $(LAYOUT) scripts/clock_subtrees.tcl
+.PHONY: clock-subtrees
 
 # Static drop of each rail from the feed points of the integration notes,
 # at the typical corner with 4 mW for each SRAM

@@ -152,3 +152,26 @@ proc ring_delay_buffers {} {
         set net [[$next findITerm Y] getNet]
     }
 }
+
+# Registers nearest the mean clk arrival at SS and at FF. The port budgets
+# count their setup side from the first and their hold side from the
+# second, as sign-off does with one corner loaded.
+proc port_reference_pins {} {
+    set pins [dict get [register_clock_pins] clk]
+    set found [dict create]
+    foreach {side corner} {late slow early fast} {
+        set arrivals [lmap pin $pins { rise_arrival $pin $corner }]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set best ""
+        foreach pin $pins arrival $arrivals {
+            set gap [expr {abs($arrival - $mean)}]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $pin]
+            }
+        }
+        dict set found $side [get_full_name [lindex $best 1]]
+        puts [format "port reference: %s side counts from %s, %.1f ps from the mean at %s" \
+            $side [get_full_name [lindex $best 1]] [lindex $best 0] $corner]
+    }
+    set ::port_reference_pins $found
+}

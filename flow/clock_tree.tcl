@@ -155,18 +155,237 @@ for {set added 0} {$added < 16} {incr added} {
 puts [format "clock tree: %d buffers at the ring_clk root, mean latency %.1f ps against %.1f ps on clk at SS" \
     $added $ring_mean $core_mean]
 
+# Clock the west port registers ahead of the rest. Every register that a
+# west input reaches directly stands behind a clock gate of its own, and
+# each such gate is hung on an earlier point of the tree through a buffer
+# beside it, so that its registers lead the mean arrival at FF by
+# WEST_CLOCK_LEAD_PS and the inputs hold without delay cells (plan, Clock
+# tree). A gate that also clocks other registers stops the step.
+source [file join [file dirname [info script]] clock_groups.tcl]
+set group [west_group]
+set gates {}
+foreach inst $group {
+    set gate [clock_gate_of $inst]
+    if {$gate eq ""} {
+        error "clock tree: [$inst getName] has no clock gate of its own"
+    }
+    if {$gate ni $gates} {
+        lappend gates $gate
+    }
+}
+foreach gate $gates {
+    foreach inst [gate_registers $gate] {
+        if {$inst ni $group} {
+            error "clock tree: [$gate getName] also clocks [$inst getName], outside the west group"
+        }
+    }
+}
+set wanted $::env(WEST_CLOCK_LEAD_PS)
+set window $::env(WEST_CLOCK_WINDOW_PS)
+set mean_fast [mean_arrival [dict get [register_clock_pins] clk] clk fast]
+set taps [clock_taps]
+
+# Hang a gate's clock pin, already on the tap, behind a new buffer halfway
+proc hang_gate {name index tap_x tap_y gate_x gate_y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(WEST_CLOCK_BUFFER) -load_pins [get_pins $name/CLK] \
+        -location [list [expr {($tap_x + $gate_x) / 2.0 / $dbu}] [expr {($tap_y + $gate_y) / 2.0 / $dbu}]] \
+        -buffer_name west_clock_$index -net_name west_clock_$index
+    estimate_parasitics -placement
+    set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set root_net ""
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+        set root_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+
+set hung 0
+foreach gate $gates {
+    set name [$gate getName]
+    set registers [gate_registers $gate]
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set held [$gate isDoNotTouch]
+    set depth [expr {[latest_register_arrival $registers fast] - [rise_arrival [get_pins $name/CLK] fast]}]
+    lassign [$gate getLocation] gate_x gate_y
+
+    # Try the nearest taps that are early enough, each through a buffer
+    # halfway to the gate, and the root buffer's net also wired straight
+    # to the gate. Keep a trial whose lead falls in the window, else one up
+    # to 30 ps over it, which delay buffers trim, else one at most 6 ps
+    # short of it, else one further over. Hung on the port's net behind
+    # five delay buffers, the E0 gates left their registers' paths without
+    # a shared clock path and took hundreds of hold buffers there. A
+    # straight wire on the root's net delays every register alike; on a
+    # lower net it delayed only the registers below it, and from the port
+    # it left the gate an edge of 290 ps at SS. The SRAM clock buffers'
+    # nets are no taps.
+    set latest [expr {$mean_fast - $wanted - $depth}]
+    set candidates {}
+    foreach tap $taps {
+        lassign $tap net x y slow fast
+        if {$fast > $latest || $net eq $old_net || [string match sram_clock_* [$net getName]]} {
+            continue
+        }
+        set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+        lappend candidates [list [expr {$fast < $latest - 40.0}] $distance $net $x $y]
+    }
+    set trials {}
+    $gate setDoNotTouch 0
+    set candidates [lsort -integer -index 0 [lsort -real -index 1 $candidates]]
+    set early [lsearch -all -inline -index 0 $candidates 1]
+    foreach candidate [concat [lrange [lsearch -all -inline -index 0 $candidates 0] 0 11] $early] {
+        lassign $candidate too_early distance net tap_x tap_y
+        foreach wiring {buffered straight} {
+            if {$wiring eq "straight" && $net ne $root_net} {
+                continue
+            }
+            $clock_pin disconnect
+            $clock_pin connect $net
+            if {$wiring eq "buffered"} {
+                set buffer [hang_gate $name $hung $tap_x $tap_y $gate_x $gate_y]
+            } else {
+                estimate_parasitics -placement
+            }
+            set lead [expr {$mean_fast - [latest_register_arrival $registers fast]}]
+            puts [format "clock tree: %s on %s, %.1f um away, %s, its latest register leads by %.1f ps at FF" \
+                $name [$net getName] $distance $wiring $lead]
+            set fit [expr {$lead < $wanted - 6.0 ? 4 : $lead > $wanted + $window + 30.0 ? 3 :
+                $lead < $wanted ? 2 : $lead > $wanted + $window ? 1 : 0}]
+            lappend trials [list [expr {$fit == 2 ? -$lead : $lead}] $fit $too_early $wiring $net $tap_x $tap_y]
+            if {$wiring eq "buffered"} {
+                set buffer_net [[$buffer findITerm Y] getNet]
+                odb::dbInst_destroy $buffer
+                $clock_pin disconnect
+                odb::dbNet_destroy $buffer_net
+            }
+            $clock_pin disconnect
+        }
+    }
+    set trials [lsort -integer -index 1 [lsort -integer -index 2 [lsort -real -index 0 $trials]]]
+    set chosen [lindex $trials 0]
+    if {$chosen eq "" || [lindex $chosen 1] == 4} {
+        $clock_pin connect $old_net
+        $gate setDoNotTouch $held
+        error "clock tree: no clk net gives $name a lead of $wanted ps at FF"
+    }
+    lassign $chosen lead fit too_early wiring net tap_x tap_y
+    set lead [expr {abs($lead)}]
+    $clock_pin connect $net
+    set tap_inst ""
+    if {$wiring eq "buffered"} {
+        set tap_inst [hang_gate $name $hung $tap_x $tap_y $gate_x $gate_y]
+    }
+    estimate_parasitics -placement
+
+    # Trim a lead over the window with delay buffers beside the gate, each
+    # sized to land the lead in the window, else as near over the aim as
+    # it goes
+    set trimmed 0
+    while {$lead > $wanted + $window && $trimmed < 6} {
+        insert_buffer -buffer_cell $::env(RING_CLOCK_DELAY_BUFFER) -load_pins [get_pins $name/CLK] \
+            -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+            -buffer_name west_clock_delay_$hung -net_name west_clock_delay_$hung
+        set buffer_net [$clock_pin getNet]
+        foreach iterm [$buffer_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        set best ""
+        foreach candidate $::env(WEST_CLOCK_DELAY_BUFFERS) {
+            $buffer swapMaster [[ord::get_db] findMaster $candidate]
+            estimate_parasitics -placement
+            set trimmed_lead [expr {$mean_fast - [latest_register_arrival $registers fast]}]
+            if {$trimmed_lead >= $wanted && ($best eq "" || $trimmed_lead < [lindex $best 0])} {
+                set best [list $trimmed_lead $candidate]
+            }
+        }
+        if {$best eq ""} {
+            set input [[$buffer findITerm A] getNet]
+            $clock_pin disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+            $clock_pin connect $input
+            break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        set_dont_touch [get_cells [$buffer getName]]
+        set lead [lindex $best 0]
+        incr trimmed
+    }
+
+    # Then size the tap's buffer down to the smallest lead over the aim
+    set through straight
+    if {$tap_inst ne ""} {
+        set master_name $::env(WEST_CLOCK_BUFFER)
+        foreach candidate $::env(WEST_CLOCK_TRIM_BUFFERS) {
+            $tap_inst swapMaster [[ord::get_db] findMaster $candidate]
+            estimate_parasitics -placement
+            set sized_lead [expr {$mean_fast - [latest_register_arrival $registers fast]}]
+            if {$sized_lead >= $wanted && $sized_lead < $lead} {
+                set lead $sized_lead
+                set master_name $candidate
+            }
+        }
+        $tap_inst swapMaster [[ord::get_db] findMaster $master_name]
+        set_dont_touch [get_cells [$tap_inst getName]]
+        set through "a $master_name"
+    }
+    estimate_parasitics -placement
+    puts [format "clock tree: %s, latest register %.1f ps ahead of the mean at FF, on %s through %s and %d delay buffers" \
+        $name [expr {$mean_fast - [latest_register_arrival $registers fast]}] [$net getName] $through $trimmed]
+    $gate setDoNotTouch $held
+    incr hung
+}
+estimate_parasitics -placement
+set west_slow [mean_register_arrival $group slow]
+set west_fast [mean_register_arrival $group fast]
+set registers [register_clock_pins]
+puts [format "clock tree: %d west registers behind %d gates lead the mean by %.1f ps at SS and %.1f ps at FF" \
+    [llength $group] [llength $gates] [expr {[mean_arrival [dict get $registers clk] clk slow] - $west_slow}] \
+    [expr {[mean_arrival [dict get $registers clk] clk fast] - $west_fast}]]
+
+# Count the port budgets from the register nearest the slow corner's mean
+# for setup and the fast corner's for hold, as sign-off does with one
+# corner loaded
+port_reference_pins
+read_sdc $::env(GREBE_SDC)
+
 # Order the scan chains by clock leaf, so that few shift paths cross
 # between leaves and need hold buffers
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # Repair setup and hold on the built tree, then legalise
 source [file join [file dirname [info script]] repair_options.tcl]
+set ::grebe_port_sdc $::env(GREBE_SDC)
+set ::grebe_parasitics -placement
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 source [file join [file dirname [info script]] channel_flops.tcl]
 if {[move_channel_flops]} {
     detailed_placement
+}
+
+# Read the port paths' setup after the hold repair, and repair what it
+# left short
+source [file join [file dirname [info script]] port_paths.tcl]
+estimate_parasitics -placement
+if {[repair_port_setup "tree step"]} {
+    detailed_placement
+    if {[move_channel_flops]} {
+        detailed_placement
+    }
 }
 check_placement -verbose
 estimate_parasitics -placement

@@ -120,14 +120,26 @@ export SRAM_CLOCK_LEAD_PS = 50
 export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export RING_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 
-# Tree structure: LVT buffers, a slew of 45 ps at the register clock pins and
-# a skew limit of 30 ps. Left to its defaults, the tree builder switched
-# between one and two buffer levels behind the clock gates on placements that
-# differed by under a micron (525 or 842 buffers). The slew alone bounds the
-# leaf clusters, because a fixed cluster size and diameter raised the skew.
+# The west port registers' gates hang on an earlier point of the tree, so
+# that their registers lead the mean arrival at FF by the plan's lead, with
+# a window above it for the step between taps (plan, Clock tree)
+export WEST_CLOCK_LEAD_PS = 30
+export WEST_CLOCK_WINDOW_PS = 6
+export WEST_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export WEST_CLOCK_TRIM_BUFFERS = $(foreach size,10 8 6f 4f 3 2,BUFx$(size)_ASAP7_75t_L)
+export WEST_CLOCK_DELAY_BUFFERS = $(foreach size,2 3 4 4f 6f 8 10 12f,BUFx$(size)_ASAP7_75t_L)
+
+# Tree structure: LVT buffers, a slew of 55 ps at the register clock pins
+# and the plan's skew limit for the registers outside the port groups. At
+# 45 ps the builder added a second buffer level behind more gates on the
+# placement of run signoff_13 than on that of signoff_12, and built 567
+# cells against 464; at 55 ps it built 443 and 472. Limits of 30 and 40 ps
+# built the same trees. Under 30 ps the builder's own reserve for routing
+# took up the limit, and it built over 700 cells (plan, Clock tree and port
+# registers).
 export CTS_BUF_LIST = $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 CTS_SKEW_LIMIT_PS = 30
-export CTS_LEAF_SLEW_PS = 45
+export CTS_LEAF_SLEW_PS = 55
 # Aim at the clock inputs of the gates, which the builder leaves to its
 # upper levels (runs/clock_tree_3.rst)
 export CTS_GATE_SLEW_PS = 65
@@ -140,6 +152,7 @@ export HOLD_SLACK_MARGIN = 5
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(GREBE_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(GREBE_FLOW)/global_route_port.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -24,6 +24,16 @@ proc extract {name} {
 set spef [file rootname $::env(ECO_OUTPUT)].spef
 extract $spef
 
+# Count the port budgets' setup side from the register nearest the slow
+# corner's mean and their hold side from the fast corner's, as sign-off
+# does one corner at a time. A register nearest both means at once stood
+# 16.7 ps off the slow corner's mean.
+source [file join [file dirname [info script]] clock_arrival.tcl]
+port_reference_pins
+read_sdc $::env(ECO_SDC)
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
 # Match the ring_clk tree to the clk tree at FF in shift mode, the one
 # mode that times the crossings between them, as both clocks come from one
 # tester source there. Matched on the mean arrivals, the handshake's
@@ -33,7 +43,6 @@ extract $spef
 # fewest crossing endpoints, in either direction, under the hold margin.
 # Delay buffers leave or join the ring root a whole buffer at a time, and
 # the changed nets are routed and extracted before hold is read.
-source [file join [file dirname [info script]] clock_arrival.tcl]
 set block [ord::get_db_block]
 set registers [register_clock_pins]
 proc ring_gap {} {
@@ -164,4 +173,6 @@ global_connect
 check_placement -verbose
 extract $spef
 puts "eco: hold slack after [format %.1f [worst_slack -min]] ps"
+source [file join [file dirname [info script]] port_paths.tcl]
+report_port_paths "ECO, [file rootname [file tail $::env(ECO_OUTPUT)]] hold pass"
 write_db $::env(ECO_OUTPUT)

@@ -22,7 +22,40 @@ proc extract {name} {
 }
 set spef [file rootname $::env(ECO_OUTPUT)].spef
 extract $spef
+
+# Read the constraints again on the extracted wires. Read before them, the
+# port budgets counted from a register chosen on arrivals without wires.
+read_sdc $::env(ECO_SDC)
+read_spef $spef
 puts "eco: setup slack before [format %.1f [worst_slack -max]] ps"
+
+# After the hold passes, read setup again and repair only what fails
+source [file join [file dirname [info script]] port_paths.tcl]
+if {$::env(ECO_SETUP_FINAL)} {
+    report_port_paths "ECO, after the hold passes"
+    if {[worst_slack -max] >= 0} {
+        puts "eco: setup met after the hold passes, nothing to repair"
+        write_db $::env(ECO_OUTPUT)
+        exit
+    }
+    source [file join [file dirname [info script]] threshold.tcl]
+    source [file join [file dirname [info script]] padding.tcl]
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    extract $spef
+    puts "eco: setup slack after [format %.1f [worst_slack -max]] ps"
+    report_port_paths "ECO, final setup pass"
+    write_db $::env(ECO_OUTPUT)
+    exit
+}
 
 # Repair setup up to the margin, first in LVT and RVT and then with SLVT on
 # what still fails, with the fillers out of the way

@@ -15,7 +15,7 @@ proc swap_candidates {from to margin} {
         if {![regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_${to}" twin_name]} {
             continue
         }
-        if {[$master isSequential] || [regexp {^(ICG|TAPCELL|FILLER|DECAP)} $name] || [regexp {^(clkbuf|clkload|sram_clock|ring_clock_delay)} [$inst getName]]} {
+        if {[$master isSequential] || [regexp {^(ICG|TAPCELL|FILLER|DECAP)} $name] || [regexp {^(clkbuf|clkload|sram_clock|ring_clock_delay|west_clock)} [$inst getName]]} {
             continue
         }
         if {[[ord::get_db] findMaster $twin_name] eq "NULL"} {
