@@ -60,6 +60,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch of the scan chain that passes from the ring_clk flops to the clk flops"
 
+# The west input registers are clocked ahead of the mean so that the west
+# inputs, whose minimum delay is 0 ps, hold without delay cells
+[[timing.offset]]
+name = ["u_front.g_e0[*].half[*]*", "u_front.e0_tvalid*", "u_front.e0_last*", "u_front.stall_offered*"]
+reason = "every register that a west input reaches directly leads the mean clock arrival by the plan's lead at FF, which is 1.6 to 1.8 times larger at SS and exceeds the 41.65 ps port bar there; the integration notes give their insertion delay at each corner (plan, Clock tree and port registers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
