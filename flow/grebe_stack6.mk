@@ -25,6 +25,15 @@ export SRAM_LEVEL0_FROM_EAST_UM = 63.156
 # columns of four of the five rows and the band between them is taller
 export SPARE_ROWS = 6
 
+# Clock tree
+# The west registers lead the mean by less than in the four-level block.
+# The stack's decode registers, which E0 reaches through one mux, sit late
+# in this build's tree, and each picosecond of lead past about 20 ps cost
+# hold buffers on those paths: leads of 18, 21, 24 and 30 ps at FF left
+# 353, 484, 444 and 539 hold buffers in all (plan, Clock tree and port
+# registers).
+export WEST_CLOCK_LEAD_PS = 18
+
 # Static drop
 # Three feed rows 50 um apart, the outer two crossing the macro rows at
 # equal distance from their centres
