@@ -222,9 +222,9 @@ LIB_FILES_TT = $(subst _SS_,_TT_,$(SYNTH_LIB_FILES))
 clock_report = env -u SCAN_EN_FREE SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" \
 	LAYER_RC=flow/layer_rc.tcl REPORT_SDC=constraints/grebe_func.sdc
 clock-report: $(BUILD)/cts/clock.txt $(FINAL)/clock.txt
-$(BUILD)/cts/clock.txt: $(BUILD)/cts/$(TOP).odb flow/clock_report.tcl flow/clock_arrival.tcl
+$(BUILD)/cts/clock.txt: $(BUILD)/cts/$(TOP).odb flow/clock_report.tcl flow/clock_arrival.tcl flow/clock_groups.tcl
 	$(clock_report) REPORT_ODB=$< REPORT_FILE=$@ $(LAYOUT) flow/clock_report.tcl
-$(FINAL)/clock.txt: $(FINAL)/$(TOP).gds flow/clock_report.tcl flow/clock_arrival.tcl
+$(FINAL)/clock.txt: $(FINAL)/$(TOP).gds flow/clock_report.tcl flow/clock_arrival.tcl flow/clock_groups.tcl
 	$(clock_report) REPORT_ODB=$(FINAL)/$(TOP).odb REPORT_SPEF=$(FINAL)/$(TOP).spef REPORT_FILE=$@ \
 		$(LAYOUT) flow/clock_report.tcl
 

@@ -57,9 +57,27 @@ say "registers: [llength [dict get $registers clk]] on clk, [llength [dict get $
 # Measure insertion delay and skew at the register clock pins, each at its
 # active edge, as sign-off counts them, and name the earliest and latest
 say ""
+# Split the clk registers into the west input group, which the tree clocks
+# ahead of the rest, and the others
+source [file join [file dirname [info script]] clock_groups.tcl]
+set west_names [lmap inst [west_group] { string map {\\ {}} [$inst getName] }]
+set rows [list [list clk clk [dict get $registers clk]]]
+set rest {}
+set west {}
+foreach pin [dict get $registers clk] {
+    if {[string range [get_full_name $pin] 0 end-4] in $west_names} {
+        lappend west $pin
+    } else {
+        lappend rest $pin
+    }
+}
+lappend rows [list "clk rest" clk $rest] [list "clk west" clk $west] [list ring_clk ring_clk [dict get $registers ring_clk]]
+say "clk rest: the [llength $rest] clk registers outside the west input group; clk west: its [llength $west] registers"
+
 say [format "%-9s %-5s %9s %9s %9s %9s" clock corner "min ps" "mean ps" "max ps" "skew ps"]
 set extremes {}
-dict for {clock pins} $registers {
+foreach row $rows {
+    lassign $row label clock pins
     foreach corner $corners {
         set arrivals {}
         set low ""
@@ -78,14 +96,14 @@ dict for {clock pins} $registers {
             }
         }
         if {![llength $arrivals]} {
-            say [format "%-9s %-5s no register reached" $clock $corner]
+            say [format "%-9s %-5s no register reached" $label $corner]
             continue
         }
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        say [format "%-9s %-5s %9.1f %9.1f %9.1f %9.1f" $clock $corner [lindex $low 0] $mean [lindex $high 0] \
+        say [format "%-9s %-5s %9.1f %9.1f %9.1f %9.1f" $label $corner [lindex $low 0] $mean [lindex $high 0] \
             [expr {[lindex $high 0] - [lindex $low 0]}]]
         if {$corner eq "slow"} {
-            lappend extremes [format "%s at SS: earliest %s (%.1f ps), latest %s (%.1f ps)" $clock \
+            lappend extremes [format "%s at SS: earliest %s (%.1f ps), latest %s (%.1f ps)" $label \
                 [lindex $low 1] [lindex $low 0] [lindex $high 1] [lindex $high 0]]
         }
     }

@@ -95,6 +95,10 @@ class Connectivity:
         return None
 
 
+# The west input registers, which the tree clocks ahead of the rest
+WEST_GROUP = re.compile(r'^\\?u_front\.(g_e0\\?\[\d+\\?\]\.half|e0_tvalid|e0_last|stall_offered)')
+
+
 def classify_hold(graph, hold, name):
     """Kind of path that a hold buffer mends, from its root driver and end pins."""
     net = graph.instances[name][1]['A']
@@ -127,6 +131,8 @@ def classify_hold(graph, hold, name):
     functional = [(load, pin) for load, pin in sinks if (load, pin) not in scan]
     if scan and functional:
         return 'scan and functional together', root
+    if WEST_GROUP.match(source_name):
+        return ('scan, out of the west group' if scan else 'functional, out of the west group'), root
     if scan:
         sink_clocks = {graph.clock_root(load) for load, _ in scan}
         if sink_clocks != {source_clock}:

@@ -8,8 +8,8 @@ import sys
 
 CLASSES = [
     ("west input gates", r"^u_front\.(g_e0\\?\[\d+\\?\]\.u_gate|u_e0_control_gate|u_stall_gate)\."),
-    ("lane blend gates", r"g_blend_gate"),
-    ("lane stage gates", r"\.g_stage\\?\[\d+\\?\]\.u_gate"),
+    ("lane blend gates", r"^g_lane.*g_blend_gate"),
+    ("lane stage gates", r"^g_lane.*\.g_stage\\?\[\d+\\?\]\.u_gate"),
     ("lane pixel gates", r"u_gate_pixel_e2"),
     ("stack gates", r"^u_stack\."),
     ("other gates", r""),
