@@ -99,6 +99,29 @@ class Connectivity:
 WEST_GROUP = re.compile(r'^\\?u_front\.(g_e0\\?\[\d+\\?\]\.half|e0_tvalid|e0_last|stall_offered)')
 
 
+def west_cone(graph, name, depth=4):
+    """Whether a west input register drives this cell through a few gates."""
+    frontier, seen = [name], set()
+    for _ in range(depth):
+        following = []
+        for cell in frontier:
+            if cell in seen or cell == 'port':
+                continue
+            seen.add(cell)
+            if WEST_GROUP.match(cell):
+                return True
+            if cell != name and re.match(r'^(S?DFF|SDF|DLL|ICG|fakeregfile)', graph.master(cell)):
+                continue
+            for pin, net in graph.instances[cell][1].items():
+                if pin.split('[')[0] in OUTPUT_PINS or pin in ('CLK', 'SE', 'SI'):
+                    continue
+                driver = graph.driver.get(net)
+                if driver:
+                    following.append(driver[0])
+        frontier = following
+    return False
+
+
 def classify_hold(graph, hold, name):
     """Kind of path that a hold buffer mends, from its root driver and end pins."""
     net = graph.instances[name][1]['A']
@@ -131,7 +154,7 @@ def classify_hold(graph, hold, name):
     functional = [(load, pin) for load, pin in sinks if (load, pin) not in scan]
     if scan and functional:
         return 'scan and functional together', root
-    if WEST_GROUP.match(source_name):
+    if west_cone(graph, source_name):
         return ('scan, out of the west group' if scan else 'functional, out of the west group'), root
     if scan:
         sink_clocks = {graph.clock_root(load) for load, _ in scan}
