@@ -57,3 +57,7 @@ hold_margin_5,2026-12-21,fa6f020,signoff,,,,,,
 grebe_grid_3,2026-12-21,fa6f020,signoff,,,,,,
 release_5,2026-12-21,02355ed,release,10.2,0,5.5,0,0,8221.4
 clock_trace_1,2026-12-21,fa6f020,eco,,,,,,
+signoff_14,2026-12-21,013149c,signoff,14.1,0,5.3,0,0,8186.9
+stack6_signoff_4,2026-12-21,013149c,signoff,11.5,0,4.9,0,0,8311.1
+clock_tree_5,2026-12-21,013149c,signoff,,,,,,
+hold_margin_6,2026-12-21,013149c,signoff,,,,,,
