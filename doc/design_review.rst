@@ -10,8 +10,9 @@ architecture is reviewed in the same way and adds its rows here. Rows 18 to
 25 come from the review of the 1.2 GHz grade (plan, 1.2 GHz grade), which
 takes ``m_axis_tready`` off the enable of the flatten's output clock gate.
 Rows 26 to 31 come from the review of the six-level derivative, rows 32 to
-41 from a second review of it and rows 42 to 45 from the review of its
-freeze, each in its own section below.
+41 from a second review of it, rows 42 to 45 from the review of its
+freeze and rows 46 to 56 from the review of the clock tree and port timing
+of both builds, each in its own section below.
 
 Tests are named by the testbench run (``+test=NAME``), and runs by their
 record in ``runs/``.
@@ -602,3 +603,132 @@ are the result, each judged on the release's layouts.
        corner alone. The repairs of placement and of the tree still read
        port paths with both corners loaded, which the README lists as open.
      - Sign-off's slack check (run signoff_13).
+
+Review of the clock tree and port timing
+----------------------------------------
+
+The plan for the clock tree and the west port registers' clocks of both
+builds (plan, Clock tree and port registers) was reviewed against the
+layouts of release 1.4 before the flow changed. Rows 46 to 56 are the result,
+each judged on the layouts of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 46
+     - The repairs of the tree step, of global route and of both ECO hold
+       passes run with both corners loaded, and the constraints gave each
+       port one reference register for its setup and hold budgets, the one
+       nearest both corners' means (16.7 ps before the SS mean on
+       signoff_13). Such a session read ``m_axis_tready`` into the flatten's
+       read pointer about 17 ps better than sign-off did, so a hold buffer
+       that it admitted there could fail setup in sign-off, and the ECO's
+       setup pass ran ahead of its hold passes.
+     - serious
+     - The constraints let a session with both corners name a register at
+       the slow corner's mean for the setup side and one at the fast
+       corner's mean for the hold side. The flow picks them after the
+       tree, again after each setup pass and, in the ECO, after
+       extraction. Each repair step ends with a read and repair of the port
+       paths' setup, and the ECO with a setup pass on the slow corner
+       alone.
+     - The flow's and sign-off's slack on the worst port path of each
+       edge, side by side (runs/clock_tree_5.rst), and sign-off's slack
+       check.
+   * - 47
+     - An input delay counted from a reference pin gets no credit for a
+       common clock path, so the 5% derates fall on both whole insertions:
+       15.1 ps at FF on the four-level block and 17.1 ps on the derivative.
+       A lead derived past a common point comes out about 6 ps short, and
+       about one buffer returns on each read input. An own early branch
+       also ends the clock path that E0 shares with its loads.
+     - serious
+     - The lead is derived with both whole insertions and aimed at the
+       latest register behind each gate. The hold moved onto the paths out
+       of E0 is counted with the shared depth that the branch removes.
+     - The west inputs' hold at FF in sign-off and the ledger's classes
+       before and after (runs/clock_tree_5.rst).
+   * - 48
+     - The east output registers share one gate and enable with the
+       flatten's read pointer, so all 68 capture ``m_axis_tready``, whose
+       minimum input delay is 0 ps. A later east group takes hold from that
+       port, and a hold buffer there sits on the worst setup path of both
+       builds, where one LVT buffer costs 24.8 ps at SS.
+     - serious
+     - The east output registers stay at the mean.
+     - Sign-off's setup on ``m_axis_tready`` and the ledger's
+       ``m_axis_tready`` class (runs signoff_14 and stack6_signoff_4).
+   * - 49
+     - Sign-off's rule for registers on port paths is the larger of 5% of
+       the period and 30 ps, 41.65 ps at 833 ps, at every corner, and binds
+       at SS, where a lead built from cells and wires is 1.5 to 2.0 times
+       its FF value.
+     - minor
+     - The usable lead at FF is derived from the bar at SS with the group's
+       spread and a margin. Hold needs more, so the group is listed under
+       ``[[timing.offset]]`` with the derivation as its reason, and the
+       integration notes give its insertion delay.
+     - Sign-off's port skew items at SS and FF, which count the other port
+       registers (runs signoff_14 and stack6_signoff_4).
+   * - 50
+     - An earlier E0 gate gains hold at its enable and loses setup, the
+       reverse of the plan's first wording.
+     - minor
+     - The plan checks setup at the E0 enables, 319.9 ps at 833 ps before
+       the lead.
+     - Sign-off's gating setup at the E0 gates (runs/clock_tree_5.rst).
+   * - 51
+     - The scan hop out of the early group is a direct QN-to-SI hop of 33
+       to 38 ps at FF and takes the whole lead, in shift and in the flow's
+       functional passes.
+     - minor
+     - The scan order follows the clock leaves, so the group's registers
+       stand together in their chains and only the hops out of it pay.
+     - The ledger's scan classes and the shift pass's buffers
+       (runs/clock_tree_5.rst).
+   * - 52
+     - ``s_axis_tvalid`` also feeds ``stall_offered`` behind the front end's
+       stall gate, which keeps its hold buffers if only E0 moves.
+     - minor
+     - The group is every register that a west input reaches directly,
+       found by query in both builds: 102 registers behind four gates.
+     - The ledger's west-input class (runs/clock_tree_5.rst).
+   * - 53
+     - 29 west data inputs are unread, so the 101 read inputs carried 3.9
+       and 2.9 buffers each, not three.
+     - minor
+     - The plan gives the right count.
+     - None needed.
+   * - 54
+     - The ``clk`` spread of all registers includes the early group's lead,
+       so it is at least that lead plus the group's own spread and cannot
+       meet a limit derived for the rest.
+     - minor
+     - The spread target counts the registers outside the port groups.
+     - The clock report's spread by group (runs/clock_tree_5.rst).
+   * - 55
+     - No reference register exists before the tree, because
+       ``at_mean_arrival`` gives only the clock there, so the repair after
+       placement cannot use sign-off's.
+     - minor
+     - The port reference rule holds from the tree step on.
+     - None needed.
+   * - 56
+     - signoff_13's 93 west-input buffers in the ECO's functional pass were
+       read against a reference register that the ECO picked before it
+       loaded its extraction, 12.8 ps before the FF mean on the extracted
+       wires. Placement estimates, which overstate hold by up to 34 and
+       40.5 ps, did not cause them: the tree step read those paths within
+       1.5 ps of the extraction.
+     - minor
+     - The ECO reads its constraints again after extraction, and the
+       west inputs' hold is judged on an extraction.
+     - runs/clock_trace_1.rst, the ECO's log and the hold-margin record on
+       the new layouts (runs/hold_margin_6.rst).
+

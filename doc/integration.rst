@@ -9,7 +9,7 @@ its south edge. This page gives what you need to place, connect, time, power
 and test the block at the top level. The ports and registers are specified in
 the interface document, and the floorplan and clocking in the plan.
 
-Release 1.4 ships two builds of the same RTL. The four-level block has a group
+Release 1.5 ships two builds of the same RTL. The four-level block has a group
 stack of four levels in eight SRAMs and ships as the cell ``grebe``. The
 six-level derivative has six levels in twelve SRAMs, a larger outline and its
 own feed rows, and ships as the cell ``grebe_stack6``. Both have the same
@@ -21,8 +21,8 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the signed-off layout into
-``build/grebe/views/``. The views of release 1.4 are built from the layouts of
-runs signoff_13 (four-level block) and stack6_signoff_3 (derivative).
+``build/grebe/views/``. The views of release 1.5 are built from the layouts of
+runs signoff_14 (four-level block) and stack6_signoff_4 (derivative).
 CONTROL.stop_on_error (interface, Stopping on an error) is part of the block's
 RTL, so every view has it.
 
@@ -125,8 +125,8 @@ Place the block unrotated (R0), so that its west edge faces the interpreter
 and its east edge the halftoner. Both outlines are 1.6 to 1 with the long side
 east to west, and both are pinned. Every metal layer from M1 to M9 is
 obstructed over the whole outline, so no top-level wire can cross the block.
-The figures below are those that sign-off read in runs signoff_13 and
-stack6_signoff_3:
+The figures below are those that sign-off read in runs signoff_14 and
+stack6_signoff_4:
 
 ========================== ============================== ==============================
 Item                       Four-level block               Six-level derivative
@@ -141,8 +141,8 @@ SRAM rows, west to east    x = 65.34 to 110.94 um         x = 46.86 to 121.26 um
 ========================== ============================== ==============================
 
 Pins are 0.024 um wide and 0.084 um deep. Positions are measured from the
-block's south-west corner and were read from the layouts of runs signoff_13
-and stack6_signoff_3:
+block's south-west corner and were read from the layouts of runs signoff_14
+and stack6_signoff_4, whose pins are release 1.4's:
 
 ======= ===== ================================== ================= =================
 Edge    Layer Ports                              Four-level block  Derivative
@@ -185,25 +185,44 @@ are asynchronous to each other.
 
 The insertion delay from each clock pin to the block's registers was measured
 by ``make clock-report`` on the routed and extracted layouts of runs
-signoff_13 (four-level block) and stack6_signoff_3 (derivative). Each register
+signoff_14 (four-level block) and stack6_signoff_4 (derivative). Each register
 is counted at its active edge, so the lockup latch of the scan chains counts
-in the ``clk`` figures at its falling edge:
+in the ``clk`` figures at its falling edge. The 102 west input registers
+are clocked ahead of the rest (below), so ``clk`` is given for the other
+registers and for that group apart:
 
-============ ====== ========================= =========================
-Clock        Corner Four-level block:         Derivative:
-                    mean (min to max), ps     mean (min to max), ps
-============ ====== ========================= =========================
-``clk``      SS     256.0 (238.3 to 268.3)    281.0 (264.9 to 297.3)
-``clk``      FF     150.6 (137.2 to 162.1)    170.9 (156.2 to 185.4)
-``ring_clk`` SS     237.0 (234.9 to 239.2)    243.2 (241.1 to 244.8)
-``ring_clk`` FF     139.7 (137.8 to 142.7)    144.1 (141.7 to 146.6)
-============ ====== ========================= =========================
+==================== ====== ========================= =========================
+Clock                Corner Four-level block:         Derivative:
+                            mean (min to max), ps     mean (min to max), ps
+==================== ====== ========================= =========================
+``clk``              SS     266.9 (254.3 to 277.4)    297.4 (287.0 to 306.8)
+``clk``              FF     155.0 (140.2 to 166.2)    181.3 (174.5 to 195.7)
+``clk``, west group  SS     211.5 (204.2 to 219.6)    257.8 (248.8 to 265.0)
+``clk``, west group  FF     118.6 (112.8 to 126.8)    161.0 (154.4 to 165.5)
+``ring_clk``         SS     248.2 (246.2 to 250.4)    292.4 (290.6 to 294.2)
+``ring_clk``         FF     146.1 (143.8 to 148.9)    172.3 (169.9 to 174.7)
+==================== ====== ========================= =========================
+
+The mean over all ``clk`` registers, from which the port budgets count, is
+266.1 ps at SS and 154.5 ps at FF in the four-level block, and 296.8 and
+181.1 ps in the derivative.
 
 The hold ECO set the delay at the root of the ``ring_clk`` tree for the
 crossings between the two clocks in shift mode, where both pins are driven in
 phase. The ``ring_clk`` registers therefore see their clock before the mean
-``clk`` arrival, by 19.0 ps at SS in the four-level block and by 37.8 ps in
+``clk`` arrival, by 17.9 ps at SS in the four-level block and by 4.4 ps in
 the derivative.
+
+The west input registers (every register that an ``s_axis_*`` input reaches:
+both halves of the input register E0, its valid and last bits and the front
+end's stall register) are hung on an earlier point of the tree, so that the
+inputs' 0 ps minimum delay holds inside the block without delay cells. Their
+lead over the mean is larger than sign-off's rule for port registers allows,
+41.65 ps at every corner, so they are listed as clocked apart for pin timing
+in each build's sign-off settings. The Liberty views carry their insertion
+delay in the setup and hold constraints of the ``s_axis_*`` inputs. If you
+time the interface against your own registers instead, count from the
+group's insertion delay above for those inputs.
 
 The Liberty views carry this latency inside their arcs. Every setup and hold
 constraint of an input and every clock-to-output delay is measured from the
@@ -222,18 +241,18 @@ SRAM            Four-level     Four-level     Derivative     Derivative
                 lead at SS     lead at FF     lead at SS     lead at FF
                 (ps)           (ps)           (ps)           (ps)
 =============== ============== ============== ============== ==============
-lane 0 level 0  143.4          82.8           155.8          96.7
-lane 0 level 1  145.5          86.3           105.9          61.5
-lane 0 level 2  144.8          85.8           105.8          61.4
-lane 0 level 3  153.3          94.6           106.8          62.4
-lane 0 level 4  no SRAM        no SRAM        170.6          107.9
-lane 0 level 5  no SRAM        no SRAM        180.7          118.3
-lane 1 level 0  92.6           47.2           84.9           44.8
-lane 1 level 1  102.3          56.9           94.9           50.2
-lane 1 level 2  144.9          83.1           154.3          90.4
-lane 1 level 3  103.6          58.3           100.4          55.7
-lane 1 level 4  no SRAM        no SRAM        99.6           54.9
-lane 1 level 5  no SRAM        no SRAM        98.7           53.9
+lane 0 level 0  138.5          86.7           143.3          89.7
+lane 0 level 1  141.2          89.3           146.4          96.3
+lane 0 level 2  140.4          88.7           146.9          96.8
+lane 0 level 3  146.4          95.0           153.5          104.5
+lane 0 level 4  no SRAM        no SRAM        155.4          106.7
+lane 0 level 5  no SRAM        no SRAM        173.4          125.6
+lane 1 level 0  119.5          68.1           114.2          59.8
+lane 1 level 1  82.0           48.8           117.4          66.5
+lane 1 level 2  121.3          69.1           117.9          67.1
+lane 1 level 3  123.2          71.1           119.3          68.4
+lane 1 level 4  no SRAM        no SRAM        118.4          67.7
+lane 1 level 5  no SRAM        no SRAM        116.7          65.9
 =============== ============== ============== ============== ==============
 
 Port budgets
@@ -364,12 +383,12 @@ feed rows                              y = 27.16 and 77.16 um   y = 8.32, 58.32 
                                                                 108.32 um
 first row above the core's south edge  25 um                    6.16 um
 block's share of the drop              2.5% per rail (17.5 mV)  2.5% per rail (17.5 mV)
-drop from the feed rows, VDD           11.0 mV (1.58%)          11.7 mV (1.68%)
-drop from the feed rows, VSS           10.0 mV (1.43%)          10.4 mV (1.49%)
+drop from the feed rows, VDD           11.0 mV (1.58%)          12.5 mV (1.79%)
+drop from the feed rows, VSS           9.9 mV (1.41%)           10.4 mV (1.49%)
 ====================================== ======================== ========================
 
-The drops are sign-off's, on the layouts of runs signoff_13 and
-stack6_signoff_3. The feed points stand for your bumps or grid taps of each
+The drops are sign-off's, on the layouts of runs signoff_14 and
+stack6_signoff_4. The feed points stand for your bumps or grid taps of each
 rail at a 50 um pitch. The drop counts the standard cells at their full-load
 power and each SRAM at about 10.6 mW (see "Power"). Drops add through the hierarchy, so your grid must deliver each rail to
 the feed points with the chip's budget less the block's 2.5%. If your feed
@@ -385,20 +404,20 @@ The power report of each build (``grebe_power.rst`` and
 three windows of its workload run on the routed netlist: full load (the
 sustained workload), partial load (Normal mode only, no groups, one input beat
 in four) and idle (clock running, no spans). The figures below are those of the
-reports made on the layouts of runs signoff_13 and stack6_signoff_3. Each
+reports made on the layouts of runs signoff_14 and stack6_signoff_4. Each
 build runs its own workload case, so the windows differ in length. The
 leakage at SS is that of ``make leakage`` on the same layouts.
 
 ======================================== ==================== ====================
 Figure                                   Four-level block     Six-level derivative
 ======================================== ==================== ====================
-standard cells, full load                26.57 mW             25.64 mW
-standard cells, partial load             10.53 mW (39.6%)     10.75 mW (41.9%)
-standard cells, idle                     1.94 mW (7.3%)       1.98 mW (7.7%)
-standard-cell leakage, TT, full load     25 uW                26 uW
-standard-cell leakage, SS (100 C)        245.4 uW             248.5 uW
+standard cells, full load                26.14 mW             25.37 mW
+standard cells, partial load             10.17 mW (38.9%)     10.56 mW (41.6%)
+standard cells, idle                     1.64 mW (6.3%)       1.86 mW (7.3%)
+standard-cell leakage, TT, full load     25 uW                25 uW
+standard-cell leakage, SS (100 C)        246.2 uW             243.7 uW
 SRAMs at 4 mW each                       32 mW (8)            48 mW (12)
-block at full load                       58.57 mW             73.64 mW
+block at full load                       58.14 mW             73.37 mW
 ======================================== ==================== ====================
 
 The percentages are of the full-load figure of the same build. The clock runs
@@ -409,8 +428,8 @@ Each SRAM is counted at the specification's 4 mW. The kit's Liberty view of
 ``fakeregfile_128x64`` gives about 6.6 mW a macro at the workload's activity
 (52.9 mW for the four-level block's eight and 79.2 mW for the derivative's
 twelve), and sign-off adds the two, about 10.6 mW a macro. Sign-off's power
-check therefore reads 110.9 mW for the four-level block and 152.3 mW for the
-derivative, of which 26.0 and 25.1 mW are standard cells. Both SRAM figures are
+check therefore reads 110.5 mW for the four-level block and 152.1 mW for the
+derivative, of which 25.6 and 24.9 mW are standard cells. Both SRAM figures are
 estimates (see "SRAM model"). The static drop in "Supply" counts the higher
 one.
 
@@ -420,14 +439,14 @@ Scan
 The block has full scan in 20 chains, ``scan_in[i]`` to ``scan_out[i]``,
 ordered by clock leaf after the clock tree. The netlist gives each chain's
 order. The chains of each build were traced from ``scan_in`` to ``scan_out``
-on the layouts of runs signoff_13 and stack6_signoff_3:
+on the layouts of runs signoff_14 and stack6_signoff_4:
 
 ============================= ================================ ================================
 Item                          Four-level block                 Six-level derivative
 ============================= ================================ ================================
 chains                        20, of 376 to 377 flops,         20, of 379 to 380 flops,
                               7,533 flops in all               7,592 flops in all
-chain with the lockup latch   chain 5: 153 ``clk`` flops, the  chain 1: 155 ``clk`` flops, the
+chain with the lockup latch   chain 5: 153 ``clk`` flops, the  chain 5: 156 ``clk`` flops, the
                               latch, 223 ``ring_clk`` flops,   latch, 223 ``ring_clk`` flops,
                               1 ``clk`` flop                   1 ``clk`` flop
 ============================= ================================ ================================
@@ -478,7 +497,7 @@ metal alone (plan, Spare cells). Each cluster has small gates, hold-delay cells
 and three scan flops, with every input tied low and every output open. They
 hold no timing path and draw only leakage. The derivative has a sixth row of
 clusters for the taller band between its SRAM rows. The counts are those of
-the layouts of runs signoff_13 and stack6_signoff_3, and the leakage that of
+the layouts of runs signoff_14 and stack6_signoff_4, and the leakage that of
 ``make leakage`` on those layouts:
 
 =================== ======================= =======================

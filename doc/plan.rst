@@ -420,9 +420,9 @@ Clock            Mode   Period    Uncertainty setup/hold  Clocks
 
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. The tree
 builder balances the flops and clock gates of each clock with a skew limit of
-30 ps, LVT buffers and a 45 ps slew at the register clock pins (1.2 GHz
-grade, Clock tree and hold), which keeps the port registers within sign-off's
-port skew rule. The built tree is widened by repair and routing. On the routed
+30 ps, LVT buffers and a 55 ps slew at the register clock pins, and the west
+input registers are then clocked ahead of the rest (Clock tree and port
+registers). The other port registers stay within sign-off's port skew rule. The built tree is widened by repair and routing. On the routed
 and extracted block, the clock report (``make clock-report``, run signoff_9)
 gives these register clock arrivals:
 
@@ -1124,6 +1124,10 @@ its occupancy needs no term in the enable. The assertion
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
 
+This section gives the tree of releases 1.3 and 1.4. Release 1.5 builds it
+at a 55 ps slew and clocks the west input registers ahead of the rest
+(Clock tree and port registers).
+
 At 833 ps the tree's latency and skew cost more. The 5% derate applies to the
 launch and capture branches below their common point, so with about 320 ps of
 insertion at SS it costs up to about 32 ps on a path between distant leaves,
@@ -1713,3 +1717,170 @@ static drop                       1.70%             1.68%
 full load, partial, idle          25.666 mW, 41.5%, 25.640 mW, 41.9%,
                                   7.2%              7.7%
 ================================= ================= =====================
+
+Clock tree and port registers
+-----------------------------
+
+From release 1.5 both builds clock the west input registers ahead of the
+rest of the block, and the tree that the builder makes for the other
+registers has a set structure and a derived skew limit. The RTL, the outlines,
+the limits and every target stay as they were.
+
+The west input group
+~~~~~~~~~~~~~~~~~~~~
+
+The group is every register that a west input reaches through logic alone.
+The tree hook finds it by query in both builds (``west_group`` in
+``flow/clock_groups.tcl``):
+
+================================= ========== ===================================
+Gate                              Registers  Registers behind it
+================================= ========== ===================================
+``u_front.g_e0[0].u_gate``        51         even half of E0
+``u_front.g_e0[1].u_gate``        48         odd half of E0
+``u_front.u_e0_control_gate``     2          ``e0_tvalid``, ``e0_last``
+``u_front.u_stall_gate``          1          ``stall_offered``
+================================= ========== ===================================
+
+None of the four gates clocks a register outside the group, so the group can
+be clocked apart without a change of the RTL. The hook stops the flow if a
+gate ever does. Of the 130 west inputs, 29 data bits are unread, so 101
+inputs reach the group.
+
+The lead at FF
+~~~~~~~~~~~~~~
+
+Each west input has a minimum delay of 0 ps, counted from the register that
+sits at the mean clock arrival. An input delay counted from a reference pin
+gets no credit for a common clock path, so the 5% derates fall on both
+whole insertion delays. With a lead λ of a group register against the mean
+at FF, its hold slack is
+
+   slack = 0.95 L + d - 1.05 (L - λ) - t_hold - u = 1.05 λ - 0.1 L + d - t_hold - u
+
+where L is the mean insertion delay at FF, d the path from the pin, t_hold the
+flop's hold time and u the 8 ps uncertainty. On the release 1.4 layouts
+(clock_trace_1 and the sign-off runs):
+
+=============================== ================= =================
+Term at FF                      Four-level block  Derivative
+=============================== ================= =================
+mean insertion L                150.6 ps          170.9 ps
+derates, 0.1 L                  15.1 ps           17.1 ps
+uncertainty u                   8 ps              8 ps
+hold time of ``SDFHx1`` (RVT)   6.3 to 9.1 ps     6.3 to 9.1 ps
+driver, port buffer and wire d  13.3 ps           13.3 ps
+lead for slack 0 (t_hold 8.3)   17.2 ps           19.1 ps
+lead for the ECO's 6 ps margin  23.0 ps           24.9 ps
+=============================== ================= =================
+
+The lead applies to the latest register behind each gate, since a gate's
+registers spread over 11 to 16 ps. The hook hangs each gate on an earlier net
+of the built tree through a buffer halfway to it, or, for the root buffer's
+net, by a straight wire, which delays every register alike. It sizes that
+buffer, and adds sized delay buffers beside the gate where a tap leads by
+more than 6 ps over the aim, until the latest register leads the mean at FF
+by the aim on placement estimates. The setup repair after the tree resizes
+over 20,000 cells, flops among them, and moved the mean arrival at FF by up
+to 7 ps, so the four-level block aims at 30 ps.
+
+Sign-off's rule for registers on port paths allows the larger of 5% of the
+period and 30 ps, 41.65 ps at 833 ps, at every corner. A lead built from
+cells and wires is larger at SS: 1.5 times on the four-level block and 2.0
+times on the derivative (release 1.5's clock reports), and the group spreads
+over 15 to 16 ps at SS. With 3 ps of margin the bar allows a mean lead of
+about 30 ps at SS, which is 15 to 20 ps at FF, under the 23 to 25 ps that
+hold needs. The group is therefore listed under ``[[timing.offset]]`` in the
+sign-off settings of both builds, with this derivation as its reason, and
+the integration notes give its insertion delay. The port rule still holds
+for every other port register.
+
+What the lead moves
+~~~~~~~~~~~~~~~~~~~
+
+The lead moves hold onto the paths that start in the group. The E0 halves
+reach the stack's decode registers through one mux (``AO32``) and the front
+end's state through a few gates, and an own branch of the tree also ends the
+clock path that E0 shared with them, so these paths lose the lead and the
+derate on the depth that is no longer shared. On the release 1.4 layouts,
+where the lead was 0, 45 such endpoints held by under 25 ps at FF and 85 by
+under 40 ps in the four-level block, and 50 and 117 in the derivative. In the
+derivative the decode registers of the stack also sit about 25 ps after the
+mean at FF, on a deep branch of its tree, and a lead over about 20 ps there
+cost more on these paths than it saved on the inputs. Its layouts with leads
+of 18, 21, 24 and 30 ps at FF carried 353, 484, 444 and 539 hold buffers, so
+the derivative aims at 18 ps and keeps hold buffers on its west inputs
+(runs/clock_tree_5.rst).
+
+The scan chains are ordered by clock leaf, so the group's registers stand
+together in their chains, and only the hops out of the group take the lead.
+The E0 gates' enables are registered copies of the ready decision, and an
+earlier gate takes its lead at SS from their setup slack: sign-off reads
+117.5 ps on the four-level block and 325.3 ps on the derivative, against
+226.3 and 359.1 ps in release 1.4 (runs/clock_tree_5.rst). The east output registers stay at the mean. They
+share one gate and one enable with the flatten's read pointer, so all 68 of
+them capture ``m_axis_tready``, and a hold buffer on a later east group would
+sit on the worst setup path of both builds.
+
+The tree for the other registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shortest register-to-register paths outside the port groups are the
+lanes' delay lines, whose hop from one stage to the next is a clock-to-output
+and an inverter, 42.0 ps at FF. Against the 8.0 ps hold time, the 8 ps
+uncertainty and about 8.3 ps of derates on two branches that part at the
+root buffer, such a hop holds without a delay cell at up to 17.7 ps of skew
+at FF and with one ``BUFx2`` (12.1 ps) at up to 29.8 ps. The trees of both
+builds spread as much at SS as at FF, or a little less (23.2 and 26.0 ps,
+19.8 and 21.2 ps), because their wires and gate branches dominate. The limit
+for the registers outside the port groups is therefore 30 ps at SS, at
+which no delay-line hop takes more than one hold buffer. Setup is repaired
+to its margin after every step, and the SRAM clock leads are set from each
+macro's earliest driving flop, so neither binds the limit. The builder is
+given the same 30 ps. Its own accounting keeps a reserve for routing, and
+under 30 ps that reserve took up the limit and it built over 700 cells.
+
+The leaves aim at a slew of 55 ps at the register clock pins, in LVT buffers
+from ``BUFx4f`` to ``BUFx24``. At 45 ps the builder put a second level of
+buffers behind more gates on signoff_13's placement than on signoff_12's and
+built 567 cells against 464 (runs/clock_trace_1.rst). At 55 ps it built 443
+and 472 on the same two placements. The clock subtree report (``make
+clock-subtrees``) gives the buffers and the levels behind each class of gate
+on the routed layouts of release 1.5 (runs signoff_14 and stack6_signoff_4):
+
+==================== ===== =============== ================= =================
+Gates                Count Registers       Four-level block  Derivative
+                           (four-level,    buffers, gates    buffers, gates
+                           derivative)     at 0/1/2 levels   at 0/1/2 levels
+==================== ===== =============== ================= =================
+west input gates     4     102, 102        3, 3/1/0          3, 3/1/0
+lane blend gates     26    2,104, 2,104    126, 1/15/10      91, 2/21/3
+lane stage gates     34    2,829, 2,829    174, 2/16/16      176, 2/11/21
+lane pixel gates     2     80, 80          0, 2/0/0          0, 2/0/0
+stack gates          29    594, 653        18, 25/3/1        15, 25/4/0
+other gates          39    1,543, 1,543    51, 24/15/0       50, 23/16/0
+ungated registers          59, 59          66                85
+==================== ===== =============== ================= =================
+
+Port paths in the repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree step, global route and both hold passes of the ECO repair with both
+corners loaded. The constraints let such a session name the register that
+each side of the port budgets counts from: the register nearest the slow
+corner's mean for setup, and the one nearest the fast corner's mean for
+hold, as sign-off picks them with one corner loaded. The flow picks them when
+the tree is built, again after each setup pass (whose resizing moves the
+arrivals) and, in the ECO, after its extraction is read. Read before the
+extraction, the ECO of release 1.4 counted the west inputs from a register
+12.8 ps early on the extracted wires and padded 93 of them
+(runs/clock_trace_1.rst). Before the tree no reference register exists, so
+placement's repair counts from the clock.
+
+A hold pass can still slow a port path that setup needs. Every repair step
+therefore ends with a read of the port paths' setup and a repair where one
+misses, and the ECO ends with a setup pass on the slow corner alone after
+both hold passes. Placement estimates overstated sign-off's hold slack by up
+to 40.5 ps at single endpoints of release 1.4's layouts
+(runs/hold_margin_5.rst), so the west inputs' hold is judged on an
+extraction, in the ECO and in sign-off.

@@ -7,6 +7,71 @@ build folder, by ``make signoff SIGNOFF_ARGS=--release`` and then
 ``make views views-check``, and the record of that run is named in its
 section. The newest release comes first.
 
+Release 1.5
+-----------
+
+Release 1.5 keeps both builds of release 1.4, with the same RTL, outlines,
+limits and placements, and designs their clock trees (plan, Clock tree and
+port registers). The four-level block's RTL is proved equal to release
+1.3's (``make equiv-release``). Both were signed off with their figures
+recorded (runs/signoff_14.rst, runs/stack6_signoff_4.rst).
+
+* The tree is built at a 55 ps slew at the register clock pins, where
+  release 1.4's 45 ps gave the builder a second buffer level behind more
+  gates from one placement to the next (runs/clock_trace_1.rst). Its skew
+  limit, 30 ps at SS for the registers outside the port groups, is derived
+  from the lanes' delay-line hops.
+* Every register that a west input reaches directly (102, behind four gates
+  of their own) is clocked ahead of the rest: the tree hook hangs each gate
+  on an earlier point of the tree, so that its latest register leads the
+  mean at FF by 30 ps in the four-level block and by 18 ps in the
+  derivative. The lead is over sign-off's port bar at SS, so the group is
+  listed as clocked apart for pin timing, and the integration notes give
+  its insertion delay.
+* The repairs after the tree count the port budgets from the register at
+  each corner's own mean, picked again after every setup pass and, in the
+  ECO, after extraction. Release 1.4's ECO had picked it before reading its
+  extraction, and padded 93 west inputs against a register 12.8 ps early.
+* Each repair step ends with a read of the port paths' setup, and the ECO
+  with a setup pass on the slow corner alone after both hold passes.
+* The clock report gives the west group and the other registers apart, the
+  ledger counts the hold buffers on paths out of the west group, and ``make
+  clock-subtrees`` gives the buffers and levels behind each class of gate.
+
+The figures are those of runs signoff_14 and stack6_signoff_4, on the flow of
+commit 013149c, beside release 1.4's (runs signoff_13 and stack6_signoff_3).
+Power is that of the own power check's full-load window at TT, leakage that
+of ``make leakage`` and the hold buffers those of ``make ledger``.
+
+==================================================== ====================== ====================== ====================== ======================
+Figure                                               Four-level, 1.4        Four-level, 1.5        Derivative, 1.4        Derivative, 1.5
+==================================================== ====================== ====================== ====================== ======================
+placed cells (spares)                                57,138 (1,085)         56,530 (1,085)         57,872 (1,190)         57,583 (1,190)
+utilisation, routed                                  58.0%                  57.8%                  57.6%                  57.5%
+worst setup slack, SS                                +10.2 ps               +14.1 ps               +13.3 ps               +11.5 ps
+worst hold slack, FF                                 +5.5 ps                +5.3 ps                +4.1 ps                +4.9 ps
+hold buffers (tree, global route, ECO)               502 (374, 10, 118)     232 (164, 55, 13)      473 (454, 14, 5)       353 (289, 51, 13)
+hold buffers on the west inputs                      396                    18                     292                    190
+clock tree cells                                     580                    462                    504                    445
+clock power (sign-off)                               5.236 mW               4.806 mW               5.371 mW               5.168 mW
+``clk`` spread at SS, outside the west group         30.1 ps (all)          23.2 ps                32.4 ps (all)          19.8 ps
+clock latency and skew at SS (all registers)         255 ps, 27.8 ps        266 ps, 74.4 ps        280 ps, 32.6 ps        294 ps, 57.1 ps
+port skew (outside the west group)                   14.1 ps                9.3 ps                 15.0 ps                6.2 ps
+SLVT, LVT and RVT share of the cells                 0%, 28.7%, 71.3%       0.0%, 29.2%, 70.8%     0%, 29.2%, 70.8%       0%, 28.5%, 71.5%
+full-load standard-cell power, TT                    26.569 mW              26.143 mW              25.640 mW              25.370 mW
+partial load, idle                                   39.6%, 7.3%            38.9%, 6.3%            41.9%, 7.7%            41.6%, 7.3%
+leakage at SS (100 C), TT (25 C)                     245.4 uW, 23.6 uW      246.2 uW, 23.7 uW      248.5 uW, 23.9 uW      243.7 uW, 23.4 uW
+static drop                                          1.58%                  1.58%                  1.68%                  1.79%
+wire length                                          300,807 um             302,949 um             334,379 um             335,140 um
+==================================================== ====================== ====================== ====================== ======================
+
+The four-level block meets every target of the release. The derivative
+meets those on tree cells, clock power and spread, and misses both
+hold-buffer targets: 190 on the west inputs against at most 29, and 353 in
+all against at most 283. Its stack's decode registers, which E0 reaches
+through one mux, sit late in its tree, so leads that free the inputs move
+the hold onto those paths (runs/clock_tree_5.rst).
+
 Release 1.4
 -----------
 

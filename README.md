@@ -11,8 +11,8 @@ top parameter `LEVELS`:
 
 | Build | Stack | SRAMs (128x64) | Die | Placed cells | State |
 |---|---|---|---|---|---|
-| four-level block (`grebe`, the main build) | 4 levels | 8 | 176.256 x 110.16 um | 57,138, 1,085 of them spare | signed off (run signoff_13), release 1.4 |
-| six-level derivative (`grebe_stack6`) | 6 levels | 12 | 186.57 x 116.64 um | 57,872, 1,190 of them spare | signed off (run stack6_signoff_3), release 1.4 |
+| four-level block (`grebe`, the main build) | 4 levels | 8 | 176.256 x 110.16 um | 56,530, 1,085 of them spare | signed off (run signoff_14), release 1.5 |
+| six-level derivative (`grebe_stack6`) | 6 levels | 12 | 186.57 x 116.64 um | 57,583, 1,190 of them spare | signed off (run stack6_signoff_4), release 1.5 |
 
 ![Layout of the four-level block](runs/grebe_layout.png)
 
@@ -26,14 +26,14 @@ along its edge. Lane 0 takes the north half and lane 1 the south half, with
 the nonseparable unit between them east of the middle and the registers and
 ring in the north-west corner. The SRAMs stand in two rows of four in the
 middle third of the width, under their supply mesh, with the 12 um pin channel
-between the two pairs of each row (`make layout-picture`, run signoff_13).
+between the two pairs of each row (`make layout-picture`, run signoff_14).
 
 ![Layout of the six-level derivative](runs/grebe_stack6_layout.png)
 
 The derivative's rows hold six SRAMs each, level 0 nearest the east edge and
 the deeper levels westward, with lane 0 in the north half, lane 1 in the
 south half and the nonseparable unit in the north-east, beside the flatten's
-band (`make layout-picture VARIANT=grebe_stack6`, run stack6_signoff_3).
+band (`make layout-picture VARIANT=grebe_stack6`, run stack6_signoff_4).
 
 The specification is in doc/: the plan (units, arithmetic, pipeline, clocking,
 floorplan, the 1.2 GHz grade and the six-level derivative), the interface
@@ -43,40 +43,49 @@ each release changed, with its figures.
 
 ## Status
 
-Both builds are **signed off** for release 1.4. Runs signoff_13 and
-stack6_signoff_3 gave `SIGNOFF PASS` with every check of
+Both builds are **signed off** for release 1.5. Runs signoff_14 and
+stack6_signoff_4 gave `SIGNOFF PASS` with every check of
 `signoff/grebe_1200.toml` and `signoff/grebe_stack6.toml` passed in both
-modes, 28 each, and their figures recorded (`--record`, commit 02355ed), on
-the flow of commit fa6f020, whose layout steps are those of this commit.
-Every own check passed on both (runs/signoff_13.rst,
-runs/stack6_signoff_3.rst). The derivative's outline is a goal of its locked
-limits and its ten cases are locked. The four-level RTL is proved equal to
-release 1.3's (`make equiv-release`, run in CI). Nothing stands in
-signoff/pending. The release run from a clean clone is recorded in
-runs/release_5.rst.
+modes, 28 each, and their figures recorded (`--record`), on the flow of
+commit 013149c, whose layout steps are those of this commit. Every own check
+passed on both (runs/signoff_14.rst, runs/stack6_signoff_4.rst). Release 1.5
+designs both builds' clock trees and clocks the west input registers ahead
+of the rest (plan, Clock tree and port registers; runs/clock_tree_5.rst).
+The four-level RTL is proved equal to release 1.3's (`make equiv-release`,
+run in CI). Nothing stands in signoff/pending.
 
-| Target | Specification | Four-level block (signoff_13) | Derivative (stack6_signoff_3) |
+| Target | Specification | Four-level block (signoff_14) | Derivative (stack6_signoff_4) |
 |---|---|---|---|
-| Core clock, setup | 1.2 GHz at SS (0.63 V, 100 C): 833 ps, 27 ps setup uncertainty, 5% derates, 10% on the SRAMs | +10.2 ps, total negative slack 0 | +13.3 ps, total negative slack 0 |
-| Hold | at SS and FF, 8 ps uncertainty, both modes | +5.5 ps (FF) | +4.1 ps (FF) |
+| Core clock, setup | 1.2 GHz at SS (0.63 V, 100 C): 833 ps, 27 ps setup uncertainty, 5% derates, 10% on the SRAMs | +14.1 ps, total negative slack 0 | +11.5 ps, total negative slack 0 |
+| Hold | at SS and FF, 8 ps uncertainty, both modes | +5.3 ps (FF) | +4.9 ps (FF) |
 | Ring clock | 100 MHz, 300 ps uncertainty | met in both modes | met in both modes |
-| Port budgets | west input and output delay 365 ps, east 455 ps, ring 4.5 ns in and out (scan 40% of the period, from the plan) | met; port skew 14.1 ps | met; port skew 15.0 ps |
+| Port budgets | west input and output delay 365 ps, east 455 ps, ring 4.5 ns in and out (scan 40% of the period, from the plan) | met; port skew 9.3 ps, the west input registers clocked apart | met; port skew 6.2 ps, the west input registers clocked apart |
 | Throughput | 1 pixel per clock per lane separable, 1 per clock nonseparable (goals at least 0.98) | 0.9846 and 0.9942 | 0.9846 and 0.9942 |
 | Push or pop | 128 cycles to push or pop a level | 128; 256 for a nonseparable pop, because the one shared nonseparable unit blends one pixel a clock (plan, Level operation timing) | as the four-level block |
 | Flatten latency | at most 4 cycles | 3 | 3 |
 | Write latency | at most 20 cycles after the beat is accepted, identical for every blend mode | 20 in every mode; the RTL assertion holds in every bench run in the four-state simulator (`make bench-fourstate`, CI) | as the four-level block |
 | Stack depth | four levels; six on the derivative, a push at full depth the protocol error | depth 1 to 4 | depth 1 to 6, STACK_LEVELS reads 6 |
 | Function | bit-exact with the model | every bench run passes on RTL and both netlists; coverage 98.9% of lines, 97.0% of branches; 29 of 30 and 20 of 20 control mutants caught | the ten stack6 cases pass; coverage 99.0% and 97.3%; 29 of 30 and 20 of 20 |
-| Cells | about 50,000, ceiling 100,000 (derivative 51,000 and 102,000) | 50,594 logic cells, 57,138 placed | 50,993 logic cells, 57,872 placed |
-| Outline | 1.6:1, 54% starting utilisation; die area at most 19,416.4 um2 (derivative 21,761.6 um2) | die 19,416.4 um2, core 171.94 x 105.84 um, 58.0% routed | die 21,761.5 um2, core 182.25 x 112.32 um, 57.6% routed |
+| Cells | about 50,000, ceiling 100,000 (derivative 51,000 and 102,000) | 50,594 logic cells, 56,530 placed | 50,993 logic cells, 57,583 placed |
+| Outline | 1.6:1, 54% starting utilisation; die area at most 19,416.4 um2 (derivative 21,761.6 um2) | die 19,416.4 um2, core 171.94 x 105.84 um, 57.8% routed | die 21,761.5 um2, core 182.25 x 112.32 um, 57.5% routed |
 | Layers | signals M1 to M7, power M8 and M9 | met | met |
-| Static IR drop | at most 2.5% per rail, 4 mW per SRAM | 1.58% | 1.68% |
-| Vt mix | SLVT at most 35% of cells | 0 SLVT cells; 28.7% LVT, 71.3% RVT | 0 SLVT cells; 29.2% LVT, 70.8% RVT |
+| Static IR drop | at most 2.5% per rail, 4 mW per SRAM | 1.58% | 1.79% |
+| Vt mix | SLVT at most 35% of cells | 11 SLVT cells (0.0%); 29.2% LVT, 70.8% RVT | 0 SLVT cells; 28.5% LVT, 71.5% RVT |
 | Clock gating | at least 90% of flops behind clock gates | 99.0% | 99.0% |
 | Scan | full scan in 20 chains, balanced within 5%, shift at 100 MHz | 376 to 377 flops, every chain shifts | 379 to 380 flops, every chain shifts |
-| Power | idle at most 15%, partial at most 45% of full load | 7.3% and 39.6% of 26.6 mW | 7.7% and 41.9% of 25.6 mW |
-| Clock tree | latency and skew at SS, slew at TT | 255 ps, 27.8 ps, 30.9 ps; 580 cells | 280 ps, 32.6 ps, 30.9 ps; 504 cells |
+| Power | idle at most 15%, partial at most 45% of full load | 6.3% and 38.9% of 26.1 mW | 7.3% and 41.6% of 25.4 mW |
+| Clock tree | latency and skew at SS, slew at TT | 266 ps; 23.2 ps outside the west group, 74.4 ps with it; 39.3 ps; 462 cells, 4.81 mW | 294 ps; 19.8 ps outside the west group, 57.1 ps with it; 37.3 ps; 445 cells, 5.17 mW |
 | DRC and LVS | clean (ASAP7: no class of error beyond a stock block's) | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass |
+
+Release 1.5's own targets, against release 1.4 (runs/clock_tree_5.rst):
+
+| Figure | Target | Four-level block, 1.4 to 1.5 | Derivative, 1.4 to 1.5 |
+|---|---|---|---|
+| clock tree cells | at most 1.4's; the four-level block at most 479 | 580 to 462, met | 504 to 445, met |
+| clock power (sign-off) | at most 1.4's; the four-level block at most 4.825 mW | 5.236 to 4.806 mW, met | 5.371 to 5.168 mW, met |
+| hold buffers on the west inputs | at most a tenth of 1.4's | 396 to 18, met | 292 to 190, **missed** (at most 29) |
+| hold buffers in all | at most 60% of 1.4's | 502 to 232, met | 473 to 353, **missed** (at most 283) |
+| `clk` spread at SS outside the port groups | within the plan's 30 ps | 30.1 (all) to 23.2 ps, met | 32.4 (all) to 19.8 ps, met |
 
 The own checks (`make own-checks OWN_STAGE=final`, run by `make signoff`)
 give the Vt mix, clock gating, scan and power rows. Sign-off counts each SRAM
@@ -86,31 +95,32 @@ its limit at that power.
 
 ### Open points and weaknesses
 
-- The clock trees spread over 30.1 ps (four-level block) and 32.4 ps
-  (derivative) at SS, at the tree builder's 30 ps limit, where the layouts of
-  runs signoff_12 and stack6_signoff_2 used 15.8 and 26.1 ps. The four-level
-  block took 502 hold buffers against 443 on signoff_12, 93 more of them on
-  the west inputs in the ECO's functional pass, whose cause was not traced. A
-  lower builder limit was not tried (runs/clock_tree_4.rst,
-  runs/hold_margin_5.rst).
-- The derivative's hold slack (+4.1 ps) lies 1.9 ps under the ECO's 6 ps
+- The derivative misses release 1.5's two hold-buffer targets: 190 buffers
+  on its west inputs (at most 29) and 353 in all (at most 283). Its stack's
+  decode registers, which E0 reaches through one mux, sit about 25 ps after
+  the mean at FF, so a lead that frees the inputs moves the hold onto those
+  paths. Leads of 18, 21, 24 and 30 ps left 353, 484, 444 and 539 buffers in
+  all and 190 to 69 on the inputs; the first hook's layout left 305 and 128
+  (runs/clock_tree_5.rst). It keeps the 18 ps lead.
+- The lanes' delay lines took between 26 and 146 hold buffers, mostly at two
+  pairs of stage gates, on four-level layouts that differed only in the west
+  gates' hook, so each lead was judged on one layout and a repeat may land
+  elsewhere.
+- The derivative's hold slack (+4.9 ps) lies 1.1 ps under the ECO's 6 ps
   margin: the flow's extraction overstated sign-off's hold slack by up to
-  5.3 ps on this layout, within the margin (runs/hold_margin_5.rst).
-- The flow's sessions with both corners loaded count the port budgets from a
-  register that sits between the corners' mean arrivals. The ECO's setup
-  pass now judges setup on the slow corner alone, but the repairs of
-  placement and of the tree still read port paths that way.
+  5.0 ps on this layout, within the margin (runs/hold_margin_6.rst).
+- The west input registers lead the mean by more than sign-off's port rule
+  allows, so both builds list them as clocked apart for pin timing; the
+  integration notes give their insertion delay.
 - The locked limits' `macro_mw` is added to the Liberty's SRAM power, so
   sign-off's power and drop count each SRAM at about 10.6 mW where the
   specification assumes 4 mW. The layout tool's own solver reads the drop at
-  4 mW a macro in runs/grebe_grid_3.rst.
+  4 mW a macro in runs/grebe_grid_3.rst, on release 1.4's layouts.
 - The DRC deck runs on 44 to 46 of the die's windows a run.
 - The SRAM has a typical timing view only, so the SRAM paths, power and drop
   are estimates.
 - Sign-off's mutant check keeps one survivor in each build, caught only by the
   unit test.
-- Most hold buffers stand on the west inputs, whose minimum input delay of
-  0 ps stays as the interface states it (runs/hold_margin_5.rst).
 - Release 1.2's ECO changed the masks of M5 to M7 through re-planned touched
   nets; the plan's section on spare cells says how the next fix would hold a
   touched net's wires. It is untried.
@@ -158,8 +168,8 @@ ci` and `make signoff` take both in turn, and `make signoff-variant
 VARIANT=...` one.
 
 To build and check a release, `git checkout COMMIT`, then `make signoff` from
-an empty build folder and `make views views-check` (for release 1.4, once for
-each `VARIANT`). Release 1.3 and older predate files of the lock (release 1.3
+an empty build folder and `make views views-check` (from release 1.4 on, once
+for each `VARIANT`). Release 1.3 and older predate files of the lock (release 1.3
 the derivative's limits and cases, releases 1.0 to 1.2 also those of the
 1.2 GHz grade), so their lock check fails unless the lock's files are copied
 into the checkout first: `rsync -rl --exclude pending "$LOCK"/ .`, with `LOCK`
@@ -175,7 +185,7 @@ layouts.
 | `make views`, `make views-check` | the hand-off views and their check |
 | `make own-checks OWN_STAGE=final` | power windows, clock gating, Vt mix, scan shift and balance, four-state run, utilisation |
 | `make floorplan-check`, `make band-density` | the placed block's floorplan rules, and the cell density of the port register bands |
-| `make clock-report`, `make crossing-hold` | clock insertion delay, skew and SRAM leads; shift-mode hold by clock pair ahead of the ECO's shift pass |
+| `make clock-report`, `make clock-subtrees`, `make crossing-hold` | clock insertion delay, skew and SRAM leads, with the west input group apart; buffers and levels behind each class of clock gate; shift-mode hold by clock pair ahead of the ECO's shift pass |
 | `make hold-margin`, `make ledger`, `make leakage` | the flow's hold slack against sign-off's extraction, the cells and hold buffers that each stage added, leakage by threshold voltage |
 | `make budget-map`, `make timing-paths` | setup by unit and stage, and the worst paths at the SRAMs and edges, on a sign-off run's layout |
 | `make grid-study` | the static drop of a grid script, rebuilt on a sign-off run's layout, by sign-off's solver or the layout tool's |
