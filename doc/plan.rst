@@ -1817,10 +1817,12 @@ together in their chains, and only the hops out of the group take the lead.
 The E0 gates' enables are registered copies of the ready decision, and an
 earlier gate takes its lead at SS from their setup slack: sign-off reads
 117.5 ps on the four-level block and 325.3 ps on the derivative, against
-226.3 and 359.1 ps in release 1.4 (runs/clock_tree_5.rst). The east output registers stay at the mean. They
-share one gate and one enable with the flatten's read pointer, so all 68 of
-them capture ``m_axis_tready``, and a hold buffer on a later east group would
-sit on the worst setup path of both builds.
+226.3 and 359.1 ps in release 1.4 (runs/clock_tree_5.rst).
+
+The east output registers stay at the mean. They share one gate and one
+enable with the flatten's read pointer, so all 68 of them capture
+``m_axis_tready``, and a hold buffer on a later east group would sit on what
+was the worst setup path of both builds in release 1.4.
 
 The tree for the other registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,9 +10,10 @@ section. The newest release comes first.
 Release 1.5
 -----------
 
-Release 1.5 keeps both builds of release 1.4, with the same RTL, outlines,
-limits and placements, and designs their clock trees (plan, Clock tree and
-port registers). The four-level block's RTL is proved equal to release
+Release 1.5 is commit e3e9c62, tagged ``v1.5``, released by run release_6
+(runs/release_6.rst). It keeps both builds of release 1.4, with the same
+RTL, outlines, limits and placements, and designs their clock trees (plan,
+Clock tree and port registers). The four-level block's RTL is proved equal to release
 1.3's (``make equiv-release``). Both were signed off with their figures
 recorded (runs/signoff_14.rst, runs/stack6_signoff_4.rst).
 
@@ -70,7 +71,8 @@ meets those on tree cells, clock power and spread, and misses both
 hold-buffer targets: 190 on the west inputs against at most 29, and 353 in
 all against at most 283. Its stack's decode registers, which E0 reaches
 through one mux, sit late in its tree, so leads that free the inputs move
-the hold onto those paths (runs/clock_tree_5.rst).
+the hold onto those paths (runs/clock_tree_5.rst). The other open points at
+the release are those of the README's status.
 
 Release 1.4
 -----------

@@ -61,3 +61,4 @@ signoff_14,2026-12-21,013149c,signoff,14.1,0,5.3,0,0,8186.9
 stack6_signoff_4,2026-12-21,013149c,signoff,11.5,0,4.9,0,0,8311.1
 clock_tree_5,2026-12-21,013149c,signoff,,,,,,
 hold_margin_6,2026-12-21,013149c,signoff,,,,,,
+release_6,2026-12-21,e3e9c62,release,14.1,0,5.3,0,0,8186.9

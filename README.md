@@ -47,7 +47,9 @@ Both builds are **signed off** for release 1.5. Runs signoff_14 and
 stack6_signoff_4 gave `SIGNOFF PASS` with every check of
 `signoff/grebe_1200.toml` and `signoff/grebe_stack6.toml` passed in both
 modes, 28 each, and their figures recorded (`--record`), on the flow of
-commit 013149c, whose layout steps are those of this commit. Every own check
+commit 013149c, whose layout steps are those of this commit and of release
+1.5 (commit e3e9c62). The release run from a clean clone is recorded in
+runs/release_6.rst. Every own check
 passed on both (runs/signoff_14.rst, runs/stack6_signoff_4.rst). Release 1.5
 designs both builds' clock trees and clocks the west input registers ahead
 of the rest (plan, Clock tree and port registers; runs/clock_tree_5.rst).
@@ -133,6 +135,7 @@ record names the clean-clone run that released it.
 
 | Release | Commit | Tag | What it is | Record |
 |---|---|---|---|---|
+| 1.5 | e3e9c62 | `v1.5` | both builds with designed clock trees and the west input registers clocked ahead | runs/release_6.rst |
 | 1.4 | 02355ed | `v1.4` | the four-level block and the six-level derivative, both at 833 ps | runs/release_5.rst |
 | 1.3 | eb05b35 | `v1.3` | the 1.2 GHz grade, 833 ps, with CONTROL.stop_on_error in the RTL | runs/release_4.rst |
 | 1.2 | 7bf4cf8 | `v1.2` | 1.1 GHz, 909 ps, a base with spare cells and CONTROL.stop_on_error as a metal-only ECO | runs/release_3.rst |
