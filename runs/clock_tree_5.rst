@@ -90,7 +90,11 @@ tree, the clock power and the spread, and misses both hold-buffer targets:
 190 buffers on the west inputs against at most 29, and 353 in all against at
 most 283. Its best layouts on either count were the first hook's (305 in
 all, 128 on the west inputs) and the 30 ps lead's (69 on the west inputs,
-539 in all). What limits it is the stack's decode registers, which E0 reaches
+539 in all). The first hook aimed at the group's mean lead and read the port
+references only once, before the setup pass, and on the four-level block it
+left 122 buffers on the west inputs and 323 in all. One flow builds both
+blocks, so that layout was not signed off, and no later run of the derivative
+reached it again. What limits it is the stack's decode registers, which E0 reaches
 through one mux and which sit about 25 ps after the mean at FF: every lead
 that frees the inputs moves the hold onto those paths.
 

@@ -57,5 +57,7 @@ gave ``LOCK PASS``. Its whole sign-off was not run again.
 
 Continuous integration (``.ci/run`` with an empty ``HOME`` and an emptied
 environment, in a clean clone of commit e3e9c62) passed in 20.3 minutes,
-both builds' placement and floorplan checks among its steps, 17 seconds over
-the 20 minute aim; release 1.4's run took 18.4.
+both builds' placement and floorplan checks among its steps. A second run,
+in a clean clone of the record's commit f38a022, passed in 21.1 minutes.
+Both are over the 20 minute aim, by 0.3 and 1.1 minutes, where release 1.4's
+took 18.4; its steps are release 1.4's, and the difference was not traced.

@@ -118,6 +118,9 @@ its limit at that power.
   sign-off's power and drop count each SRAM at about 10.6 mW where the
   specification assumes 4 mW. The layout tool's own solver reads the drop at
   4 mW a macro in runs/grebe_grid_3.rst, on release 1.4's layouts.
+- Continuous integration took 20.3 and 21.1 minutes on clean clones of this
+  release, over its 20 minute aim, against 18.4 for release 1.4 with the same
+  steps (runs/release_6.rst).
 - The DRC deck runs on 44 to 46 of the die's windows a run.
 - The SRAM has a typical timing view only, so the SRAM paths, power and drop
   are estimates.
