@@ -187,6 +187,12 @@ The E0 gates' enable setup at SS fell with the lead, from 226.3 to 117.5 ps
 on the four-level block and from 359.1 to 325.3 ps on the derivative (the
 worst ``ENA`` pin of the four gates in sign-off's tables).
 
+The two new readers were seen to fail on bad input: ``scripts/gate_classes.py``
+stops on a subtree table whose first row is not the root's ("the table does
+not start with the root's subtree", exit 1), and ``scripts/port_slacks.py``
+on a timing table with a short row ("unread line", exit 1) and on a run
+folder without tables.
+
 Not checked
 -----------
 
