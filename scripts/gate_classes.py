@@ -21,7 +21,10 @@ def main():
     parser.add_argument("table", help="subtree table of the clock subtree report")
     args = parser.parse_args()
 
-    rows = list(csv.DictReader(open(args.table), delimiter="\t"))
+    reader = csv.DictReader(open(args.table), delimiter="\t")
+    if not reader.fieldnames or "gate" not in reader.fieldnames:
+        sys.exit("gate classes: the table has no header")
+    rows = list(reader)
     if not rows or rows[0]["gate"] != "clk":
         sys.exit("gate classes: the table does not start with the root's subtree")
 
