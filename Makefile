@@ -258,7 +258,7 @@ GRID_LAYOUT ?= $(GRID_RUN)/layout/final.odb
 GRID_SOLVER ?= openroad -threads $(THREADS) -no_init -exit
 GRID_REPORT ?= build/grid_study/$(VARIANT)_$(basename $(notdir $(GRID_PDN)))_$(GRID_MACRO_MW)mw.txt
 feed_points = python3 -c 'import sys, tomllib; \
-	print(" ".join("{%s %s}" % tuple(p[1:]) for p in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["power"]["sources"][sys.argv[1]]))'
+	print(" ".join("{%s %s}" % tuple(p[1:]) for p in tomllib.load(open("$(basename $(SIGNOFF_CONFIG)).power.toml", "rb"))["power"]["sources"][sys.argv[1]]))'
 grid-study:
 	mkdir -p $(dir $(GRID_REPORT))
 	GRID_LAYOUT=$(GRID_LAYOUT) GRID_POWER=$(GRID_RUN)/power/instances.tsv GRID_PDN=$(GRID_PDN) \
@@ -452,6 +452,9 @@ equiv-release:
 
 # The project's own checks of the targets that sign-off does not measure
 include scripts/own/checks.mk
+
+# Metal-only fix of release 1.6 on both builds
+include eco/layout.mk
 
 # Power report of the three windows, from the own power check on the routed
 # block, compared with the whole sign-off run when there is one
