@@ -453,6 +453,9 @@ equiv-release:
 # The project's own checks of the targets that sign-off does not measure
 include scripts/own/checks.mk
 
+# Release 1.6's change on a copy of the tree
+include eco/change.mk
+
 # Power report of the three windows, from the own power check on the routed
 # block, compared with the whole sign-off run when there is one
 SIGNOFF_REPORT := $(SIGNOFF_OUT)/report.json
