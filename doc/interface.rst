@@ -207,6 +207,16 @@ in ERRORS as usual. With stop_on_error at 0, errors leave pause alone and never
 stop the block. A read of CONTROL returns the bit, and a core reset clears it
 with the rest of CONTROL.
 
+STATUS bit 5, error_stopped, tells you whether pause was set by an error or by
+your own write. It is set in the cycle in which an error meets stop_on_error
+at 1, whether or not pause is already set. A ring write to CONTROL with bit 0
+at 0 clears it, and so does a core reset. A write with bit 0 at 1 leaves it as
+it is, and so does a clear of ERRORS, so the bit still shows the stop after
+firmware has cleared the counter. With stop_on_error at 0 it stays at 0.
+
+The ECO layouts of release 1.6 carry error_stopped in both builds. On the
+layouts of release 1.5, STATUS bit 5 is unused and reads 0.
+
 An error is found when its beat is decoded, in the cycle after the edge that
 accepts the beat, and ``s_axis_tready`` is decided a cycle ahead. When the
 erring beat is accepted at edge t, ``s_axis_tready`` is therefore low from
@@ -231,14 +241,18 @@ is:
 =============================================== ==========================================================
 Case                                            Outcome
 =============================================== ==========================================================
-ring write to CONTROL in the error's cycle      pause is set, because the error wins. keep_page and
-                                                stop_on_error take the written values. The error uses
-                                                stop_on_error as it was before the write.
-clear of ERRORS in the error's cycle            ERRORS reads 0, because the clear wins. pause is still
-                                                set, because the error sets it and the counter does not.
-error while pause is already set                pause stays set, and ERRORS counts the error
-core reset in the error's cycle                 the reset wins, and stop_on_error, pause and keep_page
-                                                are cleared
+ring write to CONTROL in the error's cycle      pause and error_stopped are set, because the error
+                                                wins, also when the write has bit 0 at 0. keep_page
+                                                and stop_on_error take the written values. The error
+                                                uses stop_on_error as it was before the write.
+clear of ERRORS in the error's cycle            ERRORS reads 0, because the clear wins. pause and
+                                                error_stopped are still set, because the error sets
+                                                them and the counter does not.
+error while pause is already set                pause stays set, and ERRORS counts the error. With
+                                                stop_on_error at 1, error_stopped is set, also when
+                                                pause was set by a ring write.
+core reset in the error's cycle                 the reset wins, and stop_on_error, pause, keep_page
+                                                and error_stopped are cleared
 =============================================== ==========================================================
 
 Back-pressure on the west edge
@@ -325,7 +339,9 @@ Addr   Name          Type Function
                           "Stopping on an error")
 0x02   STATUS        ro   bits 2:0 depth (1 to ``LEVELS``); bit 3 busy
                           (pipeline, level operation or flatten in progress);
-                          bit 4 page clear in progress
+                          bit 4 page clear in progress; bit 5 error_stopped:
+                          pause was set by an error (see "Stopping on an
+                          error")
 0x03   SPANS         cnt  span headers accepted
 0x04   PIXELS        cnt  source pixels painted
 0x05   LEVEL_OPS     cnt  pushes and pops performed
