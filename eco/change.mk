@@ -26,7 +26,6 @@ $(CHANGE_TREE)/design.json: $(CHANGE_PATCH) $(CHANGE_SOURCES) $(CHANGE_LOCKED_CA
 	echo "change: all $(words $(CHANGE_LOCKED_CASES)) locked case files regenerate byte for byte in the copy," \
 		"which has $$(ls $(CHANGE_TREE)/tests/cases/*.in.hex | wc -l) cases of the four-level block" \
 		"and $$(ls $(CHANGE_TREE)/tests/cases/stack6/*.in.hex | wc -l) of the derivative"
-	ln -sfn $(CURDIR)/build $(CHANGE_TREE)/build
 	touch $@
 
 change-tree: $(CHANGE_TREE)/design.json
