@@ -453,7 +453,9 @@ equiv-release:
 # The project's own checks of the targets that sign-off does not measure
 include scripts/own/checks.mk
 
-# Metal-only fix of release 1.6 on both builds
+# Release 1.6's change on a copy of the tree, and its metal-only fix on
+# each build's layout
+include eco/change.mk
 include eco/layout.mk
 
 # Power report of the three windows, from the own power check on the routed
