@@ -1,10 +1,10 @@
 # Grebe metal-only fix of release 1.6
 
-CHANGE_TREE ?= build/change/tree
-CHANGE := $(BUILD)/change
+
+ECO_DIR := $(BUILD)/change
 
 # Synthesis of the patched copy, with the base's settings
-$(CHANGE)/synth/$(TOP).v: $(addprefix $(CHANGE_TREE)/,$(RTL)) tools/synth.tcl tools/tools.mk $(FLOW_CONFIG) flow/config.mk \
+$(ECO_DIR)/synth/$(TOP).v: $(CHANGE_TREE)/design.json tools/synth.tcl tools/tools.mk $(FLOW_CONFIG) flow/config.mk \
 		constraints/grebe_func.sdc
 	mkdir -p $(@D)
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(addprefix $(CHANGE_TREE)/,$(RTL))" SYNTH_SDC=constraints/grebe_func.sdc \
@@ -12,23 +12,131 @@ $(CHANGE)/synth/$(TOP).v: $(addprefix $(CHANGE_TREE)/,$(RTL)) tools/synth.tcl to
 	SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_LEFS="$(SYNTH_LEF_FILES)" SYNTH_DONT_USE="$(DONT_USE_SYNTH)" \
 	SYNTH_REPORTS=$(@D)/reports SYNTH_STAGES=$(@D)/stages SYNTH_NETLIST=$@ \
 	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
-change-synth: $(CHANGE)/synth/$(TOP).v
+change-synth: $(ECO_DIR)/synth/$(TOP).v
 .PHONY: change-synth
 
 # The hand-mapped patch, checked against the new netlist on random words
-$(CHANGE)/hand/edits.tsv: eco/error_stopped.$(VARIANT).tsv $(FINAL)/$(TOP).gds $(CHANGE)/synth/$(TOP).v scripts/eco_hand.py \
+$(ECO_DIR)/hand/edits.tsv: eco/error_stopped.$(VARIANT).tsv $(FINAL)/$(TOP).gds $(ECO_DIR)/synth/$(TOP).v scripts/eco_hand.py \
 		scripts/eco_patch.py
 	mkdir -p $(@D)
-	python3 scripts/eco_hand.py --patch $< --base $(FINAL)/$(TOP).v --new $(CHANGE)/synth/$(TOP).v \
+	python3 scripts/eco_hand.py --patch $< --base $(FINAL)/$(TOP).v --new $(ECO_DIR)/synth/$(TOP).v \
 		--liberty $(SYNTH_LIB_FILES) --out $(@D) 2>&1 | tee $(@D)/hand.log
 
 # Setup at SS and hold at FF of the new endpoints and the tapped nets, on
 # placement estimates before and after the edits, in both modes
-$(CHANGE)/hand/estimate_%.tsv: $(CHANGE)/hand/edits.tsv scripts/eco_estimate.tcl constraints/grebe_%.sdc
+$(ECO_DIR)/hand/estimate_%.tsv: $(ECO_DIR)/hand/edits.tsv scripts/eco_estimate.tcl constraints/grebe_%.sdc
 	env -u SCAN_EN_FREE SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(LIB_FILES_FF)" LAYER_RC=flow/layer_rc.tcl \
 		ESTIMATE_ODB=$(FINAL)/$(TOP).odb ESTIMATE_SDC=constraints/grebe_$*.sdc ESTIMATE_EDITS=$< ESTIMATE_TABLE=$@ \
 		$(LAYOUT) scripts/eco_estimate.tcl 2>&1 | tee $(@D)/estimate_$*.log
-change-estimate: $(CHANGE)/hand/estimate_func.tsv $(CHANGE)/hand/estimate_shift.tsv
-	column -t -s $$'\t' $(CHANGE)/hand/estimate_func.tsv
-	column -t -s $$'\t' $(CHANGE)/hand/estimate_shift.tsv
+change-estimate: $(ECO_DIR)/hand/estimate_func.tsv $(ECO_DIR)/hand/estimate_shift.tsv
+	column -t -s $$'\t' $(ECO_DIR)/hand/estimate_func.tsv
+	column -t -s $$'\t' $(ECO_DIR)/hand/estimate_shift.tsv
 .PHONY: change-estimate
+
+# The rebuilt base must be release 1.5's layout, byte for byte
+$(ECO_DIR)/base.ok: $(FINAL)/$(TOP).gds eco/base.sha256
+	mkdir -p $(@D)
+	grep ' $(VARIANT)/final/' eco/base.sha256 > $(@D)/base.sha256
+	test -s $(@D)/base.sha256
+	cd $(dir $(BUILD)) && sha256sum --check $(CURDIR)/$(@D)/base.sha256
+	touch $@
+
+# Held wires: every net that the fix does not touch keeps its wiring as
+# special wiring in a scratch layout, the router joins only the new pins on
+# M1 to M4 (clock taps on M2 to M4, under the tree's own layers), and its
+# wires are spliced into the base DEF with the stubs that the fix cuts taken
+# off
+HELD := $(ECO_DIR)/held
+HELD_SIGNAL_LAYERS := M1-M4
+HELD_CLOCK_LAYERS := M2-M4
+held_env = HELD_THREADS=$(THREADS) HELD_LEFS="$(LAYOUT_LEF_FILES)"
+$(HELD)/clock_nets.txt: $(ECO_DIR)/hand/edits.tsv
+	mkdir -p $(@D)
+	awk -F'\t' '$$1 == "connect" && $$3 == "CLK" {print $$4}' $< | sort -u > $@
+	test -s $@ || { echo "held: the patch connects no clock pin"; rm -f $@; exit 1; }
+$(HELD)/scratch.def: $(ECO_DIR)/hand/edits.tsv $(HELD)/clock_nets.txt $(ECO_DIR)/base.ok scripts/eco_held.py
+	python3 scripts/eco_held.py scratch --base $(FINAL)/$(TOP).def --lef $(LAYOUT_LEF_FILES) --edits $< \
+		--clock-nets $(HELD)/clock_nets.txt --scratch $@ --plan $(HELD)/plan.json 2>&1 | tee $(HELD)/scratch.log
+$(HELD)/routed.def: $(HELD)/scratch.def flow/held_route.tcl
+	$(held_env) HELD_SCRATCH=$< HELD_CLOCK_NETS=$(HELD)/clock_nets.txt HELD_SIGNAL_LAYERS=$(HELD_SIGNAL_LAYERS) \
+		HELD_CLOCK_LAYERS=$(HELD_CLOCK_LAYERS) HELD_DRC_REPORT=$(HELD)/route_drc.rpt HELD_ROUTED=$@ \
+		$(LAYOUT) flow/held_route.tcl 2>&1 | tee $(HELD)/route.log
+$(HELD)/$(TOP).def: $(HELD)/routed.def flow/held_check.tcl
+	python3 scripts/eco_held.py splice --base $(FINAL)/$(TOP).def --plan $(HELD)/plan.json --routed $< --out $@ \
+		2>&1 | tee $(HELD)/splice.log
+	$(held_env) HELD_PATCHED=$@ HELD_DRC_REPORT=$(HELD)/check_drc.rpt $(LAYOUT) flow/held_check.tcl 2>&1 \
+		| tee $(HELD)/check.log
+
+# The ECO layout: the patched DEF as a database, then the flow's last
+# stage and the GDS, as for the base
+ECO_RESULTS = $(call flow_results,$(ECO_DIR),$(TOP))
+$(ECO_DIR)/layout/$(TOP).odb: $(HELD)/$(TOP).def flow/held_load.tcl
+	mkdir -p $(@D)
+	LOAD_LEFS="$(LAYOUT_LEF_FILES)" LOAD_DEF=$< LOAD_ODB=$@ $(LAYOUT) flow/held_load.tcl 2>&1 | tee $(@D)/load.log
+$(ECO_DIR)/final/$(TOP).gds: $(ECO_DIR)/layout/$(TOP).odb scripts/gds_dates.py
+	mkdir -p $(@D) $(ECO_RESULTS)
+	cp $< $(ECO_RESULTS)/5_route.odb
+	cp $(BUILD)/eco/$(TOP).sdc $(ECO_RESULTS)/5_route.sdc
+	$(call flow_run,$(ECO_DIR),$(TOP),$(FLOW_CONFIG)) do-finish do-gds
+	for suffix in odb def v sdc spef; do cp $(ECO_RESULTS)/6_final.$$suffix $(@D)/$(TOP).$$suffix; done
+	python3 scripts/gds_dates.py $(ECO_RESULTS)/6_final.gds $@
+
+# Each net whose wiring the fix changed, layer by layer against the base;
+# it fails on a change above M4 or on a net that the fix does not touch
+$(ECO_DIR)/final/compare.txt: $(ECO_DIR)/final/$(TOP).gds scripts/eco_held.py
+	python3 scripts/eco_held.py compare --base $(FINAL)/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def \
+		--lef $(LAYOUT_LEF_FILES) --top M4 --plan $(HELD)/plan.json > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+change: $(ECO_DIR)/final/$(TOP).gds $(ECO_DIR)/final/compare.txt
+change-held: $(HELD)/$(TOP).def
+.PHONY: change change-held
+
+# Sign-off of the ECO layout in the patched copy, whose RTL, cases and bench
+# list carry the change, then the own checks on the ECO layout.
+# SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv.
+ECO_SIGNOFF_CONFIG := $(basename $(SIGNOFF_CONFIG))_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/$(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
+ECO_OWN := $(BUILD)/own_change
+signoff-change:
+	verdict=0; \
+	for variant in $(VARIANTS); do \
+		echo "signoff-change: $$variant"; \
+		$(MAKE) --no-print-directory VARIANT=$$variant signoff-change-variant || verdict=1; \
+	done; \
+	exit $$verdict
+signoff-change-variant: $(ECO_DIR)/final/$(TOP).gds $(ECO_DIR)/final/compare.txt $(CHANGE_TREE)/design.json
+	mkdir -p $(CHANGE_TREE)/runs
+	cp runs/signoff.csv $(CHANGE_TREE)/runs/signoff.csv
+	ln -sfn $(CURDIR)/build $(CHANGE_TREE)/build
+	cd $(CHANGE_TREE) && env -u SCAN_EN_FREE signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) \
+		--out $(CURDIR)/$(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); verdict=$$?; \
+	rm $(CHANGE_TREE)/build; \
+	case "$(SIGNOFF_ARGS)" in *--record*) cp $(CHANGE_TREE)/runs/signoff.csv runs/signoff.csv;; esac; \
+	$(MAKE) -k own-checks OWN_STAGE=change/final OWN=$(ECO_OWN) || verdict=1; \
+	exit $$verdict
+.PHONY: signoff-change signoff-change-variant
+
+# Hand-off views of the ECO layout and their checks, beside the base's
+change_views = $(MAKE) --no-print-directory HANDOFF=$(ECO_DIR)/final VIEWS=$(ECO_DIR)/views \
+	EXTRACTED=$(ECO_DIR)/extract/$(TOP).spef VIEWS_REPORT=$(ECO_SIGNOFF_OUT)/report.json \
+	HANDOFF_OWN=$(ECO_OWN) HANDOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json OWN=$(ECO_OWN)
+change-views:
+	$(change_views) views views-check
+.PHONY: change-views
+
+# Setup at SS and hold at FF through every spare cell that the fix took
+# into use, on the layout, parasitics and libraries of the ECO layout's
+# sign-off run
+eco_signoff_libs = $(foreach lib,$(1),$(if $(wildcard $(ECO_SIGNOFF_OUT)/liberty$(lib)),$(ECO_SIGNOFF_OUT)/liberty$(lib),$(lib)))
+change-paths: $(ECO_SIGNOFF_OUT)/report.json scripts/eco_paths.tcl
+	for check in max min; do \
+		if [ $$check = max ]; then libs="$(call eco_signoff_libs,$(SYNTH_LIB_FILES))"; corner=SS; \
+		else libs="$(call eco_signoff_libs,$(LIB_FILES_FF))"; corner=FF; fi; \
+		env -u SCAN_EN_FREE PATH_LIBS="$$libs" PATH_ODB=$(ECO_SIGNOFF_OUT)/layout/final.odb \
+			PATH_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef PATH_SDC=constraints/grebe_func.sdc \
+			PATH_EDITS=$(ECO_DIR)/hand/edits.tsv PATH_CHECK=$$check PATH_TABLE=$(ECO_DIR)/paths_$$check.txt \
+			openroad -threads $(THREADS) -no_init -exit scripts/eco_paths.tcl || exit 1; \
+	done
+.PHONY: change-paths

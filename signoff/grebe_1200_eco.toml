@@ -5,7 +5,7 @@
 # is the project's.
 include = ["signoff/grebe_1200.limits.toml", "signoff/grebe.common.toml",
     "signoff/grebe_1200.power.toml"]
-name = "grebe_1200-eco"
+name = "grebe_1200_eco"
 design = "design.json"
 patience = 2
 

@@ -5,7 +5,7 @@
 # is the project's.
 include = ["signoff/grebe_stack6.limits.toml", "signoff/grebe.common.toml",
     "signoff/grebe_stack6.power.toml"]
-name = "grebe_stack6-eco"
+name = "grebe_stack6_eco"
 design = "designs/grebe_stack6.json"
 patience = 2
 
