@@ -834,6 +834,78 @@ def shapes(options):
     log(f'PASS: every held shape is the base shape, {pruned} shapes pruned from the cut nets')
 
 
+# Splice
+
+def net_statement(name, pins, properties, elements):
+    lines = connection_lines(name, pins, properties)
+    for number, element in enumerate(elements):
+        lines.append(('      + ROUTED ' if number == 0 else '      NEW ') + element)
+    return '\n'.join(lines) + ' ;\n'
+
+
+def splice(options):
+    with open(options.plan) as handle:
+        plan = json.load(handle)
+    if digest(options.base) != plan['base_sha256']:
+        fail(f'{options.base} is not the DEF that the plan was made from')
+    log(f'reading {options.base} and {options.routed}')
+    base = Layout(options.base)
+    routed_layout = Layout(options.routed)
+    if routed_layout.sections.get('VIAS') != base.sections.get('VIAS'):
+        fail('the routed scratch layout has vias of its own, which the base does not define')
+    routed = {plain(name): Net(name, text) for name, text in routed_layout.statements('NETS')}
+
+    # Check that the router kept each routed net's pins and wired it
+    for key in plan['routed']:
+        if key not in routed:
+            fail(f'net {key} is missing from the routed scratch layout')
+        net = routed[key]
+        if len(net.pins) > 1 and not net.elements:
+            fail(f'net {key} was not routed')
+    for key, tap in plan['tapped'].items():
+        expected = {(plain(a), b) for a, b in [tap['anchor']] + tap['pins']}
+        if set(routed[tap['tap']].pins) != expected:
+            fail(f'the tap of {key} connects other pins than the plan gave')
+    for key in plan['new']:
+        if set(routed[key].pins) != {(plain(a), b) for a, b in plan['pins'][key]}:
+            fail(f'new net {key} connects other pins than the plan gave')
+
+    # Rewrite the touched nets, keep the rest as they are
+    statements = []
+    spliced = 0
+    for name, text in base.statements('NETS'):
+        key = plain(name)
+        if key not in plan['pins']:
+            statements.append(text)
+            continue
+        net = Net(name, text)
+        pruned = set(plan['cut'].get(key, {}).get('pruned_elements', []))
+        elements = [element for number, element in enumerate(net.elements) if number not in pruned]
+        if key in plan['tapped']:
+            added = routed[plan['tapped'][key]['tap']].elements
+            elements += added
+            spliced += len(added)
+        statements.append(net_statement(name, plan['pins'][key], net.properties, elements))
+        log(f'{key}: {len(net.pins)} pins to {len(plan["pins"][key])}, '
+            f'{len(net.elements)} routing elements to {len(elements)}')
+    for key in plan['new']:
+        net = routed[key]
+        statements.append(net_statement(net.name, plan['pins'][key], net.properties, net.elements))
+        spliced += len(net.elements)
+        log(f'{key}: new, {len(plan["pins"][key])} pins, {len(net.elements)} routing elements')
+
+    with open(options.out, 'w') as handle:
+        for section, text in base.parts:
+            if section == 'NETS':
+                handle.write(f'NETS {len(statements)} ;\n')
+                handle.writelines(statements)
+                handle.write('END NETS\n')
+            else:
+                handle.write(text)
+    log(f'wrote {options.out}: {len(plan["pins"])} nets rewritten, {spliced} routing elements spliced in, '
+        f'{len(statements)} nets in all')
+
+
 def main():
     parser = argparse.ArgumentParser(description='Route a metal-only ECO with the base wires held.')
     commands = parser.add_subparsers(dest='command', required=True)
@@ -848,8 +920,13 @@ def main():
     command.add_argument('--base-shapes', required=True, help='shape list of the base')
     command.add_argument('--scratch-shapes', required=True, help='shape list of the scratch layout')
     command.add_argument('--plan', required=True, help='plan of the scratch step')
+    command = commands.add_parser('splice', help='write the patched DEF from the base and the routed scratch DEF')
+    command.add_argument('--base', required=True, help='routed base DEF')
+    command.add_argument('--plan', required=True, help='plan of the scratch step')
+    command.add_argument('--routed', required=True, help='routed scratch DEF')
+    command.add_argument('--out', required=True, help='patched DEF to write')
     options = parser.parse_args()
-    {'scratch': scratch, 'shapes': shapes}[options.command](options)
+    {'scratch': scratch, 'shapes': shapes, 'splice': splice}[options.command](options)
 
 
 if __name__ == '__main__':
