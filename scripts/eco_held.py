@@ -906,6 +906,186 @@ def splice(options):
         f'{len(statements)} nets in all')
 
 
+# Comparison
+
+def special_shapes(text, geometry):
+    """Shapes of a special net's wiring: wires end flush unless an extension is given."""
+    found = []
+    body = text.strip().rstrip(';')
+    for part in re.split(r'(?=\+\s*(?:ROUTED|FIXED|COVER|SHIELD|RECT|POLYGON|VIA)\b)', body)[1:]:
+        keyword = part.split()[1]
+        if keyword == 'RECT':
+            layer, *values = re.findall(r'-?\d+|\S+', part.split(None, 2)[2].replace('(', ' ').replace(')', ' '))
+            values = [int(v) for v in values[:4]]
+            found.append(('patch', [(layer, (min(values[0], values[2]), min(values[1], values[3]),
+                                             max(values[0], values[2]), max(values[1], values[3])))], 0))
+            continue
+        if keyword not in ('ROUTED', 'FIXED', 'COVER', 'SHIELD'):
+            fail(f'special wiring {keyword} is not read')
+        wiring = part.split(None, 2)[2]
+        if keyword == 'SHIELD':
+            wiring = wiring.split(None, 1)[1]
+        for element in re.split(r'\bNEW\b', wiring):
+            tokens = re.findall(r'\([^)]*\)|\S+', element)
+            if not tokens:
+                continue
+            layer, width = tokens[0], int(tokens[1])
+            points = []
+            via = None
+            index = 2
+            while index < len(tokens):
+                token = tokens[index]
+                if token in ('+', 'SHAPE', 'STYLE', 'MASK'):
+                    index += 1 if token == '+' else 2
+                    continue
+                if token.startswith('('):
+                    values = token.strip('()').split()
+                    x = points[-1][0] if values[0] == '*' else int(values[0])
+                    y = points[-1][1] if values[1] == '*' else int(values[1])
+                    points.append((x, y, int(values[2]) if len(values) > 2 else 0))
+                elif token == 'DO':
+                    fail('special via arrays are not read')
+                elif not re.fullmatch(r'N|S|E|W|FN|FS|FE|FW', token):
+                    via = token
+                index += 1
+            half = width // 2
+            for first, second in zip(points, points[1:]):
+                low, high = sorted([first, second], key=lambda point: point[:2])
+                if low[1] == high[1]:
+                    box = (low[0] - low[2], low[1] - half, high[0] + high[2], low[1] + half)
+                else:
+                    box = (low[0] - half, low[1] - low[2], low[0] + half, high[1] + high[2])
+                found.append(('wire', [(layer, box)], high[0] - low[0] + high[1] - low[1]))
+            if via:
+                x, y = points[-1][:2]
+                found.append(('via', [(name, (box[0] + x, box[1] + y, box[2] + x, box[3] + y))
+                                      for name, box in geometry.via_shapes(via)], 0))
+    return found
+
+
+def net_shapes(text, special, geometry):
+    """A net's pins and its shapes, each keyed by kind and boxes."""
+    if special:
+        head = re.split(r'(?<![(\w])\+\s', text.strip(), maxsplit=1)[0]
+        pins = {(plain(inst), pin) for inst, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head)}
+        shapes = special_shapes(text, geometry)
+    else:
+        net = Net(re.match(r'\s*-\s+(\S+)', text).group(1), text)
+        pins = set(net.pins)
+        shapes = [shape for element in net.elements for shape in geometry.shapes(element, net.rule)]
+    keyed = defaultdict(list)
+    for kind, boxes, length in shapes:
+        keyed[(kind, tuple(sorted(boxes)))].append(length)
+    return pins, keyed
+
+
+def layer_figures(keyed, keys, dbu):
+    """Per layer: wire count and length in um, via and patch count."""
+    figures = defaultdict(lambda: [0, 0.0, 0])
+    for key in keys:
+        kind, boxes = key
+        for length in keyed[key]:
+            for layer, box in boxes:
+                entry = figures[layer]
+                if kind == 'wire':
+                    entry[0] += 1
+                    entry[1] += length / dbu
+                else:
+                    entry[2] += 1
+    return figures
+
+
+def compare(options):
+    log(f'reading {options.base} and {options.eco}')
+    before = Layout(options.base)
+    after = Layout(options.eco)
+    library = Library(options.lef, before.dbu)
+    if options.top not in library.layers:
+        fail(f'layer {options.top} is not in the LEF')
+    held = set(library.layers[library.layer_index(options.top) + 1:])
+    touched = set()
+    if options.plan:
+        with open(options.plan) as handle:
+            touched = set(json.load(handle)['touched'])
+    if options.touched:
+        with open(options.touched) as handle:
+            touched |= {line.strip() for line in handle if line.strip()}
+    faults = []
+
+    # Everything but the nets must be the same
+    outside = lambda layout: [(name or 'header', text) for name, text in layout.parts if name not in ('NETS', 'SPECIALNETS')]
+    if outside(before) != outside(after):
+        names = [name for (name, text), (_, other) in zip(outside(before), outside(after)) if text != other]
+        faults.append('sections other than the nets differ: ' + ' '.join(names or ['order']))
+
+    # Nets whose text differs are compared shape by shape
+    changed = []
+    geometries = {label: Geometry(library, layout.vias(), layout.rules())
+                  for label, layout in (('base', before), ('eco', after))}
+    for section in ('SPECIALNETS', 'NETS'):
+        old = {plain(name): text for name, text in before.statements(section)}
+        new = {plain(name): text for name, text in after.statements(section)}
+        for key in sorted(set(old) | set(new)):
+            if old.get(key) == new.get(key):
+                continue
+            pins_before, shapes_before = net_shapes(old[key], section == 'SPECIALNETS', geometries['base']) \
+                if key in old else (set(), {})
+            pins_after, shapes_after = net_shapes(new[key], section == 'SPECIALNETS', geometries['eco']) \
+                if key in new else (set(), {})
+            removed = [k for k in shapes_before if len(shapes_before[k]) > len(shapes_after.get(k, []))]
+            added = [k for k in shapes_after if len(shapes_after[k]) > len(shapes_before.get(k, []))]
+            if not added and not removed and pins_before == pins_after:
+                log(f'{key}: text differs, shapes and pins are the same')
+                continue
+            changed.append((key, section, pins_before, pins_after, shapes_before, shapes_after, added, removed))
+    log(f'{len(changed)} nets changed')
+
+    # Each changed net, layer by layer
+    summary = defaultdict(lambda: [set(), 0, 0, 0.0, 0.0])
+    for key, section, pins_before, pins_after, shapes_before, shapes_after, added, removed in changed:
+        label = 'touched' if key in touched else 'NOT TOUCHED'
+        kind = 'special net' if section == 'SPECIALNETS' else 'net'
+        print(f'{kind} {key} ({label}): pins {len(pins_before)} -> {len(pins_after)} '
+              f'(+{len(pins_after - pins_before)} -{len(pins_before - pins_after)})')
+        if key not in touched:
+            faults.append(f'{kind} {key} changed but is not a touched net')
+        figures_before = layer_figures(shapes_before, shapes_before, before.dbu)
+        figures_after = layer_figures(shapes_after, shapes_after, after.dbu)
+        figures_added = layer_figures(shapes_after, added, after.dbu)
+        figures_removed = layer_figures(shapes_before, removed, before.dbu)
+        for layer in sorted(set(figures_before) | set(figures_after), key=library.layer_index):
+            old, new = figures_before[layer], figures_after[layer]
+            plus, minus = figures_added[layer], figures_removed[layer]
+            if not plus[0] + plus[2] and not minus[0] + minus[2]:
+                continue
+            wires = f'wires {old[0]:3} -> {new[0]:3} ({old[1]:6.2f} -> {new[1]:6.2f} um)' if old[0] or new[0] else ''
+            print(f'  {layer:4} {wires:38} vias and patches {old[2]:3} -> {new[2]:3}   '
+                  f'added {plus[0] + plus[2]:3}  removed {minus[0] + minus[2]:3}')
+            entry = summary[layer]
+            entry[0].add(key)
+            entry[1] += plus[0] + plus[2]
+            entry[2] += minus[0] + minus[2]
+            entry[3] += plus[1]
+            entry[4] += minus[1]
+            if layer in held:
+                faults.append(f'{kind} {key}: {plus[0] + plus[2]} shapes added and {minus[0] + minus[2]} '
+                              f'removed on {layer}, which is held')
+
+    print('layer   nets  shapes added  removed   wire added  removed (um)')
+    for layer in sorted(summary, key=library.layer_index):
+        names, plus, minus, length_plus, length_minus = summary[layer]
+        print(f'{layer:5} {len(names):6} {plus:13} {minus:8} {length_plus:12.2f} {length_minus:8.2f}'
+              + ('   held' if layer in held else ''))
+    untouched = sorted(touched - {entry[0] for entry in changed})
+    if untouched:
+        log('touched nets whose wiring and pins stayed the same: ' + ' '.join(untouched))
+    for fault in faults:
+        log(f'FAIL {fault}')
+    if faults:
+        sys.exit(1)
+    log(f'PASS: {len(changed)} nets changed, all of them touched, nothing changed above {options.top}')
+
+
 def main():
     parser = argparse.ArgumentParser(description='Route a metal-only ECO with the base wires held.')
     commands = parser.add_subparsers(dest='command', required=True)
@@ -925,8 +1105,15 @@ def main():
     command.add_argument('--plan', required=True, help='plan of the scratch step')
     command.add_argument('--routed', required=True, help='routed scratch DEF')
     command.add_argument('--out', required=True, help='patched DEF to write')
+    command = commands.add_parser('compare', help='compare the wiring of two DEFs net by net and layer by layer')
+    command.add_argument('--base', required=True)
+    command.add_argument('--eco', required=True)
+    command.add_argument('--lef', nargs='+', required=True)
+    command.add_argument('--top', default='M4', help='highest layer that may change')
+    command.add_argument('--plan', help='plan whose touched nets may change')
+    command.add_argument('--touched', help='file of further nets that may change, one a line')
     options = parser.parse_args()
-    {'scratch': scratch, 'shapes': shapes, 'splice': splice}[options.command](options)
+    {'scratch': scratch, 'shapes': shapes, 'splice': splice, 'compare': compare}[options.command](options)
 
 
 if __name__ == '__main__':
