@@ -738,6 +738,8 @@ def scratch(options):
         held_statements.append('\n'.join(header + wiring) + ' ;\n')
         if key in anchors:
             tap = net.name + TAP_SUFFIX
+            if plain(tap) in design.nets or plain(tap) in new_nets:
+                fail(f'the tap of {key} would take the name of net {plain(tap)}')
             members = [anchors[key]] + tapped[key]
             properties = f'+ USE {net.use}' + (f' + NONDEFAULTRULE {net.rule}' if net.rule else '')
             routed_statements.append('\n'.join(connection_lines(tap, [def_pin(design, pin) for pin in members],
