@@ -265,7 +265,7 @@ endef
 # to a touched net and on one with a wire of an untouched net moved, and the
 # layout check on a copy with a short planted on a new net.
 HELD_TEST := $(BUILD)/held_test
-$(eval $(call held_route,$(HELD_TEST),$(HELD_BASE),tests/cases/held_route_edits.tsv))
+$(eval $(call held_route,$(HELD_TEST),$(HELD_BASE),eco/held_test_edits.tsv))
 held-test: $(HELD_TEST)/$(TOP).def
 	sed '/^    - eco_test_n /,/;$$/s/ ;$$/\n      NEW M5 ( 12600 75708 ) ( * 76188 ) ;/' $< > $(HELD_TEST)/planted_m5.def
 	sed '0,/NEW M2 ( 22833 102825 ) ( 23409 \* )/s//NEW M2 ( 22833 102825 ) ( 23445 * )/' $< \

@@ -5,10 +5,13 @@
 # net2791 core reset, _023219_ STATUS select (inverted), _047789_ bit 5 of
 # the read data into both channels' read registers
 
-register u_regs.error_stopped spare_c25_flop_0 _008192_ u_regs.keep_page$_SDFFE_PP0P_
+register u_regs.error_stopped spare_c25_flop_0 _008192_ u_regs.stop_on_error$_SDFFE_PP0P_
 
-# Set by an error stop, held while pause is written to 1, cleared in reset
-gate spare_c25_oa21_0 A1=eco_u_regs_error_stopped_n A2=_009228_ B=_053584_ Y=eco_error_stopped_clear
+# Set by an error stop, held while pause is written to 1, cleared in reset.
+# The OAI22 stands at the cluster's east side, away from the tie cells that
+# left the router no room at the OA21's pins.
+gate spare_c25_oai22_0 A1=eco_u_regs_error_stopped_n A2=_009228_ B1=_053584_ B2=_053584_ Y=eco_error_stopped_keep
+gate spare_c25_inv_2 A=eco_error_stopped_keep Y=eco_error_stopped_clear
 gate spare_c25_nor2_0 A=eco_error_stopped_clear B=net2791 Y=eco_error_stopped_next
 drive u_regs.error_stopped eco_error_stopped_next
 
@@ -18,3 +21,7 @@ gate spare_c25_nor2_1 A=eco_status_bit5_n B=net2791 Y=eco_status_bit5
 gate spare_c25_or2_1 A=_047789_ B=eco_status_bit5 Y=eco_read_bit5
 drive u_regs.g_channel[0].read_held[5] eco_read_bit5
 drive u_regs.g_channel[1].read_held[5] eco_read_bit5
+
+# Where the nearest pin of a tapped net gives the router no access, because
+# the net's own via covers it, the tap starts from this pin
+anchor _023219_ _070920_ Y

@@ -5,7 +5,7 @@
 # reset (inverted), _025090_ STATUS select (inverted), _046157_ bit 5 of the
 # read data into both channels' read registers
 
-register u_regs.error_stopped spare_c29_flop_0 _008507_ u_regs.keep_page$_SDFFE_PP0P_
+register u_regs.error_stopped spare_c29_flop_0 _008507_ u_regs.stop_on_error$_SDFFE_PP0P_
 
 # Set by an error stop, held while pause is written to 1, cleared in reset
 gate spare_c29_inv_0 A=eco_u_regs_error_stopped_n Y=eco_error_stopped
@@ -18,3 +18,8 @@ gate spare_c29_nor2_0 A=_025090_ B=eco_u_regs_error_stopped_n Y=eco_status_bit5
 gate spare_c29_ao21_0 A1=eco_status_bit5 A2=net3133 B=_046157_ Y=eco_read_bit5
 drive u_regs.g_channel[0].read_held[5] eco_read_bit5
 drive u_regs.g_channel[1].read_held[5] eco_read_bit5
+
+# Where the nearest pin of a tapped net gives the router no access, because
+# the net's own via covers it, the tap starts from this pin
+anchor net3133 _072741_ A1
+anchor _044920_ _090194_ Y

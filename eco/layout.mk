@@ -16,8 +16,8 @@ change-synth: $(ECO_DIR)/synth/$(TOP).v
 .PHONY: change-synth
 
 # The hand-mapped patch, checked against the new netlist on random words
-$(ECO_DIR)/hand/edits.tsv: eco/error_stopped.$(VARIANT).tsv $(FINAL)/$(TOP).gds $(ECO_DIR)/synth/$(TOP).v scripts/eco_hand.py \
-		scripts/eco_patch.py
+$(ECO_DIR)/hand/edits.tsv: eco/error_stopped.$(VARIANT).tsv $(ECO_DIR)/base.ok $(ECO_DIR)/synth/$(TOP).v \
+		scripts/eco_hand.py scripts/eco_patch.py
 	mkdir -p $(@D)
 	python3 scripts/eco_hand.py --patch $< --base $(FINAL)/$(TOP).v --new $(ECO_DIR)/synth/$(TOP).v \
 		--liberty $(SYNTH_LIB_FILES) --out $(@D) 2>&1 | tee $(@D)/hand.log
@@ -43,29 +43,13 @@ $(ECO_DIR)/base.ok: $(FINAL)/$(TOP).gds eco/base.sha256
 
 # Held wires: every net that the fix does not touch keeps its wiring as
 # special wiring in a scratch layout, the router joins only the new pins on
-# M1 to M4 (clock taps on M2 to M4, under the tree's own layers), and its
-# wires are spliced into the base DEF with the stubs that the fix cuts taken
-# off
+# M2 to M4, and its wires are spliced into the base DEF with the stubs that
+# the fix cuts taken off (held_route in the Makefile)
 HELD := $(ECO_DIR)/held
-HELD_SIGNAL_LAYERS := M1-M4
-HELD_CLOCK_LAYERS := M2-M4
-held_env = HELD_THREADS=$(THREADS) HELD_LEFS="$(LAYOUT_LEF_FILES)"
-$(HELD)/clock_nets.txt: $(ECO_DIR)/hand/edits.tsv
-	mkdir -p $(@D)
-	awk -F'\t' '$$1 == "connect" && $$3 == "CLK" {print $$4}' $< | sort -u > $@
-	test -s $@ || { echo "held: the patch connects no clock pin"; rm -f $@; exit 1; }
-$(HELD)/scratch.def: $(ECO_DIR)/hand/edits.tsv $(HELD)/clock_nets.txt $(ECO_DIR)/base.ok scripts/eco_held.py
-	python3 scripts/eco_held.py scratch --base $(FINAL)/$(TOP).def --lef $(LAYOUT_LEF_FILES) --edits $< \
-		--clock-nets $(HELD)/clock_nets.txt --scratch $@ --plan $(HELD)/plan.json 2>&1 | tee $(HELD)/scratch.log
-$(HELD)/routed.def: $(HELD)/scratch.def flow/held_route.tcl
-	$(held_env) HELD_SCRATCH=$< HELD_CLOCK_NETS=$(HELD)/clock_nets.txt HELD_SIGNAL_LAYERS=$(HELD_SIGNAL_LAYERS) \
-		HELD_CLOCK_LAYERS=$(HELD_CLOCK_LAYERS) HELD_DRC_REPORT=$(HELD)/route_drc.rpt HELD_ROUTED=$@ \
-		$(LAYOUT) flow/held_route.tcl 2>&1 | tee $(HELD)/route.log
-$(HELD)/$(TOP).def: $(HELD)/routed.def flow/held_check.tcl
-	python3 scripts/eco_held.py splice --base $(FINAL)/$(TOP).def --plan $(HELD)/plan.json --routed $< --out $@ \
-		2>&1 | tee $(HELD)/splice.log
-	$(held_env) HELD_PATCHED=$@ HELD_DRC_REPORT=$(HELD)/check_drc.rpt $(LAYOUT) flow/held_check.tcl 2>&1 \
-		| tee $(HELD)/check.log
+$(FINAL)/$(TOP).def: $(FINAL)/$(TOP).gds ;
+$(eval $(call held_route,$(HELD),$(FINAL)/$(TOP).def,$(ECO_DIR)/hand/edits.tsv))
+change-held: $(HELD)/$(TOP).def
+.PHONY: change-held
 
 # The ECO layout: the patched DEF as a database, then the flow's last
 # stage and the GDS, as for the base
@@ -85,13 +69,13 @@ $(ECO_DIR)/final/$(TOP).gds: $(ECO_DIR)/layout/$(TOP).odb scripts/gds_dates.py
 # it fails on a change above M4 or on a net that the fix does not touch
 $(ECO_DIR)/final/compare.txt: $(ECO_DIR)/final/$(TOP).gds scripts/eco_held.py
 	python3 scripts/eco_held.py compare --base $(FINAL)/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def \
-		--lef $(LAYOUT_LEF_FILES) --top M4 --plan $(HELD)/plan.json > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+		--lef $(LAYOUT_LEF_FILES) --top $(HELD_TOP_LAYER) --plan $(HELD)/plan.json > $@.tmp 2>&1 \
+		|| { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
 
 change: $(ECO_DIR)/final/$(TOP).gds $(ECO_DIR)/final/compare.txt
-change-held: $(HELD)/$(TOP).def
-.PHONY: change change-held
+.PHONY: change
 
 # Sign-off of the ECO layout in the patched copy, whose RTL, cases and bench
 # list carry the change, then the own checks on the ECO layout.

@@ -72,7 +72,7 @@ foreach {- kind sources x0 y0 x1 y1 layer} $markers {
     }
     set held [lsort -unique [lmap name $names {regsub {__tap$} $name {}}]]
     set tap [$block findNet "[lindex $held 0]__tap"]
-    if {[llength $held] != 1 || [llength $names] == 0 || $tap eq "NULL" || $kind ni {Short {Min Area}}} {
+    if {[llength $held] != 1 || [llength $names] == 0 || $tap eq "NULL" || $kind ni {Short {Min Area} {Metal Spacing}}} {
         continue
     }
     set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]

@@ -12,7 +12,7 @@ the base DEF, ``flow/held_check.tcl`` checks the whole patched layout, and
 ``compare`` lists each changed net layer by layer.
 
 This first run tried the method on 11 edits of its own
-(``tests/cases/held_route_edits.tsv``), which change no function that
+(``eco/held_test_edits.tsv``), which change no function that
 matters but give every class of net. You run it on the layout of run
 signoff_14 (DEF md5 ``07142b076ffc427571ce180a9d4da7fb``) with::
 

@@ -37,7 +37,7 @@ while {[gets $stream line] >= 0} {
             lappend taps $net
         }
         if {$pin in {D SI}} {
-            lappend ends $cell/D
+            lappend ends $cell/$pin
         }
     }
 }
@@ -86,6 +86,9 @@ proc figures {label} {
 set before [figures base]
 foreach edit $edits {
     lassign $edit kind a b c
+    if {$kind eq "anchor"} {
+        continue
+    }
     if {$kind eq "net"} {
         set ::net_by_name($a) [odb::dbNet_create $block $a]
         continue

@@ -27,7 +27,7 @@ def fail(message):
 
 def read_patch(path):
     """Registers, gates and re-driven inputs of a patch file."""
-    registers, gates, drives = [], [], []
+    registers, gates, drives, anchors = [], [], [], []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.split('#', 1)[0].strip()
@@ -47,11 +47,13 @@ def read_patch(path):
                 gates.append({'spare': fields[1], 'pins': pins})
             elif kind == 'drive' and len(fields) == 3:
                 drives.append({'register': fields[1], 'net': fields[2]})
+            elif kind == 'anchor' and len(fields) == 4:
+                anchors.append(dict(zip(('net', 'instance', 'pin'), fields[1:])))
             else:
                 fail(f'{path}:{number}: cannot read "{line}"')
     if not drives:
         fail(f'{path} re-drives no input')
-    return registers, gates, drives
+    return registers, gates, drives, anchors
 
 
 def instance_of(design, key):
@@ -101,7 +103,7 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
-    registers, gates, drives = read_patch(options.patch)
+    registers, gates, drives, anchors = read_patch(options.patch)
 
     # Read both netlists and the cells they use
     masters = set()
@@ -239,6 +241,14 @@ def main():
         for pin, net in base.instance(spare)[1].items():
             if net.startswith(SPARE_PREFIX):
                 touched.add(net)
+
+    # Pins of tapped nets that the route must start from
+    for anchor in anchors:
+        if anchor['net'] not in touched:
+            fail(f'anchor of {anchor["net"]}, which the patch does not tap')
+        if base.instance(anchor['instance'])[1].get(anchor['pin']) != anchor['net']:
+            fail(f'{anchor["instance"]}/{anchor["pin"]} is not on {anchor["net"]}')
+        edits.append(('anchor', anchor['net'], anchor['instance'], anchor['pin']))
 
     with open(os.path.join(options.out, 'edits.tsv'), 'w') as handle:
         for edit in edits:

@@ -567,6 +567,7 @@ class Design:
         pins = {key: list(net.pins) for key, net in self.nets.items()}
         net_of = dict(self.net_of)
         created = []
+        self.anchor_choice = {}
         with open(edits_path) as handle:
             lines = handle.read().splitlines()
         for number, line in enumerate(lines, 1):
@@ -593,6 +594,9 @@ class Design:
                     pins[old].remove((instance, pin))
                 pins[name].append((instance, pin))
                 net_of[(instance, pin)] = name
+            elif fields[0] == 'anchor' and len(fields) == 4:
+                _, name, instance, pin = fields
+                self.anchor_choice[name] = (instance, pin)
             else:
                 fail(f'{edits_path}:{number}: cannot read {line!r}')
         log(f'{len(lines)} edits read, {len(created)} nets created')
@@ -719,6 +723,13 @@ def scratch(options):
             x, y = design.pin_centre(pin)
             return min(abs(x - tx) + abs(y - ty) for tx, ty in targets)
         anchor = min(candidates, key=lambda pin: (distance(pin), pin))
+
+        # A pin that the edits name, where the nearest pin gives the router no access
+        if key in design.anchor_choice:
+            named = [pin for pin in remaining if (plain(pin[0]), pin[1]) == design.anchor_choice[key]]
+            if not named:
+                fail(f'anchor {"/".join(design.anchor_choice[key])} of {key} is no remaining pin of that net')
+            anchor = named[0]
         anchors[key] = anchor
         log(f'{key}: {len(added)} new pins tapped from {anchor[0]}/{anchor[1]}, '
             f'{distance(anchor) / design.layout.dbu:.2f} um away')
