@@ -490,6 +490,11 @@ def prune(shapes, pins, remaining, metals):
         if any(links[member] & (loose | lost) for member in island):
             loose |= island
 
+    # A net left with one pin keeps no wiring: its tap joins that pin afresh,
+    # and a via stack left on it would end dead below minimum area
+    if len(terminals) == 1:
+        loose |= set(range(count)) - base_dead
+
     # Check the pins that stay are joined as before, and nothing touches a lost pin
     survivors = everything - loose - lost
     before = {group & terminals for group in partition(links, everything, base_terminals)} - {frozenset()}
@@ -1025,8 +1030,20 @@ def compare(options):
             touched |= {line.strip() for line in handle if line.strip()}
     faults = []
 
-    # Everything but the nets must be the same
-    outside = lambda layout: [(name or 'header', text) for name, text in layout.parts if name not in ('NETS', 'SPECIALNETS')]
+    # Everything but the nets must be the same. A group is a set of cells,
+    # whose order the database does not keep.
+    def normal(name, text):
+        if name != 'GROUPS':
+            return text
+        groups = []
+        for statement in text.split(';'):
+            words = statement.split()
+            if words and words[0] == '-':
+                groups.append((words[1], tuple(sorted(word for word in words[2:] if not word.startswith('+')))))
+        return sorted(groups)
+
+    outside = lambda layout: [(name or 'header', normal(name, text)) for name, text in layout.parts
+                              if name not in ('NETS', 'SPECIALNETS')]
     if outside(before) != outside(after):
         names = [name for (name, text), (_, other) in zip(outside(before), outside(after)) if text != other]
         faults.append('sections other than the nets differ: ' + ' '.join(names or ['order']))
