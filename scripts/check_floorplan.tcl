@@ -425,6 +425,17 @@ if {[llength $lengths]} {
 }
 
 # Spare cells: none in a keep-out, and a spare flop near every functional flop
+# Collect the SRAM keep-outs once. Walking every instance for each spare
+# cell took four minutes of each build's check.
+set keepouts {}
+set halo [expr {round(2.0 * $dbu)}]
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+        set keepout [$macro getBBox]
+        lappend keepouts [list [$macro getName] [expr {[$keepout xMin] - $halo}] [expr {[$keepout yMin] - $halo}] \
+            [expr {[$keepout xMax] + $halo}] [expr {[$keepout yMax] + $halo}]]
+    }
+}
 set spare_cells 0
 set placed_cells 0
 foreach inst [$block getInsts] {
@@ -438,14 +449,10 @@ foreach inst [$block getInsts] {
     }
     incr spare_cells
     set box [$inst getBBox]
-    foreach macro [$block getInsts] {
-        if {[[$macro getMaster] isBlock]} {
-            set keepout [$macro getBBox]
-            set halo [expr {round(2.0 * $dbu)}]
-            if {[$box xMin] < [$keepout xMax] + $halo && [$box xMax] > [$keepout xMin] - $halo
-                && [$box yMin] < [$keepout yMax] + $halo && [$box yMax] > [$keepout yMin] - $halo} {
-                fail "[$inst getName] lies in the keep-out of [$macro getName]"
-            }
+    foreach keepout $keepouts {
+        lassign $keepout macro_name x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            fail "[$inst getName] lies in the keep-out of $macro_name"
         }
     }
     foreach blockage [$block getBlockages] {
