@@ -408,13 +408,23 @@ function-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)_function
 
 # Continuous integration: the model and unit tests and the proof against
-# release 1.3's RTL once, then each variant
-ci: model-check unit-check equiv-release
+# release 1.3's RTL once, then each variant. Each step runs in a make of its
+# own and prints its time, so that a slow run can be traced from its log.
+CI_STEPS := model-check unit-check equiv-release
+CI_VARIANT_STEPS := bench-fourstate function-signoff synth floorplan place ci-flow
+ci_steps = for step in $(1); do \
+		SECONDS=0; \
+		$(MAKE) --no-print-directory $(2) $$step || exit 1; \
+		echo "ci: $(3)$$step took $$SECONDS s"; \
+	done
+ci:
+	$(call ci_steps,$(CI_STEPS))
 	for variant in $(VARIANTS); do \
 		echo "ci: $$variant"; \
 		$(MAKE) --no-print-directory VARIANT=$$variant ci-variant || exit 1; \
 	done
-ci-variant: bench-fourstate function-signoff ci-flow
+ci-variant:
+	$(call ci_steps,$(CI_VARIANT_STEPS),VARIANT=$(VARIANT),$(VARIANT) )
 .PHONY: model-check unit-check function-signoff ci ci-variant
 
 # Every bench run in the four-state simulator, which also evaluates the RTL's
