@@ -119,8 +119,14 @@ its limit at that power.
   specification assumes 4 mW. The layout tool's own solver reads the drop at
   4 mW a macro in runs/grebe_grid_3.rst, on release 1.4's layouts.
 - Continuous integration took 20.3 and 21.1 minutes on clean clones of this
-  release, over its 20 minute aim, against 18.4 for release 1.4 with the same
-  steps (runs/release_6.rst).
+  release against 18.4 for release 1.4, on the same work run about 30% slower
+  by a busier machine. The floorplan check then took four minutes of each
+  build in one loop. With that loop mended, CI took 16.0 minutes on four
+  threads beside other sign-off runs (runs/ci_time_1.rst).
+- The derivative's worst drop (1.79%, 1.68% in release 1.4) is at lane 0's
+  level 1 SRAM clock buffer, in the top row of its pin channel, whose rail is
+  fed from one via stack. Release 1.5 hangs every SRAM clock buffer on the
+  root net `clk`, whose slow edge raises their power (runs/drop_trace_1.rst).
 - The DRC deck runs on 44 to 46 of the die's windows a run.
 - The SRAM has a typical timing view only, so the SRAM paths, power and drop
   are estimates.
@@ -185,7 +191,7 @@ layouts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run`): the model and both case sets, unit tests at four and six levels, the four-level RTL proved equal to release 1.3's, then for each build every bench run in the four-state simulator, sign-off's lock, design, bench and coverage checks (mutants on the four-level block), synthesis through placement with the flow checks, equivalence, sign-off's early run and the floorplan check |
+| `make ci` | the test command of continuous integration (`.ci/run`), printing each step's time: the model and both case sets, unit tests at four and six levels, the four-level RTL proved equal to release 1.3's, then for each build every bench run in the four-state simulator, sign-off's lock, design, bench and coverage checks (mutants on the four-level block), synthesis through placement with the flow checks, equivalence, sign-off's early run and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the layout stages, each keeping its database under build/VARIANT/; `eco` is the setup pass on the slow corner and the hold passes of both modes on the routed block |
 | `make signoff` | for each build, every stage to GDS, the whole sign-off run of its configuration, then the own checks |
 | `make views`, `make views-check` | the hand-off views and their check |
