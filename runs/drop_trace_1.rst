@@ -100,18 +100,21 @@ and the same voltage report byte for byte.
 Reproducing the comparison
 --------------------------
 
-``scripts/drop_compare.py`` reads two sign-off output folders and prints, for
-each rail, the worst drop and its instance, whether it moved, the cells that
-draw power around it with their internal and switching power, the tiles where
-the drop rose most, and the power of each class of cell over the die::
+You can repeat the comparison with ``scripts/drop_compare.py``. It reads two
+sign-off output folders and prints, for each rail, the worst drop and its
+instance, whether it moved, the cells that draw power around it with their
+internal and switching power, the tiles where the drop rose most, and the
+power of each class of cell over the die::
 
     python3 scripts/drop_compare.py --before RUN_3 --after RUN_4
 
 with ``RUN_3`` and ``RUN_4`` the ``build/signoff/grebe_stack6`` folders of
 the two runs. It stops with a message when a report is missing or cannot be
-read, for example on a folder without its drop reports::
+read. On an empty folder, and on a run whose drop log was cut short, it
+gave::
 
     drop_compare: cannot read EMPTY/report.json (No such file or directory)
+    drop_compare: SHORT/ir/VDD.log has no 'Supply voltage' line; the solver did not finish
 
 Files read, in each run's sign-off output folder: ``report.json``,
 ``ir/VDD.log``, ``ir/VSS.log``, ``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``,
