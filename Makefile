@@ -507,10 +507,11 @@ unit-check:
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)_function
 
-# Continuous integration: the model and unit tests and the proof against
-# release 1.3's RTL once, then each variant. Each step runs in a make of its
+# Continuous integration: the model and unit tests, the proof against
+# release 1.3's RTL and the release 1.6 change on its copy of the tree
+# (change-check) once, then each variant. Each step runs in a make of its
 # own and prints its time, so that a slow run can be traced from its log.
-CI_STEPS := model-check unit-check equiv-release
+CI_STEPS := model-check unit-check equiv-release change-check
 CI_VARIANT_STEPS := bench-fourstate function-signoff synth floorplan place ci-flow
 ci_steps = for step in $(1); do \
 		SECONDS=0; \
