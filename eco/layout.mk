@@ -94,8 +94,8 @@ signoff-change-variant: $(ECO_DIR)/final/$(TOP).gds $(ECO_DIR)/final/compare.txt
 	mkdir -p $(CHANGE_TREE)/runs
 	cp runs/signoff.csv $(CHANGE_TREE)/runs/signoff.csv
 	ln -sfn $(CURDIR)/build $(CHANGE_TREE)/build
-	cd $(CHANGE_TREE) && env -u SCAN_EN_FREE signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) \
-		--out $(CURDIR)/$(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); verdict=$$?; \
+	(cd $(CHANGE_TREE) && env -u SCAN_EN_FREE signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) \
+		--out $(CURDIR)/$(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)); verdict=$$?; \
 	rm $(CHANGE_TREE)/build; \
 	case "$(SIGNOFF_ARGS)" in *--record*) cp $(CHANGE_TREE)/runs/signoff.csv runs/signoff.csv;; esac; \
 	$(MAKE) -k own-checks OWN_STAGE=change/final OWN=$(ECO_OWN) || verdict=1; \
@@ -114,7 +114,7 @@ change-views:
 # into use, on the layout, parasitics and libraries of the ECO layout's
 # sign-off run
 eco_signoff_libs = $(foreach lib,$(1),$(if $(wildcard $(ECO_SIGNOFF_OUT)/liberty$(lib)),$(ECO_SIGNOFF_OUT)/liberty$(lib),$(lib)))
-change-paths: $(ECO_SIGNOFF_OUT)/report.json scripts/eco_paths.tcl
+change-paths: $(ECO_SIGNOFF_OUT)/report.json scripts/eco_paths.tcl scripts/eco_clock_branch.tcl
 	for check in max min; do \
 		if [ $$check = max ]; then libs="$(call eco_signoff_libs,$(SYNTH_LIB_FILES))"; corner=SS; \
 		else libs="$(call eco_signoff_libs,$(LIB_FILES_FF))"; corner=FF; fi; \
@@ -122,5 +122,31 @@ change-paths: $(ECO_SIGNOFF_OUT)/report.json scripts/eco_paths.tcl
 			PATH_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef PATH_SDC=constraints/grebe_func.sdc \
 			PATH_EDITS=$(ECO_DIR)/hand/edits.tsv PATH_CHECK=$$check PATH_TABLE=$(ECO_DIR)/paths_$$check.txt \
 			openroad -threads $(THREADS) -no_init -exit scripts/eco_paths.tcl || exit 1; \
+		env -u SCAN_EN_FREE BRANCH_LIBS="$$libs" BRANCH_ODB=$(ECO_SIGNOFF_OUT)/layout/final.odb \
+			BRANCH_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef BRANCH_SDC=constraints/grebe_func.sdc \
+			BRANCH_PLAN=$(HELD)/plan.json BRANCH_CHECK=$$check BRANCH_TABLE=$(ECO_DIR)/clock_branch_$$check.txt \
+			openroad -threads $(THREADS) -no_init -exit scripts/eco_clock_branch.tcl || exit 1; \
 	done
 .PHONY: change-paths
+
+# Slack through every net that the fix taps and at every input that it
+# drives, in both modes, on the base's and the ECO layout's sign-off runs
+BASE_SIGNOFF_OUT := $(SIGNOFF_OUT)
+change-taps: $(ECO_SIGNOFF_OUT)/report.json scripts/eco_taps.tcl scripts/eco_taps_table.py
+	for layout in base eco; do \
+		if [ $$layout = base ]; then out=$(BASE_SIGNOFF_OUT); else out=$(ECO_SIGNOFF_OUT); fi; \
+		for mode in func shift; do for check in max min; do \
+			if [ $$check = max ]; then libs="$(call eco_signoff_libs,$(SYNTH_LIB_FILES))"; corner=SS; \
+			else libs="$(call eco_signoff_libs,$(LIB_FILES_FF))"; corner=FF; fi; \
+			env -u SCAN_EN_FREE TAPS_LIBS="$$libs" TAPS_ODB=$$out/layout/final.odb TAPS_SPEF=$$out/parasitics/$$corner.spef \
+				TAPS_SDC=constraints/grebe_$$mode.sdc TAPS_EDITS=$(ECO_DIR)/hand/edits.tsv TAPS_CHECK=$$check \
+				TAPS_TABLE=$(ECO_DIR)/taps_$${layout}_$${mode}_$$check.tsv \
+				openroad -threads $(THREADS) -no_init -exit scripts/eco_taps.tcl || exit 1; \
+		done; done; \
+	done
+	python3 scripts/eco_taps_table.py \
+		"base func SS" $(ECO_DIR)/taps_base_func_max.tsv "ECO func SS" $(ECO_DIR)/taps_eco_func_max.tsv \
+		"base func FF" $(ECO_DIR)/taps_base_func_min.tsv "ECO func FF" $(ECO_DIR)/taps_eco_func_min.tsv \
+		"base shift FF" $(ECO_DIR)/taps_base_shift_min.tsv "ECO shift FF" $(ECO_DIR)/taps_eco_shift_min.tsv \
+		| tee $(ECO_DIR)/taps.tsv | column -t -s $$'\t'
+.PHONY: change-taps

@@ -56,14 +56,14 @@ proc net_slack {name kind corner} {
     if {$driver eq ""} {
         return "-"
     }
-    set path [find_timing_paths -path_delay $kind -through $driver -corner $corner]
+    set path [find_timing_paths -path_delay $kind -through $driver -corner $corner -sort_by_slack -group_path_count 1]
     if {$path eq ""} {
         return "-"
     }
     return [format %.1f [get_property [lindex $path 0] slack]]
 }
 proc end_slack {pin kind corner} {
-    set path [find_timing_paths -path_delay $kind -to [get_pins [escaped $pin]] -corner $corner]
+    set path [find_timing_paths -path_delay $kind -to [get_pins [escaped $pin]] -corner $corner -sort_by_slack -group_path_count 1]
     if {$path eq ""} {
         return "-"
     }

@@ -39,7 +39,7 @@ foreach cell [lsort $used] {
         }
     }
     foreach selection $selections {
-        set path [lindex [find_timing_paths -path_delay $::env(PATH_CHECK) {*}[lrange $selection 1 end]] 0]
+        set path [lindex [find_timing_paths -path_delay $::env(PATH_CHECK) {*}[lrange $selection 1 end] -sort_by_slack] 0]
         if {$path eq ""} {
             error "eco paths: no timed path through $cell/[lindex $selection 0]"
         }
