@@ -1886,3 +1886,234 @@ both hold passes. Placement estimates overstated sign-off's hold slack by up
 to 40.5 ps at single endpoints of release 1.4's layouts
 (runs/hold_margin_5.rst), so the west inputs' hold is judged on an
 extraction, in the ECO and in sign-off.
+
+STATUS.error_stopped on metal alone (release 1.6)
+-------------------------------------------------
+
+With stop_on_error at 1 a protocol error sets pause, and firmware that also
+pauses the block itself then reads pause at 1 in both cases. STATUS bit 5,
+error_stopped, tells the two apart. It is set when an error meets
+stop_on_error at 1, taken as it was before a write in the same cycle, and
+it is cleared by a ring write to CONTROL with bit 0 at 0, unless an error
+falls in that cycle, and by a core reset (interface, Stopping on an error).
+In the register unit it is one more register behind the CONTROL gate, which
+already opens on a write, on an error stop and in reset, and one more term
+in front of bit 5 of each ring channel's read register.
+
+Release 1.6 adds the bit to both builds as a fix on metal alone to release
+1.5's signed-off layouts (runs signoff_14 and stack6_signoff_4). The tree's
+RTL, cases, limits and layouts stay those of release 1.5, whose layouts read
+bit 5 as 0, and every wire of the base that the fix does not need is held.
+
+The change and its case
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is the patch ``eco/error_stopped.patch`` to the RTL, the model,
+the case generator, the register unit test and the bench lists of both
+builds. ``make change-tree`` copies the sources into ``build/change/tree``,
+applies the patch and makes every case afresh. It stops unless all 40 locked
+case files come out byte for byte. ``make change-check`` then runs the
+copy's model self-test and case check, the register unit test and the new
+case of each build in the four-state simulator.
+
+The locked stop_on_error cases read STATUS only after pause is cleared, so
+they stay as they are. The new reads go into a case of their own,
+``error_stopped`` (seed 10), the 11th bench run of each build and within
+sign-off's 12. While pause is set the input takes no beats, so this case
+cannot raise an error under a pause that a ring write set alone. It reads
+bit 5 at these points instead:
+
+================================================================= =====
+Step                                                              Bit 5
+================================================================= =====
+pause set by a ring write alone                                   0
+a bad span header waiting at the input under that pause           0
+the header taken after a write clears pause, stop_on_error at 1   1
+a write with bit 0 at 1, then a clear of ERRORS                   1
+pause cleared                                                     0
+an error with stop_on_error at 0                                  0
+a stop on a push at the full depth                                1
+a core reset                                                      0
+================================================================= =====
+
+A ring write reaches the core a few cycles after its last byte, through the
+synchroniser, so the bench checks only events whose order it fixes. The
+register unit test (``tests/unit/tb_regs.sv``) drives the unit at fixed
+cycles and covers every row of the interface's table of events that meet an
+error, an error under a written pause and a CONTROL write in the error's
+cycle among them. It is run twice more with a planted fault, once with bit 5
+driven as a copy of pause and once with the write winning over the error,
+and must fail on each.
+
+In the copy, the 11 bench runs of each build pass. Coverage is 98.9% of
+lines and 97.0% of branches in the four-level block and 99.1% and 97.3% in
+the derivative, and the mutant check kills 29 of 30 and 20 of 20 in both,
+the survivor being the stack sequencer's (Verification). The ECO layouts'
+sign-off repeats these checks (runs/eco_2.rst).
+
+Spares and the patch
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched copy with the base's settings (``make
+change-synth``) gives the netlist that the patch must match. Each build's
+patch takes one flop and five gates from the spare cluster nearest its
+CONTROL registers and taps base nets where they already exist. Every spare
+is RVT, and the cells keep their places, masters and Vt. The patches are
+written by hand (``eco/error_stopped.grebe.tsv`` and
+``eco/error_stopped.grebe_stack6.tsv``).
+
+In the four-level block the cluster is c25, at (13.7, 97.5) um, beside the
+CONTROL registers at about (18.8, 92.5) um:
+
+==================== ========================================= =========================================
+Spare                Function                                  Base nets tapped
+==================== ========================================= =========================================
+``spare_c25_flop_0`` the error_stopped register (QN)           ``_008192_`` (CONTROL gate's leaf) on
+                                                               CLK, ``net2563`` (``scan_en``) on SE,
+                                                               ``_007407_`` (stop_on_error's QN) on SI
+``spare_c25_oa21_0`` the next state, inverted, before reset    ``_009228_`` (pause as held or written,
+                                                               inverted), ``_053584_`` (error stop,
+                                                               inverted)
+``spare_c25_nor2_0`` the next state, 0 in reset                ``net2791`` (core reset)
+``spare_c25_or2_0``  STATUS selected with the bit set,         ``_023219_`` (STATUS select, inverted)
+                     inverted
+``spare_c25_nor2_1`` the read term, 0 in reset                 ``net2791``
+``spare_c25_or2_1``  the new input of ``read_held[5]`` of      ``_047789_`` (the read registers' old
+                     both channels                             bit 5 input)
+==================== ========================================= =========================================
+
+In the derivative the cluster is c29, at (15.2, 104.8) um, beside the
+CONTROL registers at about (18.5, 96.5) um:
+
+==================== ========================================= =========================================
+Spare                Function                                  Base nets tapped
+==================== ========================================= =========================================
+``spare_c29_flop_0`` the error_stopped register (QN)           ``_008507_`` (CONTROL gate's leaf) on
+                                                               CLK, ``net2916`` (``scan_en``) on SE,
+                                                               ``_007460_`` (stop_on_error's QN) on SI
+``spare_c29_inv_0``  the register's true value                 none
+``spare_c29_ao22_0`` set on an error stop, kept while pause    ``_044920_`` (error strobe from the E0
+                     is held or written to 1                   decode), ``_019077_`` (stop_on_error),
+                                                               ``_025078_`` (pause as held or written)
+``spare_c29_and2_0`` the next state, 0 in reset                ``net3133`` (core reset, inverted)
+``spare_c29_nor2_0`` STATUS selected with the bit set          ``_025090_`` (STATUS select, inverted)
+``spare_c29_ao21_0`` the new input of ``read_held[5]`` of      ``net3133``, ``_046157_`` (the read
+                     both channels, the term 0 in reset        registers' old bit 5 input)
+==================== ========================================= =========================================
+
+The next state is 1 on an error stop, else the register's value while pause
+keeps or takes 1. The register loads only when the CONTROL gate opens, on a
+write, an error stop or in reset, and there this is the RTL's rule, so the
+gate needs no new term.
+
+Release 1.2's automatic mapping (``scripts/eco_patch.py``) gave 13 spare
+gates in the four-level block and 16 in the derivative, spread over four
+clusters, and tapped the ring channel select, at 20.9 ps of setup slack, and
+the root of the reset tree, at 33.9 ps. The hand patches stay in one cluster
+and tap no net under 54 ps after the edits.
+
+``scripts/eco_hand.py`` checks a hand patch against the netlist of the copy.
+It simulates both on 10 sets of 8,192 random words, even and biased, with
+each register loading only under its clock gate's enable, and requires the
+re-driven inputs to match and every other register to keep its next state.
+It failed on two planted bad patches. With A2 of the OA21 moved to the
+CONTROL write strobe it failed on 1 of 4,266 words, and with the read term's
+old input moved to the inverter's input on 4,286 of 4,289. Random words
+reach some events rarely, as the first fault shows, so sign-off's
+equivalence check against the copy's synthesis is the proof.
+
+Held wires
+~~~~~~~~~~
+
+Release 1.2's fix changed the masks of M5 to M7, because the incremental
+global route re-planned touched nets whole, clock leaf nets among them (run
+eco_1). Release 1.6 routes only the new connections. ``make change`` builds
+the ECO layout of a build in these steps:
+
+#. The rebuilt base must match the DEF and GDS checksums of release 1.5 in
+   ``eco/base.sha256``.
+#. A scratch layout is written from the base DEF, in which every net that
+   keeps its wiring is special wiring, so that the router neither rips nor
+   moves it. The stubs that the fix cuts are taken off, such as the ties
+   of the used spares and the wires to the inputs that it re-drives.
+#. The router joins only the new pins, with signal wires on M1 to M4.
+#. The new clock branch to the spare flop is routed on M2 to M4, from the
+   via stack of the nearest sink on the CONTROL leaf.
+#. The new wires are spliced into the base DEF. The patched DEF becomes the
+   ECO layout's database, and the flow's last stage writes its DEF, netlist,
+   SPEF and GDS.
+
+The clock branch is an exception to the tree's layer rule, which keeps clock
+nets on M4 and above. M4 runs east to west, so a branch to a flop in another
+row would turn on M5 and change V4 and M5. Its length and delay are
+@@FIGURE@@ (runs/eco_2.rst).
+
+``make change`` ends with a comparison of each net's shapes, layer by layer,
+between the base and the ECO layout. It fails on a change above M4 and on a
+changed net that the patch does not touch. The ECO layout of each build is
+then signed off in the copy (``make signoff-change``) with the build's
+locked limits and its own configuration (``signoff/grebe_1200_eco.toml``,
+``signoff/grebe_stack6_eco.toml``). Its frozen check keeps the base layers,
+pins, pin order, outline and ports of the base, and the wires, vias and fill
+of M5 to M9 and V4 to V8. Its goals allow no cell added, removed, moved or
+resized, and at most 18 rerouted nets in the four-level block and 20 in the
+derivative, the nets that the patch touches. Equivalence is proved against
+the copy's synthesis, and the bench runs on the copy's cases. The own checks,
+the views and ``make change-paths``, which reads setup at SS and hold at FF
+through every used spare on sign-off's parasitics, follow on the ECO layout.
+
+Timing
+~~~~~~
+
+The patch loads base nets on the register unit's paths and adds two new
+endpoints, the spare flop's input and the read term in front of bit 5 of
+each read register. ``make change-estimate`` (``scripts/eco_estimate.tcl``)
+applies the edits to the base database and reads setup at SS and hold at FF
+on placement parasitics, before and after, through each tapped net's driver
+and at each new endpoint. In functional mode:
+
+=========================================== ================ ================
+Net or endpoint                             Setup at SS (ps) Hold at FF (ps)
+=========================================== ================ ================
+*Four-level block*
+``_053584_``, error stop (inverted)         72.6 to 61.3     61.2 to 55.0
+``_009228_``, held or written pause         316.7 to 252.3   60.6 to 59.1
+``net2791``, core reset                     98.7 to 60.3     139.2 to 135.9
+``_023219_``, STATUS select                 324.7 to 289.2   114.1 to 126.6
+``_047789_``, read bit 5                    214.3 to 157.7   61.6 to 85.8
+new flop, D                                 252.3            61.1
+``read_held[5]``, D of both channels        214 to 158       62 to 78
+*Derivative*
+``_044920_``, error strobe from E0          81.0 to 54.4     63.6 to 65.8
+``_019077_``, stop_on_error                 502.2 to 420.5   67.2 to 88.2
+``_025078_``, held or written pause         275.3 to 222.3   79.0 to 79.1
+``net3133``, core reset (inverted)          281.0 to 267.1   86.6 to 85.4
+``_025090_``, STATUS select                 258.6 to 218.9   144.6 to 138.2
+``_046157_``, read bit 5                    240.4 to 174.6   55.5 to 84.4
+new flop, D                                 222.3            71.4
+``read_held[5]``, D of both channels        241 to 175       56 to 72
+=========================================== ================ ================
+
+The CONTROL leaf and ``scan_en`` are not timed. The tightest tapped nets are
+the error stop at 61.3 ps and the error strobe at 54.4 ps after the edits,
+and no new endpoint needs a spare buffer or hold cell. In shift mode the new
+flop's D holds by 25.5 and 24.1 ps. The estimates leave two points to
+sign-off. They read keep_page's D, on the leaf that the new flop joins, at
+-7.5 ps of hold in shift mode in the four-level block and -13.1 ps in the
+derivative, against +0.3 and -1.9 ps on the base, which sign-off passed.
+They do not time the two new scan hops. Sign-off's worst setup at SS and
+hold at FF on the ECO layouts, in both modes, and through the spares
+(``make change-paths``) are @@FIGURE@@ (runs/eco_2.rst).
+
+Scan
+~~~~
+
+The spare flop's SE joins ``scan_en``, and its SI takes stop_on_error's QN,
+which drove keep_page's SI before. The flop's QN now drives keep_page's SI,
+so it is stitched into the chain ahead of ``u_regs.keep_page``, between two
+CONTROL registers, and that chain grows by one flop. The chains of release
+1.5 have 376 to 377 flops in the four-level block and 379 to 380 in the
+derivative, so the spread stays under 0.6%, far inside 5%.
+Each stage inverts, so the chain that takes the flop also inverts its
+output against the base. Its number and length on the ECO layouts are
+@@FIGURE@@ (runs/eco_2.rst).
