@@ -11,8 +11,9 @@ architecture is reviewed in the same way and adds its rows here. Rows 18 to
 takes ``m_axis_tready`` off the enable of the flatten's output clock gate.
 Rows 26 to 31 come from the review of the six-level derivative, rows 32 to
 41 from a second review of it, rows 42 to 45 from the review of its
-freeze and rows 46 to 56 from the review of the clock tree and port timing
-of both builds, each in its own section below.
+freeze, rows 46 to 56 from the review of the clock tree and port timing
+of both builds and rows 57 to 61 from the review of STATUS.error_stopped on
+metal alone, each in its own section below.
 
 Tests are named by the testbench run (``+test=NAME``), and runs by their
 record in ``runs/``.
@@ -732,3 +733,95 @@ each judged on the layouts of release 1.5.
      - runs/clock_trace_1.rst, the ECO's log and the hold-margin record on
        the new layouts (runs/hold_margin_6.rst).
 
+Review of STATUS.error_stopped
+------------------------------
+
+The plan for STATUS.error_stopped as a fix on metal alone to both builds'
+layouts of release 1.5 (plan, STATUS.error_stopped on metal alone) was
+reviewed in the same way. Rows 57 to 61 are the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 57
+     - No planned test told an error stop from a pause that firmware set.
+       The stop_on_error case never sets pause by a ring write alone, the
+       errors case reads only CONTROL while paused, and every planned row
+       of the unit test had an error in it. A patch that drives bit 5 from
+       pause passed them all, although telling the two apart is what the
+       bit is for.
+     - serious
+     - The register unit test reads STATUS under a pause set by a ring
+       write alone (bit 5 at 0) and raises an error under it at a fixed
+       cycle (1). The new case reads bit 5 at 0 under a written pause and
+       again while a bad header waits under it. It cannot raise an error
+       under that pause, because the input takes no beats while pause is
+       set, so that event is covered by the unit test alone.
+     - The register unit test, which fails with bit 5 planted as a copy of
+       pause (``make change-check``), and the bench run ``error_stopped``
+       of each build.
+   * - 58
+     - The derivative's stop_on_error case is locked, input and expected
+       output alike, so new STATUS reads in that case of either build
+       rewrite a locked file and fail the copy's byte-for-byte
+       regeneration.
+     - serious
+     - The locked cases stay as they are. The new reads go into a new case
+       of each build, ``error_stopped``, the 11th bench run and within
+       sign-off's 12.
+     - The bench run ``error_stopped`` of each build, the locked
+       stop_on_error cases unchanged, and ``make change-tree``, which
+       stops unless all 40 locked case files regenerate byte for byte in
+       the copy.
+   * - 59
+     - The fix makes new endpoints from RVT spares on the register unit's
+       hardest paths. The set term needs the error decode from E0, which
+       missed 833 ps by 59.3 ps in RVT and held by about 16 ps with LVT,
+       and the read term sits in series before bit 5 of each ring read
+       register. The tapped nets' slack shows only their old endpoints,
+       the spare buffers and hold cells were ruled out, and the core reset
+       and ``scan_en`` were missing from the taps.
+     - serious
+     - Each new endpoint and tapped net is estimated at SS and FF on
+       placement parasitics before and after the edits, and the spares
+       are chosen from those figures, buffers and hold cells allowed. The
+       patch files list the reset and ``scan_en`` taps. On the estimates
+       no new endpoint needs a buffer or hold cell, and no tapped net falls
+       under 54 ps of setup.
+     - The estimate tables (``build/*/change/hand/estimate_*.tsv``, from
+       ``make change-estimate``), and sign-off's timing on the ECO layouts
+       (runs/eco_2.rst).
+   * - 60
+     - The flow routes clock nets on M4 and above, and M4 runs east to
+       west, so a branch from the CONTROL leaf to a flop in another row
+       turns on M5 and changes V4 and M5, which the held layers forbid.
+       Release 1.2's new clock leaves changed M5 to M7 the same way. The
+       frozen check counts rerouted nets but cannot show that a touched
+       net kept its own wires away from the new pins.
+     - serious
+     - The held-wire route keeps every net that the fix does not need as
+       special wiring in a scratch layout and routes only the new
+       connections, on M1 to M4. The clock branch runs on M2 to M4 from
+       the nearest sink's via stack, as an exception stated in the plan
+       and the record, and each touched net's shapes are compared layer
+       by layer with the base.
+     - The held-wire route, sign-off's frozen check with the layers M5 to
+       M9 and V4 to V8, and the net-by-net comparison (runs/eco_2.rst).
+   * - 61
+     - The bench cannot place a CONTROL write in the error's cycle. The
+       write reaches the core a few cycles after its last ring byte
+       through the synchroniser, the error is decoded under random pacing,
+       and the model applies the write in program order, so such a read
+       could only be checked as either value, which also passes the fault
+       where the write wins.
+     - minor
+     - That event is checked in the register unit test at a fixed cycle,
+       and the bench checks only events whose order it fixes.
+     - The register unit test, which fails with the write planted to win
+       over the error (``make change-check``).
