@@ -17,6 +17,13 @@ ports on the same edges and layers, the same clocks and the same port budgets.
 Where a figure differs, this page gives it for each build, and the section
 "Six-level derivative" gives what is particular to the derivative.
 
+Release 1.6 adds STATUS bit 5, error_stopped (interface, Stopping on an
+error), to both builds on metal alone. Its layouts are ECO layouts of
+release 1.5's, with the same cells, pins, outline and ports, and their
+changes are held to M1 to M4 and the vias below M4, so you place, connect
+and power them as release 1.5's. The figures on this page are those of the
+release 1.5 layouts, and the ECO layouts' own are in runs/eco_2.rst.
+
 Hand-off views
 --------------
 
@@ -25,6 +32,25 @@ Hand-off views
 runs signoff_14 (four-level block) and stack6_signoff_4 (derivative).
 CONTROL.stop_on_error (interface, Stopping on an error) is part of the block's
 RTL, so every view has it.
+
+The views of release 1.6 are built from the ECO layouts. After their
+sign-off (``make signoff-change``), ``make change-views`` writes them into
+``build/grebe/change/views/``, or ``build/grebe_stack6/change/views/`` with
+``VARIANT=grebe_stack6``, under the same names and with the same checks as
+the views below. Only these views carry STATUS.error_stopped:
+
+=============================== ================================ ======================
+Layouts                         Views                            STATUS bit 5
+=============================== ================================ ======================
+release 1.5, runs signoff_14    ``make views``                   unused, reads 0
+and stack6_signoff_4
+release 1.6, ECO layouts        ``make change-views``            error_stopped
+(runs/eco_2.rst)
+=============================== ================================ ======================
+
+Firmware that must run on both releases can tell an error stop from its
+own pause only on release 1.6, because bit 5 reads 0 on release 1.5 even
+after such a stop.
 
 .. list-table::
    :header-rows: 1
@@ -451,6 +477,12 @@ chain with the lockup latch   chain 5: 153 ``clk`` flops, the  chain 5: 156 ``cl
                               1 ``clk`` flop                   1 ``clk`` flop
 ============================= ================================ ================================
 
+On the ECO layouts of release 1.6 the error_stopped flop stands in one
+chain, ahead of ``u_regs.keep_page``, so that chain has one flop more and
+gives out the complement of what it gave on release 1.5. Its number and
+length are @@FIGURE@@ (runs/eco_2.rst). Take the chain order from the
+netlist of the release that you test.
+
 Both builds share these rules:
 
 ============== ==============================================================
@@ -458,7 +490,8 @@ Item           Value
 ============== ==============================================================
 inversion      every scan flop drives the chain from QN, so a chain with an
                odd number of flops gives out the complement of what goes in
-spare flops    on no chain, with their clock tied low (see "Spare cells")
+spare flops    on no chain, with their clock tied low (see "Spare cells"),
+               except the one that release 1.6 uses in each build
 enable         ``scan_en`` at 1 to shift and at 0 otherwise. It is also the
                test enable of every clock gate
 shift clock    ``clk`` and ``ring_clk`` at 100 MHz from one tester source, in
@@ -511,9 +544,11 @@ leakage at SS       1.29 uW                 1.41 uW
 
 Release 1.2 used 30 of the four-level block's spares to add
 CONTROL.stop_on_error on metal alone. That function is now part of the RTL,
-so every spare is free. A later fix of the block keeps the base layers and
-changes metal and vias only, so the LEF and the GDS's base layers stay as they
-are.
+so those spares are free again. Release 1.6 uses six spares of each build
+for STATUS.error_stopped, one scan flop and five gates of the cluster beside
+the register unit (c25 in the four-level block, c29 in the derivative), and
+the rest stay free. A fix of the block keeps the base layers and changes
+metal and vias only, so the LEF and the GDS's base layers stay as they are.
 
 SRAM model
 ----------
