@@ -2,8 +2,9 @@
 #
 # Base nets: _008507_ CONTROL gate's leaf, _044920_ the error strobe,
 # _019077_ stop_on_error, _025078_ the held or written pause, net3133 core
-# reset (inverted), _025090_ STATUS select (inverted), _046157_ bit 5 of the
-# read data into both channels' read registers
+# reset (inverted), _025090_ STATUS select (inverted), _046156_ bit 5 of the
+# read data (inverted) ahead of the inverter into both channels' read
+# registers
 
 register u_regs.error_stopped spare_c29_flop_0 _008507_ u_regs.stop_on_error$_SDFFE_PP0P_
 
@@ -13,9 +14,11 @@ gate spare_c29_ao22_0 A1=_044920_ A2=_019077_ B1=eco_error_stopped B2=_025078_ Y
 gate spare_c29_and2_0 A=eco_error_stopped_set B=net3133 Y=eco_error_stopped_next
 drive u_regs.error_stopped eco_error_stopped_next
 
-# Bit 5 of a STATUS read
+# Bit 5 of a STATUS read. The last NAND2 takes the read mux ahead of its
+# output inverter, which leaves the inverter and an AO21 off the read path.
 gate spare_c29_nor2_0 A=_025090_ B=eco_u_regs_error_stopped_n Y=eco_status_bit5
-gate spare_c29_ao21_0 A1=eco_status_bit5 A2=net3133 B=_046157_ Y=eco_read_bit5
+gate spare_c29_nand2_0 A=eco_status_bit5 B=net3133 Y=eco_status_bit5_clear
+gate spare_c29_nand2_1 A=_046156_ B=eco_status_bit5_clear Y=eco_read_bit5
 drive u_regs.g_channel[0].read_held[5] eco_read_bit5
 drive u_regs.g_channel[1].read_held[5] eco_read_bit5
 

@@ -41,4 +41,4 @@ max = 0
 # The nets whose connections the fix changes (eco/error_stopped.grebe_stack6.tsv)
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 22
