@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 # Nets and data inputs named by the edits
 set nets {}
 set ends {}
+set leaves {}
 set stream [open $::env(TAPS_EDITS)]
 while {[gets $stream line] >= 0} {
     lassign [split $line \t] kind cell pin net
@@ -23,6 +24,9 @@ while {[gets $stream line] >= 0} {
     }
     if {$pin in {D SI} && [lsearch -exact $ends $cell/$pin] < 0} {
         lappend ends $cell/$pin
+    }
+    if {$pin eq "CLK" && [lsearch -exact $leaves $net] < 0} {
+        lappend leaves $net
     }
 }
 close $stream
@@ -58,5 +62,26 @@ foreach name $ends {
     set slack [expr {$pin eq "" ? "-" : [slack_of [find_timing_paths -path_delay $check -to $pin -sort_by_slack -group_path_count 1]]}]
     puts $out "end\t$name\t$slack"
 }
+# The data and scan inputs of every register on a clock leaf that the fix
+# taps, whose clock the new load delays; the new flop's own are listed above
+set sinks {}
+foreach name $leaves {
+    set net [get_nets -quiet [escaped $name]]
+    if {$net eq ""} {
+        error "eco taps: no clock leaf $name on $::env(TAPS_ODB)"
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set instance [get_property [get_cells -of_objects $clock_pin] full_name]
+        foreach input {D SI} {
+            set pin [get_pins -quiet [escaped $instance]/$input]
+            if {$pin ne "" && [lsearch -exact $ends $instance/$input] < 0} {
+                set slack [slack_of [find_timing_paths -path_delay $check -to $pin -sort_by_slack -group_path_count 1]]
+                puts $out "sink\t$instance/$input\t$slack"
+                lappend sinks $instance/$input
+            }
+        }
+    }
+}
 close $out
+puts "eco taps: [llength $sinks] inputs of registers on [llength $leaves] tapped clock leaves"
 puts "eco taps: [llength $nets] nets and [llength $ends] inputs on $::env(TAPS_ODB), $check"
