@@ -72,6 +72,12 @@ foreach name $leaves {
     }
     foreach clock_pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set instance [get_property [get_cells -of_objects $clock_pin] full_name]
+        # The clock's early and late arrival at the register, in ps with
+        # the corner's derates: hold compares the launch's early arrival
+        # with the capture's late one
+        foreach {kind property} {clock_early arrival_min_rise clock_late arrival_max_rise} {
+            puts $out "$kind\t$instance/[get_property $clock_pin lib_pin_name]\t[format %.1f [get_property $clock_pin $property]]"
+        }
         foreach input {D SI} {
             set pin [get_pins -quiet [escaped $instance]/$input]
             if {$pin ne "" && [lsearch -exact $ends $instance/$input] < 0} {

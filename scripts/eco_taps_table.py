@@ -9,7 +9,7 @@ def read(path):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip('\n').split('\t')
-            if len(fields) != 3 or fields[0] not in ('net', 'end', 'sink'):
+            if len(fields) != 3 or fields[0] not in ('net', 'end', 'sink', 'clock_early', 'clock_late'):
                 sys.exit(f'eco_taps_table: {path}:{number}: cannot read {line.strip()!r}')
             rows[(fields[0], fields[1])] = fields[2]
     if not rows:
