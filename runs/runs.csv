@@ -62,3 +62,8 @@ stack6_signoff_4,2026-12-21,013149c,signoff,11.5,0,4.9,0,0,8311.1
 clock_tree_5,2026-12-21,013149c,signoff,,,,,,
 hold_margin_6,2026-12-21,013149c,signoff,,,,,,
 release_6,2026-12-21,e3e9c62,release,14.1,0,5.3,0,0,8186.9
+held_route_1,2026-12-21,81b6955,route,,,,,0,
+drop_trace_1,2026-12-21,8e246c0,signoff,,,,,,
+ci_time_1,2026-12-21,d0e040a,ci,,,,,,
+eco_2,2026-12-21,c22bff5,signoff,14.1,0,0.8,0,0,8186.9
+stack6_eco_2,2026-12-21,c22bff5,signoff,11.0,0,1.9,0,0,8311.1

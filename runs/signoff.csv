@@ -71,6 +71,30 @@ grebe_1200,setup_slack_ns,0.01409
 grebe_1200,synth_cells,50770
 grebe_1200,timed_endpoints,31872
 grebe_1200,wire_length_um,302949
+grebe_1200_eco,bench_flatten_latency_cycles,3
+grebe_1200_eco,bench_full_end_ns,4003
+grebe_1200_eco,bench_full_start_ns,188.7
+grebe_1200_eco,bench_idle_end_ns,8886
+grebe_1200_eco,bench_idle_start_ns,6720.2
+grebe_1200_eco,bench_level_op_cycles,128
+grebe_1200_eco,bench_nonseparable_pixels_per_clock,0.9942
+grebe_1200_eco,bench_nonseparable_pop_cycles,256
+grebe_1200_eco,bench_partial_end_ns,6720.2
+grebe_1200_eco,bench_partial_start_ns,4307.9
+grebe_1200_eco,bench_separable_pixels_per_lane_clock,0.9846
+grebe_1200_eco,cell_area_um2,8186.9
+grebe_1200_eco,core_area_um2,18197.7
+grebe_1200_eco,die_area_um2,19416.4
+grebe_1200_eco,excepted_endpoints,760
+grebe_1200_eco,exceptions,12
+grebe_1200_eco,hold_slack_ns,0.000786
+grebe_1200_eco,max_delays_ns,10.833
+grebe_1200_eco,period_ns,0.833
+grebe_1200_eco,power_mw,110.51
+grebe_1200_eco,setup_slack_ns,0.01409
+grebe_1200_eco,synth_cells,51154
+grebe_1200_eco,timed_endpoints,31876
+grebe_1200_eco,wire_length_um,303056
 grebe_stack6,bench_flatten_latency_cycles,3
 grebe_stack6,bench_full_end_ns,4429.5
 grebe_stack6,bench_full_start_ns,188.7
@@ -95,3 +119,27 @@ grebe_stack6,setup_slack_ns,0.011542
 grebe_stack6,synth_cells,51169
 grebe_stack6,timed_endpoints,32748
 grebe_stack6,wire_length_um,335140
+grebe_stack6_eco,bench_flatten_latency_cycles,3
+grebe_stack6_eco,bench_full_end_ns,4429.5
+grebe_stack6_eco,bench_full_start_ns,188.7
+grebe_stack6_eco,bench_idle_end_ns,9312.5
+grebe_stack6_eco,bench_idle_start_ns,7146.7
+grebe_stack6_eco,bench_level_op_cycles,128
+grebe_stack6_eco,bench_nonseparable_pixels_per_clock,0.9942
+grebe_stack6_eco,bench_nonseparable_pop_cycles,256
+grebe_stack6_eco,bench_partial_end_ns,7146.7
+grebe_stack6_eco,bench_partial_start_ns,4734.4
+grebe_stack6_eco,bench_separable_pixels_per_lane_clock,0.9846
+grebe_stack6_eco,cell_area_um2,8311.12
+grebe_stack6_eco,core_area_um2,20470.3
+grebe_stack6_eco,die_area_um2,21761.5
+grebe_stack6_eco,excepted_endpoints,760
+grebe_stack6_eco,exceptions,12
+grebe_stack6_eco,hold_slack_ns,0.001902
+grebe_stack6_eco,max_delays_ns,10.833
+grebe_stack6_eco,period_ns,0.833
+grebe_stack6_eco,power_mw,152.091
+grebe_stack6_eco,setup_slack_ns,0.011001
+grebe_stack6_eco,synth_cells,51275
+grebe_stack6_eco,timed_endpoints,32752
+grebe_stack6_eco,wire_length_um,335299
