@@ -791,9 +791,11 @@ reviewed in the same way. Rows 57 to 61 are the result.
      - Each new endpoint and tapped net is estimated at SS and FF on
        placement parasitics before and after the edits, and the spares
        are chosen from those figures, buffers and hold cells allowed. The
-       patch files list the reset and ``scan_en`` taps. On the estimates
-       no new endpoint needs a buffer or hold cell, and no tapped net falls
-       under 54 ps of setup.
+       patch files list the reset and ``scan_en`` taps. The read term's
+       last gate takes bit 5 of the read mux ahead of its output inverter,
+       which left the read registers at +9.8 and +41.5 ps of setup on the
+       estimates against +2.1 and +17.8 ps with an OR2 or AO21 after it.
+       On the estimates no new endpoint needs a buffer or hold cell.
      - The estimate tables (``build/*/change/hand/estimate_*.tsv``, from
        ``make change-estimate``), and sign-off's timing on the ECO layouts
        (runs/eco_2.rst).

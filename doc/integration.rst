@@ -22,7 +22,11 @@ error), to both builds on metal alone. Its layouts are ECO layouts of
 release 1.5's, with the same cells, pins, outline and ports, and their
 changes are held to M1 to M4 and the vias below M4, so you place, connect
 and power them as release 1.5's. The figures on this page are those of the
-release 1.5 layouts, and the ECO layouts' own are in runs/eco_2.rst.
+release 1.5 layouts, and the ECO layouts' own are in runs/eco_2.rst: the
+same port timing, power and drop, a worst setup of +14.1 ps (four-level)
+and +11.0 ps (derivative) at SS, and a worst hold at FF of +0.8 and +1.9 ps
+in shift mode, at ``u_regs.keep_page``, whose clock leaf the new flop
+loads.
 
 Hand-off views
 --------------
@@ -477,11 +481,13 @@ chain with the lockup latch   chain 5: 153 ``clk`` flops, the  chain 5: 156 ``cl
                               1 ``clk`` flop                   1 ``clk`` flop
 ============================= ================================ ================================
 
-On the ECO layouts of release 1.6 the error_stopped flop stands in one
-chain, ahead of ``u_regs.keep_page``, so that chain has one flop more and
-gives out the complement of what it gave on release 1.5. Its number and
-length are @@FIGURE@@ (runs/eco_2.rst). Take the chain order from the
-netlist of the release that you test.
+On the ECO layouts of release 1.6 the error_stopped flop
+(``spare_c25_flop_0`` in the four-level block, ``spare_c29_flop_0`` in the
+derivative) stands in chain 2, ahead of ``u_regs.stop_on_error``, so that
+chain has one flop more, 378 in the four-level block and 381 in the
+derivative, and gives out the complement of what it gave on release 1.5
+(runs/eco_2.rst). Take the chain order from the netlist of the release that
+you test.
 
 Both builds share these rules:
 
@@ -544,8 +550,8 @@ leakage at SS       1.29 uW                 1.41 uW
 
 Release 1.2 used 30 of the four-level block's spares to add
 CONTROL.stop_on_error on metal alone. That function is now part of the RTL,
-so those spares are free again. Release 1.6 uses six spares of each build
-for STATUS.error_stopped, one scan flop and five gates of the cluster beside
+so those spares are free again. Release 1.6 uses seven spares of each build
+for STATUS.error_stopped, one scan flop and six gates of the cluster beside
 the register unit (c25 in the four-level block, c29 in the derivative), and
 the rest stay free. A fix of the block keeps the base layers and changes
 metal and vias only, so the LEF and the GDS's base layers stay as they are.

@@ -1956,7 +1956,7 @@ Spares and the patch
 
 Synthesis of the patched copy with the base's settings (``make
 change-synth``) gives the netlist that the patch must match. Each build's
-patch takes one flop and five gates from the spare cluster nearest its
+patch takes one flop and six gates from the spare cluster nearest its
 CONTROL registers and taps base nets where they already exist. Every spare
 is RVT, and the cells keep their places, masters and Vt. The patches are
 written by hand (``eco/error_stopped.grebe.tsv`` and
@@ -1965,62 +1965,83 @@ written by hand (``eco/error_stopped.grebe.tsv`` and
 In the four-level block the cluster is c25, at (13.7, 97.5) um, beside the
 CONTROL registers at about (18.8, 92.5) um:
 
-==================== ========================================= =========================================
-Spare                Function                                  Base nets tapped
-==================== ========================================= =========================================
-``spare_c25_flop_0`` the error_stopped register (QN)           ``_008192_`` (CONTROL gate's leaf) on
-                                                               CLK, ``net2563`` (``scan_en``) on SE,
-                                                               ``_007407_`` (stop_on_error's QN) on SI
-``spare_c25_oa21_0`` the next state, inverted, before reset    ``_009228_`` (pause as held or written,
-                                                               inverted), ``_053584_`` (error stop,
-                                                               inverted)
-``spare_c25_nor2_0`` the next state, 0 in reset                ``net2791`` (core reset)
-``spare_c25_or2_0``  STATUS selected with the bit set,         ``_023219_`` (STATUS select, inverted)
-                     inverted
-``spare_c25_nor2_1`` the read term, 0 in reset                 ``net2791``
-``spare_c25_or2_1``  the new input of ``read_held[5]`` of      ``_047789_`` (the read registers' old
-                     both channels                             bit 5 input)
-==================== ========================================= =========================================
+===================== ========================================= =========================================
+Spare                 Function                                  Base nets tapped
+===================== ========================================= =========================================
+``spare_c25_flop_0``  the error_stopped register (QN)           ``_008192_`` (CONTROL gate's leaf) on
+                                                                CLK, ``net2563`` (``scan_en``) on SE,
+                                                                ``net10684`` (stop_on_error's old scan
+                                                                input) on SI
+``spare_c25_oai22_0`` the next state before reset: an error     ``_053584_`` (error stop, inverted),
+                      stop, or the bit kept while pause is      ``_009228_`` (pause as held or written,
+                      held or written to 1                      inverted)
+``spare_c25_inv_2``   the next state inverted                   none
+``spare_c25_nor2_0``  the next state, 0 in reset                ``net2791`` (core reset)
+``spare_c25_or2_0``   STATUS selected with the bit set,         ``_023219_`` (STATUS select, inverted)
+                      inverted
+``spare_c25_or2_1``   the read term, inverted, and 1 in reset   ``net2791``
+``spare_c25_nand2_3`` the new input of ``read_held[5]`` of      ``_047788_`` (bit 5 of the read mux,
+                      both channels                             inverted, ahead of its output inverter)
+===================== ========================================= =========================================
 
 In the derivative the cluster is c29, at (15.2, 104.8) um, beside the
 CONTROL registers at about (18.5, 96.5) um:
 
-==================== ========================================= =========================================
-Spare                Function                                  Base nets tapped
-==================== ========================================= =========================================
-``spare_c29_flop_0`` the error_stopped register (QN)           ``_008507_`` (CONTROL gate's leaf) on
-                                                               CLK, ``net2916`` (``scan_en``) on SE,
-                                                               ``_007460_`` (stop_on_error's QN) on SI
-``spare_c29_inv_0``  the register's true value                 none
-``spare_c29_ao22_0`` set on an error stop, kept while pause    ``_044920_`` (error strobe from the E0
-                     is held or written to 1                   decode), ``_019077_`` (stop_on_error),
-                                                               ``_025078_`` (pause as held or written)
-``spare_c29_and2_0`` the next state, 0 in reset                ``net3133`` (core reset, inverted)
-``spare_c29_nor2_0`` STATUS selected with the bit set          ``_025090_`` (STATUS select, inverted)
-``spare_c29_ao21_0`` the new input of ``read_held[5]`` of      ``net3133``, ``_046157_`` (the read
-                     both channels, the term 0 in reset        registers' old bit 5 input)
-==================== ========================================= =========================================
+===================== ========================================= =========================================
+Spare                 Function                                  Base nets tapped
+===================== ========================================= =========================================
+``spare_c29_flop_0``  the error_stopped register (QN)           ``_008507_`` (CONTROL gate's leaf) on
+                                                                CLK, ``net2914`` (``scan_en``) on SE,
+                                                                ``_002335_`` (stop_on_error's old scan
+                                                                input) on SI
+``spare_c29_inv_0``   the register's true value                 none
+``spare_c29_ao22_0``  set on an error stop, kept while pause    ``_044920_`` (error strobe from the E0
+                      is held or written to 1                   decode), ``_019077_`` (stop_on_error),
+                                                                ``_025078_`` (pause as held or written)
+``spare_c29_and2_0``  the next state, 0 in reset                ``net3133`` (core reset, inverted)
+``spare_c29_nor2_0``  STATUS selected with the bit set          ``_025090_`` (STATUS select, inverted)
+``spare_c29_nand2_0`` the read term, inverted, and 1 in reset   ``net3133``
+``spare_c29_nand2_1`` the new input of ``read_held[5]`` of      ``_046156_`` (bit 5 of the read mux,
+                      both channels                             inverted, ahead of its output inverter)
+===================== ========================================= =========================================
 
 The next state is 1 on an error stop, else the register's value while pause
 keeps or takes 1. The register loads only when the CONTROL gate opens, on a
 write, an error stop or in reset, and there this is the RTL's rule, so the
 gate needs no new term.
 
+The last NAND2 of each read term takes bit 5 of the read mux ahead of the
+inverter that drove the read registers, so the read path gains one NAND2 in
+place of that inverter. The inverter stays, with no load. A first mapping
+put an OR2 after the inverter in the four-level block and an AO21 in the
+derivative, which left the new read endpoint at +2.1 and +17.8 ps on the
+placement estimates; the NAND2 gives +9.8 and +41.5 ps (Timing below). A
+first mapping of the set term on the four-level block took an OA21 whose
+pins stand beside two tie cells, where the router found no access, and the
+OAI22 at the cluster's east side with an inverter replaced it.
+
+Where a tapped net's nearest pin is covered by the net's own via, so that
+the router cannot reach it, the patch names the pin that a tap starts from
+(``anchor``): ``_070920_/Y`` for ``_023219_`` in the four-level block, and
+``_072741_/A1`` for ``net3133`` and ``_090194_/Y`` for ``_044920_`` in the
+derivative.
+
 Release 1.2's automatic mapping (``scripts/eco_patch.py``) gave 13 spare
 gates in the four-level block and 16 in the derivative, spread over four
 clusters, and tapped the ring channel select, at 20.9 ps of setup slack, and
-the root of the reset tree, at 33.9 ps. The hand patches stay in one cluster
-and tap no net under 54 ps after the edits.
+the root of the reset tree, at 33.9 ps. The hand patches stay in one cluster.
 
 ``scripts/eco_hand.py`` checks a hand patch against the netlist of the copy.
 It simulates both on 10 sets of 8,192 random words, even and biased, with
 each register loading only under its clock gate's enable, and requires the
 re-driven inputs to match and every other register to keep its next state.
-It failed on two planted bad patches. With A2 of the OA21 moved to the
-CONTROL write strobe it failed on 1 of 4,266 words, and with the read term's
-old input moved to the inverter's input on 4,286 of 4,289. Random words
-reach some events rarely, as the first fault shows, so sign-off's
-equivalence check against the copy's synthesis is the proof.
+``make change-hand-test`` plants two bad patches in each build, and the
+check fails on each: with the read term's NAND2 on the inverter's output it
+fails on 4,286 of 4,289 words of the first set, and with the set term's
+hold taken from the wrong net on 111 of 4,266 words in the four-level block
+and on 1 of 4,267 in the derivative. Random words reach some events rarely,
+as the last fault shows, so sign-off's equivalence check against the copy's
+synthesis is the proof.
 
 Held wires
 ~~~~~~~~~~
@@ -2036,7 +2057,9 @@ the ECO layout of a build in these steps:
    keeps its wiring is special wiring, so that the router neither rips nor
    moves it. The stubs that the fix cuts are taken off, such as the ties
    of the used spares and the wires to the inputs that it re-drives.
-#. The router joins only the new pins, with signal wires on M1 to M4.
+#. The router joins only the new pins, with signal wires on M2 to M4 (M1
+   only in the cells' pins and their patches), within the M1 to M4 that
+   the fix may change.
 #. The new clock branch to the spare flop is routed on M2 to M4, from the
    via stack of the nearest sink on the CONTROL leaf.
 #. The new wires are spliced into the base DEF. The patched DEF becomes the
@@ -2045,8 +2068,13 @@ the ECO layout of a build in these steps:
 
 The clock branch is an exception to the tree's layer rule, which keeps clock
 nets on M4 and above. M4 runs east to west, so a branch to a flop in another
-row would turn on M5 and change V4 and M5. Its length and delay are
-@@FIGURE@@ (runs/eco_2.rst).
+row would turn on M5 and change V4 and M5. On the ECO layouts the branch
+is 9.6 um long in the four-level block (0.1 um on M2, 4.5 um on M3 and
+5.0 um on M4) and 11.9 um in the derivative (2.7, 7.2 and 2.1 um). It
+reaches the new flop 0.6 ps at SS and 0.5 ps at FF after the anchor sink,
+stop_on_error, in the four-level block, and 0.7 ps at both in the
+derivative (``make change-paths``, runs/eco_2.rst). The new load delays the
+whole leaf by about 5 ps at FF (Timing below).
 
 ``make change`` ends with a comparison of each net's shapes, layer by layer,
 between the base and the ECO layout. It fails on a change above M4 and on a
@@ -2056,7 +2084,7 @@ locked limits and its own configuration (``signoff/grebe_1200_eco.toml``,
 ``signoff/grebe_stack6_eco.toml``). Its frozen check keeps the base layers,
 pins, pin order, outline and ports of the base, and the wires, vias and fill
 of M5 to M9 and V4 to V8. Its goals allow no cell added, removed, moved or
-resized, and at most 18 rerouted nets in the four-level block and 20 in the
+resized, and at most 21 rerouted nets in the four-level block and 22 in the
 derivative, the nets that the patch touches. Equivalence is proved against
 the copy's synthesis, and the bench runs on the copy's cases. The own checks,
 the views and ``make change-paths``, which reads setup at SS and hold at FF
@@ -2070,50 +2098,66 @@ endpoints, the spare flop's input and the read term in front of bit 5 of
 each read register. ``make change-estimate`` (``scripts/eco_estimate.tcl``)
 applies the edits to the base database and reads setup at SS and hold at FF
 on placement parasitics, before and after, through each tapped net's driver
-and at each new endpoint. In functional mode:
+and at each new endpoint, taking each query's worst path over all path
+groups. In functional mode:
 
 =========================================== ================ ================
 Net or endpoint                             Setup at SS (ps) Hold at FF (ps)
 =========================================== ================ ================
 *Four-level block*
-``_053584_``, error stop (inverted)         72.6 to 61.3     61.2 to 55.0
-``_009228_``, held or written pause         316.7 to 252.3   60.6 to 59.1
-``net2791``, core reset                     98.7 to 60.3     139.2 to 135.9
-``_023219_``, STATUS select                 324.7 to 289.2   114.1 to 126.6
-``_047789_``, read bit 5                    214.3 to 157.7   61.6 to 85.8
-new flop, D                                 252.3            61.1
-``read_held[5]``, D of both channels        214 to 158       62 to 78
+``_053584_``, error stop (inverted)         72.6 to 58.3     61.2 to 56.3
+``_009228_``, held or written pause         175.0 to 120.0   60.6 to 56.8
+``net2791``, core reset                     98.7 to 69.4     139.2 to 135.8
+``_023219_``, STATUS select                 176.5 to 133.6   114.1 to 126.6
+``_047788_``, read bit 5 (inverted)         58.7 to 9.8      61.6 to 76.0
+``net10684``, stop_on_error's scan input    614.2 to 621.3   20.4 to 15.5
+new flop, D                                 98.2             55.6
+``read_held[5]``, D of both channels        59 to 10         62 to 73
 *Derivative*
 ``_044920_``, error strobe from E0          81.0 to 54.4     63.6 to 65.8
-``_019077_``, stop_on_error                 502.2 to 420.5   67.2 to 88.2
-``_025078_``, held or written pause         275.3 to 222.3   79.0 to 79.1
-``net3133``, core reset (inverted)          281.0 to 267.1   86.6 to 85.4
-``_025090_``, STATUS select                 258.6 to 218.9   144.6 to 138.2
-``_046157_``, read bit 5                    240.4 to 174.6   55.5 to 84.4
-new flop, D                                 222.3            71.4
-``read_held[5]``, D of both channels        241 to 175       56 to 72
+``_019077_``, stop_on_error                 502.2 to 435.5   67.2 to 82.0
+``_025078_``, held or written pause         123.3 to 94.5    79.0 to 79.1
+``net3133``, core reset (inverted)          281.0 to 265.9   86.6 to 85.5
+``_025090_``, STATUS select                 119.2 to 81.4    144.6 to 137.7
+``_046156_``, read bit 5 (inverted)         83.6 to 41.5     55.5 to 69.1
+``_002335_``, stop_on_error's scan input    630.6 to 612.8   11.1 to 8.9
+new flop, D                                 94.5             70.8
+``read_held[5]``, D of both channels        84 to 42         56 to 70
 =========================================== ================ ================
 
-The CONTROL leaf and ``scan_en`` are not timed. The tightest tapped nets are
-the error stop at 61.3 ps and the error strobe at 54.4 ps after the edits,
-and no new endpoint needs a spare buffer or hold cell. In shift mode the new
-flop's D holds by 25.5 and 24.1 ps. The estimates leave two points to
-sign-off. They read keep_page's D, on the leaf that the new flop joins, at
--7.5 ps of hold in shift mode in the four-level block and -13.1 ps in the
-derivative, against +0.3 and -1.9 ps on the base, which sign-off passed.
-They do not time the two new scan hops. Sign-off's worst setup at SS and
-hold at FF on the ECO layouts, in both modes, and through the spares
-(``make change-paths``) are @@FIGURE@@ (runs/eco_2.rst).
+The CONTROL leaf and ``scan_en`` are not timed. The tightest figure is the
+four-level block's read registers at +9.8 ps, which the read term's NAND2
+on the read mux ahead of its inverter gives; a first mapping with an OR2
+after the inverter gave +2.1 ps, and in the derivative an AO21 gave
++17.8 ps against +41.5 ps with the NAND2. No new endpoint needs a spare
+buffer or hold cell. In shift mode the new flop's D holds by 19.4 and
+24.1 ps.
+
+An earlier version of the estimate script took the first path group's path
+rather than the worst over all groups, which read the four-level block's
+read registers at +58.7 ps after the first mapping's edits. The corrected
+figures above are those on which the mapping was chosen.
+
+On the ECO layouts sign-off met setup at SS and hold at FF in both modes
+(runs/eco_2.rst). The four-level block's worst setup stays the base's
++14.1 ps, and the read registers hold +16.8 ps; the derivative's worst
+setup is +11.0 ps on the ERRORS counter, whose error strobe the set term
+taps, against +11.5 ps on the base. Through the spares (``make
+change-paths``) the worst setup is +16.8 and +61.4 ps and the worst hold
++31.5 and +35.2 ps. The new flop's load on the CONTROL leaf delays the
+leaf's late arrival at FF by about 5 ps, so in shift mode keep_page's D,
+fed from the ring's write byte, holds by +0.8 ps in the four-level block
+and +1.9 ps in the derivative, the worst hold of either ECO layout (``make
+change-taps``).
 
 Scan
 ~~~~
 
-The spare flop's SE joins ``scan_en``, and its SI takes stop_on_error's QN,
-which drove keep_page's SI before. The flop's QN now drives keep_page's SI,
-so it is stitched into the chain ahead of ``u_regs.keep_page``, between two
-CONTROL registers, and that chain grows by one flop. The chains of release
-1.5 have 376 to 377 flops in the four-level block and 379 to 380 in the
-derivative, so the spread stays under 0.6%, far inside 5%.
-Each stage inverts, so the chain that takes the flop also inverts its
-output against the base. Its number and length on the ECO layouts are
-@@FIGURE@@ (runs/eco_2.rst).
+The spare flop's SE joins ``scan_en``. Its SI takes the net that fed
+stop_on_error's SI, and its QN now drives stop_on_error's SI, so it is
+stitched into the chain ahead of ``u_regs.stop_on_error``, its nearest
+neighbour on the CONTROL leaf, and that chain grows by one flop. On the ECO
+layouts the flop stands in chain 2 of each build: 378 flops in the
+four-level block and 381 in the derivative, with chains of 376 to 378 and
+379 to 381 flops, a spread of 0.5%, and every chain shifts (runs/eco_2.rst).
+Each stage inverts, so chain 2 also inverts its output against the base.

@@ -10,11 +10,11 @@ section. The newest release comes first.
 Release 1.6
 -----------
 
-Release 1.6 is commit @@FIGURE@@, tagged ``v1.6``, released by run
-@@FIGURE@@. It adds STATUS bit 5, error_stopped, to both builds (interface,
-Stopping on an error). An error that stops the block with stop_on_error at
-1 sets the bit, and a CONTROL write with bit 0 at 0 or a core reset clears
-it, so firmware can tell an error stop from its own pause.
+Release 1.6 is the commit tagged ``v1.6``, released by run release_7
+(runs/release_7.rst), which names its commit. It adds STATUS bit 5, error_stopped, to both builds
+(interface, Stopping on an error). An error that stops the block with
+stop_on_error at 1 sets the bit, and a CONTROL write with bit 0 at 0 or a
+core reset clears it, so firmware can tell an error stop from its own pause.
 
 The bit is a fix on metal alone to the signed-off layouts of release 1.5
 (plan, STATUS.error_stopped on metal alone). The tree keeps release 1.5's
@@ -24,69 +24,76 @@ patch ``eco/error_stopped.patch``, which make applies to a copy of the tree.
 The ECO layout of each build is signed off in that copy with its build's
 limits, a ``[frozen]`` table and goals of its own
 (``signoff/grebe_1200_eco.toml``, ``signoff/grebe_stack6_eco.toml``). The
-views of release 1.6 are those of the ECO layouts. Release 1.5's layouts
-read bit 5 as 0.
+views of release 1.6 are those of the ECO layouts (``make change-views``).
+Release 1.5's layouts read bit 5 as 0.
 
 * The patch adds the bit to the register unit, the model and its checks,
   and a new bench case, ``error_stopped``, to each build as its 11th run.
   Every locked case regenerates byte for byte in the copy. The register
   unit test checks every event that meets the bit at a fixed cycle and
   fails on two planted faults, bit 5 copied from pause and a CONTROL write
-  that wins over the error.
-* Each build's fix takes one scan flop and five gates from the spare
-  cluster beside the register unit, mapped by hand and checked against the
-  copy's synthesis on random words. On this change, release 1.2's automatic
-  mapping gave 13 and 16 gates over four clusters and tapped nets with 20.9 and 33.9 ps of
-  setup slack. On placement estimates no tapped net falls under 54 ps.
-* Only the new connections are routed, on M1 to M4, in a scratch layout
+  that wins over the error. CI runs these checks (``make change-check``).
+* Each build's fix takes one scan flop and six gates from the spare cluster
+  beside the register unit, mapped by hand and checked against the copy's
+  synthesis on random words (``make change-hand-test`` sees that check fail
+  on two planted bad patches of each build). The read term's last gate
+  takes the read mux ahead of its output inverter, so the read path gains
+  one NAND2 in place of that inverter. On this change, release 1.2's
+  automatic mapping gave 13 and 16 gates over four clusters.
+* Only the new connections are routed, on M2 to M4, in a scratch layout
   where every other net is held as special wiring, and they are spliced
   into the base. The new clock branch runs on M2 to M4 from the via stack
   of the nearest sink on the CONTROL leaf, an exception to the tree's layer
-  rule.
+  rule, 9.6 um long in the four-level block and 11.9 um in the derivative.
 * The new flop is stitched into the scan chain ahead of
-  ``u_regs.keep_page``, so one chain grows by one flop.
+  ``u_regs.stop_on_error``, so chain 2 of each build grows by one flop.
 
-The fix may change the masks of M1 to M4 and of the vias below M4, and no
-others. Sign-off's frozen check holds M5 to M9, V4 to V8 and every base
-layer to the base, and the comparison of each touched net gives the layers
-that changed, @@FIGURE@@ (runs/eco_2.rst).
+The fix changes the masks of M1 to M4 and of V1 to V3, and no others.
+Sign-off's frozen check held M5 to M9, V4 to V8 and every base layer to the
+base, and the comparison of each touched net found wires added on M2 to M4
+and vias and pin patches on M1 to V3 only (runs/eco_2.rst).
 
 The 1.5 figures are those of runs signoff_14 and stack6_signoff_4, and the
-1.6 figures those of the ECO layouts' sign-off (runs/eco_2.rst).
+1.6 figures those of the ECO layouts' sign-off with ``--record`` on commit
+c22bff5 (runs/eco_2.rst).
 
 ==================================== ============== ============== ============== ==============
 Figure                               Four-level,    Four-level,    Derivative,    Derivative,
                                      1.5            1.6            1.5            1.6
 ==================================== ============== ============== ============== ==============
-placed cells (spares)                56,530 (1,085) @@FIGURE@@     57,583 (1,190) @@FIGURE@@
-spares in use                        none           6 in c25       none           6 in c29
-cells added, removed, moved, resized --             @@FIGURE@@     --             @@FIGURE@@
-nets rerouted (goal)                 --             @@FIGURE@@     --             @@FIGURE@@
-                                                    (at most 18)                  (at most 20)
-worst setup slack, SS                +14.1 ps       @@FIGURE@@     +11.5 ps       @@FIGURE@@
-worst hold slack, FF                 +5.3 ps        @@FIGURE@@     +4.9 ps        @@FIGURE@@
-setup and hold through the spares    --             @@FIGURE@@     --             @@FIGURE@@
-scan chains                          20, of 376 to  @@FIGURE@@     20, of 379 to  @@FIGURE@@
-                                     377 flops                     380 flops
-full-load standard-cell power, TT    26.143 mW      @@FIGURE@@     25.370 mW      @@FIGURE@@
-wire length                          302,949 um     @@FIGURE@@     335,140 um     @@FIGURE@@
+placed cells (spares)                56,530 (1,085) 56,530 (1,085) 57,583 (1,190) 57,583 (1,190)
+spares in use                        none           7 in c25       none           7 in c29
+cells added, removed, moved, resized --             0              --             0
+nets rerouted (goal)                 --             21 (at most    --             22 (at most
+                                                    21)                           22)
+worst setup slack, SS                +14.1 ps       +14.1 ps       +11.5 ps       +11.0 ps
+worst hold slack, FF, functional     +5.3 ps        +5.3 ps        +4.9 ps        +4.9 ps
+worst hold slack, FF, shift          +5.3 ps        +0.8 ps        +4.9 ps        +1.9 ps
+setup and hold through the spares    --             +16.8 ps,      --             +61.4 ps,
+                                                    +31.5 ps                      +35.2 ps
+scan chains                          20, of 376 to  20, of 376 to  20, of 379 to  20, of 379 to
+                                     377 flops      378 flops      380 flops      381 flops
+full-load standard-cell power, TT    26.143 mW      26.143 mW      25.370 mW      25.370 mW
+static drop, VDD                     1.58%          1.58%          1.79%          1.79%
+wire length                          302,949 um     303,056 um     335,140 um     335,299 um
 ==================================== ============== ============== ============== ==============
 
-The spares in use are one ``SDFHx1``, one ``OA21x2``, two ``NOR2x1`` and two
-``OR2x2`` in the four-level block, and one each of ``SDFHx1``, ``INVx1``,
-``AO22x1``, ``AND2x2``, ``NOR2x1`` and ``AO21x1`` in the derivative.
+The spares in use are one each of ``SDFHx1``, ``OAI22x1``, ``INVx1``,
+``NOR2x1`` and ``NAND2x1`` and two ``OR2x2`` in the four-level block, and
+one each of ``SDFHx1``, ``INVx1``, ``AO22x1``, ``AND2x2`` and ``NOR2x1`` and
+two ``NAND2x1`` in the derivative.
 
-The new case cannot raise an error under a pause that a ring write set
-alone, because the input takes no beats while pause is set, so that event
-rests on the register unit test. The placement estimates read keep_page's
-hold in shift mode at -7.5 ps in the four-level block and -13.1 ps in the
-derivative, against +0.3 and -1.9 ps on the base, and do not time the two
-new scan hops, so sign-off's shift-mode timing settles both. The
-figures of release 1.6 above, the clock branch's length and delay and the
-release run are pending (@@FIGURE@@). The other open points at the release
-are those of the README's status, among them the derivative's two
-hold-buffer misses of release 1.5, whose buffers the fix leaves as they
-are.
+The new flop's clock branch loads the CONTROL gate's leaf, whose late
+arrival at FF rises by about 5 ps, so the hold of the leaf's registers in
+shift mode falls: keep_page's D, fed from the ring's write byte, holds by
++0.8 ps in the four-level block and +1.9 ps in the derivative, the thinnest
+margins of release 1.6 (runs/eco_2.rst). The derivative's worst setup path
+moves to the ERRORS counter, whose error strobe the fix taps. The new case
+cannot raise an error under a pause that a ring write set alone, because
+the input takes no beats while pause is set, so that event rests on the
+register unit test. The other open points at the release are those of the
+README's status, among them the derivative's two hold-buffer misses of
+release 1.5, whose buffers the fix leaves as they are.
 
 Release 1.5
 -----------

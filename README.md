@@ -11,8 +11,8 @@ top parameter `LEVELS`:
 
 | Build | Stack | SRAMs (128x64) | Die | Placed cells | State |
 |---|---|---|---|---|---|
-| four-level block (`grebe`, the main build) | 4 levels | 8 | 176.256 x 110.16 um | 56,530, 1,085 of them spare | signed off (run signoff_14), release 1.5 |
-| six-level derivative (`grebe_stack6`) | 6 levels | 12 | 186.57 x 116.64 um | 57,583, 1,190 of them spare | signed off (run stack6_signoff_4), release 1.5 |
+| four-level block (`grebe`, the main build) | 4 levels | 8 | 176.256 x 110.16 um | 56,530, 1,085 of them spare | base signed off (run signoff_14), release 1.5; with STATUS.error_stopped on metal alone signed off (runs/eco_2.rst), release 1.6 |
+| six-level derivative (`grebe_stack6`) | 6 levels | 12 | 186.57 x 116.64 um | 57,583, 1,190 of them spare | base signed off (run stack6_signoff_4), release 1.5; with STATUS.error_stopped on metal alone signed off (runs/eco_2.rst), release 1.6 |
 
 ![Layout of the four-level block](runs/grebe_layout.png)
 
@@ -43,18 +43,33 @@ each release changed, with its figures.
 
 ## Status
 
-Both builds are **signed off** for release 1.5. Runs signoff_14 and
-stack6_signoff_4 gave `SIGNOFF PASS` with every check of
-`signoff/grebe_1200.toml` and `signoff/grebe_stack6.toml` passed in both
-modes, 28 each, and their figures recorded (`--record`), on the flow of
-commit 013149c, whose layout steps are those of this commit and of release
-1.5 (commit e3e9c62). The release run from a clean clone is recorded in
-runs/release_6.rst. Every own check
-passed on both (runs/signoff_14.rst, runs/stack6_signoff_4.rst). Release 1.5
-designs both builds' clock trees and clocks the west input registers ahead
-of the rest (plan, Clock tree and port registers; runs/clock_tree_5.rst).
-The four-level RTL is proved equal to release 1.3's (`make equiv-release`,
-run in CI). Nothing stands in signoff/pending.
+Release 1.6 adds STATUS bit 5, `error_stopped`, to both builds as a fix on
+metal alone to release 1.5's signed-off layouts, with every wire that the
+fix does not need held (plan, STATUS.error_stopped on metal alone). Both ECO
+layouts gave `SIGNOFF PASS` with `--record`, 28 checks passed each, with
+`signoff/grebe_1200_eco.toml` and `signoff/grebe_stack6_eco.toml` in the
+patched copy of the tree: equivalence with the patched RTL's synthesis, the
+bench's 11 runs on the copy's cases, the frozen check against the base and
+the goals of no cell added, removed, moved or resized and no net rerouted
+beyond those the fix touches. The own checks passed on both
+(runs/eco_2.rst, on the files of commit c22bff5). The release run from a
+clean clone is recorded in runs/release_7.rst.
+
+The bases stay release 1.5's: runs signoff_14 and stack6_signoff_4 gave
+`SIGNOFF PASS` with every check of `signoff/grebe_1200.toml` and
+`signoff/grebe_stack6.toml` passed in both modes, 28 each, and their
+figures recorded (`--record`), on the flow of commit 013149c, whose layout
+steps are those of release 1.5 (commit e3e9c62) and of this commit; the
+rebuilt bases match release 1.5's DEF and GDS byte for byte
+(`eco/base.sha256`). Every own check passed on both (runs/signoff_14.rst,
+runs/stack6_signoff_4.rst). Release 1.5 designs both builds' clock trees and
+clocks the west input registers ahead of the rest (plan, Clock tree and port
+registers; runs/clock_tree_5.rst). The four-level RTL is proved equal to
+release 1.3's (`make equiv-release`, run in CI). Nothing stands in
+signoff/pending.
+
+The table gives the bases' figures (release 1.5); release 1.6's table below
+gives what the fix changed.
 
 | Target | Specification | Four-level block (signoff_14) | Derivative (stack6_signoff_4) |
 |---|---|---|---|
@@ -89,6 +104,17 @@ Release 1.5's own targets, against release 1.4 (runs/clock_tree_5.rst):
 | hold buffers in all | at most 60% of 1.4's | 502 to 232, met | 473 to 353, **missed** (at most 283) |
 | `clk` spread at SS outside the port groups | within the plan's 30 ps | 30.1 (all) to 23.2 ps, met | 32.4 (all) to 19.8 ps, met |
 
+Release 1.6's targets, on both builds' ECO layouts against release 1.5
+(runs/eco_2.rst):
+
+| Figure | Release 1.2's fix (909 ps) | Target | Four-level block | Derivative |
+|---|---|---|---|---|
+| cells added, removed, moved, resized | 0 | 0 | 0, met; 7 spares of cluster c25: one each of SDFHx1, OAI22x1, INVx1, NOR2x1, NAND2x1 and two OR2x2 | 0, met; 7 spares of cluster c29: one each of SDFHx1, INVx1, AO22x1, AND2x2, NOR2x1 and two NAND2x1 |
+| masks changed | M1 to M7, V1 to V6 | M1 to M4 and the vias below M4 at most | M1 to M4 and V1 to V3, met; M5 to M9 and V4 to V8 unchanged by the frozen check (15 of 15) | the same, met |
+| nets rerouted | 83, of which 82 touched | only the touched nets | 21 of 21 touched, met; each named with its shapes before and after | 22 of 22 touched, met |
+| setup at SS, hold at FF, both modes | met | met | met: setup +14.1 ps (base +14.1), hold +5.3 ps functional, +0.8 ps shift (base +5.3); the read registers +16.8 ps (base +68.3) | met: setup +11.0 ps (base +11.5), hold +4.9 ps functional, +1.9 ps shift (base +4.9); the read registers +61.4 ps |
+| scan | 20 chains within 5% | the same, the new flop in a chain | 20 chains of 376 to 378 flops, 0.5%, the flop in chain 2, every chain shifts | 20 chains of 379 to 381 flops, 0.5%, the flop in chain 2, every chain shifts |
+
 The own checks (`make own-checks OWN_STAGE=final`, run by `make signoff`)
 give the Vt mix, clock gating, scan and power rows. Sign-off counts each SRAM
 at about 10.6 mW, the 6.6 mW of the kit's Liberty view plus the
@@ -118,11 +144,21 @@ its limit at that power.
   sign-off's power and drop count each SRAM at about 10.6 mW where the
   specification assumes 4 mW. The layout tool's own solver reads the drop at
   4 mW a macro in runs/grebe_grid_3.rst, on release 1.4's layouts.
-- Continuous integration took 20.3 and 21.1 minutes on clean clones of this
-  release against 18.4 for release 1.4, on the same work run about 30% slower
-  by a busier machine. The floorplan check then took four minutes of each
-  build in one loop. With that loop mended, CI took 16.0 minutes on four
-  threads beside other sign-off runs (runs/ci_time_1.rst).
+- The new flop's clock branch loads the CONTROL gate's leaf, whose late
+  arrival at FF rose by about 5 ps, so keep_page's hold in shift mode fell
+  to +0.8 ps in the four-level block and +1.9 ps in the derivative, from
+  +8.2 and +11.7 ps on the bases; met, but the thinnest margins of the ECO
+  layouts
+  (runs/eco_2.rst).
+- The new bench case cannot raise an error under a pause that a ring write
+  set alone, because the input takes no beats while pause is set; that
+  event is checked by the register unit test alone.
+- Continuous integration took 20.3 and 21.1 minutes on clean clones of
+  release 1.5 against 18.4 for release 1.4: the same work ran about 30%
+  slower on a busier machine, and the floorplan check spent four minutes of
+  each build in one loop, now mended. With release 1.6's change checks
+  added, CI passed in 12.4 minutes on a clean clone of commit d0e040a
+  (runs/ci_time_1.rst); CI's time still follows the machine's load.
 - The derivative's worst drop (1.79%, 1.68% in release 1.4) is at lane 0's
   level 1 SRAM clock buffer, in the top row of its pin channel, whose rail is
   fed from one via stack. Release 1.5 hangs every SRAM clock buffer on the
@@ -132,9 +168,6 @@ its limit at that power.
   are estimates.
 - Sign-off's mutant check keeps one survivor in each build, caught only by the
   unit test.
-- Release 1.2's ECO changed the masks of M5 to M7 through re-planned touched
-  nets; the plan's section on spare cells says how the next fix would hold a
-  touched net's wires. It is untried.
 
 ## Releases
 
@@ -144,6 +177,7 @@ record names the clean-clone run that released it.
 
 | Release | Commit | Tag | What it is | Record |
 |---|---|---|---|---|
+| 1.6 | this commit's tag | `v1.6` | both builds with STATUS.error_stopped as a fix on metal alone, with held wires | runs/release_7.rst |
 | 1.5 | e3e9c62 | `v1.5` | both builds with designed clock trees and the west input registers clocked ahead | runs/release_6.rst |
 | 1.4 | 02355ed | `v1.4` | the four-level block and the six-level derivative, both at 833 ps | runs/release_5.rst |
 | 1.3 | eb05b35 | `v1.3` | the 1.2 GHz grade, 833 ps, with CONTROL.stop_on_error in the RTL | runs/release_4.rst |
@@ -154,7 +188,9 @@ record names the clean-clone run that released it.
 ## Hand-off views
 
 `make views` builds the views of a build's finished layout into
-build/VARIANT/views/, after `make signoff`: the GDS, the LEF, Liberty at SS
+build/VARIANT/views/, after `make signoff`; release 1.6's views are those of
+the ECO layouts, built by `make change-views` into build/VARIANT/change/views/
+after `make signoff-change`: the GDS, the LEF, Liberty at SS
 and at FF, the netlist, the SPEF, an SDC for each mode and the power report.
 Each build ships under its own name, the four-level block as `grebe` and the
 derivative as `grebe_stack6`, so one library or GDS can take both; the RTL
@@ -187,11 +223,14 @@ the derivative's limits and cases, releases 1.0 to 1.2 also those of the
 into the checkout first: `rsync -rl --exclude pending "$LOCK"/ .`, with `LOCK`
 the folder that holds the lock. For release 1.2, `make signoff` builds the
 base, checks it against `eco/base.sha256`, makes the ECO and signs off both
-layouts.
+layouts. For release 1.6, `make signoff` builds and signs off both bases
+(release 1.5's layouts), then `make signoff-change` makes and signs
+off both ECO layouts and `make change-views` (once for each `VARIANT`) their
+views.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run`), printing each step's time: the model and both case sets, unit tests at four and six levels, the four-level RTL proved equal to release 1.3's, then for each build every bench run in the four-state simulator, sign-off's lock, design, bench and coverage checks (mutants on the four-level block), synthesis through placement with the flow checks, equivalence, sign-off's early run and the floorplan check |
+| `make ci` | the test command of continuous integration (`.ci/run`), printing each step's time: the model and both case sets, unit tests at four and six levels, the four-level RTL proved equal to release 1.3's, release 1.6's change on its copy of the tree, then for each build every bench run in the four-state simulator, sign-off's lock, design, bench and coverage checks (mutants on the four-level block), synthesis through placement with the flow checks, equivalence, sign-off's early run and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the layout stages, each keeping its database under build/VARIANT/; `eco` is the setup pass on the slow corner and the hold passes of both modes on the routed block |
 | `make signoff` | for each build, every stage to GDS, the whole sign-off run of its configuration, then the own checks |
 | `make views`, `make views-check` | the hand-off views and their check |
@@ -202,5 +241,11 @@ layouts.
 | `make budget-map`, `make timing-paths` | setup by unit and stage, and the worst paths at the SRAMs and edges, on a sign-off run's layout |
 | `make grid-study` | the static drop of a grid script, rebuilt on a sign-off run's layout, by sign-off's solver or the layout tool's |
 | `make layout-picture` | the picture above, cells coloured by unit |
+| `make change-tree`, `make change-check` | release 1.6's patch applied to a copy of the tree (build/change/tree), every locked case regenerated byte for byte in it; the copy's model test, register unit test with its planted faults and new case of each build (in CI) |
+| `make change`, `make signoff-change` | the ECO layout of a build: the rebuilt base checked against `eco/base.sha256`, the hand patch checked against the copy's synthesis, the held-wire route, splice, layout check and net-by-net comparison; then its sign-off in the copy and the own checks (`signoff-change-variant` for one build) |
+| `make change-views` | the hand-off views of the ECO layout and their check, into build/VARIANT/change/views/ |
+| `make change-estimate`, `make change-paths`, `make change-taps` | the fix's timing: placement estimates before and after the edits; setup and hold through every spare in use and the new clock branch's delay; each tapped net, new input and register on the tapped clock leaf, base against ECO layout |
+| `make change-hand-test`, `make held-test` | the patch check seen to fail on two planted bad patches; the held-wire route's own edits and planted faults |
+| `make change-record` | copies a build's fix tables into runs/eco_2/, each naming its generator |
 
 Run records and the table of runs are in runs/.
