@@ -10,8 +10,8 @@ section. The newest release comes first.
 Release 1.6
 -----------
 
-Release 1.6 is the commit tagged ``v1.6``, released by run release_7
-(runs/release_7.rst), which names its commit. It adds STATUS bit 5, error_stopped, to both builds
+Release 1.6 is commit abc18de, tagged ``v1.6``, released by run release_7
+(runs/release_7.rst). It adds STATUS bit 5, error_stopped, to both builds
 (interface, Stopping on an error). An error that stops the block with
 stop_on_error at 1 sets the bit, and a CONTROL write with bit 0 at 0 or a
 core reset clears it, so firmware can tell an error stop from its own pause.

@@ -53,7 +53,10 @@ bench's 11 runs on the copy's cases, the frozen check against the base and
 the goals of no cell added, removed, moved or resized and no net rerouted
 beyond those the fix touches. The own checks passed on both
 (runs/eco_2.rst, on the files of commit c22bff5). The release run from a
-clean clone is recorded in runs/release_7.rst.
+clean clone of commit abc18de (tag `v1.6`) gave `SIGNOFF PASS` with
+`--release`, 29 checks each, for both bases and both ECO layouts, the same
+layouts byte for byte, and passed the ECO layouts' view checks
+(runs/release_7.rst).
 
 The bases stay release 1.5's: runs signoff_14 and stack6_signoff_4 gave
 `SIGNOFF PASS` with every check of `signoff/grebe_1200.toml` and
@@ -177,7 +180,7 @@ record names the clean-clone run that released it.
 
 | Release | Commit | Tag | What it is | Record |
 |---|---|---|---|---|
-| 1.6 | this commit's tag | `v1.6` | both builds with STATUS.error_stopped as a fix on metal alone, with held wires | runs/release_7.rst |
+| 1.6 | abc18de | `v1.6` | both builds with STATUS.error_stopped as a fix on metal alone, with held wires | runs/release_7.rst |
 | 1.5 | e3e9c62 | `v1.5` | both builds with designed clock trees and the west input registers clocked ahead | runs/release_6.rst |
 | 1.4 | 02355ed | `v1.4` | the four-level block and the six-level derivative, both at 833 ps | runs/release_5.rst |
 | 1.3 | eb05b35 | `v1.3` | the 1.2 GHz grade, 833 ps, with CONTROL.stop_on_error in the RTL | runs/release_4.rst |
