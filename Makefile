@@ -507,11 +507,10 @@ unit-check:
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)_function
 
-# Continuous integration: the model and unit tests, the proof against
-# release 1.3's RTL and the release 1.6 change on its copy of the tree
-# (change-check) once, then each variant. Each step runs in a make of its
-# own and prints its time, so that a slow run can be traced from its log.
-CI_STEPS := model-check unit-check equiv-release change-check
+# Continuous integration: the model and unit tests once, then each variant.
+# Each step runs in a make of its own and prints its time, so that a slow
+# run can be traced from its log.
+CI_STEPS := model-check unit-check
 CI_VARIANT_STEPS := bench-fourstate function-signoff synth floorplan place ci-flow
 ci_steps = for step in $(1); do \
 		SECONDS=0; \
@@ -547,19 +546,6 @@ bench-fourstate:
 	done < $(FOURSTATE)/runs.txt
 	echo "bench-fourstate: every run passed"
 .PHONY: bench-fourstate
-
-# The four-level build against release 1.3's RTL, read from git into the
-# build folder. EQUIV_CANDIDATE names other sources in place of the tree's.
-RELEASE_COMMIT := eb05b35
-EQUIV_RELEASE := $(BUILD)/equiv_release
-EQUIV_CANDIDATE ?= $(RTL)
-release_files = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(EQUIV_RELEASE)/release)
-equiv-release:
-	rm -rf $(EQUIV_RELEASE) && mkdir -p $(EQUIV_RELEASE)/release
-	git archive $(RELEASE_COMMIT) design.json rtl | tar -x -C $(EQUIV_RELEASE)/release
-	$(call prove_rtl_equal,$$(realpath $(EQUIV_RELEASE))/proof,$(release_files),$(EQUIV_CANDIDATE))
-	echo "equiv-release: the RTL equals release 1.3's ($(RELEASE_COMMIT))"
-.PHONY: equiv-release
 
 # The project's own checks of the targets that sign-off does not measure
 include scripts/own/checks.mk

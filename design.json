@@ -40,7 +40,8 @@
       "+test=ring +seed=6",
       "+test=random_1 +seed=7",
       "+test=random_2 +seed=8",
-      "+test=stop_on_error +seed=9"
+      "+test=stop_on_error +seed=9",
+      "+test=error_stopped +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

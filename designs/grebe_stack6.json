@@ -41,7 +41,8 @@
       "+test=stack6/ring +seed=6",
       "+test=stack6/random_1 +seed=7",
       "+test=stack6/random_2 +seed=8",
-      "+test=stack6/stop_on_error +seed=9"
+      "+test=stack6/stop_on_error +seed=9",
+      "+test=stack6/error_stopped +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

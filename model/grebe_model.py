@@ -27,6 +27,7 @@ ID_VALUE = 0x47524542
 CONTROL_PAUSE = 1 << 0
 CONTROL_KEEP_PAGE = 1 << 1
 CONTROL_STOP_ON_ERROR = 1 << 2
+STATUS_ERROR_STOPPED = 1 << 5
 
 COUNTERS = (
     REGISTER_SPANS, REGISTER_PIXELS, REGISTER_LEVEL_OPS, REGISTER_FLATTENS,
@@ -86,6 +87,7 @@ class Compositor:
         self.knockout = [False] * self.maximum_depth
         self.backdrop_level = [None] * self.maximum_depth
         self.control = 0
+        self.error_stopped = False
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.span = None
 
@@ -98,7 +100,7 @@ class Compositor:
         if address == REGISTER_CONTROL:
             return self.control
         if address == REGISTER_STATUS:
-            return self.depth
+            return self.depth | (STATUS_ERROR_STOPPED if self.error_stopped else 0)
 
         # The four-level block leaves STACK_LEVELS unlisted, so there it reads 0
         if address == REGISTER_STACK_LEVELS and self.maximum_depth != DEFAULT_LEVELS:
@@ -108,19 +110,22 @@ class Compositor:
     def write_reg(self, address, value):
         if address == REGISTER_CONTROL:
             self.control = value & (CONTROL_PAUSE | CONTROL_KEEP_PAGE | CONTROL_STOP_ON_ERROR)
+            if not value & CONTROL_PAUSE:
+                self.error_stopped = False
         elif address in self.counters:
             self.counters[address] = 0
 
     def count(self, register, amount=1):
         self.counters[register] = (self.counters[register] + amount) & COUNTER_MASK
 
-    # Pause the input on an error while stop_on_error is set. Beats go on
-    # through the model, which has no cycles, as they do in the block once
-    # the pause is cleared.
+    # Pause the input on an error while stop_on_error is set, and record the
+    # stop in STATUS. Beats go on through the model, which has no cycles, as
+    # they do in the block once the pause is cleared.
     def error(self):
         self.count(REGISTER_ERRORS)
         if self.control & CONTROL_STOP_ON_ERROR:
             self.control |= CONTROL_PAUSE
+            self.error_stopped = True
 
     def stack_word(self, level, x):
         return self.levels[level][x]

@@ -515,6 +515,51 @@ def stop_on_error():
 
 
 @check
+def error_stopped():
+    stopped = model.STATUS_ERROR_STOPPED
+    bad_span = [(model.header_beat(model.OPCODE_SPAN, 4, 0), False), (0, True)]
+
+    # Read 0 under a written pause and after an error with the bit at 0
+    compositor = fresh()
+    compositor.write_reg(model.REGISTER_CONTROL, model.CONTROL_PAUSE | model.CONTROL_STOP_ON_ERROR)
+    assert compositor.read_reg(model.REGISTER_STATUS) == 1
+    compositor.write_reg(model.REGISTER_CONTROL, model.CONTROL_PAUSE)
+    send(compositor, bad_span)
+    assert compositor.read_reg(model.REGISTER_STATUS) == 1
+
+    # Set it on an error under a pause that a write set
+    compositor.write_reg(model.REGISTER_CONTROL, model.CONTROL_PAUSE | model.CONTROL_STOP_ON_ERROR)
+    send(compositor, bad_span)
+    assert compositor.read_reg(model.REGISTER_STATUS) == 1 | stopped
+
+    # Keep it over a write with pause at 1, a clear of ERRORS and a second error
+    compositor.write_reg(model.REGISTER_CONTROL, model.CONTROL_PAUSE | model.CONTROL_KEEP_PAGE)
+    compositor.write_reg(model.REGISTER_ERRORS, 0)
+    send(compositor, bad_span)
+    assert compositor.read_reg(model.REGISTER_STATUS) == 1 | stopped
+    assert compositor.read_reg(model.REGISTER_CONTROL) == model.CONTROL_PAUSE | model.CONTROL_KEEP_PAGE
+
+    # Clear it with pause, and leave it clear after errors with the bit at 0
+    compositor.write_reg(model.REGISTER_CONTROL, model.CONTROL_KEEP_PAGE)
+    assert compositor.read_reg(model.REGISTER_STATUS) == 1
+    send(compositor, bad_span)
+    assert compositor.read_reg(model.REGISTER_STATUS) == 1
+
+    # Set it on a stop with pause at 0, beside the depth, then clear it by a core reset
+    compositor.write_reg(model.REGISTER_CONTROL, model.CONTROL_STOP_ON_ERROR)
+    for _ in range(4):
+        send(compositor, [(model.header_beat(model.OPCODE_PUSH), True)])
+    assert compositor.read_reg(model.REGISTER_STATUS) == 4 | stopped
+    compositor.core_reset()
+    assert compositor.read_reg(model.REGISTER_STATUS) == 1
+    assert compositor.read_reg(model.REGISTER_CONTROL) == 0
+
+    # Leave STATUS read-only
+    compositor.write_reg(model.REGISTER_STATUS, 0xFFFF_FFFF)
+    assert compositor.read_reg(model.REGISTER_STATUS) == 1
+
+
+@check
 def reset_resync():
     compositor = fresh()
     pixel = model.pixel(0, 255, 0, 0)
@@ -837,6 +882,17 @@ def patch_push(original):
     return push
 
 
+def status_from_pause(original):
+    def read_reg(self, address):
+        value = original(self, address)
+        if address == model.REGISTER_STATUS:
+            value &= ~model.STATUS_ERROR_STOPPED
+            if self.control & model.CONTROL_PAUSE:
+                value |= model.STATUS_ERROR_STOPPED
+        return value
+    return read_reg
+
+
 def apply_fault(name):
     if name == "mul":
         arith.mul = lambda a, b: (a * b) // 255
@@ -868,6 +924,8 @@ def apply_fault(name):
         model.Compositor.write_reg = patch_write_reg(model.Compositor.write_reg)
     elif name == "stop_on_error":
         model.Compositor.error = lambda self: self.count(model.REGISTER_ERRORS)
+    elif name == "error_stopped":
+        model.Compositor.read_reg = status_from_pause(model.Compositor.read_reg)
     elif name == "reset":
         model.Compositor.core_reset = patch_reset(model.Compositor.core_reset)
     elif name == "vector_format":
@@ -895,7 +953,8 @@ FAULTS = {
     "keep_page": ["flatten_output"],
     "errors": ["protocol_errors"],
     "counter_clear": ["registers"],
-    "stop_on_error": ["stop_on_error"],
+    "stop_on_error": ["stop_on_error", "error_stopped"],
+    "error_stopped": ["error_stopped"],
     "reset": ["reset_resync"],
     "vector_format": ["lane_vectors"],
     "slow": ["model_speed"],

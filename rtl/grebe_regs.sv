@@ -137,10 +137,12 @@ module grebe_regs #(
   assign address = serve[1] ? access_address[1] : access_address[0];
   assign write_value = serve[1] ? access_write_data[1] : access_write_data[0];
 
-  // CONTROL, whose pause an error also sets while stop_on_error is 1
+  // CONTROL, whose pause an error also sets while stop_on_error is 1, and
+  // STATUS.error_stopped, which records such a stop until pause is cleared
   logic control_write;
   logic stop_on_error;
   logic error_stop;
+  logic error_stopped;
   logic control_clock;
 
   assign control_write = write & address == ADDRESS_CONTROL;
@@ -158,15 +160,20 @@ module grebe_regs #(
       pause <= 1'b0;
       keep_page <= 1'b0;
       stop_on_error <= 1'b0;
+      error_stopped <= 1'b0;
     end
     else begin
       if (control_write) begin
         pause <= write_value[0];
         keep_page <= write_value[1];
         stop_on_error <= write_value[2];
+        if (!write_value[0])
+          error_stopped <= 1'b0;
       end
-      if (error_stop)
+      if (error_stop) begin
         pause <= 1'b1;
+        error_stopped <= 1'b1;
+      end
     end
   end
 
@@ -211,7 +218,7 @@ module grebe_regs #(
     case (address)
       ADDRESS_ID: read_value = ID_VALUE;
       ADDRESS_CONTROL: read_value = {29'd0, stop_on_error, keep_page, pause};
-      ADDRESS_STATUS: read_value = {27'd0, page_clear, busy, depth};
+      ADDRESS_STATUS: read_value = {26'd0, error_stopped, page_clear, busy, depth};
       ADDRESS_SPANS: read_value = counter[0];
       ADDRESS_PIXELS: read_value = counter[1];
       ADDRESS_LEVEL_OPS: read_value = counter[2];

@@ -74,8 +74,9 @@ NONSEPARABLE_MODES = range(12, 16)
 ALL_MODES = range(16)
 FLAG_PAIRS = ((False, False), (False, True), (True, False), (True, True))
 
-# STATUS bits that hold the depth
+# STATUS bits that hold the depth, and those that do not change with timing
 DEPTH_MASK = 0x07
+UNTIMED_STATUS_MASK = 0xFFFF_FFFF & ~model.TIMED_STATUS_BITS
 
 # Cycles that cover a nonseparable pop and the pipeline behind it
 LEVEL_SETTLE = 320
@@ -128,6 +129,7 @@ class Case:
         self.deep = levels > model.DEFAULT_LEVELS
         self.model = model.Compositor(levels)
         self.records = []
+        self.held = []
 
     # Records
 
@@ -197,6 +199,19 @@ class Case:
 
     def span(self, x, pixels, mode=arith.NORMAL, opacity=255, first_tag=0, last_tag=0):
         self.send(self.span_beats(x, pixels, mode, opacity, first_tag, last_tag))
+
+    # Queue beats that a pause holds. The model takes them only in release(),
+    # after the ring write that lets them in, which is the block's order.
+    def hold(self, beats):
+        for data, last, flags, tag in beats:
+            self.add(BEAT, flags | (FLAG_LAST if last else 0), tag, data)
+        self.held = beats
+
+    def release(self, control):
+        self.ring_write(CONTROL, control, concurrent=True)
+        for data, last, _, _ in self.held:
+            self.model.beat(data, last)
+        self.held = []
 
     def push(self, isolated=False, knockout=False, tag=0, last=True):
         self.beat(header(PUSH, isolated=isolated, knockout=knockout), last, 0, tag)
@@ -1073,6 +1088,87 @@ def deep_push_stop(case):
     case.flatten()
 
 
+# STATUS.error_stopped, which only the ECO layouts of release 1.6 have
+
+def case_error_stopped(levels):
+    case = Case("error_stopped", 24, levels)
+    case.pace()
+    case.background()
+    case.settle()
+
+    # Pause by a ring write alone, which is no stop on an error
+    case.note("written pause")
+    case.ring_write(CONTROL, PAUSE | STOP_ON_ERROR)
+    case.ring_read(STATUS)
+    case.ring_read(CONTROL)
+
+    # Hold a bad span header under that pause, then let it in with a write
+    # that clears pause. Its drop takes the four beats behind it, so the
+    # stop cycle decides no decoded beat.
+    case.note("held error")
+    beats = [(header(SPAN, 4, 0), False, 0, 0)]
+    beats += [(case.junk(), index == 3, 0, 0) for index in range(4)]
+    beats += case.span_beats(20, case.random_pixels(30), arith.MULTIPLY, 255)
+    case.hold(beats)
+    case.expect_held(200)
+    case.ring_read(STATUS, mask=UNTIMED_STATUS_MASK, concurrent=True)
+    case.ring_read(ERRORS, concurrent=True)
+    case.release(STOP_ON_ERROR)
+    case.ring_read(STATUS, mask=UNTIMED_STATUS_MASK, concurrent=True)
+    case.ring_read(CONTROL, concurrent=True)
+    case.expect_held(100)
+
+    # Keep the bit over a write with pause at 1 and over a clear of ERRORS
+    case.note("bit kept")
+    case.ring_write(CONTROL, PAUSE | STOP_ON_ERROR | KEEP_PAGE, concurrent=True)
+    case.ring_write(ERRORS, 0, concurrent=True)
+    case.ring_read(STATUS, mask=UNTIMED_STATUS_MASK, concurrent=True)
+    case.ring_read(ERRORS, concurrent=True)
+
+    # Clear it with pause, and let the held span in
+    case.note("pause cleared")
+    case.ring_write(CONTROL, STOP_ON_ERROR, concurrent=True)
+    case.settle()
+    case.ring_read(STATUS)
+    case.ring_read(CONTROL)
+    case.flatten()
+
+    # Go on past an error with stop_on_error at 0
+    case.note("no stop")
+    case.pace(valid_gap=10, ready_low=20)
+    case.ring_write(CONTROL, 0)
+    case.beat(header(SPAN, 200, 100), False)
+    case.beat(case.junk(), True)
+    case.span(30, case.random_pixels(12), arith.OVERLAY, 255)
+    case.settle()
+    for address in (STATUS, CONTROL, ERRORS):
+        case.ring_read(address)
+
+    # Stop on a push at the full depth with no beat behind it, so that the
+    # input drains, then reset the core
+    case.note("full depth stop")
+    case.pace()
+    for depth in range(2, case.levels + 1):
+        case.push(*FLAG_PAIRS[depth % len(FLAG_PAIRS)])
+        case.random_span(longest=32)
+    case.settle(LEVEL_SETTLE)
+    case.ring_write(CONTROL, STOP_ON_ERROR | KEEP_PAGE)
+    case.push()
+    case.settle(LEVEL_SETTLE)
+    for address in (STATUS, CONTROL, ERRORS):
+        case.ring_read(address)
+    case.core_reset(20)
+    case.settle(LEVEL_SETTLE)
+    for address in (STATUS, CONTROL, ERRORS):
+        case.ring_read(address)
+
+    case.note("after reset")
+    case.background()
+    case.flatten()
+    case.check_registers()
+    return case
+
+
 # Random mixed traffic
 
 def case_random(name, seed, valid_gap, ready_low, levels):
@@ -1112,6 +1208,7 @@ CASES = (
     lambda levels: case_random("random_1", 21, 20, 25, levels),
     lambda levels: case_random("random_2", 22, 40, 50, levels),
     case_stop_on_error,
+    case_error_stopped,
 )
 
 

@@ -176,7 +176,8 @@ run_stack() {
   }
 }
 
-# Check CONTROL.stop_on_error against same-cycle ring writes, clears and resets
+# Check CONTROL.stop_on_error and STATUS.error_stopped against same-cycle
+# ring writes, clears and resets
 run_regs() {
   need_four_state
   local list=$build/regs.f
@@ -199,6 +200,22 @@ run_regs() {
     +define+WRITE_BEATS_ERROR
   grep -q "ring write in the same cycle as an error: pause got" "$build/tb_regs.negative.log" || {
     echo "run_unit: tb_regs failed for another reason than the same-cycle write"
+    exit 1
+  }
+
+  # Drive STATUS bit 5 from pause
+  expect_failure tb_regs $FOUR_STATE_SIM -f "$list" --top tb_regs \
+    +define+PAUSE_AS_STOPPED
+  grep -q "written pause: STATUS got" "$build/tb_regs.negative.log" || {
+    echo "run_unit: tb_regs failed for another reason than the written pause"
+    exit 1
+  }
+
+  # Let a CONTROL write clear error_stopped in the error's cycle
+  expect_failure tb_regs $FOUR_STATE_SIM -f "$list" --top tb_regs \
+    +define+CLEAR_BEATS_ERROR
+  grep -q "ring write in the same cycle as an error: STATUS got" "$build/tb_regs.negative.log" || {
+    echo "run_unit: tb_regs failed for another reason than the same-cycle clear"
     exit 1
   }
 }

@@ -1,4 +1,4 @@
-// Register unit test of CONTROL.stop_on_error
+// Register unit test of CONTROL.stop_on_error and STATUS.error_stopped
 
 `ifndef TEST_LEVELS
 `define TEST_LEVELS 4
@@ -9,12 +9,17 @@ module tb_regs;
   localparam int LEVELS = `TEST_LEVELS;
 
   localparam logic [5:0] ADDRESS_CONTROL = 6'h01;
+  localparam logic [5:0] ADDRESS_STATUS = 6'h02;
   localparam logic [5:0] ADDRESS_ERRORS = 6'h07;
   localparam logic [5:0] ADDRESS_STACK_LEVELS = 6'h0B;
 
   localparam logic [31:0] PAUSE = 32'd1;
   localparam logic [31:0] KEEP_PAGE = 32'd2;
   localparam logic [31:0] STOP_ON_ERROR = 32'd4;
+
+  // STATUS with the depth input at 1, idle, before and after an error stop
+  localparam logic [31:0] STATUS_RUNNING = 32'h01;
+  localparam logic [31:0] STATUS_STOPPED = 32'h21;
 
   logic             clk = 1'b0;
   logic             rst = 1'b1;
@@ -61,6 +66,29 @@ module tb_regs;
   // Self-check build only. Let a CONTROL write win over an error in the same
   // cycle, so that this test is seen to fail when the order is lost.
   initial force u_regs.error_stop = u_regs.stop_on_error & u_regs.count_error & ~u_regs.control_write;
+`endif
+
+`ifdef PAUSE_AS_STOPPED
+  // Self-check build only. Drive STATUS bit 5 from pause, so that this test
+  // is seen to fail when a written pause reads as an error stop.
+  initial force u_regs.error_stopped = u_regs.pause;
+`endif
+
+`ifdef CLEAR_BEATS_ERROR
+  // Self-check build only. Let a CONTROL write with bit 0 at 0 clear
+  // error_stopped in an error's cycle, while pause keeps the right order.
+  logic planted_stopped = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      planted_stopped <= 1'b0;
+    else if (u_regs.control_write && !u_regs.write_value[0])
+      planted_stopped <= 1'b0;
+    else if (u_regs.error_stop)
+      planted_stopped <= 1'b1;
+  end
+
+  initial force u_regs.error_stopped = planted_stopped;
 `endif
 
   always #5 clk = ~clk;
@@ -125,6 +153,12 @@ module tb_regs;
     expect_value(step, $sformatf("register %h", address), value, expected);
   endtask
 
+  task automatic check_status(input string step, input logic stopped);
+    logic [31:0] value;
+    access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value);
+    expect_value(step, "STATUS", value, stopped ? STATUS_STOPPED : STATUS_RUNNING);
+  endtask
+
   // Pulse an error for one cycle, then check pause and keep_page at once
   task automatic error_pulse(input string step, input logic pause_after, input logic keep_page_after);
     @(negedge clk);
@@ -135,10 +169,14 @@ module tb_regs;
     expect_value(step, "keep_page", 32'(keep_page), 32'(keep_page_after));
   endtask
 
-  task automatic core_reset(input int cycles);
+  // Hold the core reset, with an error in its last cycle when asked
+  task automatic core_reset(input int cycles, input logic error_in_last_cycle = 1'b0);
     @(negedge clk);
     rst = 1'b1;
-    repeat (cycles) @(negedge clk);
+    repeat (cycles - 1) @(negedge clk);
+    count_error = error_in_last_cycle;
+    @(negedge clk);
+    count_error = 1'b0;
     rst = 1'b0;
     repeat (4) @(negedge clk);
   endtask
@@ -149,6 +187,7 @@ module tb_regs;
     core_reset(4);
     step = "power-up";
     check_register(step, ADDRESS_CONTROL, 32'd0);
+    check_status(step, 1'b0);
     $display("tb_regs: %s done", step);
 
     // Read the depth where it is listed, and 0 beside it
@@ -158,41 +197,75 @@ module tb_regs;
     check_register(step, ADDRESS_STACK_LEVELS + 6'd1, 32'd0);
     $display("tb_regs: %s done", step);
 
-    // Leave pause alone with the bit at 0
+    // Leave pause and error_stopped alone with the bit at 0
     step = "error, stop_on_error 0";
     error_pulse(step, 1'b0, 1'b0);
     check_register(step, ADDRESS_CONTROL, 32'd0);
     check_register(step, ADDRESS_ERRORS, 32'd1);
+    check_status(step, 1'b0);
     $display("tb_regs: %s done", step);
 
-    // Set pause on an error, keeping the other bits
+    // Set pause on an error, keeping the other bits, and record the stop
     step = "error, stop_on_error 1";
     write_register(ADDRESS_CONTROL, STOP_ON_ERROR | KEEP_PAGE, 1'b0);
     check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR | KEEP_PAGE);
     expect_value(step, "pause", 32'(pause), 32'd0);
+    check_status(step, 1'b0);
     error_pulse(step, 1'b1, 1'b1);
     check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR | KEEP_PAGE | PAUSE);
+    check_status(step, 1'b1);
     $display("tb_regs: %s done", step);
 
     step = "error while paused";
     error_pulse(step, 1'b1, 1'b1);
     check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR | KEEP_PAGE | PAUSE);
     check_register(step, ADDRESS_ERRORS, 32'd3);
+    check_status(step, 1'b1);
+    $display("tb_regs: %s done", step);
+
+    // Keep the stop over a write that leaves pause at 1 and over a clear of ERRORS
+    step = "write with pause at 1";
+    write_register(ADDRESS_CONTROL, STOP_ON_ERROR | PAUSE, 1'b0);
+    check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR | PAUSE);
+    check_status(step, 1'b1);
+    $display("tb_regs: %s done", step);
+
+    step = "ERRORS clear";
+    write_register(ADDRESS_ERRORS, 32'd0, 1'b0);
+    check_register(step, ADDRESS_ERRORS, 32'd0);
+    expect_value(step, "pause", 32'(pause), 32'd1);
+    check_status(step, 1'b1);
     $display("tb_regs: %s done", step);
 
     step = "clear pause";
     write_register(ADDRESS_CONTROL, STOP_ON_ERROR, 1'b0);
     expect_value(step, "pause", 32'(pause), 32'd0);
     check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR);
+    check_status(step, 1'b0);
     $display("tb_regs: %s done", step);
 
-    // A write in the error's cycle: pause from the error, the rest written
+    // A pause set by a write alone is no error stop, and an error under it is one
+    step = "written pause";
+    write_register(ADDRESS_CONTROL, STOP_ON_ERROR | PAUSE, 1'b0);
+    expect_value(step, "pause", 32'(pause), 32'd1);
+    check_status(step, 1'b0);
+    error_pulse(step, 1'b1, 1'b0);
+    check_register(step, ADDRESS_ERRORS, 32'd1);
+    check_status(step, 1'b1);
+    write_register(ADDRESS_CONTROL, STOP_ON_ERROR, 1'b0);
+    check_status(step, 1'b0);
+    $display("tb_regs: %s done", step);
+
+    // A write in the error's cycle: pause and the stop from the error, the rest written
     step = "ring write in the same cycle as an error";
     write_register(ADDRESS_CONTROL, KEEP_PAGE, 1'b1);
     expect_value(step, "pause", 32'(pause), 32'd1);
     check_register(step, ADDRESS_CONTROL, KEEP_PAGE | PAUSE);
+    check_status(step, 1'b1);
     write_register(ADDRESS_CONTROL, 32'd0, 1'b0);
+    check_status(step, 1'b0);
     error_pulse(step, 1'b0, 1'b0);
+    check_status(step, 1'b0);
     $display("tb_regs: %s done", step);
 
     // The error sees the bit before the write
@@ -200,6 +273,7 @@ module tb_regs;
     write_register(ADDRESS_CONTROL, STOP_ON_ERROR, 1'b1);
     expect_value(step, "pause", 32'(pause), 32'd0);
     check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR);
+    check_status(step, 1'b0);
     $display("tb_regs: %s done", step);
 
     // The counter's clear wins, and the error still stops
@@ -208,14 +282,27 @@ module tb_regs;
     expect_value(step, "pause", 32'(pause), 32'd1);
     check_register(step, ADDRESS_ERRORS, 32'd0);
     check_register(step, ADDRESS_CONTROL, STOP_ON_ERROR | PAUSE);
+    check_status(step, 1'b1);
     $display("tb_regs: %s done", step);
 
     step = "core reset";
-    write_register(ADDRESS_CONTROL, STOP_ON_ERROR | KEEP_PAGE, 1'b0);
+    write_register(ADDRESS_CONTROL, STOP_ON_ERROR | KEEP_PAGE | PAUSE, 1'b0);
+    check_status(step, 1'b1);
     core_reset(3);
     check_register(step, ADDRESS_CONTROL, 32'd0);
+    check_status(step, 1'b0);
     error_pulse(step, 1'b0, 1'b0);
     check_register(step, ADDRESS_CONTROL, 32'd0);
+    check_status(step, 1'b0);
+    $display("tb_regs: %s done", step);
+
+    // The reset wins over an error in its last cycle
+    step = "error in the last cycle of a core reset";
+    write_register(ADDRESS_CONTROL, STOP_ON_ERROR, 1'b0);
+    core_reset(3, 1'b1);
+    expect_value(step, "pause", 32'(pause), 32'd0);
+    check_register(step, ADDRESS_CONTROL, 32'd0);
+    check_status(step, 1'b0);
     $display("tb_regs: %s done", step);
 
     if (failed != 0) begin
