@@ -65,45 +65,6 @@ define prove_equal
 	cd $(1) && $(EQUIV_EXE) --config job.yaml
 endef
 
-# Prove one RTL equal to another. eqcheck reads a reference only as the
-# golden side, so the candidate RTL is synthesized, and its netlist is proved
-# against the reference of each RTL, its own first. Both proofs passing gives
-# the two RTLs one implementation.
-# Usage: $(call prove_rtl_equal,FOLDER,GOLDEN_FILES,CANDIDATE_FILES)
-define prove_rtl_equal
-	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH_EXE) ref --top $(TOP) --threads $(THREADS) $(foreach p,$(SYNTH_PARAMETERS),-G $(p)) \
-		$(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib)) -o $(1)/in/golden.v --findings $(1)/in/golden_findings.txt $(2)
-	$(SYNTH_EXE) ref --top $(TOP) --threads $(THREADS) $(foreach p,$(SYNTH_PARAMETERS),-G $(p)) \
-		$(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib)) -o $(1)/in/candidate.v --findings $(1)/in/candidate_findings.txt $(3)
-	$(SYNTH_EXE) --top $(TOP) --threads $(THREADS) $(foreach p,$(SYNTH_PARAMETERS),-G $(p)) \
-		$(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib)) --same-polarity --effort low --stages $(1)/in/stages \
-		-o $(1)/in/netlist.v $(3) > $(1)/synth.log 2>&1
-	for reference in candidate golden; do \
-		printf '%s\n' \
-			"input_paths:" \
-			"  - ['in/$$reference.v', 'in/$$reference.v.boxes']" \
-			"  - ['in/netlist.v', 'in/$$reference.v.boxes']" \
-			"verilog_design1_top: $(TOP)" \
-			"verilog_design2_top: $(TOP)" \
-			"liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(SYNTH_LIB_FILES)))]" \
-			"mode: replace" \
-			"golden_x: free" \
-			"coarse_cells: true" \
-			"clock: [clk, ring_clk]" \
-			"control_rule: off" \
-			"hints: ['in/stages']" \
-			"budget_wall_s: $(EQUIV_BUDGET_S)" \
-			"threads: $(THREADS)" \
-			"report_json: $$reference.json" \
-			"log_file: $$reference.log" > $(1)/$$reference.yaml; \
-		echo "prove_rtl_equal: netlist of the candidate against the $$reference RTL"; \
-		(cd $(1) && $(EQUIV_EXE) --config $$reference.yaml) > $(1)/$$reference.out 2>&1 \
-			|| { tail -5 $(1)/$$reference.out; echo "prove_rtl_equal: $$reference proof failed"; exit 1; }; \
-		grep -m 1 'Verdict' $(1)/$$reference.out; \
-	done
-endef
-
 # Simulation: Poppy, four-state, for the unit tests and the project's own checks
 FOUR_STATE_SIM := poppy sim
 
