@@ -335,7 +335,9 @@ Reset            Domain       What it does alone
                               registers, then clears level 0 of both lanes
                               (128 cycles) before ``s_axis_tready`` rises.
                               The ring node keeps forwarding and refuses
-                              accesses to this node (op 3).
+                              accesses to this node (op 3) once it sees the
+                              reset. A write that the reset meets can be
+                              lost, so read the registers back after it.
 ``ring_rst_n``   ``ring_clk`` Clears the ring node only. Bytes in its delay
                               line are lost and it forwards nothing, so the
                               ring is broken at this node. Registers keep
@@ -365,11 +367,17 @@ frame start        the first valid byte after a cycle with
                    ``ring_in_valid`` low, or the byte after a frame's sixth
 forwarding delay   every byte and its valid bit, exactly 8 ring cycles
 frame spacing      frames may follow back to back (six ring cycles from start
-                   to start) while ``clk`` runs at 400 MHz or faster
-addressing         the node acts on hop 0 and passes hop - 1 on
+                   to start) while ``clk`` runs at 400 MHz or faster. Below
+                   that a read can come back refused (op 3), or a frame can
+                   be passed on unchanged while the node is busy, and the
+                   master sends it again. Reads need ``clk`` at 100 MHz or
+                   faster
+addressing         the node acts on a read or write at hop 0. Every complete
+                   frame leaves with hop - 1, modulo 256
 ================== ==========================================================
 
-The forwarding delay adds to the time that a frame takes round the loop. The
+``ring_out_data`` is undefined while ``ring_out_valid`` is low. The
+forwarding delay adds to the time that a frame takes round the loop. The
 master can find the block's hop number by reading the ID register at each
 hop. A frame cut short by ``ring_in_valid`` going low is passed on unchanged
 and not acted on.

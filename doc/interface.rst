@@ -298,7 +298,8 @@ Configuration ring
 ------------------
 
 The ring is a daisy chain of nodes on ``ring_clk``. Each node sends every byte
-and its valid bit on, exactly 8 ring cycles after it arrives. A frame is six
+and its valid bit on, exactly 8 ring cycles after it arrives.
+``ring_out_data`` is undefined while ``ring_out_valid`` is low. A frame is six
 consecutive valid bytes. The first valid byte after a cycle with
 ``ring_in_valid`` low starts a frame, and so does the byte after the sixth byte
 of a frame. A frame cut short by ``ring_in_valid`` going low is passed on
@@ -307,21 +308,28 @@ unchanged and not acted on.
 ===== ========= ================================================================
 Byte  Field     Meaning
 ===== ========= ================================================================
-0     hop       the node acts on a frame whose hop is 0, and passes hop - 1 on
+0     hop       the node acts on a frame whose hop is 0. Every complete frame
+                leaves with hop - 1, modulo 256, so a frame that the node acts on
+                leaves with hop 0xFF
 1     op, addr  bits 7:6 op (0 none, 1 read, 2 write, 3 refused), bits 5:0 register
 2..5  data      32-bit register value, least significant byte first
 ===== ========= ================================================================
 
-A node takes every frame addressed to it, back to back included (six ring
-cycles from start to start), as long as ``clk`` runs at 400 MHz or faster. With
-a slower core clock, a frame that arrives while the node is still busy with the
-previous access is passed on unchanged, as if no node had taken it.
+A node acts only on a read or a write, so a frame at hop 0 whose op is 0 or 3
+is passed on with hop - 1 and not acted on. A node that acts on a frame
+rewrites its byte 1 on the way out, with op 0 when the access is done or op 3
+when it is refused. A read that is done carries the register value in bytes 2
+to 5. A write takes effect in the core clock domain a few core cycles after
+byte 5 has arrived. A frame that comes back to the ring master with op 1 or 2
+was taken by no node.
 
-A node that acts on a frame rewrites its byte 1 on the way out: op 0 when the
-access is done, or op 3 when it is refused because the core is in reset. A
-read places the register value into bytes 2 to 5. A write takes effect after
-byte 5 has arrived, in the core clock domain, a few core cycles later. A frame
-that comes back to the ring master with op 1 or 2 found no node.
+A node takes every frame addressed to it, back to back included (six ring
+cycles from start to start), as long as ``clk`` runs at 400 MHz or faster. It
+refuses an access while the core is in reset (see "Resets"). With ``clk`` below
+400 MHz it also refuses a read when it is still busy with an earlier access or
+the core has not answered in time, and a frame that arrives while the node is
+still busy can be passed on unchanged, as if no node had taken it. Send such a
+frame again. Reads need ``clk`` at 100 MHz or faster.
 
 Registers
 ~~~~~~~~~
@@ -374,18 +382,28 @@ Core reset alone (``rst_n``)
   1; beats with marker 0 (the rest of a span that the reset cut) are accepted
   and dropped. The levels above level 0 are not cleared, because the next push
   writes every word of its level. ``m_axis_tvalid`` is low from the start of the reset until a new
-  flatten. The ring side keeps forwarding bytes and answers every frame that it
-  acts on with op 3 while the core is in reset. A ring access that is under way
-  when the core reset starts is abandoned once the core has been seen in reset
-  for four ring cycles. Such a write may come back as op 0 and still be lost to
-  the reset.
+  flatten.
+
+  The ring side keeps forwarding bytes and answers every frame that it acts on
+  with op 3 while it sees the core in reset. It sees the core leave reset up to
+  two ring cycles late and refuses accesses until then. A core reset shorter
+  than one ring cycle can pass unseen by the ring side, and a write whose bytes
+  arrive during it is then answered op 0 and performed after the reset. A ring
+  access that is under way when the core reset starts is abandoned once the
+  core has been seen in reset for four ring cycles. Until it has abandoned that
+  access, the node can go on refusing other accesses or passing them on
+  unchanged. Such a write may come back as op 0 and still be lost to the reset.
 
 Ring reset alone (``ring_rst_n``)
-  Clears the ring side only: bytes in the node's delay line are lost and
-  ``ring_out_valid`` is low during the reset. Registers keep their values.
-  The core serves no ring request while ``ring_rst_n`` is low, so at power-up
-  the two resets may be released in either order. A
-  write whose handshake the reset cuts is either performed once or not at all.
+  Clears the ring side only. Bytes in the node's delay line are lost and
+  ``ring_out_valid`` is low during the reset. Registers keep their values. The
+  node takes the byte sampled at the second ``ring_clk`` edge at which
+  ``ring_rst_n`` is high, and every byte after it. The core stops serving ring
+  requests within three core cycles of ``ring_rst_n`` falling and serves none
+  until it has risen, so at power-up the two resets may be released in either
+  order. A write whose handshake the reset cuts is either performed once or not
+  at all. With ``clk`` at 400 MHz or faster, a write whose byte 5 arrives three
+  or more ring cycles before ``ring_rst_n`` falls is performed.
 
 Where requests meet
 -------------------
@@ -400,8 +418,11 @@ flight                                          has landed
 pop while spans on the child are in flight      each child word is read after its last write has landed
 flatten against the next segment                the next header is taken only after the last clear write has
                                                 landed, so the next segment sees a transparent page
-ring access during a core reset                 refused (op 3); a write that the reset meets is lost and the
-                                                reset values stand
+ring access during a core reset                 refused (op 3) once the ring side sees the reset. A write
+                                                that the reset meets is lost, or performed after the reset
+                                                when the ring side did not see it, so read the registers
+                                                back after a core reset. A read that the reset meets comes
+                                                back refused, or done with a value that the register held.
 counter clear against an increment              the clear wins
 CONTROL.pause set during a command              the command's accepted beats complete; no further beat is
                                                 accepted until pause is cleared
