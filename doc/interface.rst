@@ -166,9 +166,10 @@ Flatten
 
 A push and a separable-mode pop each take 128 cycles, one address pair a cycle.
 A pop in a nonseparable mode takes 256 cycles, because one shared unit blends one
-pixel a cycle. The next command's header is taken one cycle before the last
-address pair of a push or separable pop issues (on that edge after a
-nonseparable pop), so back-to-back level operations take 128 cycles each, and
+pixel a cycle. After a push or a separable pop whose header is accepted at
+edge h, the next header can be accepted at edge h + 128, the edge at which the
+last address pair issues. After a nonseparable pop it can be accepted at edge
+h + 256. Back-to-back level operations therefore take 128 cycles each, and
 back-to-back nonseparable pops 256.
 
 Protocol errors
@@ -264,14 +265,18 @@ Back-pressure on the west edge
 * in the cycle after any cycle in which a header could have been taken, so
   that while a header is expected ``s_axis_tready`` is high at most every other
   cycle, and every span header is followed by one closed cycle;
-* in every other cycle of a span in a nonseparable mode, so that one pixel a
-  cycle reaches the shared unit;
+* during a span in a nonseparable mode, in the cycle after each cycle in which
+  ``s_axis_tready`` is high, so that one pixel a cycle reaches the shared
+  unit. Each accepted pixel beat is therefore followed by a closed cycle, and
+  a beat that a hazard holds is accepted as soon as the hazard clears;
 * while the next pixel beat would read a stack word whose write is still in
-  flight, until that write has landed (a word is written 20 cycles after its
-  beat is accepted);
+  flight, so that a beat that reads a word is accepted at least 19 cycles
+  after the beat that writes it;
 * from a push or pop header until its last address pair issues;
-* from a flatten header until its last clear write has landed, or with
-  CONTROL.keep_page set, until its last read has issued;
+* from a flatten header until its reads are done, with or without
+  CONTROL.keep_page. With the pipeline idle and ``m_axis_tready`` high, the
+  next header after a flatten accepted at edge h can be accepted at edge
+  h + 132;
 * while CONTROL.pause is set, by a ring write or, with CONTROL.stop_on_error,
   by an error.
 
@@ -335,28 +340,39 @@ Registers
 ~~~~~~~~~
 
 All registers are 32 bits and reset with the core. Reading an address that is
-not listed returns 0, and writing it does nothing.
+not listed returns 0, and writing it does nothing. Bits that the table does
+not name read 0, and writes to them are ignored (CONTROL bits 31:3, STATUS
+bits 31:6).
 
 ====== ============= ==== =====================================================
 Addr   Name          Type Function
 ====== ============= ==== =====================================================
 0x00   ID            ro   0x47524542
 0x01   CONTROL       rw   bit 0 pause: hold ``s_axis_tready`` low;
-                          bit 1 keep_page: a flatten leaves level 0 as it is;
+                          bit 1 keep_page: a flatten leaves level 0 as it is.
+                          A flatten takes the bit as it stands at the edge
+                          after its header is accepted, and a later write
+                          acts on the next flatten;
                           bit 2 stop_on_error: an error sets pause (see
                           "Stopping on an error")
 0x02   STATUS        ro   bits 2:0 depth (1 to ``LEVELS``); bit 3 busy
-                          (pipeline, level operation or flatten in progress);
+                          (pipeline, level operation or flatten in progress).
+                          The bit falls one cycle after a flatten's last read,
+                          while up to three beats can still wait at the east
+                          output;
                           bit 4 page clear in progress; bit 5 error_stopped:
                           pause was set by an error (see "Stopping on an
                           error")
-0x03   SPANS         cnt  span headers accepted
+0x03   SPANS         cnt  span headers with a valid length. A header with
+                          length 0 or with x + length above 256 is not counted
 0x04   PIXELS        cnt  source pixels painted
 0x05   LEVEL_OPS     cnt  pushes and pops performed
 0x06   FLATTENS      cnt  flattens performed
 0x07   ERRORS        cnt  protocol errors
 0x08   HAZARD_HOLDS  cnt  cycles with ``s_axis_tvalid`` high and ``s_axis_tready``
-                          held low by a stack hazard
+                          held low by a stack hazard. The closed cycle after a
+                          span header is not counted, even when the first pair
+                          meets a hazard
 0x09   OUT_STALLS    cnt  cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
 0x0B   STACK_LEVELS  ro   6 on the six-level derivative; not listed on the
                           four-level block, where it reads 0
