@@ -387,13 +387,14 @@ Edge   Step
 E0     flatten header accepted
 E1     decode, depth checked
 E2     read of word 0 in both lanes
-E3     read data registered, clear write of word 0 issued
-E4     first beat in the output register, ``m_axis_tvalid`` high
+E3     read data into the output register, ``m_axis_tvalid``
+       high, clear write of word 0
+E4     first beat can be taken by the halftoner
 ====== =====================================================
 
-The first beat is therefore valid 4 cycles after the header, which is the
-limit for ``flatten_latency_cycles``. Each word is written back transparent one
-edge after its read, unless CONTROL.keep_page is set. The read data register
+The first beat is therefore valid 3 cycles after the header, within the limit
+of 4 for ``flatten_latency_cycles``. Each word is written back transparent one
+edge after its read, unless CONTROL.keep_page is set. The output register
 and the two-entry skid buffer hold beats while ``m_axis_tready`` is low, and a
 read is issued only when they have room for it, counted from registers. Hence
 no beat is lost, and with ``m_axis_tready`` high a beat leaves every cycle.
@@ -402,10 +403,12 @@ its way, and ``m_axis_tready`` only selects whether the held beat stays, so
 the port reaches the data inputs of registers and no clock-gate enable
 (1.2 GHz grade, Hard paths).
 
-``s_axis_tready`` stays low from the flatten header until the last clear write
-has landed, or with CONTROL.keep_page set until the last read has issued. The
-next segment's first read then never meets the flatten on a read port or on a
-word.
+``s_axis_tready`` stays low from the flatten header until the flatten's reads
+are done, with or without CONTROL.keep_page. With the pipeline idle and
+``m_axis_tready`` high, the last read issues at edge h + 129 for a header
+accepted at edge h, its clear write lands at h + 130, and the next header can
+be accepted at h + 132. The next segment's first read then never meets the
+flatten on a read port or on a word.
 
 Clocks, resets and modes
 ------------------------

@@ -80,7 +80,7 @@ gives what the fix changed.
 | Hold | at SS and FF, 8 ps uncertainty, both modes | +5.3 ps (FF) | +4.9 ps (FF) |
 | Ring clock | 100 MHz, 300 ps uncertainty | met in both modes | met in both modes |
 | Port budgets | west input and output delay 365 ps, east 455 ps, ring 4.5 ns in and out (scan 40% of the period, from the plan) | met; port skew 9.3 ps, the west input registers clocked apart | met; port skew 6.2 ps, the west input registers clocked apart |
-| Throughput | 1 pixel per clock per lane separable, 1 per clock nonseparable (goals at least 0.98) | 0.9846 and 0.9942 | 0.9846 and 0.9942 |
+| Throughput | 1 pixel per clock per lane separable, 1 per clock nonseparable (goals at least 0.98) | 0.9846 separable and 0.9922 nonseparable sustained (256 pixels in 258 cycles). The bench's nonseparable window, from the first header of two spans to the last beat without the closing cycle, gives 0.9942 | 0.9846 separable and 0.9922 nonseparable sustained (256 pixels in 258 cycles). The bench's nonseparable window, from the first header of two spans to the last beat without the closing cycle, gives 0.9942 |
 | Push or pop | 128 cycles to push or pop a level | 128; 256 for a nonseparable pop, because the one shared nonseparable unit blends one pixel a clock (plan, Level operation timing) | as the four-level block |
 | Flatten latency | at most 4 cycles | 3 | 3 |
 | Write latency | at most 20 cycles after the beat is accepted, identical for every blend mode | 20 in every mode; the RTL assertion holds in every bench run in the four-state simulator (`make bench-fourstate`, CI) | as the four-level block |
