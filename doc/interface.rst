@@ -166,9 +166,10 @@ Flatten
 
 A push and a separable-mode pop each take 128 cycles, one address pair a cycle.
 A pop in a nonseparable mode takes 256 cycles, because one shared unit blends one
-pixel a cycle. The next command's header is taken one cycle before the last
-address pair of a push or separable pop issues (on that edge after a
-nonseparable pop), so back-to-back level operations take 128 cycles each, and
+pixel a cycle. After a push or a separable pop whose header is accepted at
+edge h, the next header can be accepted at edge h + 128, the edge at which the
+last address pair issues. After a nonseparable pop it can be accepted at edge
+h + 256. Back-to-back level operations therefore take 128 cycles each, and
 back-to-back nonseparable pops 256.
 
 Protocol errors
@@ -264,14 +265,18 @@ Back-pressure on the west edge
 * in the cycle after any cycle in which a header could have been taken, so
   that while a header is expected ``s_axis_tready`` is high at most every other
   cycle, and every span header is followed by one closed cycle;
-* in every other cycle of a span in a nonseparable mode, so that one pixel a
-  cycle reaches the shared unit;
+* during a span in a nonseparable mode, in the cycle after each cycle in which
+  ``s_axis_tready`` is high, so that one pixel a cycle reaches the shared
+  unit. Each accepted pixel beat is therefore followed by a closed cycle, and
+  a beat that a hazard holds is accepted as soon as the hazard clears;
 * while the next pixel beat would read a stack word whose write is still in
-  flight, until that write has landed (a word is written 20 cycles after its
-  beat is accepted);
+  flight, so that a beat that reads a word is accepted at least 19 cycles
+  after the beat that writes it;
 * from a push or pop header until its last address pair issues;
-* from a flatten header until its last clear write has landed, or with
-  CONTROL.keep_page set, until its last read has issued;
+* from a flatten header until its reads are done, with or without
+  CONTROL.keep_page. With the pipeline idle and ``m_axis_tready`` high, the
+  next header after a flatten accepted at edge h can be accepted at edge
+  h + 132;
 * while CONTROL.pause is set, by a ring write or, with CONTROL.stop_on_error,
   by an error.
 
@@ -298,7 +303,8 @@ Configuration ring
 ------------------
 
 The ring is a daisy chain of nodes on ``ring_clk``. Each node sends every byte
-and its valid bit on, exactly 8 ring cycles after it arrives. A frame is six
+and its valid bit on, exactly 8 ring cycles after it arrives.
+``ring_out_data`` is undefined while ``ring_out_valid`` is low. A frame is six
 consecutive valid bytes. The first valid byte after a cycle with
 ``ring_in_valid`` low starts a frame, and so does the byte after the sixth byte
 of a frame. A frame cut short by ``ring_in_valid`` going low is passed on
@@ -307,48 +313,66 @@ unchanged and not acted on.
 ===== ========= ================================================================
 Byte  Field     Meaning
 ===== ========= ================================================================
-0     hop       the node acts on a frame whose hop is 0, and passes hop - 1 on
+0     hop       the node acts on a frame whose hop is 0. Every complete frame
+                leaves with hop - 1, modulo 256, so a frame that the node acts on
+                leaves with hop 0xFF
 1     op, addr  bits 7:6 op (0 none, 1 read, 2 write, 3 refused), bits 5:0 register
 2..5  data      32-bit register value, least significant byte first
 ===== ========= ================================================================
 
-A node takes every frame addressed to it, back to back included (six ring
-cycles from start to start), as long as ``clk`` runs at 400 MHz or faster. With
-a slower core clock, a frame that arrives while the node is still busy with the
-previous access is passed on unchanged, as if no node had taken it.
+A node acts only on a read or a write, so a frame at hop 0 whose op is 0 or 3
+is passed on with hop - 1 and not acted on. A node that acts on a frame
+rewrites its byte 1 on the way out, with op 0 when the access is done or op 3
+when it is refused. A read that is done carries the register value in bytes 2
+to 5. A write takes effect in the core clock domain a few core cycles after
+byte 5 has arrived. A frame that comes back to the ring master with op 1 or 2
+was taken by no node.
 
-A node that acts on a frame rewrites its byte 1 on the way out: op 0 when the
-access is done, or op 3 when it is refused because the core is in reset. A
-read places the register value into bytes 2 to 5. A write takes effect after
-byte 5 has arrived, in the core clock domain, a few core cycles later. A frame
-that comes back to the ring master with op 1 or 2 found no node.
+A node takes every frame addressed to it, back to back included (six ring
+cycles from start to start), as long as ``clk`` runs at 400 MHz or faster. It
+refuses an access while the core is in reset (see "Resets"). With ``clk`` below
+400 MHz it also refuses a read when it is still busy with an earlier access or
+the core has not answered in time, and a frame that arrives while the node is
+still busy can be passed on unchanged, as if no node had taken it. Send such a
+frame again. Reads need ``clk`` at 100 MHz or faster.
 
 Registers
 ~~~~~~~~~
 
 All registers are 32 bits and reset with the core. Reading an address that is
-not listed returns 0, and writing it does nothing.
+not listed returns 0, and writing it does nothing. Bits that the table does
+not name read 0, and writes to them are ignored (CONTROL bits 31:3, STATUS
+bits 31:6).
 
 ====== ============= ==== =====================================================
 Addr   Name          Type Function
 ====== ============= ==== =====================================================
 0x00   ID            ro   0x47524542
 0x01   CONTROL       rw   bit 0 pause: hold ``s_axis_tready`` low;
-                          bit 1 keep_page: a flatten leaves level 0 as it is;
+                          bit 1 keep_page: a flatten leaves level 0 as it is.
+                          A flatten takes the bit as it stands at the edge
+                          after its header is accepted, and a later write
+                          acts on the next flatten;
                           bit 2 stop_on_error: an error sets pause (see
                           "Stopping on an error")
 0x02   STATUS        ro   bits 2:0 depth (1 to ``LEVELS``); bit 3 busy
-                          (pipeline, level operation or flatten in progress);
+                          (pipeline, level operation or flatten in progress).
+                          The bit falls one cycle after a flatten's last read,
+                          while up to three beats can still wait at the east
+                          output;
                           bit 4 page clear in progress; bit 5 error_stopped:
                           pause was set by an error (see "Stopping on an
                           error")
-0x03   SPANS         cnt  span headers accepted
+0x03   SPANS         cnt  span headers with a valid length. A header with
+                          length 0 or with x + length above 256 is not counted
 0x04   PIXELS        cnt  source pixels painted
 0x05   LEVEL_OPS     cnt  pushes and pops performed
 0x06   FLATTENS      cnt  flattens performed
 0x07   ERRORS        cnt  protocol errors
 0x08   HAZARD_HOLDS  cnt  cycles with ``s_axis_tvalid`` high and ``s_axis_tready``
-                          held low by a stack hazard
+                          held low by a stack hazard. The closed cycle after a
+                          span header is not counted, even when the first pair
+                          meets a hazard
 0x09   OUT_STALLS    cnt  cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
 0x0B   STACK_LEVELS  ro   6 on the six-level derivative; not listed on the
                           four-level block, where it reads 0
@@ -374,18 +398,28 @@ Core reset alone (``rst_n``)
   1; beats with marker 0 (the rest of a span that the reset cut) are accepted
   and dropped. The levels above level 0 are not cleared, because the next push
   writes every word of its level. ``m_axis_tvalid`` is low from the start of the reset until a new
-  flatten. The ring side keeps forwarding bytes and answers every frame that it
-  acts on with op 3 while the core is in reset. A ring access that is under way
-  when the core reset starts is abandoned once the core has been seen in reset
-  for four ring cycles. Such a write may come back as op 0 and still be lost to
-  the reset.
+  flatten.
+
+  The ring side keeps forwarding bytes and answers every frame that it acts on
+  with op 3 while it sees the core in reset. It sees the core leave reset up to
+  two ring cycles late and refuses accesses until then. A core reset shorter
+  than one ring cycle can pass unseen by the ring side, and a write whose bytes
+  arrive during it is then answered op 0 and performed after the reset. A ring
+  access that is under way when the core reset starts is abandoned once the
+  core has been seen in reset for four ring cycles. Until it has abandoned that
+  access, the node can go on refusing other accesses or passing them on
+  unchanged. Such a write may come back as op 0 and still be lost to the reset.
 
 Ring reset alone (``ring_rst_n``)
-  Clears the ring side only: bytes in the node's delay line are lost and
-  ``ring_out_valid`` is low during the reset. Registers keep their values.
-  The core serves no ring request while ``ring_rst_n`` is low, so at power-up
-  the two resets may be released in either order. A
-  write whose handshake the reset cuts is either performed once or not at all.
+  Clears the ring side only. Bytes in the node's delay line are lost and
+  ``ring_out_valid`` is low during the reset. Registers keep their values. The
+  node takes the byte sampled at the second ``ring_clk`` edge at which
+  ``ring_rst_n`` is high, and every byte after it. The core stops serving ring
+  requests within three core cycles of ``ring_rst_n`` falling and serves none
+  until it has risen, so at power-up the two resets may be released in either
+  order. A write whose handshake the reset cuts is either performed once or not
+  at all. With ``clk`` at 400 MHz or faster, a write whose byte 5 arrives three
+  or more ring cycles before ``ring_rst_n`` falls is performed.
 
 Where requests meet
 -------------------
@@ -400,8 +434,11 @@ flight                                          has landed
 pop while spans on the child are in flight      each child word is read after its last write has landed
 flatten against the next segment                the next header is taken only after the last clear write has
                                                 landed, so the next segment sees a transparent page
-ring access during a core reset                 refused (op 3); a write that the reset meets is lost and the
-                                                reset values stand
+ring access during a core reset                 refused (op 3) once the ring side sees the reset. A write
+                                                that the reset meets is lost, or performed after the reset
+                                                when the ring side did not see it, so read the registers
+                                                back after a core reset. A read that the reset meets comes
+                                                back refused, or done with a value that the register held.
 counter clear against an increment              the clear wins
 CONTROL.pause set during a command              the command's accepted beats complete; no further beat is
                                                 accepted until pause is cleared
