@@ -118,17 +118,15 @@ module grebe_regs #(
 
     grebe_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      ((serve[channel] & ~access_write[channel]) | rst),
+      .enable      (serve[channel] & ~access_write[channel]),
       .test_enable (scan_en),
       .gated_clk   (read_clock)
     );
 
-    always_ff @(posedge read_clock) begin
-      if (rst)
-        read_held <= '0;
-      else
-        read_held <= read_value;
-    end
+    // No reset, because a core reset can follow the acknowledge before the
+    // ring side has taken the data behind it
+    always_ff @(posedge read_clock)
+      read_held <= read_value;
 
     assign access_read_data[channel] = read_held;
   end
