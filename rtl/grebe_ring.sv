@@ -268,12 +268,14 @@ module grebe_ring (
     assign done[channel] = finished;
     assign reply_ok[channel] = answer;
 
-    // Address and write data, held while requested
+    // Address and write data, held while requested. They have no reset and
+    // keep their values through a ring reset, because the core can still
+    // serve a request that the reset withdraws.
     logic address_clock;
 
     grebe_clock_gate u_address_gate (
       .clk         (ring_clk),
-      .enable      (take_here | ring_rst),
+      .enable      (take_here),
       .test_enable (scan_en),
       .gated_clk   (address_clock)
     );
@@ -292,7 +294,7 @@ module grebe_ring (
 
       grebe_clock_gate u_gate (
         .clk         (ring_clk),
-        .enable      ((collecting & in_valid & in_position == 3'(index + 2)) | ring_rst),
+        .enable      (collecting & in_valid & in_position == 3'(index + 2)),
         .test_enable (scan_en),
         .gated_clk   (byte_clock)
       );
