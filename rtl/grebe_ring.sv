@@ -53,6 +53,7 @@ module grebe_ring (
   logic [2:0] in_position;
   logic frame_complete;
   logic take;
+  logic claim;
   logic node_busy;
   logic next_channel;
 
@@ -133,19 +134,24 @@ module grebe_ring (
 
   // Two access records, used in turn, so that frames to this node can
   // follow each other at once. Each has its own four-phase handshake, and a
-  // record is free once its frame has left and its request is down.
+  // record is free once its request is down and the last byte of its frame
+  // has reached stage 7. A frame opens the next record at its op byte, but
+  // the turn passes to the other record only when the frame claims it, so a
+  // frame cut short before then leaves the node as it was.
   logic [1:0] channel_free;
   logic [1:0] refused;
   logic [1:0] done;
   logic [1:0] reply_ok;
+  logic [1:0] claimed;
   logic [1:0][31:0] read_data;
 
   assign node_busy = ~channel_free[next_channel];
+  assign claim = |claimed;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst)
       next_channel <= 1'b0;
-    else if (take)
+    else if (claim)
       next_channel <= ~next_channel;
   end
 
@@ -166,6 +172,7 @@ module grebe_ring (
     );
 
     logic take_here;
+    logic claim_here;
     logic in_line;
     logic collecting;
     logic pending;
@@ -182,17 +189,25 @@ module grebe_ring (
     logic control_clock;
 
     assign take_here = take & (next_channel == 1'(channel));
-    assign in_line = |(stage_mine & ~(stage_channel ^ {6{1'(channel)}}));
     assign channel_free[channel] = ~collecting & ~pending & (state != REQUEST) & ~in_line;
 
-    // Start a read at its op byte and a write after its last data byte
-    assign start = (take_here & in_op == OP_READ | collecting & frame_complete) & core_ready_synced
-                   | pending;
+    // Hold the record for a complete frame only. A byte in stage 7 leaves at
+    // the edge where the next frame's take first changes the record.
+    assign in_line = |(stage_mine[6:2] & stage_complete[6:2] & ~(stage_channel[6:2] ^ {5{1'(channel)}}));
+
+    // Claim the record and start a read with its first data byte, and a
+    // write after its last data byte. A read cannot wait for the last byte,
+    // because its reply leaves three ring cycles later, before a handshake
+    // could finish.
+    assign claim_here = in_valid & stage_mine[2] & (stage_channel[2] == 1'(channel))
+                        & (in_position == (writing ? 3'd5 : 3'd2));
+    assign claimed[channel] = claim_here;
+    assign start = claim_here & ~refuse & core_ready_synced | pending;
     assign launch = start & (state == IDLE) & ~acknowledge_synced & core_ready_synced;
 
     grebe_clock_gate u_control_gate (
       .clk         (ring_clk),
-      .enable      (take_here | collecting | pending | (state != IDLE) | in_line | ring_rst),
+      .enable      (take_here | claim_here | collecting | pending | (state != IDLE) | in_line | ring_rst),
       .test_enable (scan_en),
       .gated_clk   (control_clock)
     );
