@@ -35,14 +35,14 @@ reason = "four-phase request and acknowledge; requesting enters u_regs.g_channel
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.g_channel[*].writing", "u_ring.g_channel[*].register", "u_ring.g_channel[*].g_write_byte[*].value"]
-reason = "held by the ring side from the request's rise until the acknowledge returns; the core samples it only behind u_regs.g_channel*.u_request_sync"
+reason = "held by the ring side from the request's rise until the acknowledge returns, or until the ring side's next frame where a reset withdraws the request; the core samples it only behind u_regs.g_channel*.u_request_sync"
 
 # Read data held by the core until the acknowledge falls, taken by the
 # ring only after its acknowledge synchroniser
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.g_channel[*].read_held"]
-reason = "held by the core side while the acknowledge is high; the ring samples it only behind u_ring.g_channel*.u_acknowledge_sync"
+reason = "held by the core side while the acknowledge is high; the ring side loads it behind u_ring.g_channel*.u_acknowledge_sync, and in a ring reset to a value that no reply uses"
 
 [[allow]]
 what = "unread_input"
