@@ -220,6 +220,48 @@ run_regs() {
   }
 }
 
+# Check the ring node and register unit on two clocks: a read that a short
+# core reset meets, the frame after a cut frame, a ring reset at a slow core
+# clock, and back-to-back and random frames
+run_ring() {
+  need_four_state
+  local list=$build/ring.f
+  printf '%s\n' "$root/tests/unit/grebe_clock_gate_model.sv" \
+    "$rtl/grebe_sync.sv" "$rtl/grebe_regs.sv" "$rtl/grebe_ring.sv" \
+    "$root/tests/unit/tb_ring.sv" >"$list"
+
+  local levels
+  for levels in 4 6; do
+    echo "run_unit: four-state test of the ring node at $levels levels"
+    if ! $FOUR_STATE_SIM -f "$list" --top tb_ring --timescale 1ns/1ps +define+TEST_LEVELS=$levels 2>&1 |
+      tee "$build/ring_$levels.log" | grep "tb_ring:"; then
+      echo "run_unit: ring node test failed at $levels levels"
+      exit 1
+    fi
+  done
+
+  # Last RTL before the mends of the held read data's reset, the record that
+  # a cut frame kept and the ring reset's loads of the access registers
+  local unmended=1f110b3
+  local old=$build/ring_unmended
+  rm -rf "$old"
+  mkdir -p "$old"
+  git -C "$root" archive "$unmended" rtl | tar -x -C "$old"
+  printf '%s\n' "$root/tests/unit/grebe_clock_gate_model.sv" \
+    "$old/rtl/grebe_sync.sv" "$old/rtl/grebe_regs.sv" "$old/rtl/grebe_ring.sv" \
+    "$root/tests/unit/tb_ring.sv" >"$build/ring_unmended.f"
+
+  expect_failure tb_ring $FOUR_STATE_SIM -f "$build/ring_unmended.f" --top tb_ring --timescale 1ns/1ps
+  local fault
+  for fault in "read under a short core reset" "frame after a cut frame" \
+    "ring reset after a CONTROL write"; do
+    grep -m 1 "tb_ring: $fault.* got " "$build/tb_ring.negative.log" || {
+      echo "run_unit: tb_ring did not report \"$fault\" on the RTL of $unmended"
+      exit 1
+    }
+  done
+}
+
 # Check the flatten stage's east stream under back-pressure
 run_flatten() {
   need_four_state
@@ -249,6 +291,7 @@ case ${1:-all} in
   xcheck) run_xcheck ;;
   stack) run_stack ;;
   regs) run_regs ;;
+  ring) run_ring ;;
   flatten) run_flatten ;;
   all)
     run_arith
@@ -256,10 +299,11 @@ case ${1:-all} in
     run_xcheck
     run_stack
     run_regs
+    run_ring
     run_flatten
     ;;
   *)
-    echo "usage: run_unit.sh [arith|lane|xcheck|stack|regs|flatten|all]"
+    echo "usage: run_unit.sh [arith|lane|xcheck|stack|regs|ring|flatten|all]"
     exit 2
     ;;
 esac
