@@ -118,10 +118,16 @@ Exclusion   max(0, b + s - 2 mul(b, s))
 SoftLight::
 
     s <= 127:  B = max(0, b - mul(mul(255 - 2s, b), 255 - b))
-    s >= 128:  D = S[b]                                   if b >= 64
-               D = clamp(16 v - 12 u + 4 b, 0, 255)       if b <= 63,
-                   with u = mul(b, b), v = mul(u, b)
+    s >= 128:  D = S[b]                                               if b >= 64
+               D = (16 b^3 - 3060 b^2 + 260100 b + 32512) // 65025    if b <= 63
                B = min(255, b + mul(2s - 255, max(0, D - b)))
+
+For b <= 63, D is the nearest integer to 255 f(b / 255), where
+f(x) = ((16 x - 12) x + 4) x is the cubic of SoftLight in PDF 2.0, just as
+S[b] is the nearest integer to 255 sqrt(b / 255). The lane holds these 64
+entries as a constant table. D rises with b to 127 at b = 63, beside
+S[64] = 128. Every separable mode, SoftLight included, lies within 1 code of
+its real-valued PDF formula for every pair (b, s).
 
 Nonseparable blend
 ~~~~~~~~~~~~~~~~~~

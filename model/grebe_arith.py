@@ -43,8 +43,13 @@ def square_root_entry(i):
     return (math.isqrt(1020 * i) + 1) >> 1
 
 
+def soft_cubic_entry(b):
+    return (16 * b ** 3 - 3060 * b ** 2 + 260100 * b + 32512) // 65025
+
+
 RECIP = tuple(reciprocal_entry(d) for d in range(256))
 SQRT = tuple(square_root_entry(i) for i in range(256))
+SOFT_CUBIC = tuple(soft_cubic_entry(b) for b in range(64))
 
 
 def div(n, d):
@@ -107,12 +112,7 @@ def blend_hard_light(b, s):
 def blend_soft_light(b, s):
     if s <= 127:
         return max(0, b - mul(mul(255 - 2 * s, b), 255 - b))
-    if b >= 64:
-        d = SQRT[b]
-    else:
-        u = mul(b, b)
-        v = mul(u, b)
-        d = clamp(16 * v - 12 * u + 4 * b)
+    d = SQRT[b] if b >= 64 else SOFT_CUBIC[b]
     return min(255, b + mul(2 * s - 255, max(0, d - b)))
 
 

@@ -108,21 +108,18 @@ def separable_reference(mode, b, s):
     return b + s - 2 * b * s
 
 
-# SoftLight rounds u and v to 8 bits before scaling them by 12 and 16, so its
-# dark branch strays further from the float curve than the other modes
-SEPARABLE_TOLERANCE = {arith.SOFT_LIGHT: 13}
+SEPARABLE_TOLERANCE = 1
 
 
 @check
 def separable_blend_reference():
     for mode in range(12):
         function = arith.SEPARABLE[mode]
-        tolerance = SEPARABLE_TOLERANCE.get(mode, 1)
         for b in range(256):
             for s in range(256):
                 value = function(b, s)
                 expected = 255 * separable_reference(mode, b / 255, s / 255)
-                assert 0 <= value <= 255 and abs(value - expected) <= tolerance, \
+                assert 0 <= value <= 255 and abs(value - expected) <= SEPARABLE_TOLERANCE, \
                     "%s(%d, %d) = %d, float %.2f" % (arith.MODE_NAMES[mode], b, s, value, expected)
 
     # Complement CMYK channels around each function
@@ -836,6 +833,13 @@ def plan_set_saturation(color, target):
     return tuple(target if c == high else 0 if c == low else arith.mul(c - low, scale) for c in color)
 
 
+# Round the cubic's terms to 8 bits before scaling them by 12 and 16
+def rounded_soft_cubic(b):
+    u = arith.mul(b, b)
+    v = arith.mul(u, b)
+    return arith.clamp(16 * v - 12 * u + 4 * b)
+
+
 def luminosity_keeps_backdrop_black(original):
     def blend_nonseparable(mode, backdrop, source):
         result = original(mode, backdrop, source)
@@ -900,6 +904,8 @@ def apply_fault(name):
         arith.RECIP = arith.RECIP[:77] + (arith.RECIP[77] + 1,) + arith.RECIP[78:]
     elif name == "sqrt":
         arith.SQRT = arith.SQRT[:100] + (arith.SQRT[100] - 1,) + arith.SQRT[101:]
+    elif name == "soft_cubic":
+        arith.SOFT_CUBIC = tuple(rounded_soft_cubic(b) for b in range(64))
     elif name == "screen":
         arith.SEPARABLE = arith.SEPARABLE[:2] + (lambda b, s: min(255, b + s),) + arith.SEPARABLE[3:]
     elif name == "set_saturation":
@@ -941,6 +947,7 @@ FAULTS = {
     "mul": ["multiply_rounding"],
     "recip": ["reciprocal_table"],
     "sqrt": ["square_root_table"],
+    "soft_cubic": ["separable_blend_reference"],
     "screen": ["separable_blend_reference"],
     "set_saturation": ["nonseparable_blend_reference"],
     "normal": ["normal_opaque_source"],

@@ -559,15 +559,9 @@ module grebe_lane #(
     );
   end
 
-  // Tabulate SoftLight D(b) below 64
+  // Tabulate SoftLight D(b) below 64, the nearest integer to 255 D(b / 255)
   function automatic logic [7:0] soft_cubic_entry(input int b);
-    int u;
-    int v;
-    int d;
-    u = (b * b + 127) / 255;
-    v = (u * b + 127) / 255;
-    d = 16 * v - 12 * u + 4 * b;
-    return d < 0 ? 8'd0 : d > 255 ? 8'd255 : 8'(d);
+    return 8'((16 * b * b * b - 3060 * b * b + 260100 * b + 32512) / 65025);
   endfunction
 
   logic [7:0] soft_cubic [64];
