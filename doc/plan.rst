@@ -1628,9 +1628,9 @@ file that differs, is missing or is extra, so an expected output can change
 only with the model.
 
 Continuous integration (``make ci``) runs the model test and the unit tests
-once, with the stack controller's and the register unit's tests at four and
-six levels. It then runs for each build the four-state bench, sign-off's
-lock, design, bench and coverage checks, and the flow through placement
+once, with the stack controller's, the register unit's and the shift tests
+at four and six levels. It then runs for each build the four-state bench,
+sign-off's lock, design, bench and coverage checks, and the flow through placement
 (flow check, equivalence of the placed netlist, sign-off's early checks and
 the floorplan check). The mutant draw runs on the four-level block. The proof
 of the four-level build against release 1.3's RTL (``make equiv-release``)

@@ -337,7 +337,7 @@ module grebe #(
   // register is decided a cycle ahead. With stop_on_error set, the input
   // therefore closes at the second edge after the error cycle, and up to
   // two more beats get in.
-  a_error_stop: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_error_stop: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
     $past(count_error && u_regs.stop_on_error, 2) |-> !s_axis_tready);
 
 endmodule

@@ -175,11 +175,11 @@ module grebe_flatten (
 
   assign count_out_stall = offered & ~taken;
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
     pending && m_axis_tvalid && !m_axis_tready |-> occupancy <= 2'd1);
 
   // The output register's clock gate leaves out the skid buffer's occupancy
-  a_skid_behind_beat: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_skid_behind_beat: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
     occupancy != 2'd0 |-> m_axis_tvalid);
 
 endmodule

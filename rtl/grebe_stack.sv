@@ -482,11 +482,12 @@ module grebe_stack #(
     // Each accepted source pixel is written exactly 20 cycles after
     // acceptance. A reset cuts the writes of the beats before it, and the
     // page clear after it outlasts the window, so both turn the check off.
-    a_write_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || page_clear !== 1'b0)
+    a_write_latency: assert property (@(posedge clk)
+      disable iff (rst !== 1'b0 || scan_en !== 1'b0 || page_clear !== 1'b0)
       $past(beat_valid[lane], 19) |->
         write_enable == $past(LEVEL_0 << current, 19) && write_address == $past(beat_address, 19));
 
-    a_lane_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_lane_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
       wr_valid[lane] == table_valid[18][lane]);
 
     // Level macros of the lane
@@ -595,11 +596,11 @@ module grebe_stack #(
   // The front end matches source beats by address alone, which needs every
   // write in flight during a span to be to the current level
   for (genvar stage = 1; stage < LAST_STAGE; stage++) begin : g_level_check
-    a_current_level: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_current_level: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
       (|beat_valid) && (|table_valid[stage]) |-> table_level[stage] == current);
   end
 
-  a_op_handover: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_op_handover: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
     op_start |-> !op_active || (op_issue && op_address == 7'd127));
 
 endmodule

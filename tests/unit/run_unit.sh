@@ -243,6 +243,59 @@ run_flatten() {
   }
 }
 
+# Last RTL before the SoftLight and shift-mode mends, whose assertions fire
+# in shift mode
+shift_base=1f110b3
+
+# List the whole block from one RTL folder, with the unit test models
+shift_list() {
+  local source=$1
+  printf '%s\n' "$root/tests/unit/grebe_clock_gate_model.sv" \
+    "$source/grebe_sync.sv" "$source/grebe_mul255.sv" \
+    "$source/grebe_recip_table.sv" "$source/grebe_sqrt_table.sv" \
+    "$source/grebe_sram.sv" "$source/grebe_nonsep.sv" "$source/grebe_lane.sv" \
+    "$source/grebe_front.sv" "$source/grebe_stack.sv" "$source/grebe_flatten.sv" \
+    "$source/grebe_regs.sv" "$source/grebe_ring.sv" "$source/grebe.sv" \
+    "$root/tb/models/fakeregfile_128x64.sv" "$root/tests/unit/tb_shift.sv"
+}
+
+# Shift the whole block at both depths with random inputs, then reset it
+# and check that it works again. Any assertion that fires fails the step.
+run_shift() {
+  need_four_state
+  local list=$build/shift.f
+  shift_list "$rtl" >"$list"
+
+  local levels
+  for levels in 4 6; do
+    echo "run_unit: four-state shift test of the block at $levels levels"
+    local log=$build/shift_$levels.log
+    if ! $FOUR_STATE_SIM -f "$list" --top tb_shift --timescale 1ns/1ps +define+GREBE_LEVELS=$levels \
+      >"$log" 2>&1; then
+      grep -v warning "$log" | tail -15
+      echo "run_unit: shift test failed at $levels levels"
+      exit 1
+    fi
+    grep "tb_shift:" "$log"
+    if grep -i -A 1 "assert" "$log"; then
+      echo "run_unit: an assertion fired in the shift test at $levels levels"
+      exit 1
+    fi
+  done
+
+  # Run the same test on the last RTL whose assertions fire in shift mode
+  local base=$build/shift_base
+  rm -rf "$base"
+  mkdir -p "$base"
+  git -C "$root" archive "$shift_base" rtl | tar -x -C "$base"
+  shift_list "$base/rtl" >"$build/shift_base.f"
+  expect_failure tb_shift $FOUR_STATE_SIM -f "$build/shift_base.f" --top tb_shift --timescale 1ns/1ps
+  grep -i -m 1 -A 1 "assert" "$build/tb_shift.negative.log" || {
+    echo "run_unit: tb_shift failed on $shift_base for another reason than an assertion"
+    exit 1
+  }
+}
+
 case ${1:-all} in
   arith) run_arith ;;
   lane) run_lane ;;
@@ -250,6 +303,7 @@ case ${1:-all} in
   stack) run_stack ;;
   regs) run_regs ;;
   flatten) run_flatten ;;
+  shift) run_shift ;;
   all)
     run_arith
     run_lane
@@ -257,9 +311,10 @@ case ${1:-all} in
     run_stack
     run_regs
     run_flatten
+    run_shift
     ;;
   *)
-    echo "usage: run_unit.sh [arith|lane|xcheck|stack|regs|flatten|all]"
+    echo "usage: run_unit.sh [arith|lane|xcheck|stack|regs|flatten|shift|all]"
     exit 2
     ;;
 esac
