@@ -887,21 +887,17 @@ In the base layout of release 1.2 (run signoff_8) the spares take 116.6 um²
 of cells, 1.5% of the standard-cell area, and leak 1.3 uW at SS and 0.11 uW
 at TT, 0.65% of the standard-cell leakage (``make leakage``).
 
-A late fix of the grade is made with the ECO scripts that stay in the tree.
+The tree holds release 1.2's scripts for a late fix of the grade.
 ``scripts/eco_patch.py`` maps the change onto spares,
 ``flow/function_eco.tcl`` connects it on the routed database, and
 ``scripts/eco_layers.py`` lists the layers whose masks it changes. Release
 1.2's fix kept its new wires on M2 to M4 and still changed the masks of M5 to
 M7, because the incremental global route re-planned seven touched nets whole,
-three of them clock leaf nets (run eco_1). For the next fix, the ECO stage is
-to hold every wire of a touched net that the change does not need. In a
-scratch session read from the routed DEF, every net that must keep its wiring
-is made special, with its shapes as special wires, or is otherwise frozen. The
-router then takes off and routes only the new segments of the changed nets,
-and their wiring is spliced into the patched DEF. Wires of touched nets away
-from the new pins, and every layer that the fix does not reach, then stay as
-they were. A clock leaf net that only gains a pin is joined at its nearest
-existing wire instead of being re-planned. This method is untried.
+three of them clock leaf nets (run eco_1). Release 1.6's fix instead held
+every wire that it did not need as special wiring in a scratch layout,
+routed only its new connections on M2 to M4 and spliced them into the base,
+so it changed the masks of M1 to M4 and V1 to V3 alone
+(runs/held_route_1.rst, runs/eco_2.rst).
 
 Grid
 ~~~~
@@ -949,15 +945,48 @@ RTL freeze
 
 The RTL of the 1.1 GHz grade was frozen at commit 2798cdb, with a die of
 176.256 x 110.16 um and a core of 171.936 x 105.84 um with its lower left
-corner at (2.16, 2.16). The 1.2 GHz grade keeps that outline. Its RTL differs
-from the freeze by two changes, each with its reason: CONTROL.stop_on_error
-(Stop on error), and the flatten's output clock gate without
-``m_axis_tready`` (1.2 GHz grade, Hard paths). An RTL change after the freeze
-needs a reason from a report, a review or a failing test. A change to the layout scripts, such as
-the SRAM grid, rebuilds the layout from the stage that it changes. A change
-that is asked for as an ECO leaves the frozen RTL and scripts as they are, so
-that make rebuilds the database, and is a script on that database, with any
-RTL or test change as a patch in eco/ and a sign-off configuration of its own.
+corner at (2.16, 2.16). The 1.2 GHz grade keeps that outline. An RTL change
+after the freeze needs a reason from a report, a review or a failing test.
+The RTL differs from the freeze by these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Change
+     - Reason
+   * - CONTROL.stop_on_error
+     - a new function (Stop on error)
+   * - the flatten's output clock gate without ``m_axis_tready``
+     - the path from the port missed 833 ps (1.2 GHz grade, Hard paths)
+   * - the stack depth as the top parameter ``LEVELS``
+     - the six-level derivative (Six-level derivative)
+   * - STATUS.error_stopped
+     - a new function (STATUS.error_stopped)
+   * - SoftLight's dark-branch table for b <= 63 as the nearest integer to
+       255 f(b / 255)
+     - the model's comparison with PDF 2.0 over all (b, s) pairs found the
+       mode up to 12.4 codes off (Separable blend)
+   * - no reset of the core side's held read data (``read_held``)
+     - a ring read that a short core reset met came back done with data 0
+       (``tests/unit/tb_ring.sv``)
+   * - a ring frame cut short leaves the node free
+     - the complete frame after a cut frame was passed on without being
+       acted on (``tests/unit/tb_ring.sv``)
+   * - no load of the ring side's op, address and write data registers in a
+       ring reset
+     - a ring reset at a slow core clock let a CONTROL write take the idle
+       ring byte (``tests/unit/tb_ring.sv``)
+   * - the RTL's assertions disabled while ``scan_en`` is 1
+     - ``a_skid_behind_beat`` fired in a scan shift
+       (``tests/unit/tb_shift.sv``)
+
+A change to the layout scripts, such as the SRAM grid, rebuilds the layout
+from the stage that it changes. A change that is asked for as an ECO on a
+signed-off layout leaves the RTL and the layout scripts as they are, so that
+make rebuilds that layout, and is a script on its database. It keeps its RTL
+change as a patch, with a sign-off configuration of its own. The tree holds
+no such ECO.
 
 Stop on error
 -------------
@@ -1019,9 +1048,64 @@ These check the function:
   ERRORS, and then runs with the bit at 0 past two errors;
 * the unit test of the register unit (``tests/unit/tb_regs.sv``, in
   ``make unit-check``), which places a ring write to CONTROL, a clear of
-  ERRORS and a core reset against an error. It is run once more with a
-  planted fault that lets the write win over the error in the same cycle,
-  and must fail on it.
+  ERRORS and a core reset against an error. It is also run with a planted
+  fault that lets the write win over the error in the same cycle, and must
+  fail on it.
+
+STATUS.error_stopped
+--------------------
+
+With stop_on_error at 1 a protocol error sets pause, and firmware that also
+pauses the block itself then reads pause at 1 in both cases. STATUS bit 5,
+error_stopped, tells the two apart (interface, Stopping on an error).
+Release 1.6 added it on metal alone to release 1.5's layouts of both builds
+(runs/eco_2.rst), and release 1.7 carries it in its RTL.
+
+In ``grebe_regs`` the bit is one more flop behind the CONTROL gate, which
+already opens on a write, on an error stop and in reset, so the gate needs
+no new term:
+
+============== ==============================================================
+Flop           Next state
+============== ==============================================================
+error_stopped  0 in reset, else 1 on ``error_stop``, else 0 on
+               ``control_write`` with ``write_value[0]`` at 0, else held
+============== ==============================================================
+
+As with pause, the error term comes after the write, so an error wins over a
+ring write to CONTROL in the same cycle, and it takes ``stop_on_error`` from
+the flop. A write with bit 0 at 1 and a clear of ERRORS leave the bit as it
+is. The register read returns it as bit 5 of STATUS.
+
+The stop_on_error cases read STATUS only after pause is cleared, so the
+reads of bit 5 are in a case of their own, ``error_stopped`` (seed 10),
+which the bench runs as the 11th run of each build, within sign-off's 12.
+While pause is set the input takes no beats, so this case cannot raise an
+error under a pause that a ring write set alone. It reads bit 5 at these
+points instead:
+
+================================================================= =====
+Step                                                              Bit 5
+================================================================= =====
+pause set by a ring write alone                                   0
+a bad span header waiting at the input under that pause           0
+the header taken after a write clears pause, stop_on_error at 1   1
+a write with bit 0 at 1, then a clear of ERRORS                   1
+pause cleared                                                     0
+an error with stop_on_error at 0                                  0
+a stop on a push at the full depth                                1
+a core reset                                                      0
+================================================================= =====
+
+A ring write reaches the core a few cycles after its last byte, through the
+synchroniser, so the bench checks only events whose order it fixes. The
+register unit test (``tests/unit/tb_regs.sv``, in ``make unit-check`` at
+four and six levels) drives the unit at fixed cycles and covers every row
+of the interface's table of events that meet an error, an error under a
+written pause and a CONTROL write in the error's cycle among them. It is
+run three more times with a planted fault, with bit 5 driven as a copy of
+pause, with the write winning over the error and with a write that clears
+bit 5 in the error's cycle, and must fail on each.
 
 1.2 GHz grade
 -------------
@@ -1262,8 +1346,7 @@ as one-hot selects, because a one-hot select could not be proved equal to
 release 1.3's RTL. A 3-bit index can name levels 6 and 7, which do not exist,
 so the flags, the read levels and the read data are read through copies
 padded to eight entries, and such an index reads 0. STATUS bits 2:0 give the
-depth. At four levels the RTL is proved equal to release 1.3's
-(``make equiv-release``).
+depth.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
@@ -1601,9 +1684,9 @@ scaled.
 Verification and views
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's bench runs ten cases of its own, which the model generates
-at six levels into ``tests/cases/stack6``. The testbench runs them as
-``+test=stack6/NAME``, and sign-off names them without the prefix:
+The derivative's bench runs eleven cases of its own, which the model
+generates at six levels into ``tests/cases/stack6``. The testbench runs them
+as ``+test=stack6/NAME``, and sign-off names them without the prefix:
 
 ============== ====== ============== ======
 Case           Seed   Case           Seed
@@ -1612,7 +1695,7 @@ workload       --     ring           6
 modes          1      random_1       7
 groups         2      random_2       8
 hazards        3      stop_on_error  9
-errors         4
+errors         4      error_stopped  10
 core_reset     5
 ============== ====== ============== ======
 
@@ -1623,22 +1706,20 @@ depth in STATUS. The seeds are those of the four-level block's runs. The
 four-level cases are not run on the derivative. A push at depth four is legal
 at six levels, so the four-level errors case fails there by design (ERRORS
 reads 12 against 13 and LEVEL_OPS 10 against 8), and sign-off takes at most 12
-runs a bench, which leaves no room for both sets. The four-level cases are in
-the lock and the stack6 cases are not. The lock is kept by the specification's
-owner, and the project cannot add to it. Until the cases are locked,
-``make model-check`` regenerates both sets from the model and fails on any
-file that differs, is missing or is extra, so an expected output can change
-only with the model.
+runs a bench, which leaves no room for both sets. The lock, which the
+specification's owner keeps, holds cases of both sets, and sign-off's lock
+check compares them. ``make model-check`` regenerates both sets from the
+model and fails on any file that differs, is missing or is extra, so an
+expected output can change only with the model.
 
 Continuous integration (``make ci``) runs the model test and the unit tests
-once, with the stack controller's, the register unit's and the shift tests
-at four and six levels. It then runs for each build the four-state bench,
-sign-off's lock, design, bench and coverage checks, and the flow through placement
-(flow check, equivalence of the placed netlist, sign-off's early checks and
-the floorplan check). The mutant draw runs on the four-level block. The proof
-of the four-level build against release 1.3's RTL (``make equiv-release``)
-joins CI, so that an edit to a shared unit made for the derivative cannot
-change the four-level block with CI passing.
+once, with the stack controller's, the register unit's, the ring node's and
+the shift tests at four and six levels. It then runs for each build the
+four-state bench, sign-off's lock, design, bench and coverage checks, and the
+flow through placement (flow check, equivalence of the placed netlist,
+sign-off's early checks and the floorplan check). The mutant draw runs on the
+four-level block. An edit to a shared unit made for one build is therefore
+checked on the other build's cases as well.
 
 The four-state bench and sign-off's bench take ``GREBE_LEVELS=6`` from the
 derivative's design description. The project's own checks simulate the
@@ -1895,278 +1976,3 @@ both hold passes. Placement estimates overstated sign-off's hold slack by up
 to 40.5 ps at single endpoints of release 1.4's layouts
 (runs/hold_margin_5.rst), so the west inputs' hold is judged on an
 extraction, in the ECO and in sign-off.
-
-STATUS.error_stopped on metal alone (release 1.6)
--------------------------------------------------
-
-With stop_on_error at 1 a protocol error sets pause, and firmware that also
-pauses the block itself then reads pause at 1 in both cases. STATUS bit 5,
-error_stopped, tells the two apart. It is set when an error meets
-stop_on_error at 1, taken as it was before a write in the same cycle, and
-it is cleared by a ring write to CONTROL with bit 0 at 0, unless an error
-falls in that cycle, and by a core reset (interface, Stopping on an error).
-In the register unit it is one more register behind the CONTROL gate, which
-already opens on a write, on an error stop and in reset, and one more term
-in front of bit 5 of each ring channel's read register.
-
-Release 1.6 adds the bit to both builds as a fix on metal alone to release
-1.5's signed-off layouts (runs signoff_14 and stack6_signoff_4). The tree's
-RTL, cases, limits and layouts stay those of release 1.5, whose layouts read
-bit 5 as 0, and every wire of the base that the fix does not need is held.
-
-The change and its case
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The change is the patch ``eco/error_stopped.patch`` to the RTL, the model,
-the case generator, the register unit test and the bench lists of both
-builds. ``make change-tree`` copies the sources into ``build/change/tree``,
-applies the patch and makes every case afresh. It stops unless all 40 locked
-case files come out byte for byte. ``make change-check`` then runs the
-copy's model self-test and case check, the register unit test and the new
-case of each build in the four-state simulator.
-
-The locked stop_on_error cases read STATUS only after pause is cleared, so
-they stay as they are. The new reads go into a case of their own,
-``error_stopped`` (seed 10), the 11th bench run of each build and within
-sign-off's 12. While pause is set the input takes no beats, so this case
-cannot raise an error under a pause that a ring write set alone. It reads
-bit 5 at these points instead:
-
-================================================================= =====
-Step                                                              Bit 5
-================================================================= =====
-pause set by a ring write alone                                   0
-a bad span header waiting at the input under that pause           0
-the header taken after a write clears pause, stop_on_error at 1   1
-a write with bit 0 at 1, then a clear of ERRORS                   1
-pause cleared                                                     0
-an error with stop_on_error at 0                                  0
-a stop on a push at the full depth                                1
-a core reset                                                      0
-================================================================= =====
-
-A ring write reaches the core a few cycles after its last byte, through the
-synchroniser, so the bench checks only events whose order it fixes. The
-register unit test (``tests/unit/tb_regs.sv``) drives the unit at fixed
-cycles and covers every row of the interface's table of events that meet an
-error, an error under a written pause and a CONTROL write in the error's
-cycle among them. It is run twice more with a planted fault, once with bit 5
-driven as a copy of pause and once with the write winning over the error,
-and must fail on each.
-
-In the copy, the 11 bench runs of each build pass. Coverage is 98.9% of
-lines and 97.0% of branches in the four-level block and 99.1% and 97.3% in
-the derivative, and the mutant check kills 29 of 30 and 20 of 20 in both,
-the survivor being the stack sequencer's (Verification). The ECO layouts'
-sign-off repeats these checks (runs/eco_2.rst).
-
-Spares and the patch
-~~~~~~~~~~~~~~~~~~~~
-
-Synthesis of the patched copy with the base's settings (``make
-change-synth``) gives the netlist that the patch must match. Each build's
-patch takes one flop and six gates from the spare cluster nearest its
-CONTROL registers and taps base nets where they already exist. Every spare
-is RVT, and the cells keep their places, masters and Vt. The patches are
-written by hand (``eco/error_stopped.grebe.tsv`` and
-``eco/error_stopped.grebe_stack6.tsv``).
-
-In the four-level block the cluster is c25, at (13.7, 97.5) um, beside the
-CONTROL registers at about (18.8, 92.5) um:
-
-===================== ========================================= =========================================
-Spare                 Function                                  Base nets tapped
-===================== ========================================= =========================================
-``spare_c25_flop_0``  the error_stopped register (QN)           ``_008192_`` (CONTROL gate's leaf) on
-                                                                CLK, ``net2563`` (``scan_en``) on SE,
-                                                                ``net10684`` (stop_on_error's old scan
-                                                                input) on SI
-``spare_c25_oai22_0`` the next state before reset: an error     ``_053584_`` (error stop, inverted),
-                      stop, or the bit kept while pause is      ``_009228_`` (pause as held or written,
-                      held or written to 1                      inverted)
-``spare_c25_inv_2``   the next state inverted                   none
-``spare_c25_nor2_0``  the next state, 0 in reset                ``net2791`` (core reset)
-``spare_c25_or2_0``   STATUS selected with the bit set,         ``_023219_`` (STATUS select, inverted)
-                      inverted
-``spare_c25_or2_1``   the read term, inverted, and 1 in reset   ``net2791``
-``spare_c25_nand2_3`` the new input of ``read_held[5]`` of      ``_047788_`` (bit 5 of the read mux,
-                      both channels                             inverted, ahead of its output inverter)
-===================== ========================================= =========================================
-
-In the derivative the cluster is c29, at (15.2, 104.8) um, beside the
-CONTROL registers at about (18.5, 96.5) um:
-
-===================== ========================================= =========================================
-Spare                 Function                                  Base nets tapped
-===================== ========================================= =========================================
-``spare_c29_flop_0``  the error_stopped register (QN)           ``_008507_`` (CONTROL gate's leaf) on
-                                                                CLK, ``net2914`` (``scan_en``) on SE,
-                                                                ``_002335_`` (stop_on_error's old scan
-                                                                input) on SI
-``spare_c29_inv_0``   the register's true value                 none
-``spare_c29_ao22_0``  set on an error stop, kept while pause    ``_044920_`` (error strobe from the E0
-                      is held or written to 1                   decode), ``_019077_`` (stop_on_error),
-                                                                ``_025078_`` (pause as held or written)
-``spare_c29_and2_0``  the next state, 0 in reset                ``net3133`` (core reset, inverted)
-``spare_c29_nor2_0``  STATUS selected with the bit set          ``_025090_`` (STATUS select, inverted)
-``spare_c29_nand2_0`` the read term, inverted, and 1 in reset   ``net3133``
-``spare_c29_nand2_1`` the new input of ``read_held[5]`` of      ``_046156_`` (bit 5 of the read mux,
-                      both channels                             inverted, ahead of its output inverter)
-===================== ========================================= =========================================
-
-The next state is 1 on an error stop, else the register's value while pause
-keeps or takes 1. The register loads only when the CONTROL gate opens, on a
-write, an error stop or in reset, and there this is the RTL's rule, so the
-gate needs no new term.
-
-The last NAND2 of each read term takes bit 5 of the read mux ahead of the
-inverter that drove the read registers, so the read path gains one NAND2 in
-place of that inverter. The inverter stays, with no load. A first mapping
-put an OR2 after the inverter in the four-level block and an AO21 in the
-derivative, which left the new read endpoint at +2.1 and +17.8 ps on the
-placement estimates; the NAND2 gives +9.8 and +41.5 ps (Timing below). A
-first mapping of the set term on the four-level block took an OA21 whose
-pins stand beside two tie cells, where the router found no access, and the
-OAI22 at the cluster's east side with an inverter replaced it.
-
-Where a tapped net's nearest pin is covered by the net's own via, so that
-the router cannot reach it, the patch names the pin that a tap starts from
-(``anchor``): ``_070920_/Y`` for ``_023219_`` in the four-level block, and
-``_072741_/A1`` for ``net3133`` and ``_090194_/Y`` for ``_044920_`` in the
-derivative.
-
-Release 1.2's automatic mapping (``scripts/eco_patch.py``) gave 13 spare
-gates in the four-level block and 16 in the derivative, spread over four
-clusters, and tapped the ring channel select, at 20.9 ps of setup slack, and
-the root of the reset tree, at 33.9 ps. The hand patches stay in one cluster.
-
-``scripts/eco_hand.py`` checks a hand patch against the netlist of the copy.
-It simulates both on 10 sets of 8,192 random words, even and biased, with
-each register loading only under its clock gate's enable, and requires the
-re-driven inputs to match and every other register to keep its next state.
-``make change-hand-test`` plants two bad patches in each build, and the
-check fails on each: with the read term's NAND2 on the inverter's output it
-fails on 4,286 of 4,289 words of the first set, and with the set term's
-hold taken from the wrong net on 111 of 4,266 words in the four-level block
-and on 1 of 4,267 in the derivative. Random words reach some events rarely,
-as the last fault shows, so sign-off's equivalence check against the copy's
-synthesis is the proof.
-
-Held wires
-~~~~~~~~~~
-
-Release 1.2's fix changed the masks of M5 to M7, because the incremental
-global route re-planned touched nets whole, clock leaf nets among them (run
-eco_1). Release 1.6 routes only the new connections. ``make change`` builds
-the ECO layout of a build in these steps:
-
-#. The rebuilt base must match the DEF and GDS checksums of release 1.5 in
-   ``eco/base.sha256``.
-#. A scratch layout is written from the base DEF, in which every net that
-   keeps its wiring is special wiring, so that the router neither rips nor
-   moves it. The stubs that the fix cuts are taken off, such as the ties
-   of the used spares and the wires to the inputs that it re-drives.
-#. The router joins only the new pins, with signal wires on M2 to M4 (M1
-   only in the cells' pins and their patches), within the M1 to M4 that
-   the fix may change.
-#. The new clock branch to the spare flop is routed on M2 to M4, from the
-   via stack of the nearest sink on the CONTROL leaf.
-#. The new wires are spliced into the base DEF. The patched DEF becomes the
-   ECO layout's database, and the flow's last stage writes its DEF, netlist,
-   SPEF and GDS.
-
-The clock branch is an exception to the tree's layer rule, which keeps clock
-nets on M4 and above. M4 runs east to west, so a branch to a flop in another
-row would turn on M5 and change V4 and M5. On the ECO layouts the branch
-is 9.6 um long in the four-level block (0.1 um on M2, 4.5 um on M3 and
-5.0 um on M4) and 11.9 um in the derivative (2.7, 7.2 and 2.1 um). It
-reaches the new flop 0.6 ps at SS and 0.5 ps at FF after the anchor sink,
-stop_on_error, in the four-level block, and 0.7 ps at both in the
-derivative (``make change-paths``, runs/eco_2.rst). The new load delays the
-whole leaf by about 5 ps at FF (Timing below).
-
-``make change`` ends with a comparison of each net's shapes, layer by layer,
-between the base and the ECO layout. It fails on a change above M4 and on a
-changed net that the patch does not touch. The ECO layout of each build is
-then signed off in the copy (``make signoff-change``) with the build's
-locked limits and its own configuration (``signoff/grebe_1200_eco.toml``,
-``signoff/grebe_stack6_eco.toml``). Its frozen check keeps the base layers,
-pins, pin order, outline and ports of the base, and the wires, vias and fill
-of M5 to M9 and V4 to V8. Its goals allow no cell added, removed, moved or
-resized, and at most 21 rerouted nets in the four-level block and 22 in the
-derivative, the nets that the patch touches. Equivalence is proved against
-the copy's synthesis, and the bench runs on the copy's cases. The own checks,
-the views and ``make change-paths``, which reads setup at SS and hold at FF
-through every used spare on sign-off's parasitics, follow on the ECO layout.
-
-Timing
-~~~~~~
-
-The patch loads base nets on the register unit's paths and adds two new
-endpoints, the spare flop's input and the read term in front of bit 5 of
-each read register. ``make change-estimate`` (``scripts/eco_estimate.tcl``)
-applies the edits to the base database and reads setup at SS and hold at FF
-on placement parasitics, before and after, through each tapped net's driver
-and at each new endpoint, taking each query's worst path over all path
-groups. In functional mode:
-
-=========================================== ================ ================
-Net or endpoint                             Setup at SS (ps) Hold at FF (ps)
-=========================================== ================ ================
-*Four-level block*
-``_053584_``, error stop (inverted)         72.6 to 58.3     61.2 to 56.3
-``_009228_``, held or written pause         175.0 to 120.0   60.6 to 56.8
-``net2791``, core reset                     98.7 to 69.4     139.2 to 135.8
-``_023219_``, STATUS select                 176.5 to 133.6   114.1 to 126.6
-``_047788_``, read bit 5 (inverted)         58.7 to 9.8      61.6 to 76.0
-``net10684``, stop_on_error's scan input    614.2 to 621.3   20.4 to 15.5
-new flop, D                                 98.2             55.6
-``read_held[5]``, D of both channels        59 to 10         62 to 73
-*Derivative*
-``_044920_``, error strobe from E0          81.0 to 54.4     63.6 to 65.8
-``_019077_``, stop_on_error                 502.2 to 435.5   67.2 to 82.0
-``_025078_``, held or written pause         123.3 to 94.5    79.0 to 79.1
-``net3133``, core reset (inverted)          281.0 to 265.9   86.6 to 85.5
-``_025090_``, STATUS select                 119.2 to 81.4    144.6 to 137.7
-``_046156_``, read bit 5 (inverted)         83.6 to 41.5     55.5 to 69.1
-``_002335_``, stop_on_error's scan input    630.6 to 612.8   11.1 to 8.9
-new flop, D                                 94.5             70.8
-``read_held[5]``, D of both channels        84 to 42         56 to 70
-=========================================== ================ ================
-
-The CONTROL leaf and ``scan_en`` are not timed. The tightest figure is the
-four-level block's read registers at +9.8 ps, which the read term's NAND2
-on the read mux ahead of its inverter gives; a first mapping with an OR2
-after the inverter gave +2.1 ps, and in the derivative an AO21 gave
-+17.8 ps against +41.5 ps with the NAND2. No new endpoint needs a spare
-buffer or hold cell. In shift mode the new flop's D holds by 19.4 and
-24.1 ps.
-
-An earlier version of the estimate script took the first path group's path
-rather than the worst over all groups, which read the four-level block's
-read registers at +58.7 ps after the first mapping's edits. The corrected
-figures above are those on which the mapping was chosen.
-
-On the ECO layouts sign-off met setup at SS and hold at FF in both modes
-(runs/eco_2.rst). The four-level block's worst setup stays the base's
-+14.1 ps, and the read registers hold +16.8 ps; the derivative's worst
-setup is +11.0 ps on the ERRORS counter, whose error strobe the set term
-taps, against +11.5 ps on the base. Through the spares (``make
-change-paths``) the worst setup is +16.8 and +61.4 ps and the worst hold
-+31.5 and +35.2 ps. The new flop's load on the CONTROL leaf delays the
-leaf's late arrival at FF by about 5 ps, so in shift mode keep_page's D,
-fed from the ring's write byte, holds by +0.8 ps in the four-level block
-and +1.9 ps in the derivative, the worst hold of either ECO layout (``make
-change-taps``).
-
-Scan
-~~~~
-
-The spare flop's SE joins ``scan_en``. Its SI takes the net that fed
-stop_on_error's SI, and its QN now drives stop_on_error's SI, so it is
-stitched into the chain ahead of ``u_regs.stop_on_error``, its nearest
-neighbour on the CONTROL leaf, and that chain grows by one flop. On the ECO
-layouts the flop stands in chain 2 of each build: 378 flops in the
-four-level block and 381 in the derivative, with chains of 376 to 378 and
-379 to 381 flops, a spread of 0.5%, and every chain shifts (runs/eco_2.rst).
-Each stage inverts, so chain 2 also inverts its output against the base.
