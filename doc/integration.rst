@@ -9,7 +9,7 @@ its south edge. This page gives what you need to place, connect, time, power
 and test the block at the top level. The ports and registers are specified in
 the interface document, and the floorplan and clocking in the plan.
 
-Release 1.5 ships two builds of the same RTL. The four-level block has a group
+The block ships as two builds of the same RTL. The four-level block has a group
 stack of four levels in eight SRAMs and ships as the cell ``grebe``. The
 six-level derivative has six levels in twelve SRAMs, a larger outline and its
 own feed rows, and ships as the cell ``grebe_stack6``. Both have the same
@@ -17,44 +17,13 @@ ports on the same edges and layers, the same clocks and the same port budgets.
 Where a figure differs, this page gives it for each build, and the section
 "Six-level derivative" gives what is particular to the derivative.
 
-Release 1.6 adds STATUS bit 5, error_stopped (interface, Stopping on an
-error), to both builds on metal alone. Its layouts are ECO layouts of
-release 1.5's, with the same cells, pins, outline and ports, and their
-changes are held to M1 to M4 and the vias below M4, so you place, connect
-and power them as release 1.5's. The figures on this page are those of the
-release 1.5 layouts, and the ECO layouts' own are in runs/eco_2.rst: the
-same port timing, power and drop, a worst setup of +14.1 ps (four-level)
-and +11.0 ps (derivative) at SS, and a worst hold at FF of +0.8 and +1.9 ps
-in shift mode, at ``u_regs.keep_page``, whose clock leaf the new flop
-loads.
-
 Hand-off views
 --------------
 
 ``make views`` builds every view from the signed-off layout into
-``build/grebe/views/``. The views of release 1.5 are built from the layouts of
-runs signoff_14 (four-level block) and stack6_signoff_4 (derivative).
-CONTROL.stop_on_error (interface, Stopping on an error) is part of the block's
-RTL, so every view has it.
-
-The views of release 1.6 are built from the ECO layouts. After their
-sign-off (``make signoff-change``), ``make change-views`` writes them into
-``build/grebe/change/views/``, or ``build/grebe_stack6/change/views/`` with
-``VARIANT=grebe_stack6``, under the same names and with the same checks as
-the views below. Only these views carry STATUS.error_stopped:
-
-=============================== ================================ ======================
-Layouts                         Views                            STATUS bit 5
-=============================== ================================ ======================
-release 1.5, runs signoff_14    ``make views``                   unused, reads 0
-and stack6_signoff_4
-release 1.6, ECO layouts        ``make change-views``            error_stopped
-(runs/eco_2.rst)
-=============================== ================================ ======================
-
-Firmware that must run on both releases can tell an error stop from its
-own pause only on release 1.6, because bit 5 reads 0 on release 1.5 even
-after such a stop.
+``build/grebe/views/``. Release 1.7's views are built from its signed-off
+layouts of both builds, whose RTL carries CONTROL.stop_on_error and
+STATUS.error_stopped (interface, Stopping on an error).
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +339,7 @@ frame spacing      frames may follow back to back (six ring cycles from start
                    to start) while ``clk`` runs at 400 MHz or faster. Below
                    that a read can come back refused (op 3), or a frame can
                    be passed on unchanged while the node is busy, and the
-                   master sends it again. Reads need ``clk`` at 100 MHz or
+                   master sends it again. Reads need ``clk`` at 150 MHz or
                    faster
 addressing         the node acts on a read or write at hop 0. Every complete
                    frame leaves with hop - 1, modulo 256
@@ -489,14 +458,6 @@ chain with the lockup latch   chain 5: 153 ``clk`` flops, the  chain 5: 156 ``cl
                               1 ``clk`` flop                   1 ``clk`` flop
 ============================= ================================ ================================
 
-On the ECO layouts of release 1.6 the error_stopped flop
-(``spare_c25_flop_0`` in the four-level block, ``spare_c29_flop_0`` in the
-derivative) stands in chain 2, ahead of ``u_regs.stop_on_error``, so that
-chain has one flop more, 378 in the four-level block and 381 in the
-derivative, and gives out the complement of what it gave on release 1.5
-(runs/eco_2.rst). Take the chain order from the netlist of the release that
-you test.
-
 Both builds share these rules:
 
 ============== ==============================================================
@@ -504,8 +465,7 @@ Item           Value
 ============== ==============================================================
 inversion      every scan flop drives the chain from QN, so a chain with an
                odd number of flops gives out the complement of what goes in
-spare flops    on no chain, with their clock tied low (see "Spare cells"),
-               except the one that release 1.6 uses in each build
+spare flops    on no chain, with their clock tied low (see "Spare cells")
 enable         ``scan_en`` at 1 to shift and at 0 otherwise. It is also the
                test enable of every clock gate
 shift clock    ``clk`` and ``ring_clk`` at 100 MHz from one tester source, in
@@ -556,13 +516,9 @@ of them scan flops  93                      102
 leakage at SS       1.29 uW                 1.41 uW
 =================== ======================= =======================
 
-Release 1.2 used 30 of the four-level block's spares to add
-CONTROL.stop_on_error on metal alone. That function is now part of the RTL,
-so those spares are free again. Release 1.6 uses seven spares of each build
-for STATUS.error_stopped, one scan flop and six gates of the cluster beside
-the register unit (c25 in the four-level block, c29 in the derivative), and
-the rest stay free. A fix of the block keeps the base layers and changes
-metal and vias only, so the LEF and the GDS's base layers stay as they are.
+Every spare is free in both builds. A fix of the block keeps the base
+layers and changes metal and vias only, so the LEF and the GDS's base layers
+stay as they are.
 
 SRAM model
 ----------
