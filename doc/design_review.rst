@@ -12,8 +12,9 @@ takes ``m_axis_tready`` off the enable of the flatten's output clock gate.
 Rows 26 to 31 come from the review of the six-level derivative, rows 32 to
 41 from a second review of it, rows 42 to 45 from the review of its
 freeze, rows 46 to 56 from the review of the clock tree and port timing
-of both builds and rows 57 to 61 from the review of STATUS.error_stopped on
-metal alone, each in its own section below.
+of both builds and rows 57 to 61 from the review of STATUS.error_stopped,
+each in its own section below. Rows 62 to 66 are faults that the tests of
+the RTL found after that review, in the last section.
 
 Tests are named by the testbench run (``+test=NAME``), and runs by their
 record in ``runs/``.
@@ -501,7 +502,7 @@ first whole sign-off, which is recorded as run stack6_signoff_1.
        sign-off's lock check compares them with the rest of its 46 locked
        files in both configurations. ``make model-check``, which CI runs,
        still regenerates both case sets from the model and fails on any
-       changed, missing or extra file. The plan lists the derivative's ten
+       changed, missing or extra file. The plan lists the derivative's
        runs and says why the four-level cases are not run on it.
      - ``make model-check`` in CI, seen failing on an extra file in
        ``tests/cases/stack6``. Sign-off's lock check, which compares the
@@ -518,14 +519,13 @@ first whole sign-off, which is recorded as run stack6_signoff_1.
        register unit tests at four and six levels, and then for each build
        the four-state bench, sign-off's lock, design, bench and coverage
        checks and the flow through placement. The mutant draw runs on the
-       four-level block. ``make ci`` runs ``make equiv-release`` once. The
-       own checks simulate the derivative's netlist, which synthesis builds
-       with ``LEVELS=6``, and the activity run takes the derivative's
-       workload case from its design description. The RTL half of the
-       four-state reset simulation reads the design description in check and
-       builds the RTL with its define.
-     - A CI log with both builds and the release proof passing. The
-       derivative's whole sign-off with the own checks.
+       four-level block. The own checks simulate the derivative's netlist,
+       which synthesis builds with ``LEVELS=6``, and the activity run takes
+       the derivative's workload case from its design description. The RTL
+       half of the four-state reset simulation reads the design description
+       in check and builds the RTL with its define.
+     - A CI log with both builds passing. The derivative's whole sign-off
+       with the own checks.
    * - 40
      - Both builds keep the module ``grebe`` and the ID, so their LEF macro,
        Liberty cell and GDS top cell carry one name with two outlines. A
@@ -736,9 +736,10 @@ each judged on the layouts of release 1.5.
 Review of STATUS.error_stopped
 ------------------------------
 
-The plan for STATUS.error_stopped as a fix on metal alone to both builds'
-layouts of release 1.5 (plan, STATUS.error_stopped on metal alone) was
-reviewed in the same way. Rows 57 to 61 are the result.
+The plan for STATUS.error_stopped as release 1.6's fix on metal alone to
+both builds' layouts of release 1.5 (plan, STATUS.error_stopped) was
+reviewed in the same way. Rows 57 to 61 are the result. Rows 59 and 60 hold
+for release 1.6's ECO layouts alone, whose record is runs/eco_2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -764,8 +765,8 @@ reviewed in the same way. Rows 57 to 61 are the result.
        under that pause, because the input takes no beats while pause is
        set, so that event is covered by the unit test alone.
      - The register unit test, which fails with bit 5 planted as a copy of
-       pause (``make change-check``), and the bench run ``error_stopped``
-       of each build.
+       pause (``make unit-check``), and the bench run ``error_stopped`` of
+       each build.
    * - 58
      - The derivative's stop_on_error case is locked, input and expected
        output alike, so new STATUS reads in that case of either build
@@ -776,9 +777,8 @@ reviewed in the same way. Rows 57 to 61 are the result.
        of each build, ``error_stopped``, the 11th bench run and within
        sign-off's 12.
      - The bench run ``error_stopped`` of each build, the locked
-       stop_on_error cases unchanged, and ``make change-tree``, which
-       stops unless all 40 locked case files regenerate byte for byte in
-       the copy.
+       stop_on_error cases unchanged, and ``make model-check``, which
+       regenerates every case file from the model.
    * - 59
      - The fix makes new endpoints from RVT spares on the register unit's
        hardest paths. The set term needs the error decode from E0, which
@@ -791,14 +791,13 @@ reviewed in the same way. Rows 57 to 61 are the result.
      - Each new endpoint and tapped net is estimated at SS and FF on
        placement parasitics before and after the edits, and the spares
        are chosen from those figures, buffers and hold cells allowed. The
-       patch files list the reset and ``scan_en`` taps. The read term's
+       patch files listed the reset and ``scan_en`` taps. The read term's
        last gate takes bit 5 of the read mux ahead of its output inverter,
        which left the read registers at +9.8 and +41.5 ps of setup on the
        estimates against +2.1 and +17.8 ps with an OR2 or AO21 after it.
        On the estimates no new endpoint needs a buffer or hold cell.
-     - The estimate tables (``build/*/change/hand/estimate_*.tsv``, from
-       ``make change-estimate``), and sign-off's timing on the ECO layouts
-       (runs/eco_2.rst).
+     - The estimate tables in ``runs/eco_2/``, and sign-off's timing on the
+       ECO layouts (runs/eco_2.rst).
    * - 60
      - The flow routes clock nets on M4 and above, and M4 runs east to
        west, so a branch from the CONTROL leaf to a flop in another row
@@ -807,12 +806,12 @@ reviewed in the same way. Rows 57 to 61 are the result.
        frozen check counts rerouted nets but cannot show that a touched
        net kept its own wires away from the new pins.
      - serious
-     - The held-wire route keeps every net that the fix does not need as
-       special wiring in a scratch layout and routes only the new
-       connections, on M1 to M4. The clock branch runs on M2 to M4 from
-       the nearest sink's via stack, as an exception stated in the plan
-       and the record, and each touched net's shapes are compared layer
-       by layer with the base.
+     - Release 1.6's held-wire route kept every net that the fix did not
+       need as special wiring in a scratch layout and routed only the new
+       connections, on M1 to M4. The clock branch ran on M2 to M4 from the
+       nearest sink's via stack, as an exception stated in the record, and
+       each touched net's shapes were compared layer by layer with the
+       base.
      - The held-wire route, sign-off's frozen check with the layers M5 to
        M9 and V4 to V8, and the net-by-net comparison (runs/eco_2.rst).
    * - 61
@@ -826,4 +825,107 @@ reviewed in the same way. Rows 57 to 61 are the result.
      - That event is checked in the register unit test at a fixed cycle,
        and the bench checks only events whose order it fixes.
      - The register unit test, which fails with the write planted to win
-       over the error (``make change-check``).
+       over the error (``make unit-check``).
+
+Faults found in the RTL
+-----------------------
+
+The RTL from which both builds of release 1.7 are laid out carries five
+mends of faults that its tests found (plan, RTL freeze). Rows 62 to 66 give
+each fault with the check that found it. Each covering test fails on the
+model or the RTL before its mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 62
+     - SoftLight's dark branch. For b <= 63 the lane's table and the model
+       took D as 16 v - 12 u + 4 b from the rounded products u = mul(b, b)
+       and v = mul(u, b), which scales their rounding by 12 and 16. D fell
+       as b rose at 13 values of b, and the mode lay up to 12.4 codes from
+       PDF 2.0 (b = 30, s = 253) and more than 2 codes off at 3,031 pairs.
+       The model's self-test held SoftLight to 13 codes, so it passed.
+       Found by the model's comparison with PDF 2.0 over all (b, s) pairs.
+     - serious
+     - D for b <= 63 is the nearest integer to 255 f(b / 255), f the PDF
+       2.0 cubic, in one integer division, in the model and the lane's
+       table. It rises with b to 127 at b = 63, and every separable mode
+       lies within 1 code of its PDF formula (plan, Separable blend).
+     - ``make model-check``, whose self-test holds every separable mode to
+       1 code and fails on the old table (``model/test_model.py --bad
+       soft_cubic``), and the locked cases modes, ring and workload and the
+       derivative's modes and workload, which run SoftLight.
+   * - 63
+     - A ring read that a short core reset meets. The core side's held read
+       data was cleared in a core reset. When the core had served a read
+       and a reset of a few core cycles followed before the ring side took
+       the data, the ring side still saw the acknowledge and answered the
+       read as done with the cleared value, an ID of 0 or a depth of 0 in
+       STATUS. Found by a ring-level trial of reset timing.
+     - serious
+     - The held read data loads only when the core serves a read and has
+       no reset. The ring side takes it only behind the acknowledge, which
+       only a serve raises, so such a read comes back refused (op 3) or
+       done with the register's value.
+     - ``tests/unit/run_unit.sh ring`` (``tests/unit/tb_ring.sv``, in
+       ``make unit-check``): 505 ID reads with the core reset falling 0.1 to
+       100.1 ns after byte 0 for 4 to 12 core cycles.
+   * - 64
+     - The frame after a cut frame. The node took a frame at its op byte,
+       so a frame cut short after that byte still passed the turn to the
+       other access record, a cut read even started a core read, and its
+       bytes kept the record busy. A complete frame that followed within ten ring cycles
+       of the one before the cut frame found both records busy and was
+       passed on without being acted on, so a CONTROL write was lost.
+       Found by a ring trial of cut frames.
+     - serious
+     - The turn passes when a frame claims its record, a read with its
+       first data byte, where its core read starts, and a write with its
+       last byte. Only the bytes of a complete frame hold a record, so a
+       frame cut before its claim leaves the node as it was. A lone read
+       is then done from 150 MHz of ``clk`` up (integration notes,
+       Configuration ring).
+     - ``tests/unit/run_unit.sh ring``: 600 trials of a complete frame, a
+       frame cut after 1 to 5 bytes and a third frame, as ID reads and as
+       CONTROL writes, and 100 streams of random frames with cut frames at
+       1.2 GHz and at 400 MHz.
+   * - 65
+     - A ring reset at a slow core clock. A ring reset loaded the ring
+       side's op, address and write data registers of both records at
+       every ring clock edge, while the core could still serve a request
+       raised just before the reset. With ``clk`` slower than ``ring_clk``
+       the core served it after the registers had taken the idle ring
+       byte: a write of 2 to CONTROL followed by 0x81 on the idle ring
+       wrote 0x81818181, and an idle byte with a counter's address cleared
+       that counter. Found by a reset sweep at slow core clocks.
+     - serious
+     - A ring reset no longer loads those registers. They have no reset
+       value and change only when their record takes a frame, which it
+       cannot do while its request is up, so a write that a ring reset
+       cuts is performed once or not at all (plan, Clocks, resets and
+       modes).
+     - ``tests/unit/run_unit.sh ring``: a CONTROL write with the ring reset
+       falling from 4.99 ns before to 10.01 ns after the edge that follows
+       byte 5, at 50, 40 and 83 MHz of ``clk`` in four phases, with the
+       idle byte 0x81 or a counter's address.
+   * - 66
+     - Assertions in shift mode. Every RTL assertion with a disable
+       condition was disabled by the core reset alone. In shift mode every
+       clock gate is open and each flop takes its scan input, so the state
+       is random by design, and ``a_skid_behind_beat`` in the flatten
+       fired in the first shift cycles. Found by a shift-mode RTL run.
+     - minor
+     - ``scan_en`` joins the disable condition of each of those assertions
+       (``a_error_stop``, ``a_no_overflow``, ``a_skid_behind_beat``,
+       ``a_write_latency``, ``a_lane_latency``, ``a_current_level``,
+       ``a_op_handover``). Nothing else in the RTL changes.
+     - ``tests/unit/run_unit.sh shift`` (``tests/unit/tb_shift.sv``, in
+       ``make unit-check``): 600 shift cycles with random inputs at four and
+       six levels, both resets, then ID, STACK_LEVELS and a flatten, failing
+       on any assertion message.
