@@ -215,8 +215,8 @@ at 0 clears it, and so does a core reset. A write with bit 0 at 1 leaves it as
 it is, and so does a clear of ERRORS, so the bit still shows the stop after
 firmware has cleared the counter. With stop_on_error at 0 it stays at 0.
 
-The ECO layouts of release 1.6 carry error_stopped in both builds. On the
-layouts of release 1.5, STATUS bit 5 is unused and reads 0.
+Both builds have error_stopped from release 1.6 on. On release 1.5 and
+earlier, STATUS bit 5 is unused and reads 0.
 
 An error is found when its beat is decoded, in the cycle after the edge that
 accepts the beat, and ``s_axis_tready`` is decided a cycle ahead. When the

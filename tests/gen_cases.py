@@ -1088,7 +1088,7 @@ def deep_push_stop(case):
     case.flatten()
 
 
-# STATUS.error_stopped, which only the ECO layouts of release 1.6 have
+# STATUS.error_stopped
 
 def case_error_stopped(levels):
     case = Case("error_stopped", 24, levels)
