@@ -403,6 +403,11 @@ model-check:
 unit-check:
 	VERILATE="$(VERILATE)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/unit/run_unit.sh all
 
+# Clock sweep of the ring node, a measurement that CI leaves out.
+# RING_SWEEP_ARGS can narrow it, such as +sweep_low=140 +sweep_high=160.
+ring-sweep:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/unit/run_unit.sh ring-sweep $(RING_SWEEP_ARGS)
+
 # Sign-off's lock, design, bench, coverage and mutant checks
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)_function
@@ -425,7 +430,7 @@ ci:
 	done
 ci-variant:
 	$(call ci_steps,$(CI_VARIANT_STEPS),VARIANT=$(VARIANT),$(VARIANT) )
-.PHONY: model-check unit-check function-signoff ci ci-variant
+.PHONY: model-check unit-check ring-sweep function-signoff ci ci-variant
 
 # Every bench run in the four-state simulator, which also evaluates the RTL's
 # assertions (the 20-cycle write latency, no read and write of one word at one edge)

@@ -262,6 +262,21 @@ run_ring() {
   done
 }
 
+# Measure how slow clk can be for ring frames, at ring_clk 100 MHz. This is
+# a measurement, not a test, so "all" leaves it out. Further arguments go to
+# the simulator, such as +sweep_low=140 +sweep_high=160 +sweep_step=1.
+run_ring_sweep() {
+  need_four_state
+  local list=$build/ring_sweep.f
+  printf '%s\n' "$root/tests/unit/grebe_clock_gate_model.sv" \
+    "$rtl/grebe_sync.sv" "$rtl/grebe_regs.sv" "$rtl/grebe_ring.sv" \
+    "$root/tests/unit/tb_ring.sv" >"$list"
+
+  echo "run_unit: clock sweep of the ring node"
+  $FOUR_STATE_SIM -f "$list" --top tb_ring --timescale 1ns/1ps +sweep "$@" 2>&1 |
+    tee "$build/ring_sweep.log" | grep "tb_ring:"
+}
+
 # Check the flatten stage's east stream under back-pressure
 run_flatten() {
   need_four_state
@@ -347,6 +362,7 @@ case ${1:-all} in
   ring) run_ring ;;
   flatten) run_flatten ;;
   shift) run_shift ;;
+  ring-sweep) run_ring_sweep "${@:2}" ;;
   all)
     run_arith
     run_lane
@@ -358,7 +374,7 @@ case ${1:-all} in
     run_shift
     ;;
   *)
-    echo "usage: run_unit.sh [arith|lane|xcheck|stack|regs|ring|flatten|shift|all]"
+    echo "usage: run_unit.sh [arith|lane|xcheck|stack|regs|ring|flatten|shift|all] or ring-sweep [PLUSARGS]"
     exit 2
     ;;
 esac

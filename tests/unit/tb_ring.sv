@@ -155,7 +155,10 @@ module tb_ring;
 
   // Stop a hung run
   initial begin
-    #20ms;
+    if ($test$plusargs("sweep"))
+      #500ms;
+    else
+      #20ms;
     $fatal(1, "tb_ring: timed out");
   end
 
@@ -663,8 +666,325 @@ module tb_ring;
     step_done(step, trials, step_failed);
   endtask
 
+  // Clock sweep, run with +sweep in place of the test. Each clk is tried at
+  // several phases against ring_clk and with either record next. The range
+  // and phase count can be set with +sweep_low, +sweep_high, +sweep_step and
+  // +sweep_phases.
+  int sweep_low = 5;
+  int sweep_high = 500;
+  int sweep_step = 5;
+  int sweep_phases = 32;
+
+  typedef enum int {SERVED, REFUSED, PASSED, WRONG} outcome_t;
+
+  // Groups of the table
+  localparam int LONE_READ = 0;
+  localparam int BURST_WRITES = 1;
+  localparam int BURST_READS = 2;
+  localparam int RANDOM_FRAMES = 3;
+  localparam int SPACED_FRAMES = 4;
+  localparam int LONE_WRITE = 5;
+  localparam int SHORT_RESET = 6;
+  localparam int LONG_RESET = 7;
+  localparam int GROUPS = 8;
+
+  int tally [int][GROUPS][4];
+  int sweep_wrong = 0;
+
+  // Sort what left the node for a frame sent at hop 0
+  task automatic sort_frame(input frame_t sent, input int first, input string trial, output outcome_t result);
+    logic all_valid;
+    frame_t seen;
+    frame_t passed = sent;
+
+    passed[0] = sent[0] - 8'd1;
+    seen = frame_out(first, all_valid);
+    if (all_valid && seen === done_frame(sent, ID_VALUE)) begin
+      result = SERVED;
+    end
+    else if (all_valid && seen === refused_frame(sent)) begin
+      result = REFUSED;
+    end
+    else if (all_valid && seen === passed) begin
+      result = PASSED;
+    end
+    else begin
+      result = WRONG;
+      fail($sformatf("sweep: %s: frame %s got %s", trial, frame_text(sent), frame_text(seen)));
+    end
+  endtask
+
+  // Clear CONTROL and let the given record take the next frame
+  task automatic prepare(input int record);
+    set_clock(1200.0);
+    ring_write(ADDRESS_CONTROL, 32'd0);
+    while (u_ring.next_channel !== 1'(record))
+      ring_write(ADDRESS_CONTROL, 32'd0);
+  endtask
+
+  // Send frames the given ring cycles apart, start to start, with clk at
+  // the swept frequency and phase, sort what left the node, then read
+  // CONTROL at the fast clock. CONTROL must hold the last write done, or
+  // every write of the frames counts as wrong.
+  task automatic sweep_frames(input frame_t sent [$], input int spacing, input real mhz, input realtime phase,
+                              input string trial, output outcome_t result [$]);
+    logic [8:0] slots [$];
+    int first;
+    logic [31:0] expected = 32'd0;
+    logic [31:0] value;
+    logic [1:0] op;
+
+    set_clock(mhz, phase);
+    wait_ring(4);
+    foreach (sent[index]) begin
+      add_frame(slots, sent[index]);
+      if (index < sent.size() - 1)
+        add_gap(slots, spacing - 6);
+    end
+    drive(slots, 8'h00, first);
+    wait_ring(10);
+    result = {};
+    foreach (sent[index]) begin
+      outcome_t outcome;
+      sort_frame(sent[index], first + spacing * index, trial, outcome);
+      result.push_back(outcome);
+      if (sent[index][1][7:6] == OP_WRITE && outcome == SERVED)
+        expected = {sent[index][5], sent[index][4], sent[index][3], sent[index][2]};
+    end
+    wait_idle();
+
+    set_clock(1200.0);
+    wait_idle();
+    ring_read(ADDRESS_CONTROL, value, op);
+    if (op !== OP_DONE || value !== expected) begin
+      fail($sformatf("sweep: %s: CONTROL got op %0d value %h, expected op 0 value %h", trial, op, value,
+                     expected));
+      foreach (sent[index])
+        if (sent[index][1][7:6] == OP_WRITE)
+          result[index] = WRONG;
+    end
+  endtask
+
+  task automatic count(input int mhz, input int group, input outcome_t result [$]);
+    foreach (result[index]) begin
+      tally[mhz][group][result[index]]++;
+      if (result[index] == WRONG)
+        sweep_wrong++;
+    end
+  endtask
+
+  task automatic sweep_point(input int mhz);
+    for (int phase_index = 0; phase_index < sweep_phases; phase_index++) begin
+      for (int record = 0; record < 2; record++) begin
+        realtime phase = (phase_index + 0.37) * 1000.0 / mhz / sweep_phases;
+        string trial = $sformatf("clk %0d MHz, phase %0.3f ns, record %0d next", mhz, phase, record);
+        frame_t sent [$];
+        outcome_t result [$];
+
+        // Lone read of ID
+        prepare(record);
+        sent = {make_frame(8'h00, OP_READ, ADDRESS_ID, READ_FILL)};
+        sweep_frames(sent, 6, mhz, phase, {trial, ", lone read"}, result);
+        count(mhz, LONE_READ, result);
+
+        // Four CONTROL writes, then four ID reads
+        prepare(record);
+        sent = {};
+        for (int index = 0; index < 4; index++)
+          sent.push_back(make_frame(8'h00, OP_WRITE, ADDRESS_CONTROL, 32'((phase_index + index) % 7 + 1)));
+        for (int index = 0; index < 4; index++)
+          sent.push_back(make_frame(8'h00, OP_READ, ADDRESS_ID, READ_FILL));
+        sweep_frames(sent, 6, mhz, phase, {trial, ", burst"}, result);
+        count(mhz, BURST_WRITES, result[0:3]);
+        count(mhz, BURST_READS, result[4:7]);
+
+        // Eight frames, each a read of ID or a write of CONTROL at random,
+        // back to back and then spaced by 150 ns and six clk cycles
+        for (int spaced = 0; spaced < 2; spaced++) begin
+          int spacing = spaced ? (150 + 6000 / mhz + 9) / 10 : 6;
+
+          prepare(record);
+          sent = {};
+          for (int index = 0; index < 8; index++)
+            sent.push_back($urandom % 2 ? make_frame(8'h00, OP_WRITE, ADDRESS_CONTROL, 32'($urandom % 7 + 1))
+                                        : make_frame(8'h00, OP_READ, ADDRESS_ID, READ_FILL));
+          sweep_frames(sent, spacing, mhz, phase, $sformatf("%s, random frames %0d ring cycles apart", trial, spacing),
+                       result);
+          count(mhz, spaced ? SPACED_FRAMES : RANDOM_FRAMES, result);
+        end
+
+        // Lone write of CONTROL
+        prepare(record);
+        sent = {make_frame(8'h00, OP_WRITE, ADDRESS_CONTROL, 32'(phase_index % 7 + 1))};
+        sweep_frames(sent, 6, mhz, phase, {trial, ", lone write"}, result);
+        count(mhz, LONE_WRITE, result);
+      end
+    end
+  endtask
+
+  // A CONTROL write cut by a ring reset that falls soon after its request
+  // rises, and a CONTROL write from the second ring edge after the reset.
+  // The second write must be in CONTROL exactly when it is done, and a
+  // refused one leaves CONTROL at 0 or at the cut write's 1.
+  task automatic sweep_ring_reset(input int mhz, input realtime phase, input realtime offset,
+                                  input realtime hold, input string trial, output outcome_t result);
+    frame_t cut = make_frame(8'h00, OP_WRITE, ADDRESS_CONTROL, 32'h0000_0001);
+    frame_t next = make_frame(8'h00, OP_WRITE, ADDRESS_CONTROL, 32'h0000_0006);
+    logic [8:0] slots [$];
+    int first;
+    logic [31:0] value;
+    logic [1:0] op;
+
+    prepare(0);
+    set_clock(mhz, phase);
+    wait_ring(4);
+    add_frame(slots, cut);
+    fork
+      drive(slots, 8'h00, first);
+      begin
+        wait (drive_first >= 0 && ring_cycle == drive_first + 6);
+        #(offset);
+        ring_rst_n = 1'b0;
+        #(hold);
+        ring_rst_n = 1'b1;
+      end
+    join
+
+    @(posedge ring_clk);
+    slots = {};
+    add_frame(slots, next);
+    drive(slots, 8'h00, first);
+    wait_ring(10);
+    sort_frame(next, first, trial, result);
+    wait_idle();
+
+    set_clock(1200.0);
+    wait_idle();
+    ring_read(ADDRESS_CONTROL, value, op);
+    if (op !== OP_DONE || !(result == SERVED && value === 32'h0000_0006 ||
+                            result == REFUSED && (value === 32'h0000_0000 || value === 32'h0000_0001))) begin
+      fail($sformatf("sweep: %s: second write got %s, CONTROL %h", trial,
+                     result == SERVED ? "op 0" : result == REFUSED ? "op 3" : "a wrong reply", value));
+      result = WRONG;
+    end
+  endtask
+
+  // Ring resets held four ring cycles, then also four clk cycles, falling
+  // 0.3 to 26.2 ns after the cut write's request rises
+  task automatic sweep_resets(input int mhz);
+    for (int phase_index = 0; phase_index < sweep_phases / 8; phase_index++) begin
+      for (int offset_index = 0; offset_index < 8; offset_index++) begin
+        realtime phase = (phase_index + 0.37) * 1000.0 / mhz / (sweep_phases / 8);
+        realtime offset = offset_index * 3.7 + 0.3;
+        realtime long_hold = 4000.0 / mhz > 4 * RING_PERIOD ? 4000.0 / mhz : 4 * RING_PERIOD;
+        string trial = $sformatf("clk %0d MHz, phase %0.3f ns, reset %0.1f ns after the request", mhz, phase,
+                                 offset);
+        outcome_t result;
+
+        sweep_ring_reset(mhz, phase, offset, 4 * RING_PERIOD, {trial, ", held 4 ring cycles"}, result);
+        tally[mhz][SHORT_RESET][result]++;
+        sweep_ring_reset(mhz, phase, offset, long_hold, {trial, ", held 4 clk cycles"}, result);
+        tally[mhz][LONG_RESET][result]++;
+      end
+    end
+  endtask
+
+  function automatic string tally_text(input int mhz, input int group);
+    return $sformatf("%4d %4d %4d %4d", tally[mhz][group][SERVED], tally[mhz][group][REFUSED],
+                     tally[mhz][group][PASSED], tally[mhz][group][WRONG]);
+  endfunction
+
+  function automatic logic all_served(input int mhz, input int group_first, input int group_last);
+    for (int group = group_first; group <= group_last; group++)
+      if (tally[mhz][group][REFUSED] + tally[mhz][group][PASSED] + tally[mhz][group][WRONG] != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Give the lowest clk from which every clk up had no wrong outcome in a group
+  task automatic show_sound(input string name, input int group);
+    int lowest = sweep_high + sweep_step;
+
+    for (int mhz = sweep_high; mhz >= sweep_low && tally[mhz][group][WRONG] == 0; mhz -= sweep_step)
+      lowest = mhz;
+    if (lowest > sweep_high)
+      $display("tb_ring: sweep: %s: wrong at %0d MHz", name, sweep_high);
+    else if (lowest - sweep_step < sweep_low)
+      $display("tb_ring: sweep: %s: none wrong down to %0d MHz", name, lowest);
+    else
+      $display("tb_ring: sweep: %s: none wrong from %0d MHz up; at %0d MHz | %s", name, lowest,
+               lowest - sweep_step, tally_text(lowest - sweep_step, group));
+  endtask
+
+  // Give the lowest clk from which every clk up served every frame of the groups
+  task automatic show_lowest(input string name, input int group_first, input int group_last);
+    int lowest = sweep_high + sweep_step;
+    string below = "";
+
+    for (int mhz = sweep_high; mhz >= sweep_low && all_served(mhz, group_first, group_last); mhz -= sweep_step)
+      lowest = mhz;
+    if (lowest > sweep_high) begin
+      $display("tb_ring: sweep: %s: not all served at %0d MHz", name, sweep_high);
+    end
+    else if (lowest - sweep_step < sweep_low) begin
+      $display("tb_ring: sweep: %s: all served at every clk down to %0d MHz", name, lowest);
+    end
+    else begin
+      for (int group = group_first; group <= group_last; group++)
+        below = {below, $sformatf(" | %s", tally_text(lowest - sweep_step, group))};
+      $display("tb_ring: sweep: %s: all served from %0d MHz up; at %0d MHz%s", name, lowest,
+               lowest - sweep_step, below);
+    end
+  endtask
+
+  task automatic clock_sweep();
+    void'($value$plusargs("sweep_low=%d", sweep_low));
+    void'($value$plusargs("sweep_high=%d", sweep_high));
+    void'($value$plusargs("sweep_step=%d", sweep_step));
+    void'($value$plusargs("sweep_phases=%d", sweep_phases));
+    $display("tb_ring: sweep: ring_clk 100 MHz, clk from %0d to %0d MHz in steps of %0d, at %0d phases, each with either record next",
+             sweep_high, sweep_low, sweep_step, sweep_phases);
+    $display("tb_ring: sweep: frames op 0 (done), op 3 (refused), passed on with hop - 1, wrong");
+    $display("tb_ring: sweep: random frames spaced start to start by 150 ns and six clk cycles, rounded up to ring cycles");
+    $display("tb_ring: sweep:  clk | lone read ID        | 4 CONTROL writes    | then 4 ID reads     | 8 random frames     | 8 spaced frames     | lone CONTROL write");
+    $display("tb_ring: sweep:  MHz |  op0  op3 pass wrng |  op0  op3 pass wrng |  op0  op3 pass wrng |  op0  op3 pass wrng |  op0  op3 pass wrng |  op0  op3 pass wrng");
+    void'($urandom(7));
+    for (int mhz = sweep_high; mhz >= sweep_low; mhz -= sweep_step) begin
+      sweep_point(mhz);
+      $display("tb_ring: sweep: %4d | %s | %s | %s | %s | %s | %s", mhz, tally_text(mhz, LONE_READ),
+               tally_text(mhz, BURST_WRITES), tally_text(mhz, BURST_READS), tally_text(mhz, RANDOM_FRAMES),
+               tally_text(mhz, SPACED_FRAMES), tally_text(mhz, LONE_WRITE));
+    end
+    show_lowest("lone read", LONE_READ, LONE_READ);
+    show_lowest("four writes then four reads back to back", BURST_WRITES, BURST_READS);
+    show_lowest("eight random frames back to back", RANDOM_FRAMES, RANDOM_FRAMES);
+    show_lowest("eight random frames spaced", SPACED_FRAMES, SPACED_FRAMES);
+    show_lowest("lone write", LONE_WRITE, LONE_WRITE);
+    show_sound("eight random frames back to back", RANDOM_FRAMES);
+
+    shown = 0;
+    $display("tb_ring: sweep: a CONTROL write from the second ring edge after a ring reset that cut another");
+    $display("tb_ring: sweep:  clk | reset 4 ring cycles | 4 ring and 4 clk    ");
+    $display("tb_ring: sweep:  MHz |  op0  op3 pass wrng |  op0  op3 pass wrng");
+    for (int mhz = sweep_high; mhz >= sweep_low; mhz -= sweep_step) begin
+      sweep_resets(mhz);
+      $display("tb_ring: sweep: %4d | %s | %s", mhz, tally_text(mhz, SHORT_RESET), tally_text(mhz, LONG_RESET));
+      sweep_wrong += tally[mhz][SHORT_RESET][WRONG] + tally[mhz][LONG_RESET][WRONG];
+    end
+    show_sound("write after a ring reset of 4 ring cycles", SHORT_RESET);
+    show_sound("write after a ring reset of 4 ring and 4 clk cycles", LONG_RESET);
+    $display("tb_ring: sweep done, %0d frames wrong", sweep_wrong);
+  endtask
+
   initial begin
     int step_failed;
+
+    // Measure instead of testing
+    if ($test$plusargs("sweep")) begin
+      power_up();
+      clock_sweep();
+      $finish;
+    end
 
     // Read every register once after power-up
     step_failed = 0;
