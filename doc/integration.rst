@@ -322,11 +322,13 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low and independent.
 Each is synchronised in its own domain by two flops, for assertion and
-release, so it must stay low for at least four cycles of its own clock with
-that clock running. Inside the block each reset pin reaches its synchronisers
-within one period of the mode's core clock and has no hold check, so you may
-drive it from any domain. The interface document ("Resets") gives the full
-behaviour.
+release, and ``ring_rst_n`` also in the ``clk`` domain, which serves no ring
+request during it. Hold ``rst_n`` low for at least four ``clk`` cycles and
+``ring_rst_n`` for at least four cycles of both ``ring_clk`` and ``clk``,
+with the clocks running. Inside the block each reset pin reaches its
+synchronisers within one period of the mode's core clock and has no hold
+check, so you may drive it from any domain. The interface document
+("Resets") gives the full behaviour.
 
 ================ ============ ===============================================
 Reset            Domain       What it does alone
@@ -341,7 +343,10 @@ Reset            Domain       What it does alone
 ``ring_rst_n``   ``ring_clk`` Clears the ring node only. Bytes in its delay
                               line are lost and it forwards nothing, so the
                               ring is broken at this node. Registers keep
-                              their values.
+                              their values. The node refuses accesses (op 3)
+                              until the core has seen the reset end, up to
+                              three ``clk`` cycles and two ring cycles after
+                              ``ring_rst_n`` rises.
 ================ ============ ===============================================
 
 The two resets may be released in either order at power-up. Reset the ring
@@ -367,11 +372,15 @@ frame start        the first valid byte after a cycle with
                    ``ring_in_valid`` low, or the byte after a frame's sixth
 forwarding delay   every byte and its valid bit, exactly 8 ring cycles
 frame spacing      frames may follow back to back (six ring cycles from start
-                   to start) while ``clk`` runs at 400 MHz or faster. Below
+                   to start) while ``clk`` runs at 150 MHz or faster. Below
                    that a read can come back refused (op 3), or a frame can
-                   be passed on unchanged while the node is busy, and the
-                   master sends it again. Reads need ``clk`` at 100 MHz or
-                   faster
+                   be passed on with its op unchanged while the node is busy,
+                   and the master sends it again. Frames that start 150 ns
+                   plus six ``clk`` cycles apart are never passed on
+slowest ``clk``    150 MHz for reads. Writes are done at any ``clk``, but
+                   below 50 MHz writes closer than the spacing above can be
+                   performed out of order (interface document, "Where
+                   requests meet")
 addressing         the node acts on a read or write at hop 0. Every complete
                    frame leaves with hop - 1, modulo 256
 ================== ==========================================================
@@ -380,7 +389,7 @@ addressing         the node acts on a read or write at hop 0. Every complete
 forwarding delay adds to the time that a frame takes round the loop. The
 master can find the block's hop number by reading the ID register at each
 hop. A frame cut short by ``ring_in_valid`` going low is passed on unchanged
-and not acted on.
+and changes no register.
 
 Both builds return the same ID (0x47524542). To tell them apart, read the
 read-only register STACK_LEVELS at address 0x0B:

@@ -308,7 +308,10 @@ and its valid bit on, exactly 8 ring cycles after it arrives.
 consecutive valid bytes. The first valid byte after a cycle with
 ``ring_in_valid`` low starts a frame, and so does the byte after the sixth byte
 of a frame. A frame cut short by ``ring_in_valid`` going low is passed on
-unchanged and not acted on.
+unchanged and changes no register. A read at hop 0 that is cut after its first
+data byte (three bytes or more) has already started its access in the core.
+That access is not answered and changes nothing, but the node is busy with it
+until its handshake ends.
 
 ===== ========= ================================================================
 Byte  Field     Meaning
@@ -324,17 +327,23 @@ A node acts only on a read or a write, so a frame at hop 0 whose op is 0 or 3
 is passed on with hop - 1 and not acted on. A node that acts on a frame
 rewrites its byte 1 on the way out, with op 0 when the access is done or op 3
 when it is refused. A read that is done carries the register value in bytes 2
-to 5. A write takes effect in the core clock domain a few core cycles after
-byte 5 has arrived. A frame that comes back to the ring master with op 1 or 2
-was taken by no node.
+to 5. A write is answered op 0 before it is performed. The core performs it at
+the third or fourth ``clk`` edge after the node raises its request, which is
+one ring cycle after byte 5 has arrived, or later while the node is still
+finishing an earlier access. A frame that comes back to the ring master with
+op 1 or 2 was taken by no node.
 
-A node takes every frame addressed to it, back to back included (six ring
-cycles from start to start), as long as ``clk`` runs at 400 MHz or faster. It
-refuses an access while the core is in reset (see "Resets"). With ``clk`` below
-400 MHz it also refuses a read when it is still busy with an earlier access or
-the core has not answered in time, and a frame that arrives while the node is
-still busy can be passed on unchanged, as if no node had taken it. Send such a
-frame again. Reads need ``clk`` at 100 MHz or faster.
+A node acts on every frame addressed to it, back to back included (six ring
+cycles from start to start), as long as ``clk`` runs at 150 MHz or faster. It
+refuses an access while the core is in reset (see "Resets"). Below 150 MHz it
+also refuses a read when the core has not answered in time, and at 100 MHz or
+below it refuses every read. Writes are done at any ``clk``. Below 150 MHz a
+frame that arrives while the node is still busy with earlier accesses can
+also be passed on with hop - 1 and its op unchanged, as if no node had taken
+it. Send a refused or passed-on frame again. Frames that start at least
+150 ns plus six ``clk`` cycles apart are never passed on. Below 50 MHz, two
+writes that are closer than that can reach the registers in the other order
+(see "Where requests meet").
 
 Registers
 ~~~~~~~~~
@@ -386,8 +395,10 @@ Resets
 
 Each reset input is synchronised in its own domain by two flip-flops, for both
 assertion and release, so a domain enters reset two of its clock cycles after
-its reset input falls and leaves it two cycles after the input rises. Hold each
-reset low for at least four cycles of its own clock.
+its reset input falls and leaves it two cycles after the input rises.
+``ring_rst_n`` is also synchronised into the core clock domain, which serves no
+ring request during it. Hold ``rst_n`` low for at least four ``clk`` cycles,
+and ``ring_rst_n`` for at least four cycles of both ``ring_clk`` and ``clk``.
 
 Core reset alone (``rst_n``)
   Clears the pipeline, the stack depth and level flags, the registers and the
@@ -403,23 +414,29 @@ Core reset alone (``rst_n``)
   The ring side keeps forwarding bytes and answers every frame that it acts on
   with op 3 while it sees the core in reset. It sees the core leave reset up to
   two ring cycles late and refuses accesses until then. A core reset shorter
-  than one ring cycle can pass unseen by the ring side, and a write whose bytes
-  arrive during it is then answered op 0 and performed after the reset. A ring
-  access that is under way when the core reset starts is abandoned once the
-  core has been seen in reset for four ring cycles. Until it has abandoned that
-  access, the node can go on refusing other accesses or passing them on
-  unchanged. Such a write may come back as op 0 and still be lost to the reset.
+  than one ring cycle can pass unseen by the ring side, and a write that arrives
+  during it is then answered op 0 and performed after the reset. A ring access
+  that is under way when the core reset starts is abandoned once the ring side
+  has seen the core not ready for four ring cycles. After a short reset the
+  core stays not ready until then. Until it has abandoned that access, the
+  node can go on refusing other accesses or passing them on unchanged. Such a
+  write may come back as op 0 and still be lost to the reset.
 
 Ring reset alone (``ring_rst_n``)
   Clears the ring side only. Bytes in the node's delay line are lost and
   ``ring_out_valid`` is low during the reset. Registers keep their values. The
   node takes the byte sampled at the second ``ring_clk`` edge at which
-  ``ring_rst_n`` is high, and every byte after it. The core stops serving ring
-  requests within three core cycles of ``ring_rst_n`` falling and serves none
-  until it has risen, so at power-up the two resets may be released in either
-  order. A write whose handshake the reset cuts is either performed once or not
-  at all. With ``clk`` at 400 MHz or faster, a write whose byte 5 arrives three
-  or more ring cycles before ``ring_rst_n`` falls is performed.
+  ``ring_rst_n`` is high, and every byte after it, but refuses accesses (op 3)
+  until it sees the core ready again, up to three ``clk`` cycles plus two ring
+  cycles after ``ring_rst_n`` rises. The core stops serving ring requests
+  within three ``clk`` cycles of ``ring_rst_n`` falling and serves none until
+  it has risen, so at power-up the two resets may be released in either order.
+  A write whose handshake the reset cuts is either performed once or not at
+  all. With ``clk`` at 400 MHz or faster, a write whose byte 5 arrives three or
+  more ring cycles before ``ring_rst_n`` falls is performed. A ring reset held
+  for fewer than four ``clk`` cycles can, with ``clk`` below 35 MHz, let a write
+  that arrives right after it be refused and still performed, or answered op 0
+  and lost.
 
 Where requests meet
 -------------------
@@ -439,6 +456,11 @@ ring access during a core reset                 refused (op 3) once the ring sid
                                                 when the ring side did not see it, so read the registers
                                                 back after a core reset. A read that the reset meets comes
                                                 back refused, or done with a value that the register held.
+two ring writes to one register                 performed in the order sent while ``clk`` runs at 50 MHz or
+                                                faster, or when their frames start at least 150 ns plus six
+                                                ``clk`` cycles apart. Otherwise the order is free, and the
+                                                register can keep the earlier value although both writes
+                                                were answered op 0.
 counter clear against an increment              the clear wins
 CONTROL.pause set during a command              the command's accepted beats complete; no further beat is
                                                 accepted until pause is cleared

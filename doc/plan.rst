@@ -520,21 +520,51 @@ level operation and flatten sequencers         core     idle
 east skid buffer                               core     empty, ``m_axis_tvalid`` low
 CONTROL and the counters                       core     0
 page clear counter                             core     word 0, clear pending
-core side of the ring handshake                core     idle, acknowledge low
+core side of the ring handshake                core and idle, acknowledge low, not ready
+                                               ring
 ring node delay line and frame counter         ring     empty, ``ring_out_valid`` low
 ring side of the handshake                     ring     idle, request low
-ring side's copy of the core reset             ring     core in reset
+ring side's copy of the core's ready bit       ring     not ready, because the core clears the bit
+                                                        in a ring reset
 ============================================== ======== ==========================================
 
-The ring side's copy of the core reset starts as asserted, so that no access
-reaches the core before the ring side has seen its state. The handshake is a
-four-phase request and acknowledge through ``grebe_sync`` in each direction,
-with the data held stable while the request is high. The core side takes the
-data within four core cycles of the request's rise, well inside one ring
-cycle, so it takes the requested data even when a ring reset follows. When one
-side resets in the middle of a transfer, the other side sees the request or
-acknowledge fall and returns to idle. A write is then performed once or not at
-all.
+The core side tells the ring side through ``grebe_sync`` that it can serve,
+with a ready bit that it clears in a core reset and in its own copy of the
+ring reset and sets again only once it sees the request low. The ring side
+refuses accesses while the bit is low, so no access reaches the core before
+the ring side has seen its state. The handshake is a four-phase request and
+acknowledge through ``grebe_sync`` in each direction, with two access records
+used in turn. A record's address is loaded at the frame's op byte and its
+write data with the data bytes, and both stay until the record takes its next
+frame, through a ring reset too. The core side serves a request at its third
+``clk`` edge after the request rises, or at its fourth when both records
+request at once, because record 0 goes first.
+
+The ring side raises a read's request one ring cycle after the frame's first
+data byte and rewrites the op byte three ring cycles later, so the
+acknowledge must rise within two ring cycles (20 ns) of the request to pass
+``grebe_sync`` in time. The core acknowledges up to three ``clk`` periods
+after the request, so reads need ``clk`` at 150 MHz or faster. At 100 MHz or
+below two periods already take 20 ns, and no read is done. Frames back to
+back need the same 150 MHz (runs/ring_clock_1.rst). A write's request rises
+one ring cycle after byte 5, and its op 0 leaves before the core has served
+it, so writes are answered at any ``clk``. When a record is still finishing its
+previous handshake, its start waits, and its request can then meet the other
+record's in one ``clk`` cycle. Record 0 goes first, so two writes can be
+performed in the other order than sent. The clock sweep found this at 41 MHz
+and below, and never with frames spaced 150 ns plus six ``clk`` cycles apart,
+which leaves each handshake time to finish.
+
+A ring reset withdraws the ring side's request two or three ring cycles after
+``ring_rst_n`` falls, while the core side serves until its third ``clk`` edge
+after the fall. At a slow ``clk`` the core can therefore serve a request that
+the reset has withdrawn, with the address and data that its record still
+holds, and a write that the reset cuts is performed once or not at all. No
+record takes a new frame before ``ring_rst_n`` has risen, so with
+``ring_rst_n`` held for four ``clk`` cycles the core has stopped serving
+before a later frame can change the record. When one side resets in the
+middle of a transfer, the other side sees the request fall, or the ready bit
+low for four ring cycles, and returns to idle.
 
 A core reset returns the stack controller to its reset state whether or not a
 push or pop is under way, with every field of the level operation sequencer
