@@ -88,6 +88,14 @@ Weaknesses
 * A read now claims its record one ring cycle later, so the lowest core
   clock that serves a lone read rose (runs/ring_clock_1.rst gives the
   thresholds). The rule of 400 MHz and faster holds.
+* The sweep of runs/ring_clock_1.rst found two faults below the 400 MHz
+  of the requirements, which no mend here touches. When both records'
+  requests meet in one core cycle the register unit serves record 0 first,
+  so two writes close together were performed in reverse order at up to
+  41 MHz. After a ring reset of four ring cycles with ``clk`` at 33 MHz or
+  below, the core can serve the withdrawn request with the next frame's
+  address and data. The interface asks for ``ring_rst_n`` held four
+  ``clk`` cycles as well, and gives the spacing that avoids the first.
 * ``a_no_collision`` in the SRAM wrapper has no disable term, because the
   wrapper has no ``scan_en`` port. It did not fire in 24 runs of 600 shift
   cycles or 6 runs of about 20,000.
