@@ -69,3 +69,5 @@ eco_2,2026-12-21,c22bff5,signoff,14.1,0,0.8,0,0,8186.9
 stack6_eco_2,2026-12-21,c22bff5,signoff,11.0,0,1.9,0,0,8311.1
 release_7,2026-12-21,abc18de,release,14.1,0,0.8,0,0,8186.9
 ring_clock_1,2026-12-22,514ae73,unit,,,,,,
+signoff_15,2026-12-22,163cea0,signoff,11.0,0,5.0,0,0,8175.7
+stack6_signoff_5,2026-12-22,163cea0,signoff,12.8,0,5.5,0,0,8252.1

@@ -58,19 +58,19 @@ grebe_1200,bench_nonseparable_pop_cycles,256
 grebe_1200,bench_partial_end_ns,6720.2
 grebe_1200,bench_partial_start_ns,4307.9
 grebe_1200,bench_separable_pixels_per_lane_clock,0.9846
-grebe_1200,cell_area_um2,8186.9
+grebe_1200,cell_area_um2,8175.66
 grebe_1200,core_area_um2,18197.7
 grebe_1200,die_area_um2,19416.4
-grebe_1200,excepted_endpoints,758
+grebe_1200,excepted_endpoints,760
 grebe_1200,exceptions,12
-grebe_1200,hold_slack_ns,0.005282
+grebe_1200,hold_slack_ns,0.005027
 grebe_1200,max_delays_ns,10.833
 grebe_1200,period_ns,0.833
-grebe_1200,power_mw,110.51
-grebe_1200,setup_slack_ns,0.01409
-grebe_1200,synth_cells,50770
-grebe_1200,timed_endpoints,31872
-grebe_1200,wire_length_um,302949
+grebe_1200,power_mw,110.358
+grebe_1200,setup_slack_ns,0.01096
+grebe_1200,synth_cells,50642
+grebe_1200,timed_endpoints,31876
+grebe_1200,wire_length_um,296896
 grebe_1200_eco,bench_flatten_latency_cycles,3
 grebe_1200_eco,bench_full_end_ns,4003
 grebe_1200_eco,bench_full_start_ns,188.7
@@ -106,19 +106,19 @@ grebe_stack6,bench_nonseparable_pop_cycles,256
 grebe_stack6,bench_partial_end_ns,7146.7
 grebe_stack6,bench_partial_start_ns,4734.4
 grebe_stack6,bench_separable_pixels_per_lane_clock,0.9846
-grebe_stack6,cell_area_um2,8311.12
+grebe_stack6,cell_area_um2,8252.15
 grebe_stack6,core_area_um2,20470.3
 grebe_stack6,die_area_um2,21761.5
-grebe_stack6,excepted_endpoints,758
+grebe_stack6,excepted_endpoints,760
 grebe_stack6,exceptions,12
-grebe_stack6,hold_slack_ns,0.004901
+grebe_stack6,hold_slack_ns,0.00554
 grebe_stack6,max_delays_ns,10.833
 grebe_stack6,period_ns,0.833
-grebe_stack6,power_mw,152.091
-grebe_stack6,setup_slack_ns,0.011542
-grebe_stack6,synth_cells,51169
-grebe_stack6,timed_endpoints,32748
-grebe_stack6,wire_length_um,335140
+grebe_stack6,power_mw,152.108
+grebe_stack6,setup_slack_ns,0.012824
+grebe_stack6,synth_cells,51040
+grebe_stack6,timed_endpoints,32752
+grebe_stack6,wire_length_um,330816
 grebe_stack6_eco,bench_flatten_latency_cycles,3
 grebe_stack6_eco,bench_full_end_ns,4429.5
 grebe_stack6_eco,bench_full_start_ns,188.7
