@@ -7,6 +7,51 @@ build folder, by ``make signoff SIGNOFF_ARGS=--release`` and then
 ``make views views-check``, and the record of that run is named in its
 section. The newest release comes first.
 
+Release 1.7
+-----------
+
+Release 1.7 is this commit, tagged ``v1.7``, released by run release_8
+(runs/release_8.rst). Its RTL carries STATUS.error_stopped, which release
+1.6 added to release 1.5's layouts on metal alone, and mends five faults,
+each at its cause and each with a test of the project's own that fails on
+release 1.6's RTL (runs/mends_1.rst):
+
+* SoftLight's dark branch takes D(b) for b up to 63 as the nearest integer
+  to 255 D(b / 255) in the model and the lanes' tables, which brings every
+  (b, s) pair within 1 code of PDF 2.0, where up to 12.4 codes were off
+  (plan, Arithmetic). Five locked case files change with it, and the model's
+  self-test holds SoftLight to 1 code as the other separable modes.
+* The core side's held read data has no reset, so a ring read that a short
+  core reset meets comes back refused or with the register value.
+* A ring frame claims its access record with its first data byte (a read) or
+  its last (a write), so a cut frame leaves the node free for the next one.
+  A read therefore needs ``clk`` at 150 MHz or faster (runs/ring_clock_1.rst),
+  within the 400 MHz rule of the interface.
+* The ring side's op, address and write data registers no longer load during
+  a ring reset, so a ring reset at a slow core clock writes no stray byte.
+* The RTL's assertions are disabled while ``scan_en`` is 1.
+
+Both builds are laid out anew from this RTL with release 1.5's flow. The
+release 1.7 figures are those of runs signoff_15 and stack6_signoff_5
+(runs/signoff_15.rst, runs/stack6_signoff_5.rst), against the layouts of
+release 1.5, which release 1.6 changed on metal alone.
+
+==================================== ============== ============== ============== ==============
+Figure                               Four-level,    Four-level,    Derivative,    Derivative,
+                                     1.5            1.7            1.5            1.7
+==================================== ============== ============== ============== ==============
+logic cells (sign-off)               50,594         50,488         50,993         50,855
+placed cells (spares)                56,530 (1,085) 56,758 (1,085) 57,583 (1,190) 57,187 (1,190)
+worst setup slack, SS                +14.1 ps       +11.0 ps       +11.5 ps       +12.8 ps
+worst hold slack, FF                 +5.3 ps        +5.0 ps        +4.9 ps        +5.5 ps
+standard-cell area                   8,186.9 um2    8,175.7 um2    8,311.1 um2    8,252.1 um2
+full-load standard-cell power, TT    26.143 mW      26.069 mW      25.370 mW      25.401 mW
+static drop, VDD                     1.58%          1.58%          1.79%          1.68%
+wire length                          302,949 um     296,896 um     335,140 um     330,816 um
+==================================== ============== ============== ============== ==============
+
+The other open points at the release are those of the README's status.
+
 Release 1.6
 -----------
 
