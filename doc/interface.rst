@@ -334,8 +334,9 @@ finishing an earlier access. A frame that comes back to the ring master with
 op 1 or 2 was taken by no node.
 
 A node acts on every frame addressed to it, back to back included (six ring
-cycles from start to start), as long as ``clk`` runs at 150 MHz or faster. It
-refuses an access while the core is in reset (see "Resets"). Below 150 MHz it
+cycles from start to start), as long as ``clk`` runs at 400 MHz or faster.
+The RTL does so down to 150 MHz, where the read handshake has no margin left,
+so plan on 400 MHz. It refuses an access while the core is in reset (see "Resets"). Below 150 MHz it
 also refuses a read when the core has not answered in time, and at 100 MHz or
 below it refuses every read. Writes are done at any ``clk``. Below 150 MHz a
 frame that arrives while the node is still busy with earlier accesses can
