@@ -21,9 +21,10 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the signed-off layout into
-``build/grebe/views/``. Release 1.7's views are built from its signed-off
-layouts of both builds, whose RTL carries CONTROL.stop_on_error and
-STATUS.error_stopped (interface, Stopping on an error).
+``build/grebe/views/``. Release 1.7's views are built from the signed-off
+layouts of runs signoff_15 and stack6_signoff_5, whose RTL carries
+CONTROL.stop_on_error and STATUS.error_stopped (interface, Stopping on an
+error).
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +125,8 @@ Place the block unrotated (R0), so that its west edge faces the interpreter
 and its east edge the halftoner. Both outlines are 1.6 to 1 with the long side
 east to west, and both are pinned. Every metal layer from M1 to M9 is
 obstructed over the whole outline, so no top-level wire can cross the block.
-The figures below are those that sign-off read in runs signoff_14 and
-stack6_signoff_4:
+The figures below are those that sign-off read in runs signoff_15 and
+stack6_signoff_5:
 
 ========================== ============================== ==============================
 Item                       Four-level block               Six-level derivative
@@ -140,24 +141,24 @@ SRAM rows, west to east    x = 65.34 to 110.94 um         x = 46.86 to 121.26 um
 ========================== ============================== ==============================
 
 Pins are 0.024 um wide and 0.084 um deep. Positions are measured from the
-block's south-west corner and were read from the layouts of runs signoff_14
-and stack6_signoff_4, whose pins are release 1.4's:
+block's south-west corner and were read from the layouts of runs signoff_15
+and stack6_signoff_5:
 
 ======= ===== ================================== ================= =================
 Edge    Layer Ports                              Four-level block  Derivative
                                                  (um)              (um)
 ======= ===== ================================== ================= =================
-west    M4    ``s_axis_tdata[63:0]`` (lane 0)    y = 55.1 to 109.4 y = 58.5 to 115.8
-west    M4    ``s_axis_tvalid``,                 y = 60.2 to 61.1  y = 58.4 to 61.4
+west    M4    ``s_axis_tdata[63:0]`` (lane 0)    y = 55.1 to 109.4 y = 58.4 to 115.8
+west    M4    ``s_axis_tvalid``,                 y = 57.2 to 57.5  y = 64.0 to 64.2
               ``s_axis_tlast``,
               ``s_axis_tready``
-west    M4    ``s_axis_tdata[127:64]`` (lane 1)  y = 0.8 to 55.0   y = 0.8 to 58.3
-east    M4    ``m_axis_tdata[31:0]`` (lane 0)    y = 62.2 to 82.9  y = 67.2 to 87.2
-east    M4    ``m_axis_tvalid``,                 y = 49.2 to 52.8  y = 52.3 to 52.5
+west    M4    ``s_axis_tdata[127:64]`` (lane 1)  y = 0.8 to 55.0   y = 0.8 to 57.5
+east    M4    ``m_axis_tdata[31:0]`` (lane 0)    y = 59.2 to 80.1  y = 65.2 to 86.9
+east    M4    ``m_axis_tvalid``,                 y = 52.0 to 53.9  y = 58.9 to 64.2
               ``m_axis_tlast``,
               ``m_axis_tready``
-east    M4    ``m_axis_tdata[63:32]`` (lane 1)   y = 6.7 to 26.7   y = 7.0 to 27.7
-north   M5    ``clk``, ``rst_n``, ``ring_clk``,  x = 59.2 to 61.3  x = 40.8 to 42.8
+east    M4    ``m_axis_tdata[63:32]`` (lane 1)   y = 7.1 to 27.0   y = 9.9 to 33.0
+north   M5    ``clk``, ``rst_n``, ``ring_clk``,  x = 59.2 to 61.3  x = 2.9 to 42.8
               ``ring_rst_n``, ``ring_in_*``,
               ``ring_out_*``
 south   M5    ``scan_en``, ``scan_in[19:0]``,    x = 0.8 to 61.3   x = 0.8 to 42.8
@@ -184,7 +185,7 @@ are asynchronous to each other.
 
 The insertion delay from each clock pin to the block's registers was measured
 by ``make clock-report`` on the routed and extracted layouts of runs
-signoff_14 (four-level block) and stack6_signoff_4 (derivative). Each register
+signoff_15 (four-level block) and stack6_signoff_5 (derivative). Each register
 is counted at its active edge, so the lockup latch of the scan chains counts
 in the ``clk`` figures at its falling edge. The 102 west input registers
 are clocked ahead of the rest (below), so ``clk`` is given for the other
@@ -194,22 +195,22 @@ registers and for that group apart:
 Clock                Corner Four-level block:         Derivative:
                             mean (min to max), ps     mean (min to max), ps
 ==================== ====== ========================= =========================
-``clk``              SS     266.9 (254.3 to 277.4)    297.4 (287.0 to 306.8)
-``clk``              FF     155.0 (140.2 to 166.2)    181.3 (174.5 to 195.7)
-``clk``, west group  SS     211.5 (204.2 to 219.6)    257.8 (248.8 to 265.0)
-``clk``, west group  FF     118.6 (112.8 to 126.8)    161.0 (154.4 to 165.5)
-``ring_clk``         SS     248.2 (246.2 to 250.4)    292.4 (290.6 to 294.2)
-``ring_clk``         FF     146.1 (143.8 to 148.9)    172.3 (169.9 to 174.7)
+``clk``              SS     273.1 (262.3 to 294.1)    253.9 (238.1 to 269.0)
+``clk``              FF     158.3 (150.8 to 167.6)    152.5 (139.3 to 171.1)
+``clk``, west group  SS     205.5 (200.5 to 225.9)    215.3 (206.7 to 229.4)
+``clk``, west group  FF     118.2 (112.0 to 126.4)    128.3 (125.4 to 133.4)
+``ring_clk``         SS     244.4 (241.8 to 246.6)    234.3 (232.5 to 236.0)
+``ring_clk``         FF     141.6 (139.6 to 144.2)    139.0 (136.4 to 141.3)
 ==================== ====== ========================= =========================
 
 The mean over all ``clk`` registers, from which the port budgets count, is
-266.1 ps at SS and 154.5 ps at FF in the four-level block, and 296.8 and
-181.1 ps in the derivative.
+272.1 ps at SS and 157.7 ps at FF in the four-level block, and 253.4 and
+152.2 ps in the derivative.
 
 The hold ECO set the delay at the root of the ``ring_clk`` tree for the
 crossings between the two clocks in shift mode, where both pins are driven in
 phase. The ``ring_clk`` registers therefore see their clock before the mean
-``clk`` arrival, by 17.9 ps at SS in the four-level block and by 4.4 ps in
+``clk`` arrival, by 27.7 ps at SS in the four-level block and by 19.1 ps in
 the derivative.
 
 The west input registers (every register that an ``s_axis_*`` input reaches:
@@ -240,18 +241,18 @@ SRAM            Four-level     Four-level     Derivative     Derivative
                 lead at SS     lead at FF     lead at SS     lead at FF
                 (ps)           (ps)           (ps)           (ps)
 =============== ============== ============== ============== ==============
-lane 0 level 0  138.5          86.7           143.3          89.7
-lane 0 level 1  141.2          89.3           146.4          96.3
-lane 0 level 2  140.4          88.7           146.9          96.8
-lane 0 level 3  146.4          95.0           153.5          104.5
-lane 0 level 4  no SRAM        no SRAM        155.4          106.7
-lane 0 level 5  no SRAM        no SRAM        173.4          125.6
-lane 1 level 0  119.5          68.1           114.2          59.8
-lane 1 level 1  82.0           48.8           117.4          66.5
-lane 1 level 2  121.3          69.1           117.9          67.1
-lane 1 level 3  123.2          71.1           119.3          68.4
-lane 1 level 4  no SRAM        no SRAM        118.4          67.7
-lane 1 level 5  no SRAM        no SRAM        116.7          65.9
+lane 0 level 0  142.7          89.2           84.9           44.4
+lane 0 level 1  93.2           54.2           155.2          93.3
+lane 0 level 2  92.3           53.3           86.3           45.9
+lane 0 level 3  167.3          106.8          89.4           49.0
+lane 0 level 4  no SRAM        no SRAM        157.8          95.8
+lane 0 level 5  no SRAM        no SRAM        163.6          101.8
+lane 1 level 0  120.8          65.5           94.6           51.9
+lane 1 level 1  133.4          73.3           103.8          66.1
+lane 1 level 2  132.8          72.9           104.0          66.3
+lane 1 level 3  134.4          74.5           103.5          65.8
+lane 1 level 4  no SRAM        no SRAM        102.9          65.2
+lane 1 level 5  no SRAM        no SRAM        98.9           60.9
 =============== ============== ============== ============== ==============
 
 Port budgets
@@ -399,12 +400,12 @@ feed rows                              y = 27.16 and 77.16 um   y = 8.32, 58.32 
                                                                 108.32 um
 first row above the core's south edge  25 um                    6.16 um
 block's share of the drop              2.5% per rail (17.5 mV)  2.5% per rail (17.5 mV)
-drop from the feed rows, VDD           11.0 mV (1.58%)          12.5 mV (1.79%)
-drop from the feed rows, VSS           9.9 mV (1.41%)           10.4 mV (1.49%)
+drop from the feed rows, VDD           11.0 mV (1.58%)          11.8 mV (1.68%)
+drop from the feed rows, VSS           10.3 mV (1.48%)          10.4 mV (1.49%)
 ====================================== ======================== ========================
 
-The drops are sign-off's, on the layouts of runs signoff_14 and
-stack6_signoff_4. The feed points stand for your bumps or grid taps of each
+The drops are sign-off's, on the layouts of runs signoff_15 and
+stack6_signoff_5. The feed points stand for your bumps or grid taps of each
 rail at a 50 um pitch. The drop counts the standard cells at their full-load
 power and each SRAM at about 10.6 mW (see "Power"). Drops add through the hierarchy, so your grid must deliver each rail to
 the feed points with the chip's budget less the block's 2.5%. If your feed
@@ -419,21 +420,22 @@ The power report of each build (``grebe_power.rst`` and
 ``grebe_stack6_power.rst``) gives the block's power at TT (0.7 V, 25 C) in
 three windows of its workload run on the routed netlist: full load (the
 sustained workload), partial load (Normal mode only, no groups, one input beat
-in four) and idle (clock running, no spans). The figures below are those of the
-reports made on the layouts of runs signoff_14 and stack6_signoff_4. Each
-build runs its own workload case, so the windows differ in length. The
-leakage at SS is that of ``make leakage`` on the same layouts.
+in four) and idle (clock running, no spans). The figures below are those of
+the power check on the layouts of runs signoff_15 and stack6_signoff_5, from
+which the reports are made. Each build runs its own workload case, so the
+windows differ in length. The leakage at SS is that of ``make leakage`` on the
+same layouts.
 
 ======================================== ==================== ====================
 Figure                                   Four-level block     Six-level derivative
 ======================================== ==================== ====================
-standard cells, full load                26.14 mW             25.37 mW
-standard cells, partial load             10.17 mW (38.9%)     10.56 mW (41.6%)
-standard cells, idle                     1.64 mW (6.3%)       1.86 mW (7.3%)
-standard-cell leakage, TT, full load     25 uW                25 uW
-standard-cell leakage, SS (100 C)        246.2 uW             243.7 uW
+standard cells, full load                26.07 mW             25.40 mW
+standard cells, partial load             10.31 mW (39.5%)     10.59 mW (41.7%)
+standard cells, idle                     1.86 mW (7.1%)       1.88 mW (7.4%)
+standard-cell leakage, TT, full load     25 uW                26 uW
+standard-cell leakage, SS (100 C)        244.6 uW             253.3 uW
 SRAMs at 4 mW each                       32 mW (8)            48 mW (12)
-block at full load                       58.14 mW             73.37 mW
+block at full load                       58.07 mW             73.40 mW
 ======================================== ==================== ====================
 
 The percentages are of the full-load figure of the same build. The clock runs
@@ -442,10 +444,10 @@ gates.
 
 Each SRAM is counted at the specification's 4 mW. The kit's Liberty view of
 ``fakeregfile_128x64`` gives about 6.6 mW a macro at the workload's activity
-(52.9 mW for the four-level block's eight and 79.2 mW for the derivative's
+(52.8 mW for the four-level block's eight and 79.2 mW for the derivative's
 twelve), and sign-off adds the two, about 10.6 mW a macro. Sign-off's power
-check therefore reads 110.5 mW for the four-level block and 152.1 mW for the
-derivative, of which 25.6 and 24.9 mW are standard cells. Both SRAM figures are
+check therefore reads 110.4 mW for the four-level block and 152.1 mW for the
+derivative, of which 25.5 and 24.9 mW are standard cells. Both SRAM figures are
 estimates (see "SRAM model"). The static drop in "Supply" counts the higher
 one.
 
@@ -455,16 +457,17 @@ Scan
 The block has full scan in 20 chains, ``scan_in[i]`` to ``scan_out[i]``,
 ordered by clock leaf after the clock tree. The netlist gives each chain's
 order. The chains of each build were traced from ``scan_in`` to ``scan_out``
-on the layouts of runs signoff_14 and stack6_signoff_4:
+on the layouts of runs signoff_15 and stack6_signoff_5:
 
 ============================= ================================ ================================
 Item                          Four-level block                 Six-level derivative
 ============================= ================================ ================================
 chains                        20, of 376 to 377 flops,         20, of 379 to 380 flops,
-                              7,533 flops in all               7,592 flops in all
-chain with the lockup latch   chain 5: 153 ``clk`` flops, the  chain 5: 156 ``clk`` flops, the
+                              7,534 flops in all               7,593 flops in all
+chain with the lockup latch   chain 6: 153 ``clk`` flops, the  chain 1: 155 ``clk`` flops, the
                               latch, 223 ``ring_clk`` flops,   latch, 223 ``ring_clk`` flops,
                               1 ``clk`` flop                   1 ``clk`` flop
+lockup latch cell             ``DLLx2_ASAP7_75t_R``            ``DLLx1_ASAP7_75t_R``
 ============================= ================================ ================================
 
 Both builds share these rules:
@@ -479,8 +482,7 @@ enable         ``scan_en`` at 1 to shift and at 0 otherwise. It is also the
                test enable of every clock gate
 shift clock    ``clk`` and ``ring_clk`` at 100 MHz from one tester source, in
                phase
-lockup latch   one, a ``DLLx1_ASAP7_75t_R`` clocked by ``clk`` and open while
-               ``clk`` is low
+lockup latch   one, clocked by ``clk`` and open while ``clk`` is low
 ============== ==============================================================
 
 All the ``ring_clk`` flops stand together in one chain, late in it. That chain
@@ -513,7 +515,7 @@ metal alone (plan, Spare cells). Each cluster has small gates, hold-delay cells
 and three scan flops, with every input tied low and every output open. They
 hold no timing path and draw only leakage. The derivative has a sixth row of
 clusters for the taller band between its SRAM rows. The counts are those of
-the layouts of runs signoff_14 and stack6_signoff_4, and the leakage that of
+the layouts of runs signoff_15 and stack6_signoff_5, and the leakage that of
 ``make leakage`` on those layouts:
 
 =================== ======================= =======================

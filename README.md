@@ -191,10 +191,10 @@ record names the clean-clone run that released it.
 ## Hand-off views
 
 `make views` builds the views of a build's finished layout into
-build/VARIANT/views/, after `make signoff`; release 1.6's views are those of
-the ECO layouts, built by `make change-views` into build/VARIANT/change/views/
-after `make signoff-change`: the GDS, the LEF, Liberty at SS
+build/VARIANT/views/, after `make signoff`: the GDS, the LEF, Liberty at SS
 and at FF, the netlist, the SPEF, an SDC for each mode and the power report.
+Release 1.7's views are those of the layouts of runs signoff_15 and
+stack6_signoff_5.
 Each build ships under its own name, the four-level block as `grebe` and the
 derivative as `grebe_stack6`, so one library or GDS can take both; the RTL
 module stays `grebe` in both. Each Liberty view is written in a session with
