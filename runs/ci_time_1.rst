@@ -202,3 +202,30 @@ beside it, and passed in 12.4 minutes::
     ci: grebe_stack6 place took 38 s
     ci: grebe_stack6 ci-flow took 161 s
     ci: passed in 12.4 minutes
+
+With release 1.7's checks
+-------------------------
+
+Release 1.7 drops ``equiv-release`` and ``change-check`` from CI and adds the
+ring node's and the shift-mode unit tests to ``unit-check``, each also run on
+release 1.6's RTL, where it must fail. A fresh clone of commit 163cea0, with
+no build link, ran ``.ci/run`` in an emptied environment (``env -i`` with
+``PATH``, ``FLOW_HOME``, ``PYTHON_EXE`` and an empty ``HOME``) on CI's own
+eight threads, beside both builds' own checks and a timing report, and
+passed in 15.7 minutes::
+
+    ci: model-check took 7 s
+    ci: unit-check took 45 s
+    ci: grebe bench-fourstate took 5 s
+    ci: grebe function-signoff took 164 s
+    ci: grebe synth took 35 s
+    ci: grebe floorplan took 15 s
+    ci: grebe place took 51 s
+    ci: grebe ci-flow took 192 s
+    ci: grebe_stack6 bench-fourstate took 6 s
+    ci: grebe_stack6 function-signoff took 38 s
+    ci: grebe_stack6 synth took 39 s
+    ci: grebe_stack6 floorplan took 18 s
+    ci: grebe_stack6 place took 64 s
+    ci: grebe_stack6 ci-flow took 263 s
+    ci: passed in 15.7 minutes

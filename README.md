@@ -51,8 +51,10 @@ stack6_signoff_5 (derivative) gave `SIGNOFF PASS` with every check of
 modes, 28 each, and their figures recorded (`--record`), on the files of
 commit 163cea0. Every own check passed on both (runs/signoff_15.rst,
 runs/stack6_signoff_5.rst). The release run from a clean clone of this
-commit is recorded after it, in runs/release_8.rst. Nothing stands in
-signoff/pending.
+commit is recorded after it, in runs/release_8.rst. Both builds' hand-off
+views passed their check (`make views-check`) on these layouts. CI passed in
+15.7 minutes on a clean clone of commit 163cea0 (runs/ci_time_1.rst).
+Nothing stands in signoff/pending.
 
 | Target | Specification | Four-level block (signoff_15) | Derivative (stack6_signoff_5) |
 |---|---|---|---|
