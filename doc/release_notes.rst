@@ -10,7 +10,7 @@ section. The newest release comes first.
 Release 1.7
 -----------
 
-Release 1.7 is this commit, tagged ``v1.7``, released by run release_8
+Release 1.7 is commit fc2c1e1, tagged ``v1.7``, released by run release_8
 (runs/release_8.rst). Its RTL carries STATUS.error_stopped, which release
 1.6 added to release 1.5's layouts on metal alone, and mends five faults,
 each at its cause and each with a test of the project's own that fails on

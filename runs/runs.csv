@@ -71,3 +71,4 @@ release_7,2026-12-21,abc18de,release,14.1,0,0.8,0,0,8186.9
 ring_clock_1,2026-12-22,514ae73,unit,,,,,,
 signoff_15,2026-12-22,163cea0,signoff,11.0,0,5.0,0,0,8175.7
 stack6_signoff_5,2026-12-22,163cea0,signoff,12.8,0,5.5,0,0,8252.1
+release_8,2026-12-22,fc2c1e1,release,11.0,0,5.0,0,0,8175.7

@@ -50,8 +50,10 @@ stack6_signoff_5 (derivative) gave `SIGNOFF PASS` with every check of
 `signoff/grebe_1200.toml` and `signoff/grebe_stack6.toml` passed in both
 modes, 28 each, and their figures recorded (`--record`), on the files of
 commit 163cea0. Every own check passed on both (runs/signoff_15.rst,
-runs/stack6_signoff_5.rst). The release run from a clean clone of this
-commit is recorded after it, in runs/release_8.rst. Both builds' hand-off
+runs/stack6_signoff_5.rst). The release run from a clean clone of commit
+fc2c1e1 (tag `v1.7`) gave `SIGNOFF PASS` with `--release`, 29 checks each,
+the same layouts byte for byte, and passed both builds' view checks
+(runs/release_8.rst). Both builds' hand-off
 views passed their check (`make views-check`) on these layouts. CI passed in
 15.7 minutes on a clean clone of commit 163cea0 (runs/ci_time_1.rst).
 Nothing stands in signoff/pending.
@@ -140,7 +142,7 @@ record names the clean-clone run that released it.
 
 | Release | Commit | Tag | What it is | Record |
 |---|---|---|---|---|
-| 1.7 | this commit's tag | `v1.7` | both builds laid out anew with STATUS.error_stopped in the RTL and five faults mended | runs/release_8.rst |
+| 1.7 | fc2c1e1 | `v1.7` | both builds laid out anew with STATUS.error_stopped in the RTL and five faults mended | runs/release_8.rst |
 | 1.6 | abc18de | `v1.6` | both builds with STATUS.error_stopped as a fix on metal alone, with held wires | runs/release_7.rst |
 | 1.5 | e3e9c62 | `v1.5` | both builds with designed clock trees and the west input registers clocked ahead | runs/release_6.rst |
 | 1.4 | 02355ed | `v1.4` | the four-level block and the six-level derivative, both at 833 ps | runs/release_5.rst |
