@@ -53,9 +53,7 @@ commit 163cea0. Every own check passed on both (runs/signoff_15.rst,
 runs/stack6_signoff_5.rst). The release run from a clean clone of commit
 fc2c1e1 (tag `v1.7`) gave `SIGNOFF PASS` with `--release`, 29 checks each,
 the same layouts byte for byte, and passed both builds' view checks
-(runs/release_8.rst). Both builds' hand-off
-views passed their check (`make views-check`) on these layouts. CI passed in
-15.7 minutes on a clean clone of commit 163cea0 (runs/ci_time_1.rst).
+(runs/release_8.rst). CI passed in 15.7 minutes on a clean clone of commit 163cea0 (runs/ci_time_1.rst).
 Nothing stands in signoff/pending.
 
 | Target | Specification | Four-level block (signoff_15) | Derivative (stack6_signoff_5) |
