@@ -92,8 +92,8 @@ record in ``runs/``.
        2 survives a core reset, and the SRAM write enable stays unknown after
        power-up.
      - serious
-     - Every clock gate's enable includes its domain's reset (plan, Clocks,
-       resets and modes).
+     - Every clock gate of registers that have a reset value includes its
+       domain's reset in its enable (plan, Clocks, resets and modes).
      - The four-state reset simulation, and the bench's core_reset run (a
        push and a ring write, a core reset in mid-traffic, then the reset
        values checked).

@@ -342,15 +342,16 @@ frame start        the first valid byte after a cycle with
                    ``ring_in_valid`` low, or the byte after a frame's sixth
 forwarding delay   every byte and its valid bit, exactly 8 ring cycles
 frame spacing      frames may follow back to back (six ring cycles from start
-                   to start) while ``clk`` runs at 150 MHz or faster. Below
-                   that a read can come back refused (op 3), or a frame can
-                   be passed on with its op unchanged while the node is busy,
-                   and the master sends it again. Frames that start 150 ns
-                   plus six ``clk`` cycles apart are never passed on
-slowest ``clk``    150 MHz for reads. Writes are done at any ``clk``, but
-                   below 50 MHz writes closer than the spacing above can be
-                   performed out of order (interface, Where requests
-                   meet)
+                   to start) while ``clk`` runs at 400 MHz or faster (the
+                   RTL to 150 MHz, with no margin). Below 150 MHz a read
+                   can come back refused (op 3), or a frame can be passed on
+                   with its op unchanged while the node is busy, and the
+                   master sends it again. Frames that start 150 ns plus six
+                   ``clk`` cycles apart are never passed on
+slowest ``clk``    400 MHz for reads and back-to-back frames; writes are
+                   done at any ``clk``, but below 50 MHz writes closer than
+                   the spacing above can be performed out of order
+                   (interface, Where requests meet)
 addressing         the node acts on a read or write at hop 0. Every complete
                    frame leaves with hop - 1, modulo 256
 ================== ==========================================================

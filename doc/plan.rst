@@ -505,8 +505,9 @@ shift            1              from one tester source, in phase, timed together
 ================ ============== ===============================================
 
 Each reset input is synchronised in its own domain by ``grebe_sync`` and then
-used synchronously, so every flop can be a scan flop. Every clock gate's enable
-includes its domain's reset, so a reset reaches gated registers too. Datapath
+used synchronously, so every flop can be a scan flop. Every clock gate of
+registers that have a reset value includes its domain's reset in its enable,
+so the reset reaches them too. Datapath
 registers (pixel data, read data, products) have no reset, because a valid bit
 qualifies each of them. The reset values are:
 
