@@ -192,6 +192,17 @@ layouts. For release 1.6, `make signoff` builds and signs off both bases
 off both ECO layouts and `make change-views` (once for each `VARIANT`) their
 views.
 
+Release 1.6's metal-only change stays in the tree so that it can be read:
+the STATUS.error_stopped patch, its fix tables and the base hashes in eco/,
+the make fragments `eco/change.mk` and `eco/layout.mk`, the held-wire route's
+make lines `eco/held.mk`, the held-wire route and check scripts
+`flow/held_*.tcl`, the ECO scripts `scripts/eco_hand.py`, `eco_held.py`,
+`eco_estimate.tcl`, `eco_paths.tcl`, `eco_clock_branch.tcl`, `eco_taps.tcl`
+and `eco_taps_table.py`, and the sign-off configurations
+`signoff/grebe_1200_eco.toml` and `signoff/grebe_stack6_eco.toml`. They work on release 1.5's layouts and
+run at commit abc18de (tag `v1.6`), as above, and nowhere else: no make
+include, target or CI step of this tree reaches them.
+
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run`), printing each step's time: the model and both case sets, unit tests at four and six levels (the ring node's and the shift-mode tests each also run on release 1.6's RTL and must fail there), then for each build every bench run in the four-state simulator, sign-off's lock, design, bench and coverage checks (mutants on the four-level block), synthesis through placement with the flow checks, equivalence, sign-off's early run and the floorplan check |
