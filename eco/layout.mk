@@ -201,3 +201,14 @@ change-record:
 	done
 	echo "change-record: wrote $(words $(ECO_RECORD_FILES)) tables of $(VARIANT) to $(ECO_RECORD)"
 .PHONY: change-record
+
+# Picture of the fix's spare cluster on the ECO layout, with the nets that
+# the comparison found changed drawn alone and the layers above M4 hidden
+change-picture: runs/eco_2/$(VARIANT)_cluster.png
+runs/eco_2/$(VARIANT)_cluster.png: $(ECO_DIR)/final/$(TOP).def $(ECO_DIR)/final/compare.txt $(ECO_DIR)/hand/edits.tsv flow/eco_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(ECO_DIR)/final/$(TOP).def PICTURE=$@ LEF_FILES="$(LAYOUT_LEF_FILES)" PICTURE_WIDTH=900 PICTURE_MARGIN_UM=8 \
+		PICTURE_NETS="$$(sed -n 's/^net \([^ ]*\) .*/\1/p' $(ECO_DIR)/final/compare.txt | grep -v '_low_')" \
+		PICTURE_SPARES="$$(awk -F '\t' '$$1 == "connect" && $$2 ~ /^spare_/ {print $$2}' $(ECO_DIR)/hand/edits.tsv | sort -u)" \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl
+.PHONY: change-picture

@@ -200,8 +200,10 @@ make lines `eco/held.mk`, the held-wire route and check scripts
 `eco_estimate.tcl`, `eco_paths.tcl`, `eco_clock_branch.tcl`, `eco_taps.tcl`
 and `eco_taps_table.py`, and the sign-off configurations
 `signoff/grebe_1200_eco.toml` and `signoff/grebe_stack6_eco.toml`. They work on release 1.5's layouts and
-run at commit abc18de (tag `v1.6`), as above, and nowhere else: no make
-include, target or CI step of this tree reaches them.
+run at commit abc18de (tag `v1.6`), as above, and nowhere else. The change
+picture (`make change-picture` in `eco/layout.mk`, `flow/eco_picture.tcl`)
+was added after the tag and runs at commit 0dee5fb. No make include, target
+or CI step of this tree reaches any of these files.
 
 | Command | What it does |
 |---|---|
